@@ -1,0 +1,259 @@
+==============================
+Rizhao-RX interface
+==============================
+
+This is what is seen at the ports and registers of ``rizhao_rx`` and its
+partition ``rx_section``. Structure and timing budgets are in the
+specification and plan (doc/plan.rst), whose link format, line numbering and
+alignment rules this page uses.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``lane_clk_N``, N = 0 to 15
+     - in
+     - 1
+     - own
+     - south
+     - lane N's forwarded clock, 120 MHz (90 MHz in three-byte mode)
+   * - ``lane_data_N``
+     - in
+     - 20
+     - ``lane_clk_N``
+     - south
+     - lane N's word, SDR, center-aligned, tSU 2.2 ns and tH 2.2 ns at the pins
+   * - ``lane_rst_n_N``
+     - in
+     - 1
+     - async
+     - south
+     - lane N's reset from its PHY, active low
+   * - ``sec_lock``
+     - out
+     - 4
+     - ``core_clk``
+     - south
+     - bit s is section s's lock status, back to its PHYs
+   * - ``pix_data``
+     - out
+     - 240
+     - ``core_clk``
+     - north
+     - eight pixels, slot j in bits 30j+29 to 30j, pixel 8k+j of the span
+   * - ``pix_valid``, ``pix_line``, ``pix_frame``
+     - out
+     - 1 each
+     - ``core_clk``
+     - north
+     - beat valid, first beat of a line, first beat of a frame's line 0
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_in_ready``
+     - in, in, out
+     - 16, 1, 1
+     - ``core_clk``
+     - west
+     - configuration requests
+   * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_out_ready``
+     - out, out, in
+     - 16, 1, 1
+     - ``core_clk``
+     - west
+     - configuration responses
+   * - ``core_clk``
+     - in
+     - 1
+     - own
+     - north
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - block reset, active low
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - ``scan_clk``
+     - west
+     - scan clock (25 MHz), shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 18 each
+     - ``scan_clk``
+     - west
+     - scan chains
+
+Partition ports
+===============
+
+``rx_section`` has the same lane ports for its four lanes (``lane_clk_0`` to
+``lane_clk_3``, ``lane_data_0`` to ``lane_data_3``, ``lane_rst_n_0`` to
+``lane_rst_n_3``) on its south edge, with ``sec_lock``, and ``core_clk``,
+``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and
+``scan_out[3:0]``. It faces the top with these ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``px_data``
+     - out
+     - 64
+     - pixel pair, pixel 2q in bits 31:0 and 2q+1 in bits 63:32, each with
+       ``err`` in bit 30 and ``pad`` in bit 31
+   * - ``px_valid``, ``px_ready``
+     - out, in
+     - 1, 1
+     - a pair moves in a cycle with both high
+   * - ``px_line_start``, ``px_frame_start``
+     - out
+     - 1, 1
+     - first pair of a line, first pair of a frame's line 0; valid with
+       ``px_valid``
+   * - ``cfg_width``
+     - in
+     - 10
+     - committed section width in pixels
+   * - ``cfg_byte_mode``
+     - in
+     - 1
+     - committed byte mode, 0 four-byte, 1 three-byte
+   * - ``cfg_lane_map``
+     - in
+     - 8
+     - committed lane map for this section
+   * - ``stat_state``
+     - out
+     - 3
+     - lock controller state (TRAINING 0 to LOST 5)
+   * - ``stat_lane_lock``
+     - out
+     - 4
+     - word lock of each physical lane, synchronized into ``core_clk``
+   * - ``sec_lock``
+     - out
+     - 1
+     - high in WORD_LOCK, DESKEW, LOCKED and ACTIVE
+
+Once ``px_valid`` is high it stays high, with the same pair, until
+``px_ready`` takes the pair. ``px_valid`` is low while the core domain is in
+reset and from the cycle after the section is lost.
+
+Configuration port
+==================
+
+Requests arrive on ``cfg_in_*`` and each gets exactly one response word on
+``cfg_out_*``, in order. A word moves in a cycle in which both valid and ready
+are high.
+
+A request starts with a header word. Bit 15 is 1 for a write and 0 for a read,
+bits 14 to 8 are ignored, and bits 7 to 0 are the register address. A write
+carries one more word, the data. The response to a read is the register's
+value. The response to a write is 0x0000 when the write was taken and 0x0001
+when it was refused (an address that is not writable, or a value outside the
+register's range), in which case nothing changes.
+
+The decoder takes one request at a time. ``cfg_in_ready`` is low from the
+last word of a request until its response has left on ``cfg_out``, and while
+the core domain is in reset. A response is offered in the cycle after the
+request's last word is taken, and ``cfg_out_valid`` then stays high, with the
+same word, until ``cfg_out_ready`` takes it.
+
+Registers
+=========
+
+Writable registers hold pending values. A read returns the pending value.
+The committed set, which the sections and readout use, is taken from the
+pending registers at the freeze points given in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x5258
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - read, write
+     - 0x00F0
+     - bit 0 byte mode (0 four-byte, 1 three-byte), bits 7 to 4 section
+       enable; other bits read 0
+   * - 0x02
+     - ``WIDTH``
+     - read, write
+     - 0x0280
+     - section width in pixels, a multiple of 8 from 64 to 640; any other
+       value is refused
+   * - 0x03
+     - ``LANE_MAP_LO``
+     - read, write
+     - 0xE4E4
+     - sections 0 (bits 7 to 0) and 1 (bits 15 to 8); in each byte, bits
+       2i+1 and 2i give the physical lane of logical lane i
+   * - 0x04
+     - ``LANE_MAP_HI``
+     - read, write
+     - 0xE4E4
+     - sections 2 and 3, as ``LANE_MAP_LO``
+   * - 0x08
+     - ``STATUS``
+     - read
+     - 0x0000
+     - bits 3s+2 to 3s are section s's lock controller state
+   * - 0x09
+     - ``JOINED``
+     - read
+     - 0x0000
+     - bits 3 to 0 are the sections joined to the open frame
+   * - 0x0A
+     - ``FRAMES``
+     - read
+     - 0x0000
+     - count of frames started on ``pix_frame``, wrapping at 16 bits
+   * - 0x0C to 0x0F
+     - ``ERRORS0`` to ``ERRORS3``
+     - read, write
+     - 0x0000
+     - section s's count of written pixels with ``err`` set, saturating at
+       0xFFFF; any write clears it
+
+Every address not listed reads 0x0000 and refuses writes. ``ID``, ``STATUS``,
+``JOINED`` and ``FRAMES`` refuse writes.
+
+Where events meet
+=================
+
+- A read returns the value that the register holds in the cycle in which the
+  header word is taken. A count or status change in that same cycle is not
+  seen by that read.
+- A write that clears ``ERRORSs`` in the same cycle as an error pixel leaves
+  the count at 1, not 0. The clear happens in the cycle in which the data word
+  is taken.
+- A write to ``CTRL``, ``WIDTH`` or ``LANE_MAP_*`` takes effect only through
+  the committed set, at the first or the second frame start after it, as the
+  specification says. Two writes before a freeze leave only the second.
+- Two sections that offer a frame's first pair in the same cycle are decided
+  in section order, 0 first, so section 0 opens the frame and section 1 joins
+  it.
+- A section that is lost, or that a lane reset hits, during a transfer loses
+  its line in progress. Its region of every line that it has not finished
+  reads as zero, and the other sections carry on.

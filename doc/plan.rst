@@ -1,0 +1,459 @@
+===================================
+Rizhao-RX specification and plan
+===================================
+
+Rizhao-RX is a 16-lane V-by-One HS receiver for an 8K television timing
+controller. It takes four screen sections of four lanes each, realigns them in
+a line buffer and delivers one 2,560-pixel span in raster order at 8 pixels per
+120 MHz core cycle (960 Mpixel/s). The controller carries three of these
+blocks. The lane PHYs (CDR and deserializer) are the south neighbour and lie
+outside the block.
+
+The block is built in IHP SG13G2 as one top level, ``rizhao_rx``, with four
+copies of the hardened partition ``rx_section`` (instances ``u_section0`` to
+``u_section3``, section 0 at the west end) and 16 two-port SRAMs
+(``RM_IHPSG13_2P_512x32_c2_bm_bist``) at the top. The targets come from the
+block owner's requirements (Rizhao-RX requirements, sections Function, Clocks,
+Interfaces, Physical and Targets). What is seen at the ports and registers is
+given in the interface specification (doc/interface.rst).
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+=========
+
+A section is lanes 4s to 4s+3. Pixel n of a section's line travels on logical
+lane n mod 4, as that lane's pixel n div 4. Every lane delivers half a pixel
+per core cycle in four-byte mode, so a section delivers two pixels per cycle
+and the block eight.
+
+.. code-block:: text
+
+   lane_data_N --> capture --> comma align --> 2 x 8b/10b --> elastic buffer (wr)
+     (lane_clk_N, in rx_section)                                   |  Gray pointers
+   core_clk, in rx_section:                                        v
+     elastic buffer (rd) --> deskew (DESKEW_DEPTH) --> lane map --> packer --> pair FIFO
+                                          lock controller --> sec_lock, stat_*
+   core_clk, in rizhao_rx:
+     px_* (x4) --> write arbiter --> 16 x lb_bank --> raster readout --> crossbar --> pix_*
+     cfg_in/cfg_out <--> configuration decoder and registers
+
+Link format
+===========
+
+Each lane word is 20 bits on ``lane_data_N``, sampled on the rising edge of
+``lane_clk_N``. Bit 0 is the earliest bit on the wire. A word holds two 8b/10b
+symbols, symbol 0 in the lower ten bits. A symbol is written in the usual
+``abcdei fghj`` order with ``a`` in its lowest bit, so ``a`` is sent first.
+
+The transmitter sends these words. Every control word has a K symbol in
+symbol 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - symbol 0
+     - symbol 1
+     - use
+   * - TRAIN
+     - K28.5
+     - D10.2
+     - training, until ``sec_lock`` is asserted
+   * - FILL
+     - K28.5
+     - D21.5
+     - horizontal and vertical blanking
+   * - LINE
+     - K28.0
+     - D0.0
+     - first word of a line, on all four lanes of a section in the same word
+   * - FRAME
+     - K28.2
+     - D0.0
+     - first word of line 0 of a frame, in place of LINE
+   * - data
+     - Dx.y
+     - Dx.y
+     - pixel bytes, symbol 0 first
+
+In four-byte mode a pixel takes two words on its lane: ``{byte1, byte0}`` and
+then ``{byte3, byte2}``. The 30-bit pixel is ``{byte3[5:0], byte2, byte1,
+byte0}`` and bits 7 and 6 of byte 3 are ignored. In three-byte mode a pixel
+takes three bytes, sent in the order byte0, byte1, byte2 and packed two to a
+word, so two pixels take three words. The 24-bit pixel ``{R, G, B}`` is
+``{byte2, byte1, byte0}``, and each 8-bit colour c is widened to ten bits as
+``{c, c[7:6]}``.
+
+A line on one lane is the marker word, then the line's data words (W/2 words
+in four-byte mode, 3W/8 in three-byte mode, for a section width of W pixels),
+then FILL words until the next marker. The source keeps these rules, which the
+alignment limits below rely on:
+
+- the line period H, from marker to marker, is at least W/2 + 16 words;
+- vertical blanking, from the end of a frame's last line to the next FRAME
+  marker, lasts at least three line periods;
+- the lanes of a section are skewed by at most DESKEW_DEPTH - 4 words.
+
+Lane path
+=========
+
+Capture
+-------
+
+The 20 capture flops are the first flops after the pins and sit in a
+placement group beside the lane's pins. Nothing else is in front of them.
+
+Comma alignment
+---------------
+
+The aligner forms a 40-bit window from the previous and the current captured
+word, the previous word in the lower half. Offset k, from 0 to 19, selects
+``window[k+19:k]`` as the aligned word. While unlocked the aligner looks for
+K28.5 (either disparity, ``001111 1010`` or ``110000 0101``) as symbol 0 at
+each offset, and takes the lowest offset where it is found. A word whose comma
+lies at the candidate offset adds one to a count, a word with a comma
+elsewhere makes that offset the candidate with a count of one, and a word with
+no comma clears the count. At a count of four the lane has word lock at the
+candidate offset, which then stays fixed.
+
+A locked lane counts consecutive words with a code or disparity error in
+either symbol. At four it drops word lock and hunts again.
+
+Decoding
+--------
+
+Two decoders per lane follow the 8b/10b code tables. Running disparity is
+carried from symbol 0 to symbol 1 and on to the next word's symbol 0. A
+symbol with the wrong disparity is still decoded and flagged, and the running
+disparity then follows the received symbol. A symbol that is not in the
+tables is flagged as a code error and decodes as 0x00. Each symbol gives a
+byte, a K flag and one error flag (code or disparity error).
+
+Elastic buffer
+--------------
+
+Each lane has an eight-entry buffer from its lane clock into ``core_clk``. An
+entry is 20 bits: two bytes, two K flags and two error flags. The pointers are
+four-bit Gray counts, each passed to the other side through a two-flop
+synchronizer. Clock compensation works on the write side alone, so both
+pointers advance by at most one per cycle:
+
+- the write side writes every decoded word of a locked lane, except a FILL
+  word while its view of the occupancy is more than four (the word is
+  dropped);
+- the read side reads one entry in every cycle in which its view of the
+  occupancy is not zero, and marks the word valid;
+- a write while the write side's view of the occupancy is eight is an
+  overflow. The word is lost and the section is declared lost.
+
+In three-byte mode the lanes run at 90 MHz, so the read side finds the
+buffer empty about one cycle in four. The valid flag carries that gap
+through deskew and packing.
+
+Section core path
+=================
+
+Deskew
+------
+
+Each lane has a FIFO of DESKEW_DEPTH entries (16, within the planned 8 to 24)
+for valid elastic buffer words. Normally the four head words leave together,
+in the first cycle in which all four FIFOs hold a word. Before the first
+alignment, and whenever a marker reaches the head of any lane, the deskew
+aligns instead: a lane holds a marker at its head, and the other lanes drop
+head words that are not markers, until all four hold one. The four markers
+then leave together. This re-alignment on every marker undoes the one-word
+slips that each lane's own clock compensation can leave. The marker is FRAME
+if any of the four lanes carries FRAME. A FIFO that is full when a word
+arrives is a deskew overflow, and the section is lost.
+
+Lane map
+--------
+
+After deskew, logical lane i takes physical lane ``map[2i+1:2i]``, from the
+section's byte of the lane map register. The map need not be a permutation.
+
+Packer and pair FIFO
+--------------------
+
+The packer turns the line's data words into pixels, pixel 4m+i from logical
+lane i, and writes pixel pairs (2q, 2q+1) in order into a 16-entry pair FIFO.
+An entry holds two 32-bit words, each a pixel in bits 29:0 with two flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set when
+   * - 30
+     - ``err``
+     - any symbol of the pixel had a code or disparity error, or a K symbol
+       stood in a data word
+   * - 31
+     - ``pad``
+     - the next marker came before the pixel, so the line was cut short and
+       the packer padded it with zero pixels
+
+A line always yields exactly W/2 pairs. The first pair of a line is offered to
+the top once the FIFO holds four pairs, which covers the elastic buffer gaps of
+a line, or once the whole line is in. The first pair carries
+``px_line_start``, and also ``px_frame_start`` on a FRAME line.
+
+Configuration in the section
+----------------------------
+
+The section takes the committed width, byte mode and its lane map from the
+top and latches them when a FRAME marker leaves the deskew in the LOCKED or
+ACTIVE state, before it packs the frame's first pixel. LINE markers use the
+values latched at the frame's start.
+
+Section lock controller
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - code
+     - ``sec_lock``
+     - leaves when
+   * - TRAINING
+     - 0
+     - 0
+     - all four lanes have word lock (to WORD_LOCK)
+   * - WORD_LOCK
+     - 1
+     - 1
+     - every lane has delivered a word other than TRAIN (to DESKEW)
+   * - DESKEW
+     - 2
+     - 1
+     - four markers leave the deskew together for the first time (to LOCKED);
+       that line is dropped
+   * - LOCKED
+     - 3
+     - 1
+     - a FRAME marker leaves the deskew (to ACTIVE)
+   * - ACTIVE
+     - 4
+     - 1
+     - any loss (to LOST)
+   * - LOST
+     - 5
+     - 0
+     - after 16 cycles (to TRAINING)
+
+A section is lost when, in any state but TRAINING and LOST, a lane loses word
+lock, a lane is reset, an elastic buffer overflows or the deskew overflows.
+LOST empties the deskew FIFOs, the packer and the pair FIFO, and a line in
+progress is abandoned. Lines before the first FRAME marker are dropped. The
+section rejoins at the next frame start, as ``Alignment limits`` says.
+
+Top
+===
+
+Write arbiter
+-------------
+
+Each section writes pixel pairs at the top under a fixed four-phase schedule.
+A free-running counter c counts core cycles. In cycle c, section s may write
+only the bank pair ``(2c + 4s) mod 16`` and the next bank, and the four pairs
+never overlap, so writes need no conflict resolution. At its first write of a
+line the section records the rotation ``r = (2c + 4s) mod 16`` for that line's
+slot, and stores pixel p at linear index n = p + r, in bank n mod 16 at word
+``base + n div 16``. ``px_ready`` is asserted in exactly those cycles in which
+the section's next pair falls on its scheduled bank pair, and in every cycle
+while the section is blanked. A section with data
+every cycle therefore writes every cycle, and after a gap it waits up to seven
+cycles for its pair to come round, which the pair FIFO absorbs.
+
+The rotation is kept per section and per line slot (12 registers), since a
+section starts its next line while the readout still needs the old rotation.
+
+Line buffer
+-----------
+
+Each of the 16 banks is an ``lb_bank`` wrapper around one SRAM, port A writing
+and port B reading. A word is one pixel in bits 29:0 with the ``err`` and
+``pad`` flags in bits 30 and 31. Lines occupy three slots, by the line's index
+modulo 3, and each slot has one region per section. A region is 41 words per
+bank (656 pixels, which holds 640 pixels at any rotation), at base
+``41 * (4 * slot + s)``. The three slots use 492 of the 512 words.
+
+The wrapper registers the write address, data and enable and the read address
+and enable, and has a read register on every ``B_DOUT`` bit with nothing in
+between. ``A_DLY`` and ``B_DLY`` are tied high and the BIST inputs inactive.
+
+Line numbering
+--------------
+
+The top numbers lines with a running index G that counts on across frames,
+so a line's slot is G mod 3 whatever frame it belongs to. A frame is opened at
+some index F, its line 0, and a section that starts a line goes to the next
+index. The top keeps, for each section, whether it is joined (taking part)
+and the index of its current line.
+
+When a section offers a frame's first pair, the top decides:
+
+1. If a frame is open and no joined section has started beyond line 1 of it
+   (index F + 1), the section joins that frame at index F.
+2. Otherwise, if no section is joined, or every joined section is in vertical
+   blanking, the section opens a new frame at the next index and joins it. A
+   section is in vertical blanking when it has finished its current line and
+   no joined section has started a line for more than twice the last measured
+   line period (the interval between the last two new line indices).
+3. Otherwise the section stays blanked until its next frame start.
+
+Until two new line indices have been seen since the readout last restarted,
+no line period is known and rule 2 applies only with no section joined. A
+section whose enable bit in the committed configuration is 0 never joins.
+When a frame opens, every joined section that has not finished its current
+line is blanked. The pairs of a blanked section are accepted and dropped.
+
+Alignment limits
+----------------
+
+When a joined section starts line L+2 while another joined section has not
+finished line L, the late section is blanked and rejoins at its next frame
+start. The leaders never wait, and line L is read out before its slot is
+needed again. The largest skew between sections is therefore 2H - A cycles,
+for a line period of H cycles and an active line of A = W/2 cycles (about 430
+cycles at H = 375 and A = 320). When a section is lost (its state leaves
+ACTIVE), it is blanked at once.
+
+Raster readout
+--------------
+
+Line G is read once every section that is joined for it has finished its part
+and every other section's region is marked blank. The readout then reads the
+four regions in order, one octet k (pixels 8k to 8k+7 of the region) per cycle,
+W/8 cycles per section and W/2 cycles per line. Slot j of octet k reads bank
+``(8k + r + j) mod 16`` at its own word address. A blanked region reads as
+zero, and so does a pixel whose ``err`` or ``pad`` flag is set.
+
+``pix_valid`` is high for every beat of a line, with ``pix_line`` on its first
+beat and ``pix_frame`` also on the first beat of a frame's line 0. Lines that
+are ready follow each other without a gap. ``pix_data`` is zero while
+``pix_valid`` is low. When no section is joined, the readout stops, drops any
+unread line and restarts its index at 0.
+
+Crossbar
+--------
+
+Slot j takes its 30 bits from one of the eight banks of its parity, selected
+by ``((8k + r) mod 16) / 2`` with the slot's own offset. The select is delayed
+to line up with the bank read registers, and the path from the read registers
+through the crossbar to the output register is one cycle. From the read
+address register to the pins the latency is three cycles plus clock to
+output.
+
+Configuration
+=============
+
+The configuration port, the packet format and the registers are given in the
+interface specification. New width, byte mode, lane map and section enable
+values are written into pending registers. They are frozen into the committed
+set when the first joined section starts line 2 of a frame, or at once while
+no section is joined. Each section applies the committed set at its own next
+frame start, and the top records the set with the frame it opens, for its
+write and readout of that frame's lines. A leading section therefore packs a
+new frame's first pixels with the new values, and every section and the
+readout switch at the same frame.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low time
+   * - ``rst_n``
+     - every domain of the block and its partitions
+     - 50 ns
+   * - ``lane_rst_n_N``
+     - lane N's domain, and the read side of its elastic buffer
+     - 50 ns
+
+Both assert asynchronously and are released by a two-flop reset synchronizer
+in each domain, so a domain leaves reset two or three cycles of its own clock
+after the pin rises. 50 ns covers four cycles of the slowest lane clock
+(90 MHz). While ``rst_n`` is low, ``cfg_in_ready``, ``cfg_out_valid``,
+``pix_valid`` and ``sec_lock`` are low, and no port accepts a transfer until
+the core domain has left reset. A lane reset makes its section lost. The other
+lanes, sections and the configuration are not disturbed. With ``test_mode``
+high the reset synchronizer passes the raw reset, so a shifted zero can never
+clear a domain.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``core_clk``
+     - 8.333 ns
+     - controller clock generator, north edge centre
+   * - ``lane_clk_0`` to ``lane_clk_15``
+     - 8.333 ns (11.11 ns in three-byte mode)
+     - each lane's PHY, south edge beside the lane's data pins
+   * - ``scan_clk``
+     - 40 ns
+     - test pin, shift only
+
+The lane clocks are asynchronous to each other and to ``core_clk``. In the
+``func`` mode ``test_mode`` and ``scan_en`` are 0. In the ``shift`` mode both
+are 1 and only ``scan_clk`` runs, selected by clock-mux wrappers at the top
+(ahead of the core tree) and in every lane domain of the partition. Setup
+uncertainty is 250 ps and hold uncertainty 50 ps in both modes, with 5%
+on-chip variation derates.
+
+Crossings are the elastic buffer Gray pointers through two-flop synchronizer
+wrappers, the buffer words as qualified data, lane status into the core
+domain through synchronizers, and resets through reset synchronizer wrappers.
+Each gets ``set_max_delay -ignore_clock_latency`` with ``set_false_path
+-hold``: 4.0 ns on the Gray pointer bits, so that clock skew cannot mix two
+increments, and 6.0 ns elsewhere.
+
+Scan
+====
+
+Full scan uses ``sg13g2_sdfrbp`` flops stitched by location and shifted at
+25 MHz. A chain stays in one clock domain or has a lockup latch
+(``sg13g2_dllrq_1``) where it changes domain. No chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL at both levels,
+with their outputs tied low until the chains are stitched:
+
+- ``rx_section`` has four chains, ``scan_in[3:0]`` and ``scan_out[3:0]``;
+- ``rizhao_rx`` has 18, chains 4s to 4s+3 through section s and chains 16 and
+  17 through the top's own flops.
+
+The chain count aims at about 1,000 flops a chain and is fixed from the first
+synthesis.
+
+Sizes
+=====
+
+The sizes below are the planned estimates. The first synthesis replaces them
+(see Synthesis results).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate (cells)
+   * - ``rx_section``, each
+     - 17,000, of which deskew about 3,000 at depth 16
+   * - ``rizhao_rx`` own logic
+     - 14,000, of which crossbar about 2,000, bank write multiplexers about
+       2,000 and SRAM hold delay cells 2,000 to 2,800
+   * - total
+     - about 82,000 placed cells and 16 SRAMs
