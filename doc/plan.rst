@@ -299,8 +299,9 @@ and the index of its current line.
 
 When a section offers a frame's first pair, the top decides:
 
-1. If a frame is open and no joined section has started beyond line 1 of it
-   (index F + 1), the section joins that frame at index F.
+1. If a frame is open, no joined section has started beyond line 1 of it
+   (index F + 1), and the section is pending in every open line of that
+   frame (see below), the section joins that frame at index F.
 2. Otherwise, if no section is joined, or every joined section is in vertical
    blanking, the section opens a new frame at the next index and joins it. A
    section is in vertical blanking when it has finished its current line and
@@ -314,12 +315,23 @@ section whose enable bit in the committed configuration is 0 never joins.
 When a frame opens, every joined section that has not finished its current
 line is blanked. The pairs of a blanked section are accepted and dropped.
 
+A section that rejoins may lag the sections already joined by up to the
+alignment limit, and the readout must not read line F or F+1 without it. So
+when the slots of lines F and F+1 of the open frame are opened, every enabled
+section in the LOCKED or ACTIVE state that is not joined is pending in them. A
+section reaches its frame start only from one of those states, so a section
+that was neither when line F opened cannot belong to that frame. A pending
+section that joins writes its part as usual. One that has not joined when a
+section starts line F+2 is blanked in those two lines, like any late section,
+and a pending section that is lost is blanked at once. In later lines a
+section that is not joined is blank from the start.
+
 Alignment limits
 ----------------
 
 When a joined section starts line L+2 while another joined section has not
 finished line L, the late section is blanked and rejoins at its next frame
-start. The leaders never wait, and line L is read out before its slot is
+start. A section that has not yet started line L has not finished it either. The leaders never wait, and line L is read out before its slot is
 needed again. The largest skew between sections is therefore 2H - A cycles,
 for a line period of H cycles and an active line of A = W/2 cycles (about 430
 cycles at H = 375 and A = 320). When a section is lost (its state leaves
@@ -350,6 +362,43 @@ to line up with the bank read registers, and the path from the read registers
 through the crossbar to the output register is one cycle. From the read
 address register to the pins the latency is three cycles plus clock to
 output.
+
+Protocol model
+--------------
+
+The slot protocol above was model-checked before its RTL with a Murphi model
+(model/murphi/line_slots.m, run by ``make model``). The model has two sections
+(the smallest size at which writers collide), three slots and line indices
+modulo 6. Its rules are a section reaching LOCKED, a section lost, a frame
+start, a line start, a line finished and a line read. It checks that no
+section writes a slot that holds another line or a closed region, that a line
+is read only with every region finished or blank and each written region
+holding that line's pixels, that lines are read in order, that line L is
+complete whenever line L+2 starts, and that the readout is idle with no
+section joined. It reports how often a rejoin, a frame opened in vertical
+blanking, a late section's blanking and a line with a blank region occur, so
+a rule that never fires is seen. A run with three sections is also clean
+(130,844 states).
+
+The first runs found four faults in the earlier rules, each now fixed above
+and each a bench and model test:
+
+- a section that reached LOCKED after line F opened could still join F, and
+  then write a region already marked blank;
+- a pending section that was lost kept its regions pending, and a later join
+  wrote a blank region of line F+1;
+- the L+2 rule looked only at sections still writing line L, so a section
+  that had finished line F but not started F+1 was never blanked, and line
+  F+1 stayed open;
+- candidates were pending in line F+2 as well, which nothing ever resolved.
+
+The model leaves out the widths, the byte mode, the enable bits and all
+timing. Vertical blanking is a free choice, allowed when every joined section
+is idle and the readout has read every line, which the source rules guarantee.
+The line start of a section waits until its slot is free, which the source's
+minimum line period guarantees in the RTL (the model checks the cause, that
+line L is complete when L+2 starts). There is no pipeline model, because the
+plan states no pipeline that reads the slot state and writes it back later.
 
 Configuration
 =============

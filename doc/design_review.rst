@@ -1,0 +1,160 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults that they could show. A second reading of the plan and the
+requirements added cases S1 to S4, which were found on paper and are held to
+the same standard. Every fix below is in the specification and plan.
+
+The last column names the bench run (``+test=NAME``), model test or layout run
+that covers each row. Its status is kept in the table of results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One rotation per section. At a 375-cycle line period section 0 starts
+       line L+1 about 50 cycles into the readout of line L and overwrites r,
+       so the rest of L is read two pixels off. A period that is a multiple
+       of 8 hides it.
+     - serious
+     - Rotation kept per section and per line slot (12 registers).
+     - bench ``rotation``, model ``test_rotation_per_slot``
+   * - R2
+     - Each lane's elastic buffer slips on its own. At 100 ppm, lanes slip at
+       different lines, and a deskew set once in training then pairs half of
+       one pixel with half of the next.
+     - serious
+     - Deskew re-aligns on every line marker.
+     - bench ``ppm``, model ``test_deskew_every_marker``
+   * - R3
+     - The first outlines gave 61.7% in the partition and about 54% at the
+       top, over the starting utilizations.
+     - serious
+     - Outlines redone from the first synthesis.
+     - floorplan check on the placed design of both levels
+   * - R4
+     - Three-byte mode at a 120 MHz lane clock brings 2.67 pixels per cycle
+       into a two-pixel path.
+     - serious
+     - Three-byte mode at 1.8 Gb/s (90 MHz), a valid flag on the elastic
+       buffer read side and a pre-filled pair FIFO.
+     - bench ``three_byte``, model ``test_three_byte_rate``
+   * - R5
+     - The overflow rule blanked the leading section, and three slots hold
+       only about 1.3 lines of skew.
+     - serious
+     - The late section is blanked when another starts line L+2. The limit
+       is 2H - A cycles.
+     - bench ``skew``, model ``test_skew_limit``
+   * - R6
+     - With every section lost, each line counts as written and the readout
+       streams zero lines without flags.
+     - serious
+     - With no section joined the readout stops and clears its index. The
+       first section at a frame start opens it.
+     - bench ``all_lost``, model ``test_all_lost``
+   * - R7
+     - Reset synchronizers are scan flops, so in shift each 0 that leaves
+       their last stage clears the domain.
+     - serious
+     - Raw reset passed through in test mode. The reset crossing entries are
+       limited to the functional mode.
+     - scan shift simulation of every chain at both levels, crossings check
+       in both modes
+   * - R8
+     - Configuration applied at each section's own frame start lets a
+       leading section read a 640-pixel region as 512 for a frame.
+     - moderate
+     - Values committed once and applied by every section and the readout at
+       the same frame.
+     - bench ``config_frame``, model ``test_commit_same_frame``
+   * - R9
+     - 40 um gaps between SRAM columns give about 300 vertical tracks for
+       about 700 nets a row.
+     - moderate
+     - About 120 um between columns.
+     - global route of the top with no overflow, congestion map kept
+   * - R10
+     - An early tap of the SRAM clocks with a partition branch balanced to
+       boundary-register latency gives 0.73 ns of skew against 0.7 ns.
+     - moderate
+     - No early tap. Each partition branch is balanced to the partition's
+       mean sink latency.
+     - the insertion delay and skew report over both levels at both corners
+   * - R11
+     - A crossbar select from the rotation alone picks bank 0 for octet 1
+       when r is 0.
+     - minor
+     - Select ``((8k + r) mod 16) / 2``, delayed to the read registers.
+     - bench ``rotation`` (width not a multiple of 16), model
+       ``test_crossbar_select``
+   * - R12
+     - A Gray pointer bound of 8.0 ns plus 0.5 ns of lane skew exceeds the
+       period, so a sample can mix two increments.
+     - minor
+     - 4.0 ns on Gray pointer bits, 6.0 ns elsewhere.
+     - sign-off crossings and constrained checks
+   * - R13
+     - The SRAM figures were best-case entries. At real slew and load the
+       read leaves 0.77 ns, and input hold is 0.97 to 1.04 ns at slow.
+     - minor
+     - Figures corrected, about 0.8 ns of hold delay per input at slow.
+     - routed timing of the bank paths at both corners
+   * - S1
+     - A section that rejoins out of frame phase either opens a new frame
+       and blanks the healthy sections, or, leading by 50 cycles, takes the
+       old frame's numbering and is blanked in every frame.
+     - serious
+     - A section opens a frame only when no section is joined or all joined
+       sections are in vertical blanking. Otherwise it joins only a frame
+       still on line 0 or 1, and is pending in those lines until it joins.
+     - bench ``rejoin``, model ``test_rejoin_out_of_phase``,
+       ``test_rejoin_leading``
+   * - S2
+     - A line left unfinished at a frame's end is never followed by line
+       L+2, so the readout waits for it while new lines overwrite the slots.
+     - serious
+     - Opening a frame blanks every section with an unfinished line, and the
+       line index counts on across frames.
+     - bench ``frame_end``, model ``test_unfinished_line_at_frame_end``
+   * - S3
+     - Dropping fill words on the read side frees no entry, or needs a step
+       of two in the Gray pointer, which a sample can mix.
+     - serious
+     - Fill words are dropped on the write side while the buffer is more
+       than half full, so both pointers step by at most one.
+     - bench ``ppm``, model ``test_fill_drop_write_side``
+   * - S4
+     - The leading section packs its first pixels before the top commits a
+       new lane map and byte mode, so it uses the old ones.
+     - moderate
+     - Pending values are frozen at line 2 of a frame, or at once while no
+       section is locked, and each section applies them at its next frame
+       start.
+     - bench ``config_frame``, model ``test_commit_same_frame``
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - status
+   * - R1 to R8, R11, S1 to S4
+     - bench and model tests not yet run
+   * - R3
+     - floorplan check not yet run
+   * - R7
+     - scan shift simulation not yet written
+   * - R9, R10, R12, R13
+     - need a routed top level; not yet run
