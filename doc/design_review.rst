@@ -130,8 +130,9 @@ that covers each row. Its status is kept in the table of results below.
      - Dropping fill words on the read side frees no entry, or needs a step
        of two in the Gray pointer, which a sample can mix.
      - serious
-     - Fill words are dropped on the write side while the buffer is more
-       than half full, so both pointers step by at most one.
+     - Fill words are dropped on the write side while its view of the
+       occupancy is above five of eight entries (the pointer round trip
+       alone reads four or five), so both pointers step by at most one.
      - bench ``ppm``, model ``test_fill_drop_write_side``
    * - S4
      - The leading section packs its first pixels before the top commits a

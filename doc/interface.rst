@@ -87,7 +87,7 @@ Top ports
      - scan clock (25 MHz), shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 18 each
+     - 19 each
      - ``scan_clk``
      - west
      - scan chains
@@ -245,9 +245,9 @@ Where events meet
 - A read returns the value that the register holds in the cycle in which the
   header word is taken. A count or status change in that same cycle is not
   seen by that read.
-- A write that clears ``ERRORSs`` in the same cycle as an error pixel leaves
-  the count at 1, not 0. The clear happens in the cycle in which the data word
-  is taken.
+- A write that clears ``ERRORSs`` in the same cycle as error pixels are
+  written leaves the count at the number of those pixels (1 or 2), not 0. The
+  clear happens in the cycle in which the data word is taken.
 - A write to ``CTRL``, ``WIDTH`` or ``LANE_MAP_*`` takes effect only through
   the committed set, at the first or the second frame start after it, as the
   specification says. Two writes before a freeze leave only the second.

@@ -95,6 +95,7 @@ alignment limits below rely on:
 - the line period H, from marker to marker, is at least W/2 + 16 words;
 - vertical blanking, from the end of a frame's last line to the next FRAME
   marker, lasts at least three line periods;
+- a frame has at least three lines;
 - the lanes of a section are skewed by at most DESKEW_DEPTH - 4 words.
 
 Lane path
@@ -142,12 +143,20 @@ synchronizer. Clock compensation works on the write side alone, so both
 pointers advance by at most one per cycle:
 
 - the write side writes every decoded word of a locked lane, except a FILL
-  word while its view of the occupancy is more than four (the word is
+  word while its view of the occupancy is more than five (the word is
   dropped);
 - the read side reads one entry in every cycle in which its view of the
   occupancy is not zero, and marks the word valid;
 - a write while the write side's view of the occupancy is eight is an
   overflow. The word is lost and the section is declared lost.
+
+The write side's view includes the pointer round trip through the two
+synchronizers, so in steady running at equal clocks it reads four or five
+entries, and five when the two clocks' edges line up. A limit of four made a
+lane in that phase drop about one FILL word in ten during vertical blanking,
+which overflowed the deskew of the other lanes. At more than five a word is
+dropped only when the lane clock is really faster, and three entries remain
+before overflow.
 
 In three-byte mode the lanes run at 90 MHz, so the read side finds the
 buffer empty about one cycle in four. The valid flag carries that gap
@@ -350,8 +359,8 @@ zero, and so does a pixel whose ``err`` or ``pad`` flag is set.
 ``pix_valid`` is high for every beat of a line, with ``pix_line`` on its first
 beat and ``pix_frame`` also on the first beat of a frame's line 0. Lines that
 are ready follow each other without a gap. ``pix_data`` is zero while
-``pix_valid`` is low. When no section is joined, the readout stops, drops any
-unread line and restarts its index at 0.
+``pix_valid`` is low. When no section is joined, the readout finishes the line
+that it is sending, drops every unread line and restarts its index at 0.
 
 Crossbar
 --------
@@ -406,12 +415,19 @@ Configuration
 The configuration port, the packet format and the registers are given in the
 interface specification. New width, byte mode, lane map and section enable
 values are written into pending registers. They are frozen into the committed
-set when the first joined section starts line 2 of a frame, or at once while
-no section is joined. Each section applies the committed set at its own next
-frame start, and the top records the set with the frame it opens, for its
-write and readout of that frame's lines. A leading section therefore packs a
-new frame's first pixels with the new values, and every section and the
-readout switch at the same frame.
+set when any section in the ACTIVE state starts line 2 of its frame (the top
+counts each section's line starts from its frame start, joined or not), or at
+once while no section is in the LOCKED or ACTIVE state. No section can latch
+at a FRAME marker at a freeze, since a section that reaches its frame start
+two lines behind another is not joined to that frame.
+
+Each section applies the committed set at its own next frame start. The top
+records the set with the frame that it opens, and each line slot keeps the
+width of its line's frame for the write arbiter and the readout. A leading
+section therefore packs a new frame's first pixels with the new values, and
+every section and the readout switch at the same frame. A value written while
+frames run takes effect at the first or the second frame start after the
+write.
 
 Resets
 ======
@@ -482,8 +498,8 @@ synchronizer's first stage. The scan ports stand in the RTL at both levels,
 with their outputs tied low until the chains are stitched:
 
 - ``rx_section`` has four chains, ``scan_in[3:0]`` and ``scan_out[3:0]``;
-- ``rizhao_rx`` has 18, chains 4s to 4s+3 through section s and chains 16 and
-  17 through the top's own flops.
+- ``rizhao_rx`` has 19, chains 4s to 4s+3 through section s and chains 16
+  to 18 through the top's own flops.
 
 The chain count aims at about 1,000 flops a chain and is fixed from the first
 synthesis.
