@@ -1,0 +1,59 @@
+# CLOCKS
+create_clock -name core_clk -period 8.333 [get_ports core_clk]
+for {set lane 0} {$lane < 16} {incr lane} {
+    create_clock -name lane_clk_$lane -period 8.333 [get_ports lane_clk_$lane]
+}
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+# Functional mode: the core clock mux passes core_clk, the reset
+# synchronizers drive their domains and the clock gates follow their enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 [get_ports {core_clk scan_clk lane_clk_*}]
+set_driving_cell -lib_cell sg13g2_buf_2 [get_ports {lane_data_* lane_rst_n_* rst_n scan_en test_mode scan_in cfg_in_data cfg_in_valid cfg_out_ready}]
+set_load 0.010 [get_ports lane_data_*]
+set_load 0.020 [all_outputs]
+
+# LANE INTERFACE
+# Center-aligned SDR words, 2.2 ns setup and hold at the pins, timed against
+# each lane's own clock pin.
+for {set lane 0} {$lane < 16} {incr lane} {
+    set_input_delay -clock lane_clk_$lane -max 6.133 [get_ports lane_data_$lane]
+    set_input_delay -clock lane_clk_$lane -min 2.2 [get_ports lane_data_$lane]
+}
+
+# CORE INTERFACE
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set_output_delay {*}$core -max 3.75 [get_ports {pix_data pix_valid pix_line pix_frame}]
+set_output_delay {*}$core -min 0.0 [get_ports {pix_data pix_valid pix_line pix_frame}]
+set_output_delay {*}$core -max 3.3 [get_ports sec_lock]
+set_output_delay {*}$core -min 0.0 [get_ports sec_lock]
+set_input_delay {*}$core -max 3.3 [get_ports {cfg_in_data cfg_in_valid cfg_out_ready}]
+set_input_delay {*}$core -min 0.0 [get_ports {cfg_in_data cfg_in_valid cfg_out_ready}]
+set_output_delay {*}$core -max 3.3 [get_ports {cfg_in_ready cfg_out_data cfg_out_valid}]
+set_output_delay {*}$core -min 0.0 [get_ports {cfg_in_ready cfg_out_data cfg_out_valid}]
+
+# SCAN PINS
+# With scan_en low the chain ends carry only the last flop of each chain, so
+# the scan pins take the budget of the other west-edge pins on core_clk.
+set_input_delay {*}$core -max 3.3 [get_ports scan_in]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in]
+set_output_delay {*}$core -max 3.3 [get_ports scan_out]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out]
+
+# ASYNCHRONOUS RESETS
+# rst_n and lane_rst_n_* assert at any time and are released through the
+# reset synchronizers of each domain, here and in the sections.
+set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n lane_rst_n_*}]
+set_false_path -hold -from [get_ports {rst_n lane_rst_n_*}]
