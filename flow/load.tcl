@@ -1,0 +1,53 @@
+set design $::env(DESIGN)
+set layout_dir $::env(LAYOUT_DIR)
+set flow_dir [file dirname [info script]]
+source $flow_dir/$design/settings.tcl
+
+set_thread_count 4
+
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $sram_cells {
+    read_lef $sram_dir/lef/$macro.lef
+    read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+}
+foreach lef $block_lefs {
+    read_lef $lef
+}
+foreach lib $block_libs {
+    read_liberty $lib
+}
+
+# DESIGN
+# Stages are numbered in the order that the level's settings give, and each
+# one starts from the database of the stage before it.
+set stage_index [lsearch -exact $stages $stage]
+if {$stage_index < 0} {
+    error "stage $stage is not a stage of $design"
+}
+proc stage_file {index} {
+    global layout_dir stages
+    return $layout_dir/[expr {$index + 1}]_[lindex $stages $index]
+}
+if {$stage_index == 0} {
+    read_verilog $::env(NETLIST)
+    link_design $design
+} else {
+    read_db [stage_file [expr {$stage_index - 1}]].odb
+}
+
+# CONSTRAINTS
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc save_stage {} {
+    global stage_index
+    write_db [stage_file $stage_index].odb
+    write_def [stage_file $stage_index].def
+}

@@ -1,0 +1,84 @@
+# PARTITIONS
+# The four sections sit in a row on the south edge of the core, section 0
+# at the west end, so that every lane's pins face its own PHY.
+set partitions [instances_of "^$partition_cell\$"]
+if {[llength $partitions] != 4} {
+    error "expected 4 partitions, found [llength $partitions]"
+}
+set master [[lindex $partitions 0] getMaster]
+set partition_width [expr {double([$master getWidth]) / $dbu}]
+set partition_height [expr {double([$master getHeight]) / $dbu}]
+set row_width [expr {4 * $partition_width + 3 * $partition_channel}]
+if {$row_width > $core_right - $core_left} {
+    error "the partitions need $row_width um of a [expr {$core_right - $core_left}] um core"
+}
+set x [snap [expr {($core_left + $core_right - $row_width) / 2}] 0.48]
+set partition_left $x
+foreach inst $partitions {
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0 -exact
+    set_halo $inst $partition_halo
+    set x [expr {$x + $partition_width + $partition_channel}]
+}
+set partition_top [expr {$core_bottom + $partition_height}]
+
+# Nothing is placed in the channels between partitions, which carry only
+# the top's wires to their pins.
+for {set index 1} {$index < 4} {incr index} {
+    set left [expr {$partition_left + $index * $partition_width + ($index - 1) * $partition_channel}]
+    create_blockage -region [list $left $core_bottom [expr {$left + $partition_channel}] $partition_top]
+}
+
+# LINE BUFFER
+# Bank b sits in row b / 4 from the south and column b % 4 from the west,
+# so that the two banks of a write pair are neighbours. Rows 0 and 1 face
+# each other with their pin edges across the first logic channel, rows 2
+# and 3 across the second. The array is centred between the partitions and
+# the north edge.
+set srams [instances_of {^RM_IHPSG13_2P_512x32}]
+if {[llength $srams] != 16} {
+    error "expected 16 SRAMs, found [llength $srams]"
+}
+set master [[lindex $srams 0] getMaster]
+set sram_width [expr {double([$master getWidth]) / $dbu}]
+set sram_height [expr {double([$master getHeight]) / $dbu}]
+set array_width [expr {4 * $sram_width + 3 * $sram_column_gap}]
+set array_height [expr {4 * $sram_height + 2 * $sram_logic_channel + $sram_back_gap}]
+set free_height [expr {$core_top - $partition_top - $array_height}]
+if {$array_width > $core_right - $core_left || $free_height < 0} {
+    error "the SRAM array ($array_width x $array_height um) does not fit the core"
+}
+set array_left [snap [expr {($core_left + $core_right - $array_width) / 2}] 0.48]
+set array_bottom [snap [expr {$partition_top + $free_height / 2}] 3.78]
+
+set row_bottom [list $array_bottom \
+    [expr {$array_bottom + $sram_height + $sram_logic_channel}] \
+    [expr {$array_bottom + 2 * $sram_height + $sram_logic_channel + $sram_back_gap}] \
+    [expr {$array_bottom + 3 * $sram_height + 2 * $sram_logic_channel + $sram_back_gap}]]
+# The pins lie on the south edge in R0, so MX turns them north.
+set row_orientation {MX R0 MX R0}
+
+foreach inst $srams {
+    regexp {u_bank(\d+)} [$inst getName] -> bank
+    set row [expr {$bank / 4}]
+    set column [expr {$bank % 4}]
+    set x [expr {$array_left + $column * ($sram_width + $sram_column_gap)}]
+    place_macro -macro_name [$inst getName] -location [list $x [lindex $row_bottom $row]] \
+        -orientation [lindex $row_orientation $row] -exact
+    set_halo $inst $sram_halo
+}
+
+# The gaps between columns carry every vertical wire of the array, so they
+# are kept clear of logic except for the repair buffers on those wires.
+set array_top [expr {$array_bottom + $array_height}]
+for {set column 1} {$column < 4} {incr column} {
+    set left [expr {$array_left + $column * $sram_width + ($column - 1) * $sram_column_gap}]
+    create_blockage -region [list $left $array_bottom [expr {$left + $sram_column_gap}] $array_top] -soft
+}
+
+# Rows 1 and 2 stand back to back with no pins between them.
+set gap_bottom [expr {[lindex $row_bottom 1] + $sram_height}]
+create_blockage -region [list $array_left $gap_bottom [expr {$array_left + $array_width}] [lindex $row_bottom 2]]
+
+set row_cut_halo $sram_halo
+puts [format "macros: partitions from x %.2f at y %.2f, SRAM array %.2f x %.2f um at (%.2f, %.2f)" \
+    $partition_left $core_bottom $array_width $array_height $array_left $array_bottom]
