@@ -1,0 +1,181 @@
+# Scenario files: section programs, lane setup and events, run through the model.
+
+import json
+import random
+from pathlib import Path
+
+from model import link
+from model.receiver import Events, Faults, LaneSetup, Receiver, check_pixels, summary
+
+CORE_PERIOD = 8.333
+LANE_PERIOD = {link.FOUR_BYTE: 8.333, link.THREE_BYTE: 11.111}
+START_NS = 400.0
+RESET_NS = 100.0
+MAX_LANE_SKEW = 12
+
+
+class Scenario:
+    def __init__(self, data):
+        self.data = data
+        self.name = data["name"]
+        self.mode = data.get("mode", link.FOUR_BYTE)
+        self.cycles = data["cycles"]
+        rng = random.Random(data.get("seed", 1))
+        self.ppm = data.get("ppm", [0, 0, 0, 0])
+        nominal = data.get("lane_period_ns", LANE_PERIOD[self.mode])
+        self.section_period = [nominal / (1 + ppm * 1e-6) for ppm in self.ppm]
+
+        # Lanes share a few phases: each distinct edge time costs simulation time.
+        phase_count = data.get("phases", 16)
+        phases = [rng.uniform(0.0, 1.0) for _ in range(phase_count)]
+        self.lanes = []
+        skews = data.get("lane_skew")
+        for lane in range(16):
+            section = lane // 4
+            period = self.section_period[section]
+            phase = phases[(lane % 4 + section) % phase_count] * period
+            skew = skews[lane] if skews else rng.randint(0, MAX_LANE_SKEW)
+            offset = rng.randint(0, 19)
+            self.lanes.append(LaneSetup(period=period, first_edge=START_NS + phase,
+                                        skew=skew, offset=offset))
+        # section skew is set by frame offsets, lane skew measured from the earliest lane
+        for section in range(4):
+            group = self.lanes[4 * section:4 * section + 4]
+            least = min(setup.skew for setup in group)
+            for setup in group:
+                setup.skew -= least
+
+        self.frames = [[] for _ in range(4)]
+        self.frame_starts = []
+        self.section_starts = [[] for _ in range(4)]
+        self.expand_frames()
+        self.events = self.expand_events()
+
+    # PROGRAMS
+
+    def expand_frames(self):
+        data = self.data
+        base = data.get("start_word", 100)
+        skip = {tuple(entry) for entry in data.get("skip", [])}
+        truncate = {(entry[0], entry[1]): entry[2] for entry in data.get("truncate", [])}
+        for number, entry in enumerate(data["frames"]):
+            period = entry["period"]
+            lead = entry.get("lead", 2 if number == 0 else 0)
+            if number == 0:
+                base += lead * period
+            self.frame_starts.append(base)
+            offsets = entry.get("offsets", [0, 0, 0, 0])
+            maps = entry.get("maps", [0xE4] * 4)
+            for section in range(4):
+                self.section_starts[section].append(base + offsets[section])
+                if (number, section) in skip:
+                    continue
+                frame = link.Frame(start=base + offsets[section],
+                                   lines=truncate.get((number, section), entry["lines"]),
+                                   period=period, width=entry["width"],
+                                   tag=entry.get("tag", number) & 0xF,
+                                   lane_map=maps[section], lead=lead)
+                self.frames[section].append(frame)
+            base += (entry["lines"] + entry.get("blank", 3)) * period
+
+        for extra in data.get("extra_frames", []):
+            section = extra["section"]
+            start = self.frame_starts[extra["frame"]] + extra.get("shift", 0)
+            self.frames[section].append(link.Frame(
+                start=start, lines=extra["lines"], period=extra["period"], width=extra["width"],
+                tag=extra["tag"] & 0xF, lane_map=extra.get("map", 0xE4), lead=extra.get("lead", 0)))
+
+        for section, number, line, logical, word, symbol in data.get("errors", []):
+            self.frames[section][number].errors.append((line, logical, word, symbol))
+        for section, number, line, words in data.get("cuts", []):
+            self.frames[section][number].cuts[line] = words
+
+        for section in range(4):
+            self.frames[section].sort(key=lambda frame: frame.start)
+        self.check_source_rules()
+
+    def check_source_rules(self):
+        for section in range(4):
+            frames = self.frames[section]
+            for frame in frames:
+                assert frame.period >= frame.width // 2 + 16, "line period too short"
+            for before, after in zip(frames, frames[1:]):
+                last_end = (before.start + (before.lines - 1) * before.period + 1
+                            + link.data_words(self.mode, before.width))
+                if after.lead == 0:
+                    assert after.start - last_end >= 3 * before.period, \
+                        "%s: vertical blanking too short in section %d" % (self.name, section)
+                else:
+                    assert after.first_word() >= before.end_word(), "frames overlap"
+
+    def sources(self):
+        return [link.SectionSource(s, self.mode, self.frames[s]) for s in range(4)]
+
+    # EVENTS
+
+    def word_time(self, section, word):
+        return self.lanes[4 * section].first_edge + word * self.section_period[section]
+
+    def at_time(self, place):
+        """Time of a place given as ns, as a core cycle, or as a word of a section's frame."""
+        if "ns" in place:
+            return place["ns"]
+        if "cycle" in place:
+            return (place["cycle"] + 0.5) * CORE_PERIOD
+        section = place.get("section", 0)
+        period = self.data["frames"][place["frame"]]["period"]
+        word = (self.section_starts[section][place["frame"]] + place.get("line", 0) * period
+                + place.get("word", 0))
+        return self.word_time(section, word)
+
+    def expand_events(self):
+        events = Events()
+        events.rst.append((0.0, RESET_NS))
+        for lane in range(16):
+            events.lane_reset.append((lane, 0.0, RESET_NS))
+        for entry in self.data.get("events", []):
+            kind = entry["kind"]
+            start = self.at_time(entry["at"])
+            if kind == "lane_reset":
+                events.lane_reset.append((entry["lane"], start, start + entry.get("length_ns", 50.0)))
+            elif kind == "rst":
+                events.rst.append((start, start + entry.get("length_ns", 50.0)))
+            elif kind == "clock_stop":
+                end = self.at_time(entry["until"])
+                for lane in range(4 * entry["section"], 4 * entry["section"] + 4):
+                    events.clock_stop.append((lane, start, end))
+            elif kind == "burst":
+                period = self.section_period[entry["lane"] // 4]
+                events.burst.append((entry["lane"], start, start + entry["words"] * period))
+            elif kind == "config":
+                cycle = int(start / CORE_PERIOD)
+                events.config.append((cycle, entry["address"], entry["data"]))
+            else:
+                raise ValueError("unknown event " + kind)
+        for number, (address, data) in enumerate(self.data.get("setup", [])):
+            events.config.append((int(RESET_NS / CORE_PERIOD) + 8 + 4 * number, address, data))
+        events.config.sort()
+        return events
+
+    # RUNS
+
+    def receiver(self, faults=None, section_delay=(0, 0, 0, 0)):
+        return Receiver(self.sources(), self.lanes, CORE_PERIOD, faults, self.events, section_delay)
+
+    def run(self, faults=None, section_delay=(0, 0, 0, 0)):
+        receiver = self.receiver(faults, section_delay)
+        receiver.run(self.cycles)
+        return receiver
+
+
+def load(path):
+    with open(path) as handle:
+        return Scenario(json.load(handle))
+
+
+def cases_folder():
+    return Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def load_case(name):
+    return load(cases_folder() / (name + ".json"))

@@ -1,0 +1,208 @@
+# Section core path: lock controller, deskew, lane map, packer and pair FIFO.
+
+from dataclasses import dataclass, field
+
+from model import link
+from model.lane import is_train
+
+TRAINING, WORD_LOCK, DESKEW, LOCKED, ACTIVE, LOST = range(6)
+STATE_NAMES = ["TRAINING", "WORD_LOCK", "DESKEW", "LOCKED", "ACTIVE", "LOST"]
+
+DESKEW_DEPTH = 16
+PREFILL_PAIRS = 4
+LOST_CYCLES = 16
+
+
+@dataclass
+class Pair:
+    line: "PackedLine"
+    index: int
+    pixels: list            # two (value, err, pad)
+
+
+@dataclass
+class PackedLine:
+    frame: bool
+    width: int
+    mode: int
+    ident: tuple = None     # (tag, line) read from the first good pixel
+    pairs_in: int = 0
+    complete: bool = False
+    pixels: list = field(default_factory=list)
+
+
+class Section:
+    def __init__(self, index, faults):
+        self.index = index
+        self.faults = faults
+        self.reset()
+
+    def reset(self):
+        self.state = TRAINING
+        self.lost_timer = 0
+        self.delivered = [False] * 4
+        self.fifos = [[] for _ in range(4)]
+        self.aligning = True
+        self.line = None
+        self.pairs = []
+        self.latched = None
+        self.peak_pairs = 0
+        self.loss_reason = None
+
+    @property
+    def sec_lock(self):
+        return self.state in (WORD_LOCK, DESKEW, LOCKED, ACTIVE)
+
+    def lose(self, reason):
+        if self.state in (TRAINING, LOST):
+            return
+        self.state = LOST
+        self.loss_reason = reason
+        self.lost_timer = LOST_CYCLES
+        self.fifos = [[] for _ in range(4)]
+        self.aligning = True
+        self.line = None
+        self.pairs = []
+
+    # LOCK CONTROLLER
+
+    def step_state(self, lane_locked):
+        if self.state == LOST:
+            self.lost_timer -= 1
+            if self.lost_timer <= 0:
+                self.state = TRAINING
+                self.delivered = [False] * 4
+            return
+        if self.state not in (TRAINING, LOST) and not all(lane_locked):
+            self.lose("word lock")
+            return
+        if self.state == TRAINING and all(lane_locked):
+            self.state = WORD_LOCK
+            self.delivered = [False] * 4
+        elif self.state == WORD_LOCK and all(self.delivered):
+            self.state = DESKEW
+
+    # DESKEW
+
+    def push(self, lane, word):
+        if self.state == LOST:
+            return
+        if self.state == WORD_LOCK and not is_train(word):
+            self.delivered[lane] = True
+        if len(self.fifos[lane]) >= DESKEW_DEPTH:
+            self.lose("deskew overflow")
+            return
+        self.fifos[lane].append(word)
+
+    def deskew(self):
+        """One cycle of deskew; returns (kind, physical words) or None."""
+        heads = [fifo[0] if fifo else None for fifo in self.fifos]
+        markers = [head is not None and link.is_marker(head) for head in heads]
+        if any(markers) and not self.faults.align_once:
+            self.aligning = True
+        if self.aligning:
+            if all(markers):
+                for fifo in self.fifos:
+                    fifo.pop(0)
+                self.aligning = False
+                return self.marker_kind(heads), heads
+            for lane, fifo in enumerate(self.fifos):
+                if fifo and not markers[lane]:
+                    fifo.pop(0)
+            return None
+        if all(head is not None for head in heads):
+            for fifo in self.fifos:
+                fifo.pop(0)
+            if any(markers):
+                return self.marker_kind(heads), heads
+            return "data", heads
+        return None
+
+    def marker_kind(self, heads):
+        if any(head is not None and link.is_frame_marker(head) for head in heads):
+            return "frame"
+        return "line"
+
+    # PACKER
+
+    def start_line(self, frame, committed):
+        if frame:
+            width, mode, maps = committed
+            self.latched = (width, mode, (maps >> (8 * self.index)) & 0xFF)
+        width, mode, lane_map = self.latched
+        self.line = PackedLine(frame=frame, width=width, mode=mode)
+        self.line_map = lane_map
+        self.words_in = 0
+        self.bytes = [[] for _ in range(4)]
+        self.pixel_done = [False] * width
+
+    def finish_pixels(self, pad):
+        """Complete pixels whose bytes are all in; with `pad`, pad the rest."""
+        line = self.line
+        per_pixel = 4 if line.mode == link.FOUR_BYTE else 3
+        while line.pairs_in < line.width // 2:
+            pair = []
+            for position in (2 * line.pairs_in, 2 * line.pairs_in + 1):
+                logical = position % 4
+                start = (position // 4) * per_pixel
+                stream = self.bytes[logical]
+                if start + per_pixel <= len(stream):
+                    chunk = stream[start:start + per_pixel]
+                    value = link.pixel_from_bytes(line.mode, [entry[0] for entry in chunk])
+                    err = any(entry[1] for entry in chunk)
+                    pair.append((value, err, False))
+                elif pad:
+                    pair.append((0, False, True))
+                else:
+                    return
+            self.pairs.append(Pair(line, line.pairs_in, pair))
+            line.pixels.extend(pair)
+            line.pairs_in += 1
+        line.complete = True
+
+    def pack(self, kind, words, committed):
+        if kind in ("line", "frame"):
+            if self.line is not None and not self.line.complete:
+                self.finish_pixels(pad=True)
+            self.line = None
+            if self.state == DESKEW:
+                self.state = LOCKED
+                return
+            if self.state == LOCKED and kind == "frame":
+                self.state = ACTIVE
+            if self.state == ACTIVE:
+                self.start_line(kind == "frame", committed)
+            return
+        if self.line is None or self.line.complete:
+            return
+        needed = link.data_words(self.line.mode, self.line.width)
+        if self.words_in >= needed:
+            return
+        for logical in range(4):
+            physical = (self.line_map >> (2 * logical)) & 3
+            for byte, k, error in words[physical]:
+                self.bytes[logical].append((byte, error or k))
+        self.words_in += 1
+        self.finish_pixels(pad=False)
+
+    # PAIR FIFO TOWARDS THE TOP
+
+    def step_core(self, committed):
+        result = self.deskew()
+        if result is not None:
+            kind, words = result
+            self.pack(kind, words, committed)
+        self.peak_pairs = max(self.peak_pairs, len(self.pairs))
+
+    def offered(self):
+        if self.state != ACTIVE or not self.pairs:
+            return None
+        head = self.pairs[0]
+        if head.index == 0:
+            waiting = sum(1 for pair in self.pairs if pair.line is head.line)
+            if waiting < PREFILL_PAIRS and not head.line.complete:
+                return None
+        return head
+
+    def take(self):
+        return self.pairs.pop(0)

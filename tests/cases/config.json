@@ -1,0 +1,166 @@
+{
+  "name": "config",
+  "bench": true,
+  "cycles": 5200,
+  "seed": 19,
+  "setup": [
+    [
+      2,
+      128
+    ]
+  ],
+  "frames": [
+    {
+      "lines": 4,
+      "period": 100,
+      "width": 128,
+      "offsets": [
+        0,
+        4,
+        8,
+        2
+      ]
+    },
+    {
+      "lines": 4,
+      "period": 100,
+      "width": 128,
+      "offsets": [
+        0,
+        4,
+        8,
+        2
+      ]
+    },
+    {
+      "lines": 4,
+      "period": 100,
+      "width": 128,
+      "offsets": [
+        0,
+        4,
+        8,
+        2
+      ]
+    },
+    {
+      "lines": 4,
+      "period": 100,
+      "width": 128,
+      "offsets": [
+        0,
+        4,
+        8,
+        2
+      ]
+    },
+    {
+      "lines": 4,
+      "period": 100,
+      "width": 128,
+      "offsets": [
+        0,
+        4,
+        8,
+        2
+      ]
+    },
+    {
+      "lines": 4,
+      "period": 100,
+      "width": 128,
+      "offsets": [
+        0,
+        4,
+        8,
+        2
+      ]
+    },
+    {
+      "lines": 4,
+      "period": 100,
+      "width": 128,
+      "offsets": [
+        0,
+        4,
+        8,
+        2
+      ]
+    }
+  ],
+  "errors": [
+    [
+      1,
+      1,
+      1,
+      0,
+      3,
+      0
+    ],
+    [
+      1,
+      1,
+      1,
+      2,
+      10,
+      1
+    ],
+    [
+      1,
+      1,
+      1,
+      3,
+      40,
+      0
+    ],
+    [
+      3,
+      2,
+      2,
+      1,
+      7,
+      1
+    ],
+    [
+      3,
+      2,
+      2,
+      1,
+      50,
+      0
+    ]
+  ],
+  "cuts": [
+    [
+      0,
+      1,
+      2,
+      60
+    ]
+  ],
+  "events": [
+    {
+      "kind": "config",
+      "at": {
+        "section": 0,
+        "frame": 2,
+        "line": 3,
+        "word": 20
+      },
+      "address": 1,
+      "data": 176
+    },
+    {
+      "kind": "config",
+      "at": {
+        "section": 0,
+        "frame": 4,
+        "line": 3,
+        "word": 20
+      },
+      "address": 1,
+      "data": 240
+    }
+  ],
+  "phases": 4
+}

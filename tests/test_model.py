@@ -1,0 +1,337 @@
+from functools import lru_cache
+
+import pytest
+
+from model import code8b10b as code
+from model import link
+from model.config import PacketDecoder, Registers
+from model.lane import LaneReceiver
+from model.receiver import Faults, check_pixels, summary
+from model.resets import ResetSynchronizer
+from model.scenario import load_case
+from model.section import ACTIVE
+
+
+@lru_cache(maxsize=None)
+def run_case(name, faults=None):
+    return load_case(name).run(faults=faults)
+
+
+def masks(receiver):
+    return [sum(1 << s for s in range(4) if regions[s] is not None)
+            for frame_start, width, regions in summary(receiver.top.output)]
+
+
+def masks_of(record):
+    return sum(1 << s for s in range(4) if record[2][s] is not None)
+
+
+def frame_of(record):
+    regions = [region for region in record[2] if region is not None]
+    return regions[0][0] if regions else None
+
+
+def lines_by_frame(receiver):
+    result = {}
+    for record in summary(receiver.top.output):
+        result.setdefault(frame_of(record), []).append(record)
+    return result
+
+
+# 8B/10B AND LANE
+
+def test_code_tables_are_balanced_and_invert():
+    for (byte, k, rd), (value, rd_out) in code.ENCODE.items():
+        ones = code.ones(value)
+        assert ones in (4, 5, 6)
+        if ones == 6:
+            assert rd < 0 and rd_out > 0
+        if ones == 4:
+            assert rd > 0 and rd_out < 0
+        assert code.decode(value, rd) == (byte, k, False, rd_out)
+
+
+def test_known_code_points():
+    assert code.encode(code.K28_5, True, -1)[0] == code.COMMA_MINUS
+    assert code.encode(code.K28_5, True, 1)[0] == code.COMMA_PLUS
+    assert format(code.encode(0x00, False, -1)[0], "010b")[::-1] == "1001110100"
+    assert format(code.encode(code.D21_5, False, -1)[0], "010b")[::-1] == "1010101010"
+
+
+def test_comma_only_in_its_own_symbols():
+    stream = []
+    rd = -1
+    for byte in range(256):
+        value, rd = code.encode(byte, False, rd)
+        stream.append(value)
+    bits = 0
+    for index, value in enumerate(stream):
+        bits |= value << (10 * index)
+    for offset in range(10 * len(stream) - 10):
+        assert not code.is_comma((bits >> offset) & 0x3FF)
+
+
+def test_symbol_errors_are_flagged():
+    assert code.decode(code.error_code(-1), -1)[2:] == (True, -1)
+    assert code.decode(code.error_code(1), 1)[2:] == (True, 1)
+    plus_form, _ = code.encode(0x00, False, 1)
+    byte, k, error, rd = code.decode(plus_form, -1)
+    assert (byte, error) == (0x00, True)
+
+
+@pytest.mark.parametrize("offset", range(20))
+def test_comma_alignment_at_every_bit_offset(offset):
+    transmitter = link.LaneTransmitter(offset)
+    receiver = LaneReceiver()
+    words = [link.TRAIN] * 8 + [link.FILL, link.LINE, ((0x12, False), (0x34, False))]
+    decoded = []
+    for word in words + [link.FILL, link.FILL]:
+        captured = transmitter.capture(word)
+        if captured is not None:
+            result = receiver.capture(captured)
+            if result is not None:
+                decoded.append(tuple((byte, k) for byte, k, error in result))
+    assert receiver.locked
+    expected = [link.FILL, link.LINE, ((0x12, False), (0x34, False))]
+    assert any(decoded[n:n + 3] == expected for n in range(len(decoded)))
+
+
+def test_word_lock_lost_after_four_bad_words():
+    transmitter = link.LaneTransmitter(7)
+    receiver = LaneReceiver()
+    for _ in range(8):
+        receiver.capture(transmitter.capture(link.TRAIN) or 0)
+    assert receiver.locked
+    bad = (("error", False), ("error", False))
+    for count in range(3):
+        receiver.capture(transmitter.capture(bad))
+    assert receiver.locked
+    receiver.capture(transmitter.capture(bad))
+    receiver.capture(transmitter.capture(bad))
+    assert not receiver.locked
+
+
+# CONFIGURATION
+
+def test_register_reset_values_and_refusals():
+    registers = Registers()
+    assert [registers.read(a) for a in (0, 1, 2, 3, 4, 8, 9, 10, 12)] == \
+        [0x5258, 0x00F0, 0x0280, 0xE4E4, 0xE4E4, 0, 0, 0, 0]
+    for address in (0x00, 0x05, 0x08, 0x09, 0x0A, 0x10, 0xFF):
+        assert registers.write(address, 0x1234) == 1
+    for value in (0, 56, 63, 100, 648, 0x8280):
+        assert registers.write(2, value) == 1
+    assert registers.read(2) == 0x0280
+    assert registers.write(2, 64) == 0 and registers.write(2, 640) == 0
+    assert registers.write(1, 0xFFFF) == 0 and registers.read(1) == 0x00F1
+    assert registers.committed_set() == (640, 0, 0xE4E4E4E4)
+
+
+def test_two_writes_before_a_freeze_leave_the_second():
+    registers = Registers()
+    registers.write(2, 320)
+    registers.write(2, 192)
+    registers.commit()
+    assert registers.committed_set()[0] == 192
+
+
+def test_errors_count_saturates_and_clears():
+    registers = Registers()
+    for _ in range(0x10005):
+        registers.count_error(2)
+    assert registers.read(0x0E) == 0xFFFF
+    assert registers.write(0x0E, 0x5555) == 0
+    assert registers.read(0x0E) == 0
+
+
+def test_packet_decoder_answers_each_request_once():
+    decoder = PacketDecoder(Registers())
+    assert decoder.word(0x7F00) == 0x5258           # header bits 14:8 are ignored
+    assert decoder.word(0x8002) is None
+    assert decoder.word(200) == 0
+    assert decoder.word(0x0002) == 200
+    assert decoder.word(0xFF02) is None
+    assert decoder.word(7) == 1
+
+
+# REVIEW FINDINGS
+
+# R1
+def test_rotation_per_slot():
+    assert check_pixels(run_case("rotation").top.output) == []
+    faulty = run_case("rotation", Faults(rotation_per_section=True))
+    assert check_pixels(faulty.top.output)
+
+
+# R2
+def test_deskew_every_marker():
+    receiver = run_case("r2_drift")
+    assert sum(buffer.dropped for buffer in receiver.buffers) > 10
+    assert check_pixels(receiver.top.output) == []
+    assert all(mask == 0xF for mask in masks(receiver))
+    assert check_pixels(run_case("r2_drift", Faults(align_once=True)).top.output)
+
+
+# R3
+def test_partition_outline():
+    cell_area = 380_000.0           # um2 of cells per partition, first estimate
+    limit = 0.58
+    assert cell_area / (1_100 * 560) > limit
+    assert cell_area / (1_100 * 620) <= limit
+
+
+# R4
+def test_three_byte_rate():
+    receiver = run_case("r4_three_byte")
+    assert check_pixels(receiver.top.output) == []
+    assert [line.width for line in receiver.top.output] == [640, 640]
+    assert max(section.peak_pairs for section in receiver.sections) <= 16
+    fast = run_case("r4_fast_lanes")
+    assert max(section.peak_pairs for section in fast.sections) > 16
+
+
+# R5
+def test_skew_limit():
+    frames = lines_by_frame(run_case("skew"))
+    # frame 1: section 2 at the limit, frame 2: just past it, frame 3: section 0 past it
+    assert [record[2][2] is not None for record in frames[1]] == [True] * 4
+    assert all(record[2][2] is None for record in frames[2])
+    assert all(record[2][s] is not None for record in frames[2] for s in (0, 1, 3))
+    assert all(record[2][0] is None for record in frames[3])
+    assert all(record[2][s] is not None for record in frames[3] for s in (1, 2, 3))
+
+
+# R6
+def test_all_lost():
+    receiver = run_case("all_lost")
+    output = receiver.top.output
+    restart = [n for n, line in enumerate(output) if n and line.index == 0]
+    assert len(restart) == 1
+    first = output[restart[0]]
+    assert first.frame_start
+    gap = first.beats[0][0] - output[restart[0] - 1].beats[-1][0]
+    assert gap > 1000
+    assert masks(receiver)[restart[0]:] == [0x1] * 6 + [0x3] * 6 + [0x7] * 6 + [0xF] * 6
+    assert check_pixels(output) == []
+
+
+# R7
+def test_reset_sync_in_test_mode():
+    fixed = ResetSynchronizer()
+    for bit in [0, 1, 0, 0, 1, 0]:
+        assert fixed.edge(1, test_mode=1, scan_en=1, scan_in=bit) == 1
+    before_review = ResetSynchronizer(bypass_in_test=False)
+    seen = [before_review.edge(1, test_mode=1, scan_en=1, scan_in=bit) for bit in [0, 1, 0, 0, 1, 0]]
+    assert 0 in seen
+
+
+def test_reset_sync_release():
+    synchronizer = ResetSynchronizer()
+    assert synchronizer.edge(0, test_mode=0) == 0
+    assert [synchronizer.edge(1, test_mode=0) for _ in range(3)] == [0, 1, 1]
+
+
+# R8 and S4
+def test_commit_same_frame():
+    receiver = run_case("r8_window")
+    assert check_pixels(receiver.top.output) == []
+    widths = {}
+    for record in summary(receiver.top.output):
+        widths.setdefault(frame_of(record), set()).add(record[1])
+    assert widths == {0: {128}, 1: {128}, 2: {64}}
+    assert check_pixels(run_case("r8_window", Faults(commit_each_section=True)).top.output)
+
+
+# R11
+def test_crossbar_select():
+    assert load_case("rotation").frames[0][0].width % 16
+    assert check_pixels(run_case("rotation", Faults(select_from_rotation=True)).top.output)
+
+
+# CASES
+
+# S1 and case (a)
+def test_rejoin_out_of_phase():
+    receiver = run_case("rejoin")
+    frames = lines_by_frame(receiver)
+    assert len(frames[1]) == 220
+    assert [record[2][3] is not None for record in frames[1]].index(False) == 100
+    assert all(record[2][3] is None for record in frames[1][100:])
+    assert all(record[2][s] is not None for record in frames[1] for s in (0, 1, 2))
+    refused = [entry for entry in receiver.top.decisions if entry[2] == "refused"]
+    assert [entry[1] for entry in refused] == [3]
+    assert check_pixels(receiver.top.output) == []
+
+
+# S1 and case (a)
+def test_rejoin_leading():
+    receiver = run_case("rejoin")
+    frames = lines_by_frame(receiver)
+    assert all(record[2] == ((2, n),) * 4 for n, record in enumerate(frames[2]))
+    opened = [entry for entry in receiver.top.decisions if entry[2].startswith("open")]
+    assert opened[-1][1] == 3
+
+
+# S2 and case (b)
+def test_unfinished_line_at_frame_end():
+    records = summary(run_case("frame_end").top.output)
+    assert [(record[0], frame_of(record), masks_of(record)) for record in records[9:16]] == [
+        (False, 1, 0xD), (True, 2, 0xD), (False, 2, 0xD), (False, 2, 0xD), (False, 2, 0xD),
+        (False, 2, 0xD), (True, 3, 0xF)]
+
+
+# S3 and case (c)
+def test_fill_drop_write_side():
+    receiver = run_case("ppm")
+    assert receiver.lock_falls == [0, 0, 0, 0]
+    assert sum(receiver.buffers[lane].dropped for lane in range(4)) > 20
+    assert check_pixels(receiver.top.output) == []
+    assert all(mask == 0xF for mask in masks(receiver))
+    without = run_case("r2_drift", Faults(no_fill_drop=True))
+    assert without.lock_falls[0] > 0
+
+
+@pytest.mark.xfail(strict=True, reason="deskew FIFOs gain a word at each realignment stall "
+                   "while the lanes run faster than core_clk, so they overflow in the end")
+def test_fast_lanes_long_run():
+    receiver = run_case("c_fast_lanes")
+    assert receiver.lock_falls == [0, 0, 0, 0]
+
+
+# case (d)
+def test_leading_section_uses_new_values():
+    receiver = run_case("config_frame")
+    decisions = [entry for entry in receiver.top.decisions if entry[2] == "open 10"]
+    assert decisions and decisions[0][1] == 0
+    widths = [(frame_of(record), record[1]) for record in summary(receiver.top.output)]
+    assert widths == [(0, 256)] * 5 + [(1, 256)] * 5 + [(2, 192)] * 5 + [(3, 256)] * 5
+    assert all(mask == 0xF for mask in masks(receiver))
+    assert check_pixels(receiver.top.output) == []
+
+
+# OTHER BEHAVIOUR
+
+def test_errored_and_cut_pixels_read_zero_and_are_counted():
+    receiver = run_case("config")
+    assert receiver.registers.errors == [0, 3, 0, 2]
+    assert check_pixels(receiver.top.output) == []
+    cut = [line for line in receiver.top.output
+           if line.regions[0] is not None and any(pad for _, _, pad in line.regions[0].pixels)]
+    assert len(cut) == 1
+    assert [pad for _, _, pad in cut[0].regions[0].pixels].index(True) == 120
+
+
+def test_disabled_section_never_joins():
+    frames = lines_by_frame(run_case("config"))
+    assert all(record[2][2] is None for frame in (4, 5) for record in frames[frame])
+    assert all(record[2][2] is not None for record in frames[6])
+
+
+def test_workload_keeps_every_section():
+    receiver = run_case("workload")
+    assert masks(receiver) == [0xF] * 18
+    assert check_pixels(receiver.top.output) == []
+    for line in receiver.top.output:
+        cycles = [cycle for cycle, pixels in line.beats]
+        assert cycles[-1] - cycles[0] + 1 == len(cycles) == 320
+    assert all(section.state == ACTIVE for section in receiver.sections)
