@@ -143,6 +143,48 @@ that covers each row. Its status is kept in the table of results below.
        start.
      - bench ``config_frame``, model ``test_commit_same_frame``
 
+Found by verification
+=====================
+
+The bench, the reference model and the protocol model found three more faults
+in the plan after the RTL was written. The plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Lanes at or above the core clock never empty their elastic buffers, so
+       every re-alignment that holds a lane back leaves a word in its deskew
+       FIFO for good. At 100 ppm the FIFOs fill within a few hundred lines.
+     - serious
+     - The deskew drains: with more than two words in every lane's FIFO, all
+       four elastic buffer reads skip a cycle and the fill dropping absorbs
+       the words.
+     - bench ``ppm``, model ``test_fast_lanes_drain``
+   * - V2
+     - A lane that leaves training mid-line misses the marker that the other
+       three hold, so the deskew overflows in the DESKEW state and the section
+       is lost again, in every attempt.
+     - serious
+     - Before the first alignment an overflow empties the FIFOs and restarts
+       the search.
+     - bench ``all_lost``
+   * - V3
+     - Rule 2 asked every joined section to have finished its line, so a
+       stalled section kept any frame from opening (S2 again). Without that
+       condition, a section that had not started the newest line kept its
+       regions pending across the opening.
+     - serious
+     - Opening a frame blanks every joined section behind the newest line and
+       the pending regions of sections not joined.
+     - bench ``frame_end``, protocol model
+
 Results
 =======
 

@@ -146,7 +146,8 @@ pointers advance by at most one per cycle:
   word while its view of the occupancy is more than five (the word is
   dropped);
 - the read side reads one entry in every cycle in which its view of the
-  occupancy is not zero, and marks the word valid;
+  occupancy is not zero, unless the deskew drains (below), and marks the
+  word valid;
 - a write while the write side's view of the occupancy is eight is an
   overflow. The word is lost and the section is declared lost.
 
@@ -176,8 +177,21 @@ aligns instead: a lane holds a marker at its head, and the other lanes drop
 head words that are not markers, until all four hold one. The four markers
 then leave together. This re-alignment on every marker undoes the one-word
 slips that each lane's own clock compensation can leave. The marker is FRAME
-if any of the four lanes carries FRAME. A FIFO that is full when a word
-arrives is a deskew overflow, and the section is lost.
+if any of the four lanes carries FRAME.
+
+A lane whose clock runs at or above the core clock never lets its elastic
+buffer run dry, so its FIFO gains a word at each re-alignment that holds it
+back and never loses it again. At 100 ppm each lane slips about once in
+10,000 cycles, and the FIFOs would fill within a few hundred lines. The
+deskew therefore drains: in any cycle in which every lane's FIFO holds more
+than two words, all four elastic buffer read sides skip their read. The
+words go back into the elastic buffers, whose fill dropping absorbs them.
+
+A FIFO that is full when a word arrives is a deskew overflow. In the LOCKED
+and ACTIVE states the section is then lost. Before the first alignment (the
+WORD_LOCK and DESKEW states) a lane that leaves training mid-line misses the
+marker that the others hold, so an overflow there only empties the FIFOs and
+starts the search again at the next marker.
 
 Lane map
 --------
@@ -257,7 +271,8 @@ Section lock controller
      - after 16 cycles (to TRAINING)
 
 A section is lost when, in any state but TRAINING and LOST, a lane loses word
-lock, a lane is reset, an elastic buffer overflows or the deskew overflows.
+lock, a lane is reset or an elastic buffer overflows, and in the LOCKED and
+ACTIVE states also when the deskew overflows.
 LOST empties the deskew FIFOs, the packer and the pair FIFO, and a line in
 progress is abandoned. Lines before the first FRAME marker are dropped. The
 section rejoins at the next frame start, as ``Alignment limits`` says.
@@ -311,18 +326,21 @@ When a section offers a frame's first pair, the top decides:
 1. If a frame is open, no joined section has started beyond line 1 of it
    (index F + 1), and the section is pending in every open line of that
    frame (see below), the section joins that frame at index F.
-2. Otherwise, if no section is joined, or every joined section is in vertical
-   blanking, the section opens a new frame at the next index and joins it. A
-   section is in vertical blanking when it has finished its current line and
-   no joined section has started a line for more than twice the last measured
-   line period (the interval between the last two new line indices).
+2. Otherwise, if no section is joined, or the joined sections are in vertical
+   blanking, the section opens a new frame at the next index and joins it.
+   The joined sections are in vertical blanking when none of them has started
+   a line for more than twice the last measured line period (the interval
+   between the last two new line indices).
 3. Otherwise the section stays blanked until its next frame start.
 
 Until two new line indices have been seen since the readout last restarted,
 no line period is known and rule 2 applies only with no section joined. A
 section whose enable bit in the committed configuration is 0 never joins.
-When a frame opens, every joined section that has not finished its current
-line is blanked. The pairs of a blanked section are accepted and dropped.
+When a frame opens, every joined section that has not finished the newest
+line is blanked, and so are the pending regions of sections that are not
+joined. A section that stalls mid-line, or that skipped a line, then holds up
+no line of the old frame. The pairs of a blanked section are accepted and
+dropped.
 
 A section that rejoins may lag the sections already joined by up to the
 alignment limit, and the readout must not read line F or F+1 without it. So
@@ -385,9 +403,10 @@ is read only with every region finished or blank and each written region
 holding that line's pixels, that lines are read in order, that line L is
 complete whenever line L+2 starts, and that the readout is idle with no
 section joined. It reports how often a rejoin, a frame opened in vertical
-blanking, a late section's blanking and a line with a blank region occur, so
-a rule that never fires is seen. A run with three sections is also clean
-(130,844 states).
+blanking (also past a stalled section), a late section's blanking and a line
+with a blank region occur, so a rule that never fires is seen. The model has
+9,916 states with two sections and 229,760 with three, and both runs are
+clean.
 
 The first runs found four faults in the earlier rules, each now fixed above
 and each a bench and model test:
@@ -401,9 +420,18 @@ and each a bench and model test:
   F+1 stayed open;
 - candidates were pending in line F+2 as well, which nothing ever resolved.
 
+The bench's ``frame_end`` run later showed that rule 2 still asked every
+joined section to have finished its line, so a stalled section kept any frame
+from opening. With that condition removed, the model found that a joined
+section which had finished an older line, but not started the newest one,
+kept its regions pending across the frame opening. Opening a frame now blanks
+every joined section behind the newest line and every pending region of a
+section that is not joined.
+
 The model leaves out the widths, the byte mode, the enable bits and all
-timing. Vertical blanking is a free choice, allowed when every joined section
-is idle and the readout has read every line, which the source rules guarantee.
+timing. Vertical blanking is a free choice, allowed once the readout has read
+every line that could complete, which the source rules guarantee. Frames may
+be as short as one line, which the source rules do not allow.
 The line start of a section waits until its slot is free, which the source's
 minimum line period guarantees in the RTL (the model checks the cause, that
 line L is complete when L+2 starts). There is no pipeline model, because the

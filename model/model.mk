@@ -12,5 +12,5 @@ $(MODEL_BUILD)/line_slots_%.ok: model/murphi/line_slots.m
 	gcc -O2 -mcx16 -o $(MODEL_BUILD)/line_slots_$* $(MODEL_BUILD)/line_slots_$*.c -lpthread
 	timeout 300 $(MODEL_BUILD)/line_slots_$* > $(MODEL_BUILD)/line_slots_$*.log 2>&1
 	grep -q "No error found" $(MODEL_BUILD)/line_slots_$*.log
-	test $$(grep -c 'cover ".*" hit' $(MODEL_BUILD)/line_slots_$*.log) -eq 4
+	test $$(grep -c 'cover ".*" hit' $(MODEL_BUILD)/line_slots_$*.log) -eq 5
 	touch $@

@@ -13,7 +13,8 @@ module deskew #(
     output logic            out_marker,
     output logic            out_frame,
     output logic [3:0][19:0] out_word,
-    output logic            overflow
+    output logic            overflow,
+    output logic            drain        // every lane holds spare words
 );
 
     localparam int PW = $clog2(DEPTH);
@@ -26,6 +27,7 @@ module deskew #(
     logic [3:0][19:0] head_word;
     logic [3:0]       pop;
     logic [3:0]       lane_overflow;
+    logic [3:0]       spare;
 
     for (genvar l = 0; l < 4; l++) begin : g_lane
         logic [PW-1:0] wr_ptr;
@@ -83,11 +85,20 @@ module deskew #(
             end
         end
 
+        assign spare[l]       = count > CW'(2);
         assign head_valid[l]  = count != '0;
         assign head_frame[l]  = entry[rd_ptr][21];
         assign head_marker[l] = entry[rd_ptr][20];
         assign head_word[l]   = entry[rd_ptr][19:0];
     end
+
+    // DRAIN
+    // Lanes at or above the core clock rate never let their elastic buffers
+    // run dry, so words that a realignment holds back would stay in these
+    // FIFOs for good. Skipping one elastic buffer read on all four lanes
+    // returns those words to the elastic buffers, whose fill dropping then
+    // absorbs them.
+    assign drain = &spare;
 
     // ALIGNMENT CONTROL
     logic aligned;       // markers have left together since the flush

@@ -8,6 +8,7 @@ module eb_read (
     input  logic [3:0]   wr_gray,      // lane domain write pointer
     input  logic [159:0] entries,      // lane domain storage
     input  logic         lane_lock,    // lane domain word lock
+    input  logic         hold,         // deskew drains its FIFOs
     output logic [3:0]   rd_gray,
     output logic         word_valid,
     output logic [19:0]  word,
@@ -48,8 +49,10 @@ module eb_read (
     logic [3:0] rd_bin;
     logic [3:0] rd_bin_next;
     logic       not_empty;
+    logic       read;
 
     assign not_empty   = wr_gray_sync != rd_gray;
+    assign read        = not_empty & ~hold;
     assign rd_bin_next = rd_bin + 4'd1;
 
     always_ff @(posedge core_clk or negedge rd_rst_n) begin
@@ -59,8 +62,8 @@ module eb_read (
             word_valid <= 1'b0;
             word       <= '0;
         end else begin
-            word_valid <= not_empty;
-            if (not_empty) begin
+            word_valid <= read;
+            if (read) begin
                 word    <= entries[20*rd_bin[2:0] +: 20];
                 rd_bin  <= rd_bin_next;
                 rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);

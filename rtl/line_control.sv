@@ -71,7 +71,6 @@ module line_control (
     logic [3:0] locked;
     logic [3:0] finished;
     logic [3:0] regular;
-    logic       all_finished;
     logic       vblank;
 
     assign restart = ~|joined_q;
@@ -83,8 +82,9 @@ module line_control (
         assign regular[s]  = start_valid[s] & ~start_frame[s] & joined_q[s];
     end
 
-    assign all_finished = &(finished_q | ~joined_q);
-    assign vblank       = all_finished & idle_long_q & seen_q[1] & ~|regular;
+    // A joined section that stalls mid-line still lets a frame open; the
+    // opening blanks it, so the readout never waits on it past the frame.
+    assign vblank = idle_long_q & seen_q[1] & ~|regular;
 
     // PENDING IN THE OPEN FRAME
     // A section may join the open frame only while its regions of lines F
@@ -149,6 +149,7 @@ module line_control (
     // BLANKING
     logic [3:0] late;
     logic [3:0] open_blank;
+    logic [3:0] behind;
     logic [3:0] joined_d;
     logic [3:0] mark_all;          // blank every unfinished region of the section
     logic [3:0] drop_old;          // blank the region of an unfinished line
@@ -163,7 +164,10 @@ module line_control (
         assign late[s] = new_line & joined_q[s] & ~start_frame[s]
                        & ((lag > 4'd2) | ((lag == 4'd2) & ~finished[s] & ~regular[s]));
 
-        assign open_blank[s] = opened & joined_q[s] & ~start_frame[s] & ~finished[s];
+        // Opening a frame blanks every joined section that has not finished the
+        // newest line, so no old line waits on a stalled or skipping section.
+        assign behind[s]     = ~finished[s] | (lag != 4'd1);
+        assign open_blank[s] = opened & joined_q[s] & ~start_frame[s] & behind[s];
 
         assign joined_d[s] = join_frame[s] | open_frame[s]
                            | (joined_q[s] & ~start_frame[s] & ~late[s] & ~open_blank[s] & active[s]);
@@ -173,7 +177,8 @@ module line_control (
         // A section that leaves LOCKED and ACTIVE without joining loses its
         // pending regions at once.
         assign mark_all[s] = (joined_q[s] & ~joined_d[s]) | (pending_close & ~joined_d[s])
-                           | (~joined_d[s] & ~locked[s]);
+                           | (~joined_d[s] & ~locked[s])
+                           | (opened & (~joined_q[s] | behind[s]));
         assign drop_old[s] = start_valid[s] & joined_q[s] & ~finished[s];
 
         assign expect_region[s] = joined_d[s] | (pending_window & enable[s] & locked[s]);

@@ -1,6 +1,6 @@
 // One screen section of four lanes, from lane pins to pixel pairs.
 module rx_section #(
-    parameter int DESKEW_DEPTH = 16
+    parameter int DESKEW_DEPTH = 24
 ) (
     input  logic        core_clk,
     input  logic        rst_n,
@@ -122,6 +122,9 @@ module rx_section #(
     );
 
     // ELASTIC BUFFER READ SIDES
+    // Deskew drain, back to the elastic buffer read sides
+    logic drain;
+
     eb_read u_eb_read0 (
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
@@ -131,6 +134,7 @@ module rx_section #(
         .wr_gray        (wr_gray[0]),
         .entries        (entries[0]),
         .lane_lock      (word_lock[0]),
+        .hold           (drain),
         .rd_gray        (rd_gray[0]),
         .word_valid     (eb_valid[0]),
         .word           (eb_word[0]),
@@ -146,6 +150,7 @@ module rx_section #(
         .wr_gray        (wr_gray[1]),
         .entries        (entries[1]),
         .lane_lock      (word_lock[1]),
+        .hold           (drain),
         .rd_gray        (rd_gray[1]),
         .word_valid     (eb_valid[1]),
         .word           (eb_word[1]),
@@ -161,6 +166,7 @@ module rx_section #(
         .wr_gray        (wr_gray[2]),
         .entries        (entries[2]),
         .lane_lock      (word_lock[2]),
+        .hold           (drain),
         .rd_gray        (rd_gray[2]),
         .word_valid     (eb_valid[2]),
         .word           (eb_word[2]),
@@ -176,6 +182,7 @@ module rx_section #(
         .wr_gray        (wr_gray[3]),
         .entries        (entries[3]),
         .lane_lock      (word_lock[3]),
+        .hold           (drain),
         .rd_gray        (rd_gray[3]),
         .word_valid     (eb_valid[3]),
         .word           (eb_word[3]),
@@ -220,7 +227,8 @@ module rx_section #(
         .out_marker (deskew_marker),
         .out_frame  (deskew_frame),
         .out_word   (deskew_word),
-        .overflow   (deskew_overflow)
+        .overflow   (deskew_overflow),
+        .drain      (drain)
     );
 
     // LANE MAP

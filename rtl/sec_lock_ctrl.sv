@@ -40,10 +40,15 @@ module sec_lock_ctrl (
 
     // STATE
     logic       loss;
+    logic       searching;
     logic [3:0] lost_cycles;
     logic [2:0] state_next;
 
-    assign loss = state != TRAINING && state != LOST && (lane_lock != 4'hF || deskew_overflow);
+    // Until the first alignment a lane can join mid-line and miss the marker
+    // that the others hold, so an overflow then only restarts the search.
+    assign searching = state == WORD_LOCK || state == DESKEW;
+    assign loss      = state != TRAINING && state != LOST
+                     && (lane_lock != 4'hF || (deskew_overflow && !searching));
 
     always_comb begin
         state_next = state;
@@ -78,6 +83,6 @@ module sec_lock_ctrl (
     // CORE PATH CONTROL
     // Lines before the first FRAME marker, and the line that ends DESKEW, are dropped.
     assign take  = state == ACTIVE || (state == LOCKED && marker_frame);
-    assign flush = state == TRAINING || state == LOST;
+    assign flush = state == TRAINING || state == LOST || (searching && deskew_overflow);
 
 endmodule

@@ -204,12 +204,12 @@ ruleset s: sec_t do
     after_change();
   endrule;
 
-  -- Vertical blanking lasts three line periods or more, so by then every joined section is idle
-  -- and the readout has read every line.
+  -- Vertical blanking lasts three line periods or more, so by then the readout has read every
+  -- line that could complete. A joined section may still be stalled mid-line.
   ruleset vblank: boolean do
     rule "frame start"
       sec[s].up & !sec[s].writing
-      & (!vblank | (all_joined_idle() & (!any_line | rd = next_idx(newest))))
+      & (!vblank | !any_line | rd = next_idx(newest) | !line_complete(rd))
     ==>
       var fresh: boolean;
       var first: idx_t;
@@ -227,8 +227,11 @@ ruleset s: sec_t do
         start_line(s, frame_first);
       elsif !any_joined() | vblank then
         cover "opens a frame in vertical blanking" vblank & any_joined();
+        cover "opens a frame past a stalled section" vblank & !all_joined_idle();
+        -- Every section that has not finished the newest line loses its open regions, so no old
+        -- line waits on a section that has moved to the new frame or stalled.
         for t: sec_t do
-          if sec[t].joined & sec[t].writing then
+          if !sec[t].joined | sec[t].writing | sec[t].cur != newest then
             blank_section(t);
           endif;
         endfor;
