@@ -185,6 +185,60 @@ in the plan after the RTL was written. The plan carries each fix.
        the pending regions of sections not joined.
      - bench ``frame_end``, protocol model
 
+Review of the changed plan
+==========================
+
+The drain, the search restart and the frame-opening rules changed the plan,
+so it was read again by a reader who had only the requirements and the plan.
+Rows D1 to D5 are the faults that were shown with worked cases. The reading
+was cut short, so areas beyond these five were not covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - W = 256, H = 375, section 1 lagging by 550 (inside 2H - A = 622).
+       At section 0's frame start the last line start of section 1 is only
+       709 cycles old, under the 2H threshold, so section 0 is refused and
+       then blanked, in every frame.
+     - serious
+     - Vertical blanking needs H + A idle cycles. Mid-frame starts are at
+       most H apart, and at a frame start the idle time is at least H + 2A.
+     - bench ``skew`` (lag near the limit), not yet at these exact figures
+   * - D2
+     - The plan did not say that joined sections stay joined when another
+       opens a frame, and read literally they would be refused by rule 3.
+     - moderate
+     - Stated: they stay joined, are pending in F and F+1 and join by rule 1.
+       The RTL already did so.
+     - every bench run with four sections
+   * - D3
+     - The plan did not say that a readout restart closes the open frame, so
+       a pending section could join a frame whose lines the readout dropped.
+     - moderate
+     - Stated: the restart closes the frame. The RTL already did so.
+     - bench ``all_lost``
+   * - D4
+     - A section that is ACTIVE but not joined froze new values between the
+       opener's latch at its FRAME marker and its first pair, so the top
+       recorded 512 pixels while the opener packed 640.
+     - moderate
+     - Only a joined section starting line F+2 freezes, or the values are
+       taken at once while no enabled section is locked.
+     - bench ``config_frame``; the exact race is not yet a directed test
+   * - D5
+     - TRAIN words were never dropped. A lane 200 ppm faster than the core
+       reaches a full elastic buffer after about 125 us of training.
+     - moderate
+     - TRAIN words are dropped like FILL words above the limit.
+     - not yet a directed test
+
 Results
 =======
 

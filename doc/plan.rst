@@ -143,8 +143,8 @@ synchronizer. Clock compensation works on the write side alone, so both
 pointers advance by at most one per cycle:
 
 - the write side writes every decoded word of a locked lane, except a FILL
-  word while its view of the occupancy is more than five (the word is
-  dropped);
+  or TRAIN word while its view of the occupancy is more than five (the word
+  is dropped, so a long training run cannot overflow a fast lane);
 - the read side reads one entry in every cycle in which its view of the
   occupancy is not zero, unless the deskew drains (below), and marks the
   word valid;
@@ -169,7 +169,7 @@ Section core path
 Deskew
 ------
 
-Each lane has a FIFO of DESKEW_DEPTH entries (16, within the planned 8 to 24)
+Each lane has a FIFO of DESKEW_DEPTH entries (24, the top of the planned 8 to 24, see Sizes)
 for valid elastic buffer words. Normally the four head words leave together,
 in the first cycle in which all four FIFOs hold a word. Before the first
 alignment, and whenever a marker reaches the head of any lane, the deskew
@@ -329,8 +329,11 @@ When a section offers a frame's first pair, the top decides:
 2. Otherwise, if no section is joined, or the joined sections are in vertical
    blanking, the section opens a new frame at the next index and joins it.
    The joined sections are in vertical blanking when none of them has started
-   a line for more than twice the last measured line period (the interval
-   between the last two new line indices).
+   a line for more than H + A cycles, where H is the last measured line
+   period (the interval between the last two new line indices) and A = W/2.
+   Mid-frame, line starts are at most H apart. At a leader's frame start the
+   last line start of a section lagging by the full 2H - A lies at least
+   H + 2A back, since vertical blanking lasts 3H after the last line's data.
 3. Otherwise the section stays blanked until its next frame start.
 
 Until two new line indices have been seen since the readout last restarted,
@@ -338,7 +341,10 @@ no line period is known and rule 2 applies only with no section joined. A
 section whose enable bit in the committed configuration is 0 never joins.
 When a frame opens, every joined section that has not finished the newest
 line is blanked, and so are the pending regions of sections that are not
-joined. A section that stalls mid-line, or that skipped a line, then holds up
+joined. Joined sections that have finished the newest line stay joined,
+so they are pending in lines F and F+1 and join at their own frame start
+by rule 1. When the readout restarts (no section joined) the open frame is
+closed with it, and the next frame opens by rule 2 at index 0. A section that stalls mid-line, or that skipped a line, then holds up
 no line of the old frame. The pairs of a blanked section are accepted and
 dropped.
 
@@ -443,11 +449,14 @@ Configuration
 The configuration port, the packet format and the registers are given in the
 interface specification. New width, byte mode, lane map and section enable
 values are written into pending registers. They are frozen into the committed
-set when any section in the ACTIVE state starts line 2 of its frame (the top
-counts each section's line starts from its frame start, joined or not), or at
-once while no section is in the LOCKED or ACTIVE state. No section can latch
-at a FRAME marker at a freeze, since a section that reaches its frame start
-two lines behind another is not joined to that frame.
+set when a joined section starts line F+2 of the open frame, or at once while
+no enabled section is in the LOCKED or ACTIVE state. Every section that
+belongs to the open frame has latched its values by line F+2, and a section
+that reaches its frame start later cannot join that frame. A freeze from a
+section that is not joined could fall between the opener's latch at its
+FRAME marker and its first pair, so only joined sections freeze. Disabled
+sections never join, so with every enabled section out of lock the values
+are taken at once.
 
 Each section applies the committed set at its own next frame start. The top
 records the set with the frame that it opens, and each line slot keeps the
@@ -535,18 +544,47 @@ synthesis.
 Sizes
 =====
 
-The sizes below are the planned estimates. The first synthesis replaces them
-(see Synthesis results).
+The planned estimates were 17,000 cells for each ``rx_section`` (deskew about
+3,000 at depth 16), 14,000 for the top's own logic (crossbar about 2,000,
+bank write multiplexers about 2,000 and 2,000 to 2,800 SRAM hold delay cells
+from layout) and about 82,000 placed cells in all.
+
+Synthesis results
+-----------------
+
+The first synthesis (slow corner, registers kept by name) gave 15,112 cells
+for ``rx_section`` at depth 16, of which deskew took 3,610. Each deskew entry
+of the four lanes costs about 56 cells, so the depth that brings the partition
+nearest 17,000 within the allowed 8 to 24 is 24, and DESKEW_DEPTH is set there.
+It also leaves 20 words for lane skew. The present RTL gives these counts.
 
 .. list-table::
    :header-rows: 1
 
-   * - unit
-     - estimate (cells)
+   * - level
+     - cells
+     - registers
+     - estimate
    * - ``rx_section``, each
-     - 17,000, of which deskew about 3,000 at depth 16
-   * - ``rizhao_rx`` own logic
-     - 14,000, of which crossbar about 2,000, bank write multiplexers about
-       2,000 and SRAM hold delay cells 2,000 to 2,800
-   * - total
-     - about 82,000 placed cells and 16 SRAMs
+     - 16,708
+     - 5,004 (3,704 on ``core_clk``, 325 on each lane clock)
+     - 17,000
+   * - ``rizhao_rx`` own logic, before hold cells
+     - 11,955
+     - 2,820
+     - 14,000 with hold cells
+   * - total before layout
+     - 78,787
+     -
+     - about 82,000 placed
+
+With 2,000 to 2,800 hold delay cells the top lands near its estimate. At
+depth 16 the top's units were: write arbiter with the bank write multiplexers
+5,393, crossbar 2,172, bank wrappers 2,032, line control 1,148, configuration
+decoder 1,019 and readout 722. The partition's were: four lane domains 6,446,
+deskew 3,610, pair FIFO 2,115, elastic buffer read sides 1,003, packer 686,
+lane map 563 and lock controller 98.
+
+The scan chain count follows from these registers at about 1,000 flops a
+chain: four chains in the partition (about 1,250 each) and three at the top
+(about 950 each).

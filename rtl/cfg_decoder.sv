@@ -197,7 +197,7 @@ module cfg_decoder (
     always_comb begin
         any_live = 1'b0;
         for (int s = 0; s < 4; s++) begin
-            any_live = any_live | (section_state[s] == LOCKED) | (section_state[s] == ACTIVE);
+            any_live = any_live | (enable[s] & ((section_state[s] == LOCKED) | (section_state[s] == ACTIVE)));
         end
     end
 

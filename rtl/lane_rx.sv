@@ -138,8 +138,9 @@ module lane_rx #(
             decoded <= {symbol_error[1], symbol_k[1], symbol_data[1],
                         symbol_error[0], symbol_k[0], symbol_data[0]};
             decoded_valid <= symbol_valid;
-            decoded_fill  <= symbol_k[0] && symbol_data[0] == 8'hBC
-                          && !symbol_k[1] && symbol_data[1] == 8'hB5;
+            // FILL or TRAIN, both of which the buffer may drop
+            decoded_fill  <= symbol_k[0] && symbol_data[0] == 8'hBC && !symbol_k[1]
+                          && (symbol_data[1] == 8'hB5 || symbol_data[1] == 8'h4A);
         end
     end
 

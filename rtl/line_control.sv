@@ -42,7 +42,6 @@ module line_control (
     logic [3:0][1:0]      slot_q;            // line index, modulo 3
     logic [3:0]           finished_q;
     logic [3:0][8:0]      pairs_q;
-    logic [3:0][1:0]      frame_lines_q;     // lines since the frame start, saturating
 
     logic [3:0]           next_index_q;
     logic [1:0]           next_slot_q;
@@ -208,7 +207,6 @@ module line_control (
                 slot_q[s]        <= '0;
                 finished_q[s]    <= 1'b0;
                 pairs_q[s]       <= 9'd320;
-                frame_lines_q[s] <= '0;
             end else begin
                 if (at_new) begin
                     index_q[s] <= next_index;
@@ -232,11 +230,6 @@ module line_control (
                     pairs_q[s] <= {frame_octets, 2'b00};
                 end
 
-                if (start_frame[s]) begin
-                    frame_lines_q[s] <= '0;
-                end else if (start_valid[s] && frame_lines_q[s] != 2'd3) begin
-                    frame_lines_q[s] <= frame_lines_q[s] + 2'd1;
-                end
             end
         end
     end
@@ -254,14 +247,9 @@ module line_control (
     assign line_pairs  = pairs_q;
 
     // FREEZE POINT
-    // Any section in ACTIVE that starts line 2 of its frame, joined or not.
-    logic [3:0] line_two;
-
-    for (genvar s = 0; s < 4; s++) begin : g_freeze
-        assign line_two[s] = start_valid[s] & ~start_frame[s] & active[s] & (frame_lines_q[s] == 2'd1);
-    end
-
-    assign freeze = |line_two;
+    // A joined section starting line F+2 of the open frame. Every section that
+    // belongs to the frame has latched its values by then.
+    assign freeze = pending_close;
 
     // FRAME AND INDEX REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
@@ -395,7 +383,10 @@ module line_control (
                 since_start_q <= since_start_q + 15'd1;
             end
 
-            idle_long_q <= (since_start_q > {period_q, 1'b0});
+            // A section may lag the leader by up to 2H - A, so the leader's frame
+            // start comes at least H + 2A after the last line start of any joined
+            // section, and mid-frame line starts are at most H apart.
+            idle_long_q <= (since_start_q > {1'b0, period_q} + {6'd0, frame_octets_q, 2'b00});
         end
     end
 
