@@ -6,6 +6,8 @@ SIGNOFF_DIR ?=
 
 include tools/synth.mk
 -include tools/layout.mk
+-include tools/layout_top.mk
+include tools/ci.mk
 -include tb/bench.mk
 
 signoff_out = $(if $(SIGNOFF_DIR),--out $(SIGNOFF_DIR)/$(1))
@@ -29,3 +31,46 @@ early: synth
 check:
 	signoff run signoff/rx_section.toml -j $(SIGNOFF_CORES) --only lock,design,bench $(call signoff_out,rx_section.check)
 	signoff run signoff/rizhao_rx.toml -j $(SIGNOFF_CORES) --only lock,design,bench $(call signoff_out,rizhao_rx.check)
+
+# CONTINUOUS INTEGRATION
+# One pass of every check that needs no routed layout: the reference model,
+# the bench with mutants at both levels, the partition through placement with
+# its floorplan and equivalence checks, and the constraints of both levels.
+CI_OUT := build/ci
+CI_STEPS := ci-model ci-check-section ci-check-top ci-place ci-floorplan ci-eqcheck ci-early-section ci-early-top
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+			echo "PASS $$step"; passed=$$((passed + 1)); \
+		else \
+			echo "FAIL $$step"; tail -15 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest tests -q
+
+ci-check-section:
+	signoff run signoff/rx_section.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/rx_section.check
+
+ci-check-top:
+	signoff run signoff/rizhao_rx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/rizhao_rx.check
+
+ci-place: $(SECTION_PLACE_STAGE)
+
+ci-floorplan: $(SECTION_PLACE_STAGE)
+	python3 checks/floorplan_check.py rx_section $(basename $(SECTION_PLACE_STAGE)).def
+
+ci-eqcheck: eqcheck-placed-section
+
+ci-early-section: $(SECTION_PLACE_STAGE)
+	signoff run signoff/rx_section.toml -j $(SIGNOFF_CORES) --early $(basename $(SECTION_PLACE_STAGE)).def --out $(CI_OUT)/rx_section.early
+
+ci-early-top: synth-top
+	signoff run signoff/rizhao_rx.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH)/rizhao_rx.v $(section_as_box) --out $(CI_OUT)/rizhao_rx.early

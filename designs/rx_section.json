@@ -103,13 +103,13 @@
       "+test=workload",
       "+test=rotation",
       "+test=ppm",
-      "+test=bytes3",
+      "+test=three_byte",
       "+test=skew",
-      "+test=remove",
-      "+test=config_change",
+      "+test=all_lost",
+      "+test=config_frame",
       "+test=config",
       "+test=rejoin",
-      "+test=stall",
+      "+test=frame_end",
       "+test=resets +seed=3",
       "+test=lane_resets +seed=5"
     ]
