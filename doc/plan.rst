@@ -96,7 +96,9 @@ alignment limits below rely on:
 - vertical blanking, from the end of a frame's last line to the next FRAME
   marker, lasts at least three line periods;
 - a frame has at least three lines;
-- the lanes of a section are skewed by at most DESKEW_DEPTH - 4 words.
+- the lanes of a section are skewed by at most DESKEW_DEPTH - 8 words (16),
+  which leaves the drain eight words for the slips that a re-alignment adds
+  before it acts.
 
 Lane path
 =========
@@ -556,7 +558,7 @@ The first synthesis (slow corner, registers kept by name) gave 15,112 cells
 for ``rx_section`` at depth 16, of which deskew took 3,610. Each deskew entry
 of the four lanes costs about 56 cells, so the depth that brings the partition
 nearest 17,000 within the allowed 8 to 24 is 24, and DESKEW_DEPTH is set there.
-It also leaves 20 words for lane skew. The present RTL gives these counts.
+It also leaves 16 words for lane skew. The present RTL gives these counts.
 
 .. list-table::
    :header-rows: 1

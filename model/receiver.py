@@ -11,12 +11,16 @@ from model.top import Top
 
 @dataclass(frozen=True)
 class Faults:
-    """Plan faults found in review, switched back in to show that the tests see them."""
+    """Plan faults found in review or by verification, switched back in to show
+    that the tests see them."""
     rotation_per_section: bool = False   # R1
     align_once: bool = False             # R2
     select_from_rotation: bool = False   # R11
     no_fill_drop: bool = False           # case (c)
     commit_each_section: bool = False    # R8
+    no_drain: bool = False               # V1
+    lose_before_alignment: bool = False  # V2
+    blank_current_only: bool = False     # V3
 
 
 @dataclass
@@ -48,16 +52,14 @@ class Receiver:
         self.core_period = core_period
         self.faults = faults or Faults()
         self.events = events or Events()
-        self.section_delay = section_delay
         self.registers = Registers()
         self.top = Top(self.registers, self.faults)
-        self.sections = [Section(s, self.faults) for s in range(4)]
+        self.sections = [Section(s, self.faults, section_delay[s]) for s in range(4)]
         self.transmitters = [link.LaneTransmitter(lane.offset) for lane in lanes]
         self.receivers = [LaneReceiver() for _ in lanes]
         self.buffers = [ElasticBuffer(lane.period / core_period, not self.faults.no_fill_drop)
                         for lane in lanes]
         self.next_word = [self.first_word(lane) for lane in lanes]
-        self.delay_lines = [[] for _ in range(16)]
         self.was_locked = [False] * 4
         self.lock_falls = [0] * 4
         self.losses = [[] for _ in range(4)]
@@ -157,18 +159,14 @@ class Receiver:
                 for lane in lanes:
                     self.buffers[lane].overflow = False
             section.step_state([self.receivers[lane].locked for lane in lanes])
+            draining = section.draining()
             for lane in lanes:
-                word = self.buffers[lane].read_word(cycle)
-                delay_line = self.delay_lines[lane]
+                word = None if draining else self.buffers[lane].read_word(cycle)
                 if word is not None:
-                    delay_line.append((cycle + self.section_delay[index], word))
-                while delay_line and delay_line[0][0] <= cycle:
-                    section.push(lane % 4, delay_line.pop(0)[1])
+                    section.push(lane % 4, word)
             section.step_core(committed)
             if section.state == LOST and was != LOST:
                 self.losses[index].append((cycle, section.loss_reason))
-                for lane in lanes:
-                    self.delay_lines[lane] = []
             if self.was_locked[index] and not section.sec_lock:
                 self.lock_falls[index] += 1
             self.was_locked[index] = section.sec_lock

@@ -9,6 +9,7 @@ TRAINING, WORD_LOCK, DESKEW, LOCKED, ACTIVE, LOST = range(6)
 STATE_NAMES = ["TRAINING", "WORD_LOCK", "DESKEW", "LOCKED", "ACTIVE", "LOST"]
 
 DESKEW_DEPTH = 16
+DRAIN_ABOVE = 2
 PREFILL_PAIRS = 4
 LOST_CYCLES = 16
 
@@ -32,9 +33,10 @@ class PackedLine:
 
 
 class Section:
-    def __init__(self, index, faults):
+    def __init__(self, index, faults, latency=0):
         self.index = index
         self.faults = faults
+        self.latency = latency      # extra cycles from deskew to packer
         self.reset()
 
     def reset(self):
@@ -43,6 +45,10 @@ class Section:
         self.delivered = [False] * 4
         self.fifos = [[] for _ in range(4)]
         self.aligning = True
+        self.restart = False
+        self.restarts = 0
+        self.peak_fill = 0
+        self.pipe = []
         self.line = None
         self.pairs = []
         self.latched = None
@@ -59,6 +65,8 @@ class Section:
         self.state = LOST
         self.loss_reason = reason
         self.lost_timer = LOST_CYCLES
+        self.restart = False
+        self.pipe = []
         self.fifos = [[] for _ in range(4)]
         self.aligning = True
         self.line = None
@@ -84,15 +92,33 @@ class Section:
 
     # DESKEW
 
+    def draining(self):
+        """Every FIFO holds spare words, so the elastic buffer reads skip this cycle."""
+        if self.faults.no_drain:
+            return False
+        return all(len(fifo) > DRAIN_ABOVE for fifo in self.fifos)
+
     def push(self, lane, word):
         if self.state == LOST:
             return
         if self.state == WORD_LOCK and not is_train(word):
             self.delivered[lane] = True
         if len(self.fifos[lane]) >= DESKEW_DEPTH:
-            self.lose("deskew overflow")
+            if self.state in (WORD_LOCK, DESKEW) and not self.faults.lose_before_alignment:
+                self.restart = True
+            else:
+                self.lose("deskew overflow")
             return
         self.fifos[lane].append(word)
+        self.peak_fill = max(self.peak_fill, len(self.fifos[lane]))
+
+    def restart_search(self):
+        # Flush at the end of the cycle. The words that the other lanes pushed in the
+        # overflow cycle then go as well, and all four lanes search from the same point.
+        self.restart = False
+        self.restarts += 1
+        self.fifos = [[] for _ in range(4)]
+        self.aligning = True
 
     def deskew(self):
         """One cycle of deskew; returns (kind, physical words) or None."""
@@ -188,7 +214,14 @@ class Section:
     # PAIR FIFO TOWARDS THE TOP
 
     def step_core(self, committed):
-        result = self.deskew()
+        if self.restart:
+            self.restart_search()
+            result = None
+        else:
+            result = self.deskew()
+        if self.latency:
+            self.pipe.append(result)
+            result = self.pipe.pop(0) if len(self.pipe) > self.latency else None
         if result is not None:
             kind, words = result
             self.pack(kind, words, committed)

@@ -94,16 +94,20 @@ class Top:
         self.next_index = index + 1
         self.new_times.append(cycle)
 
-    def blank(self, section, cycle, why):
+    def release(self, section, cycle, why):
+        """Unjoin a section and close its open regions; False if it had none."""
         if not self.joined[section] and not any(slot.status[section] == PENDING for slot in self.lines.values()):
-            return
+            return False
         self.decisions.append((cycle, section, "blank " + why, None))
         self.joined[section] = False
         self.destination[section] = None
         for slot in self.lines.values():
             if slot.status[section] in (JOINED, PENDING):
                 slot.status[section] = NONE
-        if not any(self.joined):
+        return True
+
+    def blank(self, section, cycle, why):
+        if self.release(section, cycle, why) and not any(self.joined):
             self.restart_readout()
 
     def start_index(self, section, index, cycle):
@@ -182,9 +186,17 @@ class Top:
                  and cycle - self.last_start > 2 * period)
         if not joined or quiet:
             margin = None if not joined else cycle - self.last_start - 2 * period
-            for other in joined:
-                if other != section and not self.done[other]:
-                    self.blank(other, cycle, "unfinished at frame open")
+            if self.faults.blank_current_only:
+                for other in joined:
+                    if other != section and not self.done[other]:
+                        self.blank(other, cycle, "unfinished at frame open")
+            else:
+                # The opener joins in this same cycle, so these releases never restart
+                # the readout. Lines behind the new frame are read with blank regions.
+                newest = self.next_index - 1
+                for other in range(4):
+                    if not (self.joined[other] and self.finished(other, newest)):
+                        self.release(other, cycle, "behind at frame open")
             index = self.next_index
             self.frame = index
             self.frames[index] = self.registers.committed_set()[:2]

@@ -4,12 +4,13 @@ import pytest
 
 from model import code8b10b as code
 from model import link
-from model.config import PacketDecoder, Registers
+from model.config import WIDTH, PacketDecoder, Registers
 from model.lane import LaneReceiver
 from model.receiver import Faults, check_pixels, summary
 from model.resets import ResetSynchronizer
 from model.scenario import load_case
-from model.section import ACTIVE
+from model.section import ACTIVE, DESKEW, DESKEW_DEPTH, LOCKED, LOST, PackedLine, Pair, Section
+from model.top import NONE, PENDING, Top
 
 
 @lru_cache(maxsize=None)
@@ -291,11 +292,69 @@ def test_fill_drop_write_side():
     assert without.lock_falls[0] > 0
 
 
-@pytest.mark.xfail(strict=True, reason="deskew FIFOs gain a word at each realignment stall "
-                   "while the lanes run faster than core_clk, so they overflow in the end")
-def test_fast_lanes_long_run():
+# V1 and case (c)
+def test_fast_lanes_drain():
     receiver = run_case("c_fast_lanes")
     assert receiver.lock_falls == [0, 0, 0, 0]
+    assert receiver.losses == [[], [], [], []]
+    assert all(mask == 0xF for mask in masks(receiver))
+    assert check_pixels(receiver.top.output) == []
+    without = run_case("c_fast_lanes", Faults(no_drain=True))
+    assert all(losses and {reason for _, reason in losses} == {"deskew overflow"}
+               for losses in without.losses[:2])
+
+
+# V1
+def test_drain_at_100_ppm():
+    receiver = run_case("v1_100ppm")
+    assert receiver.losses == [[], [], [], []]
+    assert len(receiver.top.output) > 1100
+    assert all(mask == 0xF for mask in masks(receiver))
+    assert check_pixels(receiver.top.output) == []
+    assert max(section.peak_fill for section in receiver.sections) < DESKEW_DEPTH
+    without = run_case("v1_100ppm", Faults(no_drain=True))
+    assert [[reason for _, reason in losses] for losses in without.losses] == \
+        [["deskew overflow"]] * 3 + [[]]
+
+
+# V2
+def test_early_overflow_restarts_search():
+    committed = (64, link.FOUR_BYTE, 0xE4E4E4E4)
+    for faults, after in ((Faults(), DESKEW), (Faults(lose_before_alignment=True), LOST)):
+        section = Section(0, faults)
+        section.state = DESKEW
+        for cycle in range(DESKEW_DEPTH + 1):
+            for lane in range(4):
+                section.push(lane, link.FILL if lane == 0 or cycle else link.LINE)
+            section.step_core(committed)
+        assert section.state == after
+        if after == LOST:
+            assert section.loss_reason == "deskew overflow"
+            continue
+        assert section.restarts == 1
+        assert section.fifos == [[], [], [], []]
+        for word in (link.FILL, link.LINE):
+            for lane in range(4):
+                section.push(lane, word)
+            section.step_core(committed)
+        assert section.state == LOCKED
+
+    locked = Section(0, Faults())
+    locked.state = LOCKED
+    locked.fifos = [[link.FILL] * DESKEW_DEPTH] + [[] for _ in range(3)]
+    locked.push(0, link.FILL)
+    assert (locked.state, locked.loss_reason) == (LOST, "deskew overflow")
+
+
+# V2
+def test_lane_leaving_training_mid_line():
+    receiver = run_case("v2_restart")
+    assert receiver.sections[0].restarts == 1
+    assert [reason for _, reason in receiver.losses[0]] == ["lane reset"]
+    assert masks(receiver)[6:] == [0xF] * 10
+    assert check_pixels(receiver.top.output) == []
+    without = run_case("v2_restart", Faults(lose_before_alignment=True))
+    assert [reason for _, reason in without.losses[0]] == ["lane reset", "deskew overflow"]
 
 
 # case (d)
@@ -335,3 +394,143 @@ def test_workload_keeps_every_section():
         cycles = [cycle for cycle, pixels in line.beats]
         assert cycles[-1] - cycles[0] + 1 == len(cycles) == 320
     assert all(section.state == ACTIVE for section in receiver.sections)
+
+
+# LINE SLOTS
+
+class SlotBench:
+    """The top alone, fed whole lines by sections whose state the test sets."""
+
+    def __init__(self, faults=Faults()):
+        registers = Registers()
+        registers.write(WIDTH, 64)
+        registers.commit()
+        self.top = Top(registers, faults)
+        self.sections = [Section(s, faults) for s in range(4)]
+        self.cycle = 0
+
+    def set(self, section, state):
+        self.sections[section].state = state
+
+    def offer(self, section, line, frame=False):
+        packed = PackedLine(frame=frame, width=64, mode=link.FOUR_BYTE, complete=True)
+        for index in range(32):
+            pixels = [(link.source_pixel(0, line, section, 2 * index + n), False, False) for n in (0, 1)]
+            packed.pixels.extend(pixels)
+            self.sections[section].pairs.append(Pair(packed, index, pixels))
+
+    def run_to(self, cycle):
+        while self.cycle < cycle:
+            self.top.step(self.cycle, self.sections)
+            self.cycle += 1
+
+    def read(self):
+        return [(line.index, sum(1 << s for s in range(4) if line.regions[s] is not None))
+                for line in self.top.output]
+
+    def first_beat(self, index):
+        return next(line.beats[0][0] for line in self.top.output if line.index == index)
+
+    def decided(self, section):
+        return [(cycle, what) for cycle, who, what, margin in self.top.decisions if who == section]
+
+
+def test_locked_after_line_f_cannot_join_f():
+    bench = SlotBench()
+    bench.set(0, ACTIVE)
+    bench.set(1, DESKEW)
+    bench.offer(0, 0, frame=True)
+    bench.run_to(10)
+    bench.set(1, ACTIVE)
+    bench.offer(1, 0, frame=True)
+    bench.run_to(48)
+    bench.offer(0, 1)
+    bench.run_to(96)
+    bench.offer(0, 2)
+    bench.run_to(200)
+    assert bench.decided(1) == [(10, "refused")]
+    assert bench.read() == [(0, 0x1), (1, 0x1), (2, 0x1)]
+    assert bench.first_beat(0) < 48
+    assert check_pixels(bench.top.output) == []
+
+
+def test_lost_candidate_blanked_at_once():
+    bench = SlotBench()
+    bench.set(0, ACTIVE)
+    bench.set(1, LOCKED)
+    bench.offer(0, 0, frame=True)
+    bench.run_to(1)
+    assert bench.top.lines[0].status[1] == PENDING
+    bench.run_to(10)
+    bench.set(1, LOST)
+    bench.run_to(20)
+    bench.set(1, ACTIVE)
+    bench.offer(1, 0, frame=True)
+    bench.run_to(48)
+    bench.offer(0, 1)
+    bench.run_to(96)
+    bench.offer(0, 2)
+    bench.run_to(200)
+    assert bench.decided(1) == [(10, "blank lost"), (20, "refused")]
+    assert bench.first_beat(0) < 48
+    assert bench.read() == [(0, 0x1), (1, 0x1), (2, 0x1)]
+    assert check_pixels(bench.top.output) == []
+
+
+def test_late_rule_blanks_unstarted_line():
+    bench = SlotBench()
+    bench.set(0, ACTIVE)
+    bench.set(1, ACTIVE)
+    bench.offer(0, 0, frame=True)
+    bench.run_to(5)
+    bench.offer(1, 0, frame=True)
+    for line in (1, 2, 3):
+        bench.run_to(48 * line)
+        bench.offer(0, line)
+    bench.run_to(300)
+    assert bench.decided(1) == [(5, "join 0"), (144, "blank late at 3")]
+    assert bench.read() == [(0, 0x3), (1, 0x1), (2, 0x1), (3, 0x1)]
+    assert bench.first_beat(1) >= 144
+    assert check_pixels(bench.top.output) == []
+
+
+def test_candidates_pending_in_two_lines():
+    bench = SlotBench()
+    bench.set(0, ACTIVE)
+    bench.set(1, LOCKED)
+    for line in (0, 1, 2):
+        bench.run_to(48 * line)
+        bench.offer(0, line, frame=line == 0)
+    bench.run_to(97)
+    assert [bench.top.lines[index].status[1] for index in (1, 2)] == [NONE, NONE]
+    bench.run_to(250)
+    assert bench.first_beat(0) >= 96
+    assert bench.read() == [(0, 0x1), (1, 0x1), (2, 0x1)]
+
+
+# V3
+@pytest.mark.parametrize("faults", [Faults(), Faults(blank_current_only=True)])
+def test_frame_open_blanks_older_line(faults):
+    bench = SlotBench(faults)
+    bench.set(0, ACTIVE)
+    bench.set(1, ACTIVE)
+    bench.offer(0, 0, frame=True)
+    bench.run_to(5)
+    bench.offer(1, 0, frame=True)
+    bench.run_to(48)
+    bench.offer(0, 1)
+    bench.run_to(53)
+    bench.offer(1, 1)
+    bench.run_to(96)
+    bench.offer(0, 2)
+    bench.run_to(250)
+    bench.offer(0, 0, frame=True)
+    bench.run_to(260)
+    bench.offer(1, 0, frame=True)
+    bench.run_to(500)
+    if faults.blank_current_only:
+        assert bench.read() == [(0, 0x3), (1, 0x3)]
+        return
+    assert bench.decided(1)[1:] == [(250, "blank behind at frame open"), (260, "join 3")]
+    assert bench.read() == [(0, 0x3), (1, 0x3), (2, 0x1), (3, 0x3)]
+    assert check_pixels(bench.top.output) == []
