@@ -9,6 +9,7 @@ include tools/synth.mk
 -include tools/layout_top.mk
 include tools/ci.mk
 -include tb/bench.mk
+-include tools/checks.mk
 
 signoff_out = $(if $(SIGNOFF_DIR),--out $(SIGNOFF_DIR)/$(1))
 
