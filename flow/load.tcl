@@ -9,12 +9,18 @@ set_thread_count 4
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# Stages time the slow corner. A timing view is written in a session of its
+# own, with CORNER naming the one corner that it loads.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_tag [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner_tag [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform_dir/lib/sg13g2_stdcell_$corner_tag.lib
 foreach macro $sram_cells {
     read_lef $sram_dir/lef/$macro.lef
-    read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $sram_dir/lib/${macro}_$sram_corner_tag.lib
 }
 foreach lef $block_lefs {
     read_lef $lef
@@ -42,7 +48,18 @@ if {$stage_index == 0} {
 }
 
 # CONSTRAINTS
-read_sdc $::env(SDC_FILE)
+# Stages behind the clock tree set clock_tree_built first, so that the port
+# budgets count from the tree's mean arrival. Those that also set all_modes
+# time the level's test modes too.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built && [info exists ::all_modes] && $::all_modes} {
+    source $flow_dir/modes.tcl
+} else {
+    read_sdc $::env(SDC_FILE)
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
 source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

@@ -28,3 +28,29 @@ for {set lane 0} {$lane < 4} {incr lane} {
         error "lane $lane has $members capture flops, not 20"
     }
 }
+
+# PORT BUFFERS
+# Every switching port gets a buffer. A lane data buffer joins its lane's
+# capture fence, so that it stays beside the pin and the data wires stay
+# alike. Clock inputs and the test controls under case analysis are left to
+# the tree and to repair.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+for {set lane 0} {$lane < 4} {incr lane} {
+    set region [$block findRegion capture_lane$lane]
+    set members 0
+    foreach bterm [$block getBTerms] {
+        if {![string match "lane_data_${lane}\\\[*" [$bterm getName]]} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                $region addInst $inst
+                incr members
+            }
+        }
+    }
+    if {$members != 20} {
+        error "lane $lane has $members data port buffers, not 20"
+    }
+}

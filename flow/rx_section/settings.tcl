@@ -1,5 +1,5 @@
 # STAGES
-set stages {floorplan pins scan_swap pdn place abstract}
+set stages {floorplan pins scan_swap pdn place cts global_route detail_route final abstract}
 
 # OUTLINE
 set utilization 0.58
@@ -35,3 +35,24 @@ set scan_chain_ports {
 set place_density 0.70
 set capture_region_width 76.8
 set capture_region_height 26.46
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set hold_margin 0.05
+
+# GLOBAL ROUTE
+# Metal2 carries the pin access under the Metal1 rails and is kept the
+# emptiest. Without signals on Metal5, Metal3 keeps the light cut of the
+# layers above it.
+set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# TEST MODES
+set test_mode_sdc_files {shift constraints/rx_section.shift.sdc}
