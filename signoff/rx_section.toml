@@ -116,3 +116,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from a lane clock domain into the core domain; they hold data for half a scan_clk period and feed only the next scan input"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_width[0]", "cfg_width[1]"]
+reason = "the committed width is a multiple of 8 (the top refuses any other value), so bits 1 and 0 are always zero and the packer's word counts never use them"
