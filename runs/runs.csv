@@ -2,3 +2,8 @@ run,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit or no
 rx_section_01,rx_section,final and GDS,0.73,0.00,-1.134,0,0,511478,flow uncommitted on 77d372a; WNS from the flow; hold is sign-off's shift slow; drc is the router's
 rx_section_02,rx_section,final and GDS,0.898,0.00,0.038,0,0,525347,flow uncommitted on b29fd60; netlist rebuilt; sign-off subset passes
 rx_section_03,rx_section,full sign-off,0.898,0.00,0.038,0,0,525347,run 02 layout; drc and lvs pass; fails structure gatesim power ir record
+rizhao_rx_01,rizhao_rx,global route of placement,-0.08,-0.08,,4036,,6191158,placement as handed over on 77d372a; overflow in tracks over 2456 edges; area includes SRAMs and partitions
+rizhao_rx_02,rizhao_rx,global route of placement,0.00,0.00,,5064,,,flow uncommitted; bank registers at their pins and pixel pins spread; 2294 edges
+rizhao_rx_03,rizhao_rx,global route of placement,0.00,0.00,,1296,,,flow uncommitted; bank logic fixed in the bands and Metal2 opened in the gaps; routed partition views; 1285 edges
+rizhao_rx_04,rizhao_rx,global route of placement,0.00,0.00,,73,,,flow uncommitted; column gaps 160 um and multiplexers 6 rows down; 70 edges
+rizhao_rx_05,rizhao_rx,final and GDS,0.52,0.00,0.16,43,0,6340581,flow uncommitted on df8cd53; WNS and hold slow extracted; overflow of the placement's global route (37 edges); fast hold +0.02

@@ -75,6 +75,15 @@ for {set column 1} {$column < 4} {incr column} {
     create_blockage -region [list $left $array_bottom [expr {$left + $sram_column_gap}] $array_top] -soft
 }
 
+# The logic channels hold the bank registers, tie cells and hold delay
+# cells, all fixed or added beside the pins. Other logic is kept out, since
+# the channels are narrow for wires along the array.
+foreach row {0 2} {
+    set bottom [expr {[lindex $row_bottom $row] + $sram_height + $sram_halo}]
+    set top [expr {[lindex $row_bottom [expr {$row + 1}]] - $sram_halo}]
+    create_blockage -region [list $array_left $bottom [expr {$array_left + $array_width}] $top] -soft
+}
+
 # Rows 1 and 2 stand back to back with no pins between them.
 set gap_bottom [expr {[lindex $row_bottom 1] + $sram_height}]
 create_blockage -region [list $array_left $gap_bottom [expr {$array_left + $array_width}] [lindex $row_bottom 2]]

@@ -24,9 +24,10 @@ for {set section 0} {$section < 4} {incr section} {
 }
 
 # PIXELS AND CLOCK
-# The pixel outputs spread over the width of the SRAM array, whose crossbar
-# and output registers fill the band below the north edge, split around the
-# core clock pin at the middle.
+# The pixel outputs spread over the whole width of the SRAM array, split
+# around the core clock pin at the middle. Bunched at the interface pitch in
+# the middle, they drew the crossbar there, and with it the read data of all
+# 16 banks into the middle column gap.
 set middle [expr {$die_width / 2.0}]
 place_at_x core_clk $middle north
 
@@ -41,7 +42,10 @@ foreach inst [$block getInsts] {
     }
 }
 set half [expr {[llength $pixel_ports] / 2}]
-set pitch [expr {min($interface_pin_pitch, ($middle - 10.0 - $sram_left) / $half)}]
+set pitch [expr {($middle - 10.0 - $sram_left) / $half}]
+if {$pitch < $interface_pin_pitch} {
+    error "pixel pins at $pitch um, under the $interface_pin_pitch um pitch"
+}
 place_edge_row [lrange $pixel_ports 0 [expr {$half - 1}]] [expr {$middle - 10.0 - $half * $pitch}] $pitch north
 place_edge_row [lrange $pixel_ports $half end] [expr {$middle + 10.0}] $pitch north
 

@@ -1,5 +1,5 @@
 # STAGES
-set stages {floorplan macros pins scan_swap pdn place}
+set stages {floorplan macros pins scan_swap pdn place groute cts route final}
 
 # OUTLINE
 set utilization 0.52
@@ -10,18 +10,32 @@ set core_margin_y 11.34
 # LIBRARIES
 set sram_cells {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set block_lefs [list $::env(PARTITION_DIR)/rx_section.lef]
-set block_libs [list $::env(PARTITION_DIR)/rx_section_slow.lib]
+set view_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set block_libs [list $::env(PARTITION_DIR)/rx_section_$view_corner.lib]
+# The tree is built against a copy of the partition's view whose clock tree
+# path is the mean latency of the partition's sinks.
+if {[info exists stage] && $stage eq "cts"} {
+    set block_libs [list $::env(LAYOUT_DIR)/rx_section_slow_tree.lib]
+}
 
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set supply_pin_layer TopMetal2
+# Metal3 keeps a smaller reserve than in the partition: the band below the
+# array carries the sections' pairs along its length, and the detailed
+# router still finishes clean in seconds.
+set routing_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+set gap_metal2_adjustment 0.3            ;# in the column gaps, which hold no logic
 
 # MACROS
 set partition_cell rx_section
 set partition_channel 40.0
 set partition_halo 5.0
-set sram_column_gap 120.0
+# At 120 um the middle column gap stayed at its limit, some 300 nets across
+# each row of the array. The extra room comes from the flanks, which are
+# over 900 um wide.
+set sram_column_gap 160.0
 set sram_logic_channel 80.0
 set sram_back_gap 20.0
 set sram_halo 10.0
@@ -41,3 +55,24 @@ set scan_chain_ports {
 
 # PLACEMENT
 set place_density 0.60
+set write_mux_offset 6                  ;# rows between the array's halo and the multiplexers
+set write_mux_rows 16
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set insertion_limit 5.1
+set skew_limit 0.7
+
+# REPAIR
+# Hold is repaired at the slow corner alone, where the SRAM inputs need
+# about 0.8 ns of delay. A margin of 0.1 ns there left the SRAM enables at
+# 0.00 ns at the fast corner, so the margin is 0.15 ns.
+set hold_margin 0.15
+
+# ROUTING AND FILL
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
