@@ -38,7 +38,7 @@ check:
 # the bench with mutants at both levels, the partition through placement with
 # its floorplan and equivalence checks, and the constraints of both levels.
 CI_OUT := build/ci
-CI_STEPS := ci-model ci-check-section ci-check-top ci-place ci-floorplan ci-eqcheck ci-early-section ci-early-top
+CI_STEPS := ci-model ci-check-section ci-check-top ci-place ci-floorplan ci-equivalence ci-early-section ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -68,7 +68,7 @@ ci-place: $(SECTION_PLACE_STAGE)
 ci-floorplan: $(SECTION_PLACE_STAGE)
 	python3 checks/floorplan_check.py rx_section $(basename $(SECTION_PLACE_STAGE)).def
 
-ci-eqcheck: eqcheck-placed-section
+ci-equivalence: equivalence-placed-section
 
 ci-early-section: $(SECTION_PLACE_STAGE)
 	signoff run signoff/rx_section.toml -j $(SIGNOFF_CORES) --early $(basename $(SECTION_PLACE_STAGE)).def --out $(CI_OUT)/rx_section.early

@@ -10,7 +10,7 @@ read_def $::env(PICTURE_DEF)
 set_thread_count 4
 source [file dirname [file dirname [info script]]]/settings.tcl
 
-# OpenROAD's own global route stands in for the router's, with the same layers
+# OpenROAD's own global route stands in for the place-and-route tool's, with the same layers
 # and adjustments, since the heat map needs a route in this session.
 set congestion [expr {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)}]
 if {$congestion} {
