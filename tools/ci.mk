@@ -5,9 +5,9 @@
 # taken off both sides.
 SECTION_PLACE_STAGE := build/rx_section/layout/5_place.odb
 
-.PHONY: eqcheck-placed-section
+.PHONY: equivalence-placed-section
 
-eqcheck-placed-section: $(SECTION_PLACE_STAGE) $(SECTION_SYNTH)/rx_section.v tools/eqcheck_section.yaml
+equivalence-placed-section: $(SECTION_PLACE_STAGE) $(SECTION_SYNTH)/rx_section.v tools/eqcheck_section.yaml
 	set -e; work=$$(realpath $(SECTION_SYNTH)); rm -rf $$work/eq_placed; mkdir -p $$work/eq_placed; \
 	printf 'read_db %s\nwrite_verilog %s\n' $(abspath $(SECTION_PLACE_STAGE)) $$work/eq_placed/placed.v > $$work/eq_placed/write.tcl; \
 	laypnr -exit $$work/eq_placed/write.tcl > $$work/eq_placed/write.log 2>&1 || { tail -20 $$work/eq_placed/write.log; exit 1; }; \
