@@ -8,6 +8,7 @@ include tools/synth.mk
 -include tools/layout.mk
 -include tools/layout_top.mk
 include tools/ci.mk
+include tools/handoff.mk
 -include tb/bench.mk
 -include tools/checks.mk
 
@@ -75,3 +76,29 @@ ci-early-section: $(SECTION_PLACE_STAGE)
 
 ci-early-top: synth-top
 	signoff run signoff/rizhao_rx.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH)/rizhao_rx.v $(section_as_box) --out $(CI_OUT)/rizhao_rx.early
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS and its hand-off views, then the
+# sign-off command on the partition and the top, and the checks that it does
+# not make. Each step runs even after an earlier one fails, and the target
+# fails if any did.
+SIGNOFF_STEPS := signoff-section signoff-top scan-sim clock-report flat-timing utilization xprop xprop-netlist
+
+.PHONY: signoff signoff-section signoff-top
+
+signoff: handoff
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || { echo "FAILED $$step"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+signoff-section:
+	signoff run signoff/rx_section.toml -j 8 --out build/signoff/rx_section
+
+signoff-top:
+	signoff run signoff/rizhao_rx.toml -j 8 --out build/signoff/rizhao_rx
+
+# PROTOCOL MODEL
+# Outside CI: the Murphi models of the line-slot protocol.
+include model/model.mk
