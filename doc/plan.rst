@@ -543,6 +543,97 @@ with their outputs tied low until the chains are stitched:
 The chain count aims at about 1,000 flops a chain and is fixed from the first
 synthesis.
 
+Floorplan
+=========
+
+Outlines
+--------
+
+Both outlines follow from the first synthesis, with every flop counted at
+its scan flop's area, since the scan swap adds about a quarter to a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - core area
+     - starting utilization
+   * - ``rx_section``
+     - 1,191.36 x 680.40
+     - 1,181.76 x 665.28
+     - 786,201 um2
+     - 58% (cells over core)
+   * - ``rizhao_rx``
+     - 5,027 x 2,298 (2.19:1)
+     - 5,008 x 2,275
+     - 11.39 mm2
+     - 52% (cells, SRAMs and partitions over core)
+
+The partition came out about 8% wider than the planned 1,100 x 620 um,
+because DESKEW_DEPTH went from 16 to 24. The top grew with it: four
+partitions of 1,191 um and three 40 um channels take 4,885 um of the width.
+
+Partition
+---------
+
+Lane pins run along the south edge in lane order, each lane's 20 data pins
+and its clock together, with ``sec_lock`` beside them. The pixel pair,
+configuration and status pins face the top on the north edge, with
+``core_clk`` at its middle and ``rst_n`` and the scan and test pins at its
+west end, nearest the top's west edge. The 20 capture flops of each lane sit
+in a fence of 76.8 x 26.5 um right above that lane's pins, with the data port
+buffers inside it. Signals route on Metal2 to Metal4, and Metal5 carries the
+grid and the supply pins.
+
+Top
+---
+
+The four partitions sit in a row along the south edge, R0, 40 um apart,
+section 0 at the west end. Each top lane pin stands at the x of its
+partition's pin, so the top-level wire to a capture flop is a straight drop.
+
+The 16 banks form a 4 x 4 array centred above the partitions. Rows are
+paired pin edge to pin edge across two 80 um logic channels, which hold the
+bank input and read registers, each fixed beside its SRAM pin. The columns
+stand 160 um apart. At the planned 120 um the middle gap stayed at its limit,
+because nothing vertical crosses an SRAM below Metal5 and each row sends about
+700 nets through the gaps. The write multiplexers sit in the band between the
+array and the partitions, below their banks. The crossbar, readout and output
+registers take the band above the array, each crossbar bit under its pixel
+pin, and the configuration decoder the west flank. Signals route on Metal2 to
+Metal5, Metal5 straps cross the SRAMs' Metal4 supply pins, and TopMetal1 and
+TopMetal2 carry the grid. The layout's runs (runs/) give the congestion that
+led to each of these choices.
+
+Clock trees
+===========
+
+- In the partition the core tree reaches 3,704 sinks with a latency of 1.17
+  to 1.36 ns at the slow corner, mean 1.285 ns, inside the 1.5 ns budget. Each
+  lane tree runs up from its clock pin through its clock mux, with at most
+  0.20 ns of skew and 0.04 ns across the capture flops.
+- At the top one tree leaves ``u_core_clk_mux`` under the north-centre pin
+  and reaches the 16 SRAMs, the top's flops and the four partition pins. It
+  is built against a copy of the partition's slow view whose clock path is
+  the partition's mean sink latency, so each partition pin is reached about
+  1.3 ns earlier than a top flop and the partition's flops line up with the
+  top's. No SRAM is tapped early.
+- Insertion from the ``core_clk`` pin must stay within 5.1 ns at both
+  corners and skew within 0.7 ns over all sinks of both levels. The clock
+  report of the own checks measures both on the flat layout.
+
+Power grid
+==========
+
+The partition has Metal1 rails, Metal4 straps every 50.4 um and Metal5
+straps every 37.8 um, which are its supply pins. The top has TopMetal1 and
+TopMetal2 straps every 75.6 um over the whole core, which land on the
+partitions' Metal5 pins and, through Metal5 straps every 20 um, on the SRAMs'
+Metal4 supply pins. The static drop budget of 3% per rail is split as 1.0%
+inside a partition and 2.0% at the top, since the drops add.
+
 Sizes
 =====
 
