@@ -210,7 +210,8 @@ was cut short, so areas beyond these five were not covered.
      - serious
      - Vertical blanking needs H + A idle cycles. Mid-frame starts are at
        most H apart, and at a frame start the idle time is at least H + 2A.
-     - bench ``skew`` (lag near the limit), not yet at these exact figures
+     - bench ``skew`` (these figures, three frames), model
+       ``test_blanking_after_lagging_section``
    * - D2
      - The plan did not say that joined sections stay joined when another
        opens a frame, and read literally they would be refused by rule 3.
@@ -231,13 +232,16 @@ was cut short, so areas beyond these five were not covered.
      - moderate
      - Only a joined section starting line F+2 freezes, or the values are
        taken at once while no enabled section is locked.
-     - bench ``config_frame``; the exact race is not yet a directed test
+     - bench ``config_frame`` (frames 4 to 6), model
+       ``test_refused_active_section_does_not_freeze``,
+       ``test_freeze_while_enabled_sections_unlocked``
    * - D5
      - TRAIN words were never dropped. A lane 200 ppm faster than the core
        reaches a full elastic buffer after about 125 us of training.
      - moderate
      - TRAIN words are dropped like FILL words above the limit.
-     - not yet a directed test
+     - bench ``ppm`` (section 3, 141 us of training), model
+       ``test_train_words_dropped_in_long_training``
 
 Results
 =======

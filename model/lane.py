@@ -79,13 +79,15 @@ class ElasticBuffer:
     """Eight entries from a lane clock into core_clk, compensated on the write side.
 
     Each side sees the other's pointer two of its own cycles late. Times are in
-    core cycles. With `drop_fill` clear the buffer never drops a FILL word,
-    which shows why the rule is there.
+    core cycles. With `drop_fill` clear the buffer never drops a FILL word, and
+    with `drop_train` clear it keeps every TRAIN word, which shows why the
+    rules are there.
     """
 
-    def __init__(self, lane_period, drop_fill=True):
+    def __init__(self, lane_period, drop_fill=True, drop_train=True):
         self.lane_period = lane_period
         self.drop_fill = drop_fill
+        self.drop_train = drop_train
         self.reset()
 
     def reset(self):
@@ -94,6 +96,7 @@ class ElasticBuffer:
         self.written = 0
         self.read = 0
         self.dropped = 0
+        self.overflows = 0
         self.overflow = False
         self.peak = 0
 
@@ -104,8 +107,10 @@ class ElasticBuffer:
         self.peak = max(self.peak, occupancy)
         if occupancy >= BUFFER_ENTRIES:
             self.overflow = True
+            self.overflows += 1
             return
-        if self.drop_fill and occupancy > DROP_ABOVE and is_fill(word):
+        if occupancy > DROP_ABOVE and ((self.drop_fill and is_fill(word))
+                                       or (self.drop_train and is_train(word))):
             self.dropped += 1
             return
         self.entries.append((time, word))

@@ -13,6 +13,10 @@ FILL = ((code.K28_5, True), (code.D21_5, False))
 LINE = ((code.K28_0, True), (code.D0_0, False))
 FRAME = ((code.K28_2, True), (code.D0_0, False))
 
+# Data words that carry a comma in symbol 0 on a comma lane.
+COMMA_FIRST = 4
+COMMA_EVERY = 8
+
 
 def is_marker(word):
     return word[0][1] and word[0][0] in (code.K28_0, code.K28_2)
@@ -105,8 +109,10 @@ class Frame:
     lane_map: int = 0xE4    # logical lane i on physical lane map[2i+1:2i]
     lead: int = 0           # LINE-marked lines sent ahead of line 0
     frame_marker: bool = True
+    frame_lanes: int = 0xF  # logical lanes that carry FRAME, the others LINE
+    comma_lanes: int = 0    # logical lanes with K28.5 as symbol 0 of data words 4 mod 8
     cuts: dict = field(default_factory=dict)     # line -> data words sent
-    errors: list = field(default_factory=list)   # (line, logical lane, word, symbol)
+    errors: list = field(default_factory=list)   # (line, logical lane, word, symbol, K byte or None)
 
     def first_word(self):
         return self.start - self.lead * self.period
@@ -154,9 +160,15 @@ class SectionSource:
             words = []
             for index in range(count):
                 words.append([(stream[2 * index], False), (stream[2 * index + 1], False)])
-            for err_line, err_lane, err_word, err_symbol in frame.errors:
+            if (frame.comma_lanes >> logical) & 1:
+                for index in range(COMMA_FIRST, count, COMMA_EVERY):
+                    words[index][0] = (code.K28_5, True)
+            for err_line, err_lane, err_word, err_symbol, k_byte in frame.errors:
                 if err_line == line and err_lane == logical and err_word < count:
-                    words[err_word][err_symbol] = ("error", False)
+                    if k_byte is None:
+                        words[err_word][err_symbol] = ("error", False)
+                    else:
+                        words[err_word][err_symbol] = (k_byte, True)
             self.cache[key] = [tuple(word) for word in words]
         return self.cache[key]
 
@@ -170,7 +182,7 @@ class SectionSource:
         offset = relative % frame.period
         marker = frame.marker_offset(line, self.mode)
         if offset == marker:
-            if line == 0 and frame.frame_marker:
+            if line == 0 and frame.frame_marker and (frame.frame_lanes >> logical) & 1:
                 return FRAME
             return LINE
         index = offset - marker - 1

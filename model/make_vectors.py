@@ -14,11 +14,12 @@ from model.scenario import CORE_PERIOD, load  # noqa: E402
 MAGIC = 0x52585442
 HEADER_WORDS = 32
 LANE_WORDS = 4
-FRAME_WORDS = 10
+FRAME_WORDS = 12
 EVENT_WORDS = 6
 LINE_WORDS = 2
 ZERO_WORDS = 4
 NO_CUT = 0xFFFF
+K_SYMBOL = 0x100
 
 EVENT_LANE_RESET = 1
 EVENT_RST = 2
@@ -74,7 +75,7 @@ def region_tag_line(region, mode):
     return (tag << 8) | line
 
 
-def build(scenario, exact, output):
+def build(scenario, exact, output, lock_changes=()):
     data = scenario.data
     lanes = []
     for setup in scenario.lanes:
@@ -88,9 +89,12 @@ def build(scenario, exact, output):
             if frame.cuts:
                 (cut_line, cut_words), = frame.cuts.items()
             frames += [section, frame.start, frame.lines, frame.period, frame.width, frame.tag,
-                       frame.lane_map, frame.lead, cut_line, cut_words]
-            for line, logical, word, symbol in frame.errors:
-                errors += [EVENT_ERROR, section, number, line, logical, (word << 1) | symbol]
+                       frame.lane_map, frame.lead, cut_line, cut_words, frame.frame_lanes,
+                       frame.comma_lanes]
+            for line, logical, word, symbol, k_byte in frame.errors:
+                k_field = 0 if k_byte is None else K_SYMBOL | k_byte
+                errors += [EVENT_ERROR, section, number, line, logical,
+                           (k_field << 20) | (word << 1) | symbol]
 
     events = []
     skip = {(0.0, 100.0)}
@@ -127,8 +131,13 @@ def build(scenario, exact, output):
     for address, value in data.get("setup", []):
         setup += [address, value]
 
+    locks = []
+    if exact:
+        for cycle, section, value in lock_changes:
+            locks += [(section << 1) | int(value), cycle]
+
     header = [0] * HEADER_WORDS
-    sizes = [len(lanes), len(frames), len(events), len(expect), len(zeros), len(setup)]
+    sizes = [len(lanes), len(frames), len(events), len(expect), len(zeros), len(setup), len(locks)]
     offset = HEADER_WORDS
     offsets = []
     for size in sizes:
@@ -145,7 +154,8 @@ def build(scenario, exact, output):
     header[11], header[12] = offsets[4], len(zeros) // ZERO_WORDS
     header[13], header[14] = offsets[5], len(setup) // 2
     header[15] = offsets[0]
-    return header + lanes + frames + events + expect + zeros + setup
+    header[25], header[26] = offsets[6], len(locks) // 2
+    return header + lanes + frames + events + expect + zeros + setup + locks
 
 
 def write_hex(path, words, title):
@@ -182,7 +192,7 @@ def main():
                 if summary(scenario.run(section_delay=delay).top.output) != reference:
                     print("%s: outcome changes with section delays %s" % (name, delay))
                     failed = True
-        words = build(scenario, exact, output)
+        words = build(scenario, exact, output, receiver.lock_changes)
         if exact:
             words[16:20] = receiver.registers.errors
             words[20] = receiver.registers.joined

@@ -21,6 +21,11 @@ class Faults:
     no_drain: bool = False               # V1
     lose_before_alignment: bool = False  # V2
     blank_current_only: bool = False     # V3
+    deskew_16: bool = False              # deskew depth before the first synthesis
+    blanking_twice_period: bool = False  # D1
+    freeze_any_active: bool = False      # D4
+    freeze_disabled_locked: bool = False # D4
+    no_train_drop: bool = False          # D5
 
 
 @dataclass
@@ -57,11 +62,13 @@ class Receiver:
         self.sections = [Section(s, self.faults, section_delay[s]) for s in range(4)]
         self.transmitters = [link.LaneTransmitter(lane.offset) for lane in lanes]
         self.receivers = [LaneReceiver() for _ in lanes]
-        self.buffers = [ElasticBuffer(lane.period / core_period, not self.faults.no_fill_drop)
+        self.buffers = [ElasticBuffer(lane.period / core_period, not self.faults.no_fill_drop,
+                                      not self.faults.no_train_drop)
                         for lane in lanes]
         self.next_word = [self.first_word(lane) for lane in lanes]
         self.was_locked = [False] * 4
         self.lock_falls = [0] * 4
+        self.lock_changes = []      # (cycle, section, sec_lock)
         self.losses = [[] for _ in range(4)]
         self.responses = []
         self.reset_spans = [list(self.events.rst) for _ in range(16)]
@@ -169,6 +176,8 @@ class Receiver:
                 self.losses[index].append((cycle, section.loss_reason))
             if self.was_locked[index] and not section.sec_lock:
                 self.lock_falls[index] += 1
+            if self.was_locked[index] != section.sec_lock:
+                self.lock_changes.append((cycle, index, section.sec_lock))
             self.was_locked[index] = section.sec_lock
 
         self.top.step(cycle, self.sections)

@@ -6,12 +6,12 @@ from pathlib import Path
 
 from model import link
 from model.receiver import Events, Faults, LaneSetup, Receiver, check_pixels, summary
+from model.section import MAX_LANE_SKEW
 
 CORE_PERIOD = 8.333
 LANE_PERIOD = {link.FOUR_BYTE: 8.333, link.THREE_BYTE: 11.111}
 START_NS = 400.0
 RESET_NS = 100.0
-MAX_LANE_SKEW = 12
 
 
 class Scenario:
@@ -30,12 +30,13 @@ class Scenario:
         phases = [rng.uniform(0.0, 1.0) for _ in range(phase_count)]
         self.lanes = []
         skews = data.get("lane_skew")
+        fixed_offsets = {int(lane): offset for lane, offset in data.get("lane_offset", {}).items()}
         for lane in range(16):
             section = lane // 4
             period = self.section_period[section]
             phase = phases[(lane % 4 + section) % phase_count] * period
             skew = skews[lane] if skews else rng.randint(0, MAX_LANE_SKEW)
-            offset = rng.randint(0, 19)
+            offset = fixed_offsets.get(lane, rng.randint(0, 19))
             self.lanes.append(LaneSetup(period=period, first_edge=START_NS + phase,
                                         skew=skew, offset=offset))
         # section skew is set by frame offsets, lane skew measured from the earliest lane
@@ -66,6 +67,8 @@ class Scenario:
             self.frame_starts.append(base)
             offsets = entry.get("offsets", [0, 0, 0, 0])
             maps = entry.get("maps", [0xE4] * 4)
+            frame_lanes = entry.get("frame_lanes", [0xF] * 4)
+            comma_lanes = entry.get("comma_lanes", [0] * 4)
             for section in range(4):
                 self.section_starts[section].append(base + offsets[section])
                 if (number, section) in skip:
@@ -74,9 +77,16 @@ class Scenario:
                                    lines=truncate.get((number, section), entry["lines"]),
                                    period=period, width=entry["width"],
                                    tag=entry.get("tag", number) & 0xF,
-                                   lane_map=maps[section], lead=lead)
+                                   lane_map=maps[section], lead=lead,
+                                   frame_lanes=frame_lanes[section],
+                                   comma_lanes=comma_lanes[section])
                 self.frames[section].append(frame)
-            base += (entry["lines"] + entry.get("blank", 3)) * period
+            if "gap" in entry:
+                # gap: FILL words from the end of the last line's data to the next marker
+                base += (entry["lines"] - 1) * period + 1 + link.data_words(self.mode, entry["width"]) \
+                    + entry["gap"]
+            else:
+                base += (entry["lines"] + entry.get("blank", 3)) * period
 
         for extra in data.get("extra_frames", []):
             section = extra["section"]
@@ -85,8 +95,10 @@ class Scenario:
                 start=start, lines=extra["lines"], period=extra["period"], width=extra["width"],
                 tag=extra["tag"] & 0xF, lane_map=extra.get("map", 0xE4), lead=extra.get("lead", 0)))
 
-        for section, number, line, logical, word, symbol in data.get("errors", []):
-            self.frames[section][number].errors.append((line, logical, word, symbol))
+        for entry in data.get("errors", []):
+            section, number, line, logical, word, symbol = entry[:6]
+            k_byte = entry[6] if len(entry) > 6 else None
+            self.frames[section][number].errors.append((line, logical, word, symbol, k_byte))
         for section, number, line, words in data.get("cuts", []):
             self.frames[section][number].cuts[line] = words
 
@@ -96,6 +108,8 @@ class Scenario:
 
     def check_source_rules(self):
         for section in range(4):
+            group = [setup.skew for setup in self.lanes[4 * section:4 * section + 4]]
+            assert max(group) - min(group) <= MAX_LANE_SKEW, "%s: lane skew over the limit" % self.name
             frames = self.frames[section]
             for frame in frames:
                 assert frame.period >= frame.width // 2 + 16, "line period too short"

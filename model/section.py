@@ -8,7 +8,9 @@ from model.lane import is_train
 TRAINING, WORD_LOCK, DESKEW, LOCKED, ACTIVE, LOST = range(6)
 STATE_NAMES = ["TRAINING", "WORD_LOCK", "DESKEW", "LOCKED", "ACTIVE", "LOST"]
 
-DESKEW_DEPTH = 16
+DESKEW_DEPTH = 24
+OLD_DESKEW_DEPTH = 16
+MAX_LANE_SKEW = DESKEW_DEPTH - 8
 DRAIN_ABOVE = 2
 PREFILL_PAIRS = 4
 LOST_CYCLES = 16
@@ -37,6 +39,7 @@ class Section:
         self.index = index
         self.faults = faults
         self.latency = latency      # extra cycles from deskew to packer
+        self.depth = OLD_DESKEW_DEPTH if faults.deskew_16 else DESKEW_DEPTH
         self.reset()
 
     def reset(self):
@@ -103,7 +106,7 @@ class Section:
             return
         if self.state == WORD_LOCK and not is_train(word):
             self.delivered[lane] = True
-        if len(self.fifos[lane]) >= DESKEW_DEPTH:
+        if len(self.fifos[lane]) >= self.depth:
             if self.state in (WORD_LOCK, DESKEW) and not self.faults.lose_before_alignment:
                 self.restart = True
             else:

@@ -111,6 +111,9 @@ class Top:
             self.restart_readout()
 
     def start_index(self, section, index, cycle):
+        if (self.frame is not None and index == self.frame + 2
+                and not self.faults.freeze_any_active):
+            self.registers.commit()
         if index >= self.next_index:
             self.create(index, cycle, frame_start=False)
             if self.frame is not None and index == self.frame + 2:
@@ -130,7 +133,9 @@ class Top:
                 self.blank(other, cycle, "late at %d" % index)
 
     def count_line(self, section, frame_start):
-        """Freeze the pending set when an active section starts line 2 of its frame."""
+        """Freeze rule before review: any active section at line 2 of its own frame."""
+        if not self.faults.freeze_any_active:
+            return
         if frame_start:
             self.frame_lines[section] = 0
         elif self.frame_lines[section] is not None:
@@ -182,10 +187,15 @@ class Top:
             return self.frame
 
         period = self.period()
-        quiet = (period is not None and self.last_start is not None
-                 and cycle - self.last_start > 2 * period)
+        quiet = False
+        if period is not None and self.last_start is not None:
+            if self.faults.blanking_twice_period:
+                idle_limit = 2 * period
+            else:
+                idle_limit = period + self.frames[self.frame][0] // 2
+            quiet = cycle - self.last_start > idle_limit
         if not joined or quiet:
-            margin = None if not joined else cycle - self.last_start - 2 * period
+            margin = None if not joined else cycle - self.last_start - idle_limit
             if self.faults.blank_current_only:
                 for other in joined:
                     if other != section and not self.done[other]:
@@ -324,7 +334,9 @@ class Top:
         for section in range(4):
             self.write_side(section, cycle)
         self.readout(cycle)
-        if not any(unit.state in (LOCKED, ACTIVE) for unit in sections):
+        if not any(unit.state in (LOCKED, ACTIVE)
+                   and (self.registers.enabled(s) or self.faults.freeze_disabled_locked)
+                   for s, unit in enumerate(sections)):
             self.registers.commit()
         self.registers.joined = sum(1 << s for s in range(4) if self.joined[s])
         self.registers.status = sum(sections[s].state << (3 * s) for s in range(4))

@@ -5,6 +5,7 @@ module rizhao_tb;
     localparam real RESET_NS    = 100.0;
     localparam real MIN_RESET_NS = 50.0;
     localparam real SCAN_HALF_NS = 20.0;
+    localparam int  LOCK_SLACK   = 16;     // cycles between the model's sec_lock edge and the design's
 
     // PORTS OF THE DESIGN
     logic         core_clk;
@@ -138,6 +139,7 @@ module rizhao_tb;
     int          lock_falls [4];
     bit          lock_seen [4];
     logic [3:0]  previous_lock;
+    lock_change_t lock_changes [$];
 
     initial begin
         if (!$value$plusargs("test=%s", test_name))
@@ -177,6 +179,13 @@ module rizhao_tb;
                 lock_seen[s] = 1'b1;
             if (lock_seen[s] && previous_lock[s] && !sec_lock[s] && rst_n)
                 lock_falls[s]++;
+            if (rst_n && sec_lock[s] != previous_lock[s]) begin
+                lock_change_t change;
+                change.section = s;
+                change.value   = sec_lock[s];
+                change.cycle   = core_cycle;
+                lock_changes.push_back(change);
+            end
         end
         previous_lock <= sec_lock;
         if (!rst_n && sec_lock != 4'd0)
@@ -297,7 +306,37 @@ module rizhao_tb;
             if (lock_falls[s] != lock_falls_expected[s])
                 mismatch($sformatf("section %0d lost lock %0d times, expected %0d", s, lock_falls[s],
                                    lock_falls_expected[s]));
+        check_lock_changes();
     endtask
+
+    // Every sec_lock edge of the model, in order and within LOCK_SLACK cycles.
+    function automatic void check_lock_changes();
+        for (int s = 0; s < 4; s++) begin
+            lock_change_t seen [$];
+            lock_change_t want [$];
+            longint worst;
+            seen  = lock_changes.find(change) with (change.section == s);
+            want  = lock_changes_expected.find(change) with (change.section == s);
+            worst = 0;
+            if (seen.size() != want.size()) begin
+                mismatch($sformatf("section %0d: %0d sec_lock edges, expected %0d", s, seen.size(),
+                                   want.size()));
+                continue;
+            end
+            foreach (want[n]) begin
+                longint offset;
+                offset = seen[n].cycle - want[n].cycle;
+                if (offset < 0)
+                    offset = -offset;
+                if (offset > worst)
+                    worst = offset;
+                if (seen[n].value != want[n].value || offset > LOCK_SLACK)
+                    mismatch($sformatf("section %0d: sec_lock edge %0d to %0d at cycle %0d, expected at %0d",
+                                       s, n, seen[n].value, seen[n].cycle, want[n].cycle));
+            end
+            $display("section %0d: %0d sec_lock edges, largest offset %0d cycles", s, want.size(), worst);
+        end
+    endfunction
 
     // CONFIGURATION RUN
     // A frame start within a few cycles of the header may or may not be counted.

@@ -3,9 +3,12 @@ package rizhao_tb_pkg;
     // VECTOR FILE LAYOUT
     localparam int VECTOR_WORDS = 8192;
     localparam int MAGIC        = 32'h52585442;
-    localparam int FRAME_WORDS  = 10;
+    localparam int FRAME_WORDS  = 12;
+    localparam int COMMA_FIRST  = 4;
+    localparam int COMMA_EVERY  = 8;
     localparam int EVENT_WORDS  = 6;
     localparam int NO_CUT       = 32'hFFFF;
+    localparam int K_SYMBOL     = 32'h100;
 
     localparam int EVENT_LANE_RESET = 1;
     localparam int EVENT_RST        = 2;
@@ -27,6 +30,8 @@ package rizhao_tb_pkg;
         int lead;
         int cut_line;
         int cut_words;
+        int frame_lanes;    // logical lanes that carry FRAME on line 0
+        int comma_lanes;    // logical lanes with K28.5 in symbol 0 of data words 4 mod 8
     } frame_t;
 
     typedef struct {
@@ -60,12 +65,19 @@ package rizhao_tb_pkg;
         int logical;
         int word;
         int symbol;
+        int k_byte;     // -1 for a code error
     } error_t;
 
     typedef struct {
         real from_ns;
         real until_ns;
     } span_t;
+
+    typedef struct {
+        int     section;
+        bit     value;
+        longint cycle;
+    } lock_change_t;
 
     // RUN DESCRIPTION
     bit        loaded;
@@ -88,6 +100,7 @@ package rizhao_tb_pkg;
     int        errors_expected [4];
     int        joined_expected;
     int        lock_falls_expected [4];
+    lock_change_t lock_changes_expected [$];
     int        code_table [1024];
 
     // SHARED MONITOR STATE
@@ -248,13 +261,13 @@ package rizhao_tb_pkg;
             count  = frame.cut_words;
             marker = frame.period - 1 - count;
         end
+        logical = logical_of(frame.lane_map, physical);
         if (offset == marker)
-            return (line == 0) ? WORD_FRAME : WORD_LINE;
+            return (line == 0 && frame.frame_lanes[logical]) ? WORD_FRAME : WORD_LINE;
         index = offset - marker - 1;
         if (index < 0 || index >= count)
             return WORD_FILL;
 
-        logical   = logical_of(frame.lane_map, physical);
         tag       = (line < 0) ? 15 : frame.tag;
         per_pixel = (byte_mode == 0) ? 4 : 3;
         for (int half = 0; half < 2; half++) begin
@@ -264,10 +277,13 @@ package rizhao_tb_pkg;
                                                    4 * (byte_index / per_pixel) + logical,
                                                    byte_index % per_pixel)};
         end
+        if (frame.comma_lanes[logical] && index >= COMMA_FIRST && (index - COMMA_FIRST) % COMMA_EVERY == 0)
+            symbol[0] = SYM_K28_5;
         foreach (errors[n])
             if (errors[n].section == section && errors[n].frame == number && errors[n].line == line
                 && errors[n].logical == logical && errors[n].word == index)
-                symbol[errors[n].symbol] = SYM_ERROR;
+                symbol[errors[n].symbol] = (errors[n].k_byte < 0) ? SYM_ERROR
+                                           : {1'b0, 1'b1, errors[n].k_byte[7:0]};
         return {symbol[1], symbol[0]};
     endfunction
 
@@ -294,6 +310,8 @@ package rizhao_tb_pkg;
         int zero_count;
         int setup_at;
         int setup_count;
+        int locks_at;
+        int lock_count;
 
         if (words[0] != MAGIC)
             $fatal(1, "BENCH FAIL: vector file has no header");
@@ -313,6 +331,8 @@ package rizhao_tb_pkg;
         setup_at     = words[13];
         setup_count  = words[14];
         lanes_at     = words[15];
+        locks_at     = words[25];
+        lock_count   = words[26];
         for (int s = 0; s < 4; s++)
             errors_expected[s] = words[16 + s];
         joined_expected = words[20];
@@ -340,6 +360,8 @@ package rizhao_tb_pkg;
             frame.lead      = words[base + 7];
             frame.cut_line  = (words[base + 8] == NO_CUT) ? -1000 : int'(words[base + 8]);
             frame.cut_words = words[base + 9];
+            frame.frame_lanes = words[base + 10];
+            frame.comma_lanes = words[base + 11];
             frames[frame.section].push_back(frame);
         end
 
@@ -359,8 +381,10 @@ package rizhao_tb_pkg;
                 failure.frame   = words[base + 2];
                 failure.line    = words[base + 3];
                 failure.logical = words[base + 4];
-                failure.word    = words[base + 5] >> 1;
+                failure.word    = (words[base + 5] >> 1) & 20'h7FFFF;
                 failure.symbol  = words[base + 5] & 1;
+                failure.k_byte  = (words[base + 5] & (K_SYMBOL << 20)) ? int'((words[base + 5] >> 20) & 8'hFF)
+                                                                        : -1;
                 errors.push_back(failure);
             end else if (item.kind == EVENT_CLOCK_STOP || item.kind == EVENT_BURST) begin
                 span_t span;
@@ -392,6 +416,14 @@ package rizhao_tb_pkg;
             range.first    = words[zeros_at + 4 * n + 2];
             range.last     = words[zeros_at + 4 * n + 3];
             zeros.push_back(range);
+        end
+
+        for (int n = 0; n < lock_count; n++) begin
+            lock_change_t change;
+            change.section = words[locks_at + 2 * n] >> 1;
+            change.value   = words[locks_at + 2 * n] & 1;
+            change.cycle   = words[locks_at + 2 * n + 1];
+            lock_changes_expected.push_back(change);
         end
 
         for (int n = 0; n < setup_count; n++) begin

@@ -4,12 +4,13 @@ import pytest
 
 from model import code8b10b as code
 from model import link
-from model.config import WIDTH, PacketDecoder, Registers
+from model.config import CTRL, WIDTH, PacketDecoder, Registers
 from model.lane import LaneReceiver
 from model.receiver import Faults, check_pixels, summary
 from model.resets import ResetSynchronizer
 from model.scenario import load_case
-from model.section import ACTIVE, DESKEW, DESKEW_DEPTH, LOCKED, LOST, PackedLine, Pair, Section
+from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, LOCKED, LOST, MAX_LANE_SKEW, PackedLine, Pair,
+                           Section)
 from model.top import NONE, PENDING, Top
 
 
@@ -195,11 +196,29 @@ def test_three_byte_rate():
 def test_skew_limit():
     frames = lines_by_frame(run_case("skew"))
     # frame 1: section 2 at the limit, frame 2: just past it, frame 3: section 0 past it
-    assert [record[2][2] is not None for record in frames[1]] == [True] * 4
+    assert [record[2][2] is not None for record in frames[1]] == [True] * 3
     assert all(record[2][2] is None for record in frames[2])
     assert all(record[2][s] is not None for record in frames[2] for s in (0, 1, 3))
     assert all(record[2][0] is None for record in frames[3])
     assert all(record[2][s] is not None for record in frames[3] for s in (1, 2, 3))
+
+
+# D1
+def test_blanking_after_lagging_section():
+    receiver = run_case("skew")
+    frames = lines_by_frame(receiver)
+    assert [len(frames[number]) for number in range(4)] == [3] * 4
+    assert all(record[2][0] is not None for number in range(3) for record in frames[number])
+    assert all(record[2][1] is not None for number in range(4) for record in frames[number])
+    opened = [(who, what) for cycle, who, what, margin in receiver.top.decisions if what.startswith("open")]
+    assert [who for who, what in opened] == [0, 0, 0, 2]
+    assert check_pixels(receiver.top.output) == []
+
+    old_rule = run_case("skew", Faults(blanking_twice_period=True))
+    refused = {who for cycle, who, what, margin in old_rule.top.decisions if what == "refused"}
+    assert 0 in refused
+    old_frames = lines_by_frame(old_rule)
+    assert not all(record[2][0] is not None for number in (1, 2) for record in old_frames.get(number, []))
 
 
 # R6
@@ -287,7 +306,7 @@ def test_fill_drop_write_side():
     assert receiver.lock_falls == [0, 0, 0, 0]
     assert sum(receiver.buffers[lane].dropped for lane in range(4)) > 20
     assert check_pixels(receiver.top.output) == []
-    assert all(mask == 0xF for mask in masks(receiver))
+    assert masks(receiver) == [0x7] * 300 + [0xF] * 10
     without = run_case("r2_drift", Faults(no_fill_drop=True))
     assert without.lock_falls[0] > 0
 
@@ -312,9 +331,9 @@ def test_drain_at_100_ppm():
     assert all(mask == 0xF for mask in masks(receiver))
     assert check_pixels(receiver.top.output) == []
     assert max(section.peak_fill for section in receiver.sections) < DESKEW_DEPTH
+    # without the drain each slip stays in the FIFOs of the three fast sections
     without = run_case("v1_100ppm", Faults(no_drain=True))
-    assert [[reason for _, reason in losses] for losses in without.losses] == \
-        [["deskew overflow"]] * 3 + [[]]
+    assert all(without.sections[s].peak_fill >= receiver.sections[s].peak_fill + 3 for s in range(3))
 
 
 # V2
@@ -363,16 +382,81 @@ def test_leading_section_uses_new_values():
     decisions = [entry for entry in receiver.top.decisions if entry[2] == "open 10"]
     assert decisions and decisions[0][1] == 0
     widths = [(frame_of(record), record[1]) for record in summary(receiver.top.output)]
-    assert widths == [(0, 256)] * 5 + [(1, 256)] * 5 + [(2, 192)] * 5 + [(3, 256)] * 5
-    assert all(mask == 0xF for mask in masks(receiver))
+    assert widths[:20] == [(0, 256)] * 5 + [(1, 256)] * 5 + [(2, 192)] * 5 + [(3, 256)] * 5
+    assert all(mask == 0xF for mask in masks(receiver)[:20])
     assert check_pixels(receiver.top.output) == []
+
+
+# D4
+def test_refused_active_section_does_not_freeze():
+    receiver = run_case("config_frame")
+    widths = [(frame_of(record), record[1]) for record in summary(receiver.top.output)]
+    assert widths[20:] == [(4, 256)] * 3 + [(5, 256)] * 3 + [(6, 192)] * 3
+    assert masks(receiver)[20:] == [0x1] * 9
+    refused = [cycle for cycle, who, what, margin in receiver.top.decisions if who == 3 and what == "refused"]
+    assert len(refused) == 1 and receiver.sections[3].state == ACTIVE
+    assert check_pixels(receiver.top.output) == []
+    # the refused section's line 2 falls between the opener's latch and its first pair
+    old_rule = run_case("config_frame", Faults(freeze_any_active=True))
+    assert any(problem[3] == "width" for problem in check_pixels(old_rule.top.output))
+
+
+# D4
+@pytest.mark.parametrize("faults", [Faults(), Faults(freeze_disabled_locked=True)])
+def test_freeze_while_enabled_sections_unlocked(faults):
+    registers = Registers()
+    registers.write(CTRL, 0x10)
+    registers.commit()
+    registers.write(WIDTH, 320)
+    top = Top(registers, faults)
+    sections = [Section(s, faults) for s in range(4)]
+    sections[1].state = ACTIVE
+    top.step(0, sections)
+    assert registers.committed_set()[0] == (640 if faults.freeze_disabled_locked else 320)
+    sections[0].state = LOCKED
+    registers.write(WIDTH, 128)
+    top.step(1, sections)
+    assert registers.committed_set()[0] != 128
+
+
+# D5
+def test_train_words_dropped_in_long_training():
+    receiver = run_case("ppm")
+    rise = [cycle for cycle, section, value in receiver.lock_changes if section == 3 and value]
+    assert len(rise) == 1 and rise[0] * 8.333 > 125_000
+    assert [buffer.overflows for buffer in receiver.buffers] == [0] * 16
+    assert receiver.losses == [[], [], [], []]
+    assert all(record[2][3] is not None for record in lines_by_frame(receiver)[2])
+    old_rule = run_case("ppm", Faults(no_train_drop=True))
+    assert sum(old_rule.buffers[lane].overflows for lane in range(13, 16)) > 0
+
+
+# DESKEW_DEPTH 24
+@pytest.mark.parametrize("faults", [Faults(), Faults(deskew_16=True)])
+def test_full_lane_skew_fits_deskew(faults):
+    committed = (64, link.FOUR_BYTE, 0xE4E4E4E4)
+    section = Section(0, faults)
+    section.state = DESKEW
+    for cycle in range(MAX_LANE_SKEW + 1):
+        for lane in range(4):
+            marker_cycle = 0 if lane == 0 else MAX_LANE_SKEW
+            section.push(lane, link.LINE if cycle == marker_cycle else link.FILL)
+        section.step_core(committed)
+    if faults.deskew_16:
+        assert section.restarts == 1 and section.state == DESKEW
+    else:
+        assert section.restarts == 0 and section.state == LOCKED
+    # a section at the full skew and +200 ppm, with the drain
+    assert load_case("ppm").lanes[4].skew == MAX_LANE_SKEW
+    assert run_case("ppm").sections[1].peak_fill < DESKEW_DEPTH
 
 
 # OTHER BEHAVIOUR
 
 def test_errored_and_cut_pixels_read_zero_and_are_counted():
     receiver = run_case("config")
-    assert receiver.registers.errors == [0, 3, 0, 2]
+    assert receiver.registers.errors == [4, 3, 0, 2]
+    assert receiver.lock_falls == [0, 0, 0, 0]
     assert check_pixels(receiver.top.output) == []
     cut = [line for line in receiver.top.output
            if line.regions[0] is not None and any(pad for _, _, pad in line.regions[0].pixels)]

@@ -30,6 +30,12 @@
         4,
         8,
         2
+      ],
+      "frame_lanes": [
+        1,
+        15,
+        15,
+        15
       ]
     },
     {
@@ -41,6 +47,12 @@
         4,
         8,
         2
+      ],
+      "frame_lanes": [
+        1,
+        15,
+        15,
+        15
       ]
     },
     {
@@ -52,6 +64,12 @@
         4,
         8,
         2
+      ],
+      "frame_lanes": [
+        2,
+        15,
+        15,
+        15
       ]
     },
     {
@@ -63,6 +81,12 @@
         4,
         8,
         2
+      ],
+      "frame_lanes": [
+        2,
+        15,
+        15,
+        15
       ]
     },
     {
@@ -74,6 +98,12 @@
         4,
         8,
         2
+      ],
+      "frame_lanes": [
+        4,
+        15,
+        15,
+        15
       ]
     },
     {
@@ -85,6 +115,12 @@
         4,
         8,
         2
+      ],
+      "frame_lanes": [
+        4,
+        15,
+        15,
+        15
       ]
     }
   ],
@@ -127,6 +163,66 @@
       2,
       1,
       50,
+      0
+    ],
+    [
+      0,
+      1,
+      1,
+      1,
+      20,
+      1,
+      251
+    ],
+    [
+      0,
+      1,
+      1,
+      1,
+      21,
+      1,
+      251
+    ],
+    [
+      0,
+      1,
+      1,
+      1,
+      22,
+      1,
+      251
+    ],
+    [
+      0,
+      1,
+      1,
+      1,
+      23,
+      1,
+      251
+    ],
+    [
+      0,
+      1,
+      3,
+      0,
+      30,
+      0
+    ],
+    [
+      0,
+      1,
+      3,
+      0,
+      31,
+      1
+    ],
+    [
+      0,
+      1,
+      3,
+      0,
+      32,
       0
     ]
   ],
