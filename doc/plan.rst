@@ -185,9 +185,15 @@ A lane whose clock runs at or above the core clock never lets its elastic
 buffer run dry, so its FIFO gains a word at each re-alignment that holds it
 back and never loses it again. At 100 ppm each lane slips about once in
 10,000 cycles, and the FIFOs would fill within a few hundred lines. The
-deskew therefore drains: in any cycle in which every lane's FIFO holds more
-than two words, all four elastic buffer read sides skip their read. The
-words go back into the elastic buffers, whose fill dropping absorbs them.
+deskew therefore drains: in a cycle in which every lane's FIFO holds more
+than two words and every lane's head is a FILL or TRAIN word, all four
+elastic buffer read sides skip their read, and the next skip waits at least
+eight cycles. The words go back into the elastic buffers, whose fill
+dropping absorbs them. The skip waits for blanking because an elastic buffer
+can drop only FILL and TRAIN words, and it comes one at a time because a
+skip shows in the FIFO counts only two cycles later. With a skip during a
+line, or two in a row, a lane at +600 ppm with 16 words of skew overflowed its
+elastic buffer.
 
 A FIFO that is full when a word arrives is a deskew overflow. In the LOCKED
 and ACTIVE states the section is then lost. Before the first alignment (the

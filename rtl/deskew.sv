@@ -97,8 +97,30 @@ module deskew #(
     // run dry, so words that a realignment holds back would stay in these
     // FIFOs for good. Skipping one elastic buffer read on all four lanes
     // returns those words to the elastic buffers, whose fill dropping then
-    // absorbs them.
-    assign drain = &spare;
+    // absorbs them. The skip waits for FILL words at every head, so the
+    // buffers are in blanking and can drop, and the reads take eight cycles
+    // to show in the counts, so one skip at a time.
+    logic [3:0] head_fill;
+    logic [2:0] drain_wait;
+
+    for (genvar l = 0; l < 4; l++) begin : g_fill
+        assign head_fill[l] = head_valid[l] && head_word[l][8:0] == 9'h1BC && !head_word[l][18]
+                           && (head_word[l][17:10] == 8'hB5 || head_word[l][17:10] == 8'h4A);
+    end
+
+    assign drain = &spare && &head_fill && drain_wait == '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_wait <= '0;
+        end else if (flush) begin
+            drain_wait <= '0;
+        end else if (drain) begin
+            drain_wait <= 3'd7;
+        end else if (drain_wait != '0) begin
+            drain_wait <= drain_wait - 3'd1;
+        end
+    end
 
     // ALIGNMENT CONTROL
     logic aligned;       // markers have left together since the flush

@@ -446,9 +446,9 @@ def test_full_lane_skew_fits_deskew(faults):
         assert section.restarts == 1 and section.state == DESKEW
     else:
         assert section.restarts == 0 and section.state == LOCKED
-    # a section at the full skew and +200 ppm, with the drain
-    assert load_case("ppm").lanes[4].skew == MAX_LANE_SKEW
-    assert run_case("ppm").sections[1].peak_fill < DESKEW_DEPTH
+    # a section at the full skew and +600 ppm, with the drain
+    assert load_case("ppm").lanes[1].skew == MAX_LANE_SKEW
+    assert run_case("ppm").sections[0].peak_fill < DESKEW_DEPTH
 
 
 # OTHER BEHAVIOUR
