@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from model import link
-from model.lane import is_train
+from model.lane import is_fill, is_train
 
 TRAINING, WORD_LOCK, DESKEW, LOCKED, ACTIVE, LOST = range(6)
 STATE_NAMES = ["TRAINING", "WORD_LOCK", "DESKEW", "LOCKED", "ACTIVE", "LOST"]
@@ -11,6 +11,7 @@ STATE_NAMES = ["TRAINING", "WORD_LOCK", "DESKEW", "LOCKED", "ACTIVE", "LOST"]
 DESKEW_DEPTH = 24
 OLD_DESKEW_DEPTH = 16
 MAX_LANE_SKEW = DESKEW_DEPTH - 8
+DRAIN_WAIT = 7                 # cycles between two skips
 DRAIN_ABOVE = 2
 PREFILL_PAIRS = 4
 LOST_CYCLES = 16
@@ -51,6 +52,7 @@ class Section:
         self.restart = False
         self.restarts = 0
         self.peak_fill = 0
+        self.drain_wait = 0
         self.pipe = []
         self.line = None
         self.pairs = []
@@ -96,10 +98,20 @@ class Section:
     # DESKEW
 
     def draining(self):
-        """Every FIFO holds spare words, so the elastic buffer reads skip this cycle."""
+        """Every FIFO holds spare words behind a FILL or TRAIN head, so the elastic buffer reads skip this cycle.
+
+        Called once a core cycle. After a skip the next one waits DRAIN_WAIT cycles.
+        """
         if self.faults.no_drain:
             return False
-        return all(len(fifo) > DRAIN_ABOVE for fifo in self.fifos)
+        if self.drain_wait:
+            self.drain_wait -= 1
+            return False
+        blanking = all(fifo and (is_fill(fifo[0]) or is_train(fifo[0])) for fifo in self.fifos)
+        if blanking and all(len(fifo) > DRAIN_ABOVE for fifo in self.fifos):
+            self.drain_wait = DRAIN_WAIT
+            return True
+        return False
 
     def push(self, lane, word):
         if self.state == LOST:

@@ -331,9 +331,10 @@ def test_drain_at_100_ppm():
     assert all(mask == 0xF for mask in masks(receiver))
     assert check_pixels(receiver.top.output) == []
     assert max(section.peak_fill for section in receiver.sections) < DESKEW_DEPTH
-    # without the drain each slip stays in the FIFOs of the three fast sections
+    # without the drain each slip stays in the FIFOs of the three fast sections;
+    # the drain acts only in blanking, so the gain shows as two words or more
     without = run_case("v1_100ppm", Faults(no_drain=True))
-    assert all(without.sections[s].peak_fill >= receiver.sections[s].peak_fill + 3 for s in range(3))
+    assert all(without.sections[s].peak_fill >= receiver.sections[s].peak_fill + 2 for s in range(3))
 
 
 # V2
