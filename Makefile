@@ -36,7 +36,7 @@ check:
 
 # CONTINUOUS INTEGRATION
 # One pass of every check that needs no routed layout: the reference model,
-# the bench with mutants at both levels, the partition through placement with
+# the bench with coverage and mutants at both levels, the partition through placement with
 # its floorplan and equivalence checks, and the constraints of both levels.
 CI_OUT := build/ci
 CI_STEPS := ci-model ci-check-section ci-check-top ci-place ci-floorplan ci-equivalence ci-early-section ci-early-top
@@ -59,10 +59,10 @@ ci-model:
 	python3 -m pytest tests -q
 
 ci-check-section:
-	signoff run signoff/rx_section.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/rx_section.check
+	signoff run signoff/rx_section.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rx_section.check
 
 ci-check-top:
-	signoff run signoff/rizhao_rx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/rizhao_rx.check
+	signoff run signoff/rizhao_rx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rizhao_rx.check
 
 ci-place: $(SECTION_PLACE_STAGE)
 
