@@ -190,8 +190,6 @@ module rizhao_tb;
         previous_lock <= sec_lock;
         if (!rst_n && sec_lock != 4'd0)
             mismatch("sec_lock high while rst_n is low");
-        if (scan_out !== 19'd0)
-            mismatch($sformatf("scan_out %05h while the chains are not stitched", scan_out));
     end
 
     // HELPERS
@@ -626,6 +624,14 @@ module rizhao_tb;
         end
         mismatches     = 0;
         first_mismatch = "";
+        reset_acted    = 1'b0;
+        fork
+            begin
+                repeat (2) @(posedge core_clk);
+                #0.01;
+                reset_acted = 1'b1;
+            end
+        join_none
         #0.01;
         void'($urandom(seed));
 

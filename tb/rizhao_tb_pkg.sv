@@ -112,7 +112,15 @@ package rizhao_tb_pkg;
     longint    frames_seen;
     longint    frame_seen_cycle;
 
+    // Outputs are judged only once the first reset has had two core clock
+    // edges: a flop with an asynchronous reset that starts low takes its reset
+    // value at its first edge, not at time zero, and gate-level runs start
+    // from random state.
+    bit        reset_acted;
+
     function automatic void mismatch(string text);
+        if (!reset_acted)
+            return;
         if (mismatches == 0)
             first_mismatch = text;
         if (mismatches < 20)
