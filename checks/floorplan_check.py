@@ -29,6 +29,10 @@ LANE_PIN_OFFSET = 1.0               # um, top lane pin against its partition pin
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbp")
 LOCKUP_LATCH = "sg13g2_dllrq_1"
+# Repair and hold cells that a chain may pass through, each with one input
+# A and one output.
+CHAIN_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate4sd[123])_")
+FILL_CELL = re.compile(r"^sg13g2_(fill|decap)_")
 
 
 class Report:
@@ -196,12 +200,15 @@ def core_box(design):
 
 
 # The outline counts each flop at the area of its scan twin, which replaces
-# it right after the floorplan.
+# it right after the floorplan. Fill and decap cells only take up room that
+# is left, so they are not counted.
 def utilization(design, macros):
     left, bottom, right, top = core_box(design)
     area = 0.0
     for component in design["components"].values():
         master = component["master"]
+        if FILL_CELL.match(master):
+            continue
         match = re.fullmatch(r"sg13g2_dfrbpq?_([12])", master)
         if match:
             master = f"sg13g2_sdfrbp_{match.group(1)}"
@@ -365,7 +372,7 @@ def clock_source(design, inst_pins, drivers, net):
 
 
 # The next element of a chain on a net: the scan output, a flop's SCD or a
-# lockup latch, found directly or behind repair buffers.
+# lockup latch, found directly or behind repair buffers and hold cells.
 def next_link(net, scan_out, loads, components, flops, inst_pins, depth):
     buffers = []
     for inst, pin in loads.get(net, []):
@@ -376,7 +383,7 @@ def next_link(net, scan_out, loads, components, flops, inst_pins, depth):
             return ("flop", inst)
         elif components[inst]["master"] == LOCKUP_LATCH and pin == "D":
             return ("lockup", inst)
-        elif re.search(r"_(buf|inv)_", components[inst]["master"]) and pin == "A":
+        elif CHAIN_CELL.match(components[inst]["master"]) and pin == "A":
             buffers.append(inst)
     if depth > 0:
         for inst in buffers:

@@ -13,20 +13,37 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # own, with CORNER naming the one corner that it loads.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set corner_tag [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner_tag [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner_tag.lib
 foreach macro $sram_cells {
     read_lef $sram_dir/lef/$macro.lef
-    read_liberty $sram_dir/lib/${macro}_$sram_corner_tag.lib
 }
 foreach lef $block_lefs {
     read_lef $lef
 }
-foreach lib $block_libs {
-    read_liberty $lib
+
+# Libraries of one corner, read and listed for the scenes of that corner.
+proc corner_libraries {corner libs} {
+    global platform_dir sram_dir sram_cells
+    set tag [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set sram_tag [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+    set files [list $platform_dir/lib/sg13g2_stdcell_$tag.lib]
+    foreach macro $sram_cells {
+        lappend files $sram_dir/lib/${macro}_$sram_tag.lib
+    }
+    foreach file [concat $files $libs] {
+        read_liberty $file
+    }
+    return [concat $files $libs]
+}
+set scene_libraries [corner_libraries $corner $block_libs]
+
+# A stage that built a tree in a test mode already has that mode's scene.
+proc add_scene {name mode libraries} {
+    if {$name ni [lmap scene [sta::scenes] {$scene name}]} {
+        define_scene $name -mode $mode -liberty $libraries
+    }
 }
 
 # DESIGN

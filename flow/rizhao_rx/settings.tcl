@@ -10,8 +10,10 @@ set core_margin_y 11.34
 # LIBRARIES
 set sram_cells {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set block_lefs [list $::env(PARTITION_DIR)/rx_section.lef]
-set view_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set block_libs [list $::env(PARTITION_DIR)/rx_section_$view_corner.lib]
+proc block_libs_at {corner} {
+    return [list $::env(PARTITION_DIR)/rx_section_$corner.lib]
+}
+set block_libs [block_libs_at [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]]
 # The tree is built against a copy of the partition's view whose clock tree
 # path is the mean latency of the partition's sinks.
 if {[info exists stage] && $stage eq "cts"} {
@@ -63,14 +65,20 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
+set scan_clock_delay_cell sg13g2_dlygate4sd1_1
 set insertion_limit 5.1
 set skew_limit 0.7
 
 # REPAIR
-# Hold is repaired at the slow corner alone, where the SRAM inputs need
-# about 0.8 ns of delay. A margin of 0.1 ns there left the SRAM enables at
-# 0.00 ns at the fast corner, so the margin is 0.15 ns.
-set hold_margin 0.15
+# Hold is repaired at the fast corner too, where the SRAM enables were left
+# with no margin when only the slow corner was repaired. A margin of 0.15 ns
+# at both corners cost the read paths into the crossbar 0.25 ns of setup
+# at the slow corner and missed by 0.10 ns once extracted.
+set hold_corners {fast}
+set hold_margin 0.1
+
+# TEST MODES
+set test_mode_sdc_files {shift constraints/rizhao_rx.shift.sdc}
 
 # ROUTING AND FILL
 set antenna_diode sg13g2_antennanp

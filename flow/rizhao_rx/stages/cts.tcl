@@ -3,6 +3,47 @@ source [file dirname [file dirname [file dirname [info script]]]]/load.tcl
 
 set report_dir $layout_dir/reports
 file mkdir $report_dir
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Options that only the router's own tree builder, repair and legalizer know
+# come from the hook that TREE_HOOK names.
+set tree_options {}
+set scan_tree_options {}
+set setup_repair_options {}
+set legalize_options {}
+if {[info exists ::env(TREE_HOOK)]} {
+    source $::env(TREE_HOOK)
+}
+
+# SCAN CLOCK NET
+# scan_clk is a clock in shift alone, so placement buffered it as a data
+# net across the die. Those buffers are taken off, and a tree is built on
+# the net after the core tree.
+set port_net [[$block findBTerm scan_clk] getNet]
+set buffers 0
+while {1} {
+    set buffer NULL
+    foreach iterm [$port_net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "NULL"} {
+        break
+    }
+    set out_net [[$buffer findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    incr buffers
+}
+puts "scan clock: $buffers buffers taken off"
 
 # CLOCK TREE
 # One tree from the core clock mux reaches the 16 SRAMs, the top registers
@@ -10,29 +51,140 @@ file mkdir $report_dir
 # partition's view whose clock tree path is the mean latency of all the
 # partition's sinks, so each partition branch is tapped that much earlier.
 # The SRAM views have no clock tree path, so no SRAM is tapped early.
-# Options that only the router's own tree builder knows come from the hook
-# that TREE_HOOK names.
 set_dont_touch [get_cells u_core_clk_mux.u_mux]
-set tree_options {}
-if {[info exists ::env(TREE_HOOK)]} {
-    source $::env(TREE_HOOK)
-}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$tree_options
+
+# SCAN CLOCK TREE
+# Built in the shift mode, to the core clock mux and the partitions'
+# scan_clk pins. The tree builder would size the core tree behind the mux
+# again as part of this one, so the core tree's cells are kept as they are.
+# The first named mode takes over the default one.
+foreach {mode sdc_file} $test_mode_sdc_files {
+    read_sdc -mode $mode $sdc_file
+    define_scene ${mode}_$corner -mode $mode -liberty $scene_libraries
+}
+set_mode shift
+set_dont_touch [get_cells clkbuf*]
+clock_tree_synthesis -clk_nets [get_nets scan_clk] -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size {*}$scan_tree_options
+
+# SCAN CLOCK AT THE PARTITIONS
+# The tree builder balances the partitions' scan_clk pins against the core
+# clock mux and not against the core tree behind it, so they came about
+# 1.2 ns ahead of the core_clk pins. The partition was signed off in shift
+# with both pins clocked at once, so delay cells go in front of each
+# scan_clk pin until it is within half a cell of its core_clk pin.
+proc late_arrival {pin} {
+    with_output_to_variable text {
+        report_arrival -scene shift_$::corner -digits 4 $pin
+    }
+    if {![regexp {\(scan_clk \^\) r\s+-?[\d.]+:(-?[\d.]+)} $text -> late]} {
+        error "no scan_clk arrival at [get_full_name $pin]"
+    }
+    return $late
+}
 detailed_placement
+estimate_parasitics -placement
+
+# The cells go just outside the halo over the pin. The detailed placer's
+# default pass, asked to legalize them, moved over 8,000 cells of the logic
+# channels by up to 460 um, so the hook may give it options that keep the
+# moves local.
+for {set section 0} {$section < 4} {incr section} {
+    set scan_pin [get_pins u_section$section/scan_clk]
+    set core_pin [get_pins u_section$section/core_clk]
+    set partition [$block findInst u_section$section]
+    set location [list [expr {[lindex [[$partition findITerm scan_clk] getAvgXY] 1] / double($dbu)}] \
+        [expr {[[$partition getBBox] yMax] / double($dbu) + $partition_halo + 4.0}]]
+    set gap [expr {[late_arrival $core_pin] - [late_arrival $scan_pin]}]
+    set step $gap
+    set cells 0
+    while {$gap > $step / 2} {
+        set cell [insert_buffer -buffer_cell $scan_clock_delay_cell -load_pins $scan_pin -location $location \
+            -buffer_name u_section${section}_scan_clk_delay -net_name u_section${section}_scan_clk_delayed]
+        set_dont_touch $cell
+        estimate_parasitics -placement
+        set step [expr {$gap - ([late_arrival $core_pin] - [late_arrival $scan_pin])}]
+        set gap [expr {$gap - $step}]
+        incr cells
+        if {$step <= 0} {
+            error "a delay cell in front of u_section$section/scan_clk did not delay it"
+        }
+    }
+    puts [format "scan clock: u_section%d/scan_clk behind %d delay cells, %+.3f ns from core_clk" $section $cells [expr {-$gap}]]
+}
+global_connect
+detailed_placement {*}$legalize_options
+
+# TREES KEPT
+# Later repair moved tree buffers by up to 300 um and left core_clk with
+# 0.95 ns of skew. The trees' buffers, the clock gates and the scan clock's
+# delay cells keep their cells and places from here on.
+set_dont_touch [get_cells clkbuf*]
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match *_scan_clk_delay* [$inst getName]]
+            || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # PORT BUDGETS BEHIND THE TREE
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set ::repair_corners 1
+set_mode func
+source $flow_dir/modes.tcl
+
+# RESET BUFFERS
+# In shift the raw reset must reach every flop within 6 ns of the rst_n pin.
+# Placement left the buffers behind the bypass mux as chains 52 deep (1,666
+# buffers for 2,818 reset pins), which suited the functional recovery from
+# the synchronizers but missed that bound by 2.4 ns. Every buffer that feeds
+# reset pins alone is taken off, and repair_design buffers the nets again.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] && ![$inst isDoNotTouch]} {
+        set reset_buffer([$inst getName]) 1
+    }
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach name [array names reset_buffer] {
+        set inst [$block findInst $name]
+        set only_resets 1
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[info exists reset_buffer([$load getName])]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] ne "RESET_B"} {
+                set only_resets 0
+                break
+            }
+        }
+        if {!$only_resets} {
+            unset reset_buffer($name)
+            set changed 1
+        }
+    }
+}
+set reset_buffers [array names reset_buffer]
+puts "reset buffers: [llength $reset_buffers] taken off"
+if {[llength $reset_buffers]} {
+    remove_buffers {*}$reset_buffers
+}
 
 # REPAIR
 # Hold repair pads every SRAM input behind its input register.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -41,11 +193,7 @@ estimate_parasitics -placement
 source $flow_dir/$design/stages/clock_tree.tcl
 
 # REPORTS
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report_dir/cts_setup.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $report_dir/cts_hold.rpt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source $flow_dir/$design/stages/scene_report.tcl
 report_design_area
 
 save_stage

@@ -1,5 +1,6 @@
 set stage final
 set ::clock_tree_built 1
+set ::all_modes 1
 source [file dirname [file dirname [file dirname [info script]]]]/load.tcl
 
 set report_dir $layout_dir/reports
@@ -19,12 +20,8 @@ write_def $layout_dir/final.def
 # TIMING ON EXTRACTED PARASITICS
 source $flow_dir/extract.tcl
 source $flow_dir/$design/stages/clock_tree.tcl
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} > $report_dir/final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} > $report_dir/final_hold.rpt
-report_checks -path_delay min -to [get_pins -of_objects [get_cells u_bank*.u_sram] -filter "direction == input"] \
+source $flow_dir/$design/stages/scene_report.tcl
+report_checks -path_delay min -scenes func_$corner -to [get_pins -of_objects [get_cells u_bank*.u_sram] -filter "direction == input"] \
     -group_path_count 10 -format end > $report_dir/final_sram_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.rpt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 report_design_area
