@@ -4,6 +4,7 @@
 # on from 6_place and save NUMBER_STAGE.odb and .def in build/rizhao_rx/layout/.
 
 TOP_STAGE_DIR := flow/rizhao_rx/stages
+TOP_STAGE_COMMON := flow/load.tcl flow/modes.tcl flow/rizhao_rx/settings.tcl $(TOP_STAGE_DIR)/scene_report.tcl
 SECTION_ROUTED := $(SECTION_LAYOUT)/final.odb $(SECTION_LAYOUT)/final_slow.spef $(SECTION_LAYOUT)/rx_section_slow.lib
 SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 TOP_PICTURE_LEFS := $(SRAM_LEF) $(abspath $(SECTION_LAYOUT)/rx_section.lef)
@@ -25,14 +26,15 @@ $(TOP_LAYOUT)/partition_clock.tcl $(TOP_LAYOUT)/rx_section_slow_tree.lib &: $(SE
 
 # CLOCK TREE, HOLD, ROUTE
 $(TOP_LAYOUT)/8_cts.odb: $(TOP_LAYOUT)/7_groute.odb $(TOP_LAYOUT)/partition_clock.tcl $(TOP_LAYOUT)/rx_section_slow_tree.lib \
-		$(TOP_STAGE_DIR)/cts.tcl $(TOP_STAGE_DIR)/clock_tree.tcl tools/laypnr_tree.tcl
+		$(TOP_STAGE_DIR)/cts.tcl $(TOP_STAGE_DIR)/clock_tree.tcl tools/laypnr_tree.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,cts,8_cts)
 
-$(TOP_LAYOUT)/9_route.odb: $(TOP_LAYOUT)/8_cts.odb $(TOP_STAGE_DIR)/route.tcl $(TOP_STAGE_DIR)/layers.tcl tools/laypnr_route.tcl
+$(TOP_LAYOUT)/9_route.odb: $(TOP_LAYOUT)/8_cts.odb $(TOP_STAGE_DIR)/route.tcl $(TOP_STAGE_DIR)/layers.tcl tools/laypnr_route.tcl \
+		$(TOP_STAGE_COMMON)
 	$(call top_stage,route,9_route)
 
 $(TOP_LAYOUT)/10_final.odb $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_LAYOUT)/9_route.odb \
-		$(TOP_STAGE_DIR)/final.tcl $(TOP_STAGE_DIR)/clock_tree.tcl flow/extract.tcl
+		$(TOP_STAGE_DIR)/final.tcl $(TOP_STAGE_DIR)/clock_tree.tcl flow/extract.tcl $(TOP_STAGE_COMMON)
 	$(call top_stage,final,10_final)
 
 # GDS
@@ -61,10 +63,11 @@ layout-top-final: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.gds
 layout-top-pictures: $(TOP_LAYOUT)/layout.png $(TOP_LAYOUT)/congestion.png
 
 # OTHER CORNERS
-# The flow repairs at the slow corner. These time the routed top at the
-# typical and fast corners on their own extraction, for hold into the SRAMs.
+# The flow times the slow corner on extracted wires. These time the routed
+# top at the typical and fast corners, each alone on its own extraction.
 TOP_CORNER_REPORTS := $(foreach corner,typ fast,$(TOP_LAYOUT)/reports/final_$(corner)_hold.rpt)
-$(TOP_LAYOUT)/reports/final_%_hold.rpt: $(TOP_LAYOUT)/9_route.odb $(TOP_STAGE_DIR)/corner_check.tcl flow/extract.tcl
+$(TOP_LAYOUT)/reports/final_%_hold.rpt: $(TOP_LAYOUT)/9_route.odb $(TOP_STAGE_DIR)/corner_check.tcl flow/extract.tcl \
+		$(TOP_STAGE_COMMON)
 	$(call layout_env,rizhao_rx) CORNER=$* $(LAYPNR) -exit $(TOP_STAGE_DIR)/corner_check.tcl \
 		> $(TOP_LAYOUT)/corner_$*.log 2>&1 || { tail -30 $(TOP_LAYOUT)/corner_$*.log; exit 1; }
 
