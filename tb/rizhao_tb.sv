@@ -613,8 +613,18 @@ module rizhao_tb;
         string  vector_file;
         real    end_ns;
 
-        rst_n         = 1'b0;
-        lane_rst_n    = 16'd0;
+        // The resets fall just after time zero, ahead of the first clock edge,
+        // so every asynchronous reset acts on a falling edge even from a
+        // random start.
+        rst_n         = 1'b1;
+        lane_rst_n    = 16'hFFFF;
+        fork
+            begin
+                #0.5;
+                rst_n      = 1'b0;
+                lane_rst_n = 16'd0;
+            end
+        join_none
         core_cycle    = 0;
         release_cycle = 0;
         previous_lock = 4'd0;
