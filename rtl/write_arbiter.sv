@@ -192,8 +192,10 @@ module write_arbiter (
         assign err_pixels[s] = b_err_q;
 
         // Schedule check: a written pair always sits on the section's own pair.
+        // Out of reset only, since a reset that starts low acts at the first
+        // clock edge, not before it.
         always @(posedge clk) begin
-            if (write_next) begin
+            if (rst_n && write_next) begin
                 assert (a_bp_q == sched - 3'd1);
             end
         end
