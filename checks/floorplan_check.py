@@ -26,6 +26,8 @@ PLACED_GROWTH = 0.08
 CORE_CLOCK_SPREAD = 0.02            # share of the die width around the middle
 PARTITION_CHANNEL = 40.0            # um, most between partitions
 LANE_PIN_OFFSET = 1.0               # um, top lane pin against its partition pin
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbp")
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbp")
 LOCKUP_LATCH = "sg13g2_dllrq_1"
@@ -313,7 +315,7 @@ def check_partition_fences(report, design):
                      f"keep-outs: fence {region} holds the {len(capture)} capture flops ({len(members)} members)")
 
 
-def check_macros(report, design, macros):
+def check_macros(report, settings, design, macros):
     blocks = {name: component for name, component in design["components"].items()
               if macros[component["master"]]["pins"] and component["master"].startswith(("rx_section", "RM_IHPSG13"))}
     halos = [name for name, component in blocks.items() if not component["halo"] or min(component["halo"]) <= 0]
@@ -327,8 +329,9 @@ def check_macros(report, design, macros):
     left, bottom, right, top = core_box(design)
     xs = [component["location"][0] for component in placed]
     width = macros[placed[0]["master"]]["size"][0] if placed else 0
-    report.check(placed and all(abs(component["location"][1] - bottom) < 1.0 for component in placed),
-                 "macros: partitions on the south edge of the core")
+    band = int(settings.get("port_buffer_rows", 0)) * ROW_HEIGHT + float(settings.get("port_buffer_clearance", 0))
+    report.check(placed and all(abs(component["location"][1] - bottom - band) < 1.0 for component in placed),
+                 f"macros: partitions on the south edge of the core, {band:.2f} um up for the port buffers")
     report.check(xs == sorted(xs) and all(0 <= b - a - width <= PARTITION_CHANNEL + 0.01 for a, b in zip(xs, xs[1:])),
                  f"macros: section 0 at the west end, channels of at most {PARTITION_CHANNEL} um")
 
@@ -354,6 +357,36 @@ def check_macros(report, design, macros):
             unpaired.append(name)
     report.check(len(facing) == 16 and not unpaired,
                  f"macros: {len(facing)} SRAMs with pin edges facing across a logic channel ({len(unpaired)} not)")
+
+
+# Each lane port must meet one buffer, centred on the port to within a site,
+# in the band below the partitions, and that buffer must drive the
+# partition pin.
+def check_port_buffers(report, settings, design, macros):
+    components = design["components"]
+    sections = [component for name, component in components.items() if name.startswith("u_section")]
+    band_top = min((component["location"][1] for component in sections), default=0.0)
+    nets_of = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            nets_of.setdefault(member, []).append(net)
+    bad = []
+    lanes = pins_like(design, r"lane_.*")
+    for name, pin in lanes.items():
+        wanted = settings.get("lane_clock_buffer" if name.startswith("lane_clk") else "lane_data_buffer")
+        loads = [member for member in design["nets"].get(pin["net"], []) if member[0] != "PIN"
+                 and components[member[0]]["master"] != settings.get("antenna_diode")]
+        if len(loads) != 1 or loads[0][1] != "A" or components[loads[0][0]]["master"] != wanted:
+            bad.append(name)
+            continue
+        buffer = components[loads[0][0]]
+        centre = buffer["location"][0] + macros[buffer["master"]]["size"][0] / 2
+        outputs = [member for net in nets_of.get((loads[0][0], "X"), []) for member in design["nets"][net]
+                   if member[0].startswith("u_section")]
+        if len(outputs) != 1 or buffer["location"][1] >= band_top or pin["location"] is None \
+                or abs(centre - pin["location"][0]) > SITE_WIDTH + 1e-6:
+            bad.append(name)
+    report.check(lanes and not bad, f"pins: {len(lanes) - len(bad)} of {len(lanes)} lane ports buffered below their partition pins ({bad[:3]})")
 
 
 def clock_source(design, inst_pins, drivers, net):
@@ -504,7 +537,8 @@ def main():
     if TARGETS[options.level]["partition"]:
         check_partition_fences(report, design)
     else:
-        check_macros(report, design, macros)
+        check_macros(report, settings, design, macros)
+        check_port_buffers(report, settings, design, macros)
     check_scan(report, settings, design, macros)
 
     print(f"{len(report.failures)} failed")

@@ -598,7 +598,23 @@ Top
 
 The four partitions sit in a row along the south edge, R0, 40 um apart,
 section 0 at the west end. Each top lane pin stands at the x of its
-partition's pin, so the top-level wire to a capture flop is a straight drop.
+partition's pin, and one buffer stands between the two, so the top-level
+path to a capture flop is a straight rise through a single cell. The
+buffers take a band of two rows between the core's south edge and the
+partitions:
+
+- A lane's 20 data pins and its reset pin stand 2.4 um apart, which is the
+  width of ``sg13g2_buf_2``, so these 21 buffers abut in the lower row, each
+  at the same offset from its pin.
+- The clock buffer (``sg13g2_buf_4``, 3.84 um) is wider than its slot and
+  takes the upper row.
+- The partitions stand 1.26 um (three horizontal tracks) above the band, so
+  that the upper row's rail and its supply vias keep off their pin edge.
+  Their halo ends there on the south side.
+
+The band's 8.82 um come out of the band above the array, so the die keeps
+its size and the band below the array loses only what the row grid leaves
+over (1.26 um).
 
 The 16 banks form a 4 x 4 array centred above the partitions. Rows are
 paired pin edge to pin edge across two 80 um logic channels, which hold the

@@ -36,4 +36,9 @@ source $flow_dir/$design/macros.tcl
 
 cut_rows -halo_width_x $row_cut_halo -halo_width_y $row_cut_halo
 
+# Rows that a level lays again after the cut
+if {[info procs lay_level_rows] ne {}} {
+    lay_level_rows
+}
+
 save_stage

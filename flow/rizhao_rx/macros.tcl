@@ -1,6 +1,10 @@
 # PARTITIONS
 # The four sections sit in a row on the south edge of the core, section 0
-# at the west end, so that every lane's pins face its own PHY.
+# at the west end, so that every lane's pins face its own PHY. The rows of
+# the port buffer band lie between them and the core's edge.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set port_band_top [expr {$core_bottom + $port_buffer_rows * $row_height}]
+set partition_bottom [expr {$port_band_top + $port_buffer_clearance}]
 set partitions [instances_of "^$partition_cell\$"]
 if {[llength $partitions] != 4} {
     error "expected 4 partitions, found [llength $partitions]"
@@ -15,17 +19,46 @@ if {$row_width > $core_right - $core_left} {
 set x [snap [expr {($core_left + $core_right - $row_width) / 2}] 0.48]
 set partition_left $x
 foreach inst $partitions {
-    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0 -exact
-    set_halo $inst $partition_halo
+    place_macro -macro_name [$inst getName] -location [list $x $partition_bottom] -orientation R0 -exact
+    # The halo's south side stops at the band, whose rows the grid must reach.
+    set halo [expr {round($partition_halo * $dbu)}]
+    odb::dbBox_create $inst $halo [expr {round($port_buffer_clearance * $dbu)}] $halo $halo
     set x [expr {$x + $partition_width + $partition_channel}]
 }
-set partition_top [expr {$core_bottom + $partition_height}]
+set partition_top [expr {$partition_bottom + $partition_height}]
 
 # Nothing is placed in the channels between partitions, which carry only
 # the top's wires to their pins.
 for {set index 1} {$index < 4} {incr index} {
     set left [expr {$partition_left + $index * $partition_width + ($index - 1) * $partition_channel}]
-    create_blockage -region [list $left $core_bottom [expr {$left + $partition_channel}] $partition_top]
+    create_blockage -region [list $left $partition_bottom [expr {$left + $partition_channel}] $partition_top]
+}
+
+# PORT BUFFER BAND
+# The band is kept for the lane port buffers, which are fixed there before
+# placement. The blockage is soft, since the legalizer refuses fixed cells
+# under a hard one. The row cut's halo would take the band's rows under the
+# partitions, so they are laid again over the whole core width after it.
+create_blockage -region [list $core_left $core_bottom $core_right $partition_bottom] -soft
+
+proc lay_level_rows {} {
+    global block dbu port_band_top
+    set site NULL
+    set orients {}
+    foreach row [$block getRows] {
+        set y [lindex [$row getOrigin] 1]
+        if {$y < round($port_band_top * $dbu)} {
+            dict set orients $y [$row getOrient]
+            set site [$row getSite]
+            odb::dbRow_destroy $row
+        }
+    }
+    set core [$block getCoreArea]
+    set sites [expr {([$core xMax] - [$core xMin]) / [$site getWidth]}]
+    dict for {y orient} $orients {
+        odb::dbRow_create $block port_band_row_$y $site [$core xMin] $y $orient HORIZONTAL $sites [$site getWidth]
+    }
+    puts "port buffer band: [dict size $orients] rows of $sites sites"
 }
 
 # LINE BUFFER
@@ -47,8 +80,11 @@ set free_height [expr {$core_top - $partition_top - $array_height}]
 if {$array_width > $core_right - $core_left || $free_height < 0} {
     error "the SRAM array ($array_width x $array_height um) does not fit the core"
 }
+# The port buffer band comes out of the band above the array, so that the
+# band below keeps the height that its multiplexers and wires were laid out
+# in.
 set array_left [snap [expr {($core_left + $core_right - $array_width) / 2}] 0.48]
-set array_bottom [snap [expr {$partition_top + $free_height / 2}] 3.78]
+set array_bottom [snap [expr {$partition_top + ($free_height + $partition_bottom - $core_bottom) / 2}] 3.78]
 
 set row_bottom [list $array_bottom \
     [expr {$array_bottom + $sram_height + $sram_logic_channel}] \
@@ -90,4 +126,4 @@ create_blockage -region [list $array_left $gap_bottom [expr {$array_left + $arra
 
 set row_cut_halo $sram_halo
 puts [format "macros: partitions from x %.2f at y %.2f, SRAM array %.2f x %.2f um at (%.2f, %.2f)" \
-    $partition_left $core_bottom $array_width $array_height $array_left $array_bottom]
+    $partition_left $partition_bottom $array_width $array_height $array_left $array_bottom]

@@ -290,3 +290,54 @@ dict for {sram entries} $tie_entries {
     incr ties [llength $entries]
 }
 puts "SRAM tie cells fixed behind the registers: $ties"
+
+# LANE PORT BUFFERS
+# Each lane port reaches its partition pin through one buffer in the band
+# below the partitions, right under that pin. A lane's 20 data buffers and
+# its reset buffer are one cell in one row, each at the same offset from its
+# pin, so that every bit of the lane sees the same delay. The clock buffer
+# takes the row above. Repair must leave them as they are.
+proc buffer_port {port master y} {
+    global block core site_step row_orient
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "no port $port"
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![[[lindex $loads 0] getInst] isBlock]} {
+        error "$port does not meet one partition pin alone"
+    }
+    set load [lindex $loads 0]
+    set cell [[ord::get_db] findMaster $master]
+    set name [string map {\[ _ \] {}} $port]
+    set buffer [odb::dbInst_create $block $cell ${name}_buffer]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    $load disconnect
+    $load connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffered setDoNotTouch 1
+
+    set box [$load getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$cell getWidth]) / 2}]
+    set x [expr {[$core xMin] + round(double($x - [$core xMin]) / $site_step) * $site_step}]
+    $buffer setOrient $row_orient($y)
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+}
+
+set data_row [$core yMin]
+set clock_row [expr {[$core yMin] + $row_step}]
+set port_buffers 0
+for {set lane 0} {$lane < 16} {incr lane} {
+    for {set bit 0} {$bit < 20} {incr bit} {
+        buffer_port "lane_data_${lane}\[$bit\]" $lane_data_buffer $data_row
+    }
+    buffer_port lane_rst_n_$lane $lane_data_buffer $data_row
+    buffer_port lane_clk_$lane $lane_clock_buffer $clock_row
+    incr port_buffers 22
+}
+global_connect
+puts "lane port buffers fixed below the partitions: $port_buffers"

@@ -42,6 +42,16 @@ set sram_logic_channel 80.0
 set sram_back_gap 20.0
 set sram_halo 10.0
 
+# PORT BUFFERS
+# A lane's data and reset pins stand 2.4 um apart, the width of a buf_2, so
+# those buffers abut in the lower row of the band and the clock buffer takes
+# the row above. The clearance, three horizontal track pitches, keeps the
+# upper row's rail and its supply vias off the partitions' pin edge.
+set port_buffer_rows 2
+set port_buffer_clearance 1.26
+set lane_data_buffer sg13g2_buf_2
+set lane_clock_buffer sg13g2_buf_4
+
 # PINS
 set edge_pin_layer Metal4                ;# north and south edges
 set side_pin_layer Metal3                ;# east and west edges

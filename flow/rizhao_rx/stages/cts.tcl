@@ -57,6 +57,36 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}$tree_options
 
+# LANE CLOCKS
+# Each lane clock port drives its one partition pin through the clock
+# buffer fixed below that pin. The tree builder still puts a root buffer in
+# front of it, which comes out again. remove_buffers keeps buffers on ports,
+# so the nets are joined by hand.
+set lane_roots 0
+for {set lane 0} {$lane < 16} {incr lane} {
+    set port_net [[$block findBTerm lane_clk_$lane] getNet]
+    foreach iterm [$port_net getITerms] {
+        set root [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match clkbuf* [$root getName]]} {
+            continue
+        }
+        set out_net [[$root findITerm X] getNet]
+        foreach load [$out_net getITerms] {
+            set port_buffer [$load getInst]
+            if {$port_buffer ne $root} {
+                $port_buffer setDoNotTouch 0
+                $load disconnect
+                $load connect $port_net
+                $port_buffer setDoNotTouch 1
+            }
+        }
+        odb::dbInst_destroy $root
+        odb::dbNet_destroy $out_net
+        incr lane_roots
+    }
+}
+puts "lane clocks: $lane_roots root buffers taken off"
+
 # SCAN CLOCK TREE
 # Built in the shift mode, to the core clock mux and the partitions'
 # scan_clk pins. The tree builder would size the core tree behind the mux

@@ -21,9 +21,9 @@ if {[info exists ::env(REPAIR_HOOK)]} {
 # inputs or weigh the wires that its outputs drive here. A diode goes beside each partition input, just outside
 # the halo over the pin, and beside each gate input on a net that a
 # partition output drives. The lane pins on the partitions' south edges are
-# left out: each joins its port on the die edge 11 um below, with no rows
-# between them. Diodes left on the pins themselves made the detailed
-# placer move cells by up to 700 um to make room.
+# left out, since each is driven by its port buffer a few microns below.
+# Diodes left on the pins themselves made the detailed placer move cells by
+# up to 700 um to make room.
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
