@@ -22,7 +22,7 @@ if {$congestion} {
 }
 
 proc draw {congestion} {
-    set width 2400
+    set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
 
     # LAYOUT
     gui::set_display_controls "*" visible false
