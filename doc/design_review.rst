@@ -251,11 +251,27 @@ Results
 
    * - id
      - status
-   * - R1 to R8, R11, S1 to S4
-     - bench and model tests not yet run
+   * - R1, R2, R4 to R6, R8, R11, S1 to S4, V1 to V3, D1, D4, D5
+     - the bench runs named above pass on the RTL and in the gate-level runs
+       of both sign-offs; the model tests pass
+   * - D2, D3
+     - stated in the plan; the RTL already behaved so
    * - R3
-     - floorplan check not yet run
+     - the floorplan check passes on the placed and final layouts of both
+       levels (58.0% and 52.0% at the outline)
    * - R7
-     - scan shift simulation not yet written
-   * - R9, R10, R12, R13
-     - need a routed top level; not yet run
+     - the scan shift simulation passes through all 4 chains of the
+       partition and all 19 of the top; the crossings check passes in both
+       modes at both levels
+   * - R9
+     - open: the top's placement leaves 71 gcell edges of global-route
+       overflow (from 2,456 in the first run), and the detailed route ends
+       clean; the congestion map is doc/images/rizhao_rx_congestion.png
+   * - R10
+     - the clock report over both levels gives 0.473 ns of skew at the slow
+       corner and 0.201 ns at the fast one (limit 0.7 ns)
+   * - R12
+     - sign-off crossings and constrained pass at both levels
+   * - R13
+     - routed bank paths meet setup and hold at every corner in the top's
+       sign-off; the thinnest is SRAM enable hold at +0.064 ns (fast)

@@ -10,3 +10,4 @@ rizhao_rx_05,rizhao_rx,final and GDS,0.52,0.00,0.16,43,0,6340581,flow uncommitte
 rizhao_rx_06,rizhao_rx,final and GDS,0.15,0.00,0.08,43,0,6110238,flow uncommitted on 0af171a; WNS and hold slow extracted over func and shift; fast hold +0.03; overflow of the placement's global route (37 edges); route stage 2989 edges; sign-off subset fails electrical port_buffers (336 lane_data ports)
 rx_section_04,rx_section,sign-off PASS,0.869,0.00,0.068,0,0,518719,frozen RTL 554f884 with the bench and assertion fixes; SIGNOFF PASS
 rizhao_rx_07,rizhao_rx,final and GDS,0.29,0.00,0.13,78,0,6117532,flow uncommitted on 661f8c6; lane port buffers below the partitions; WNS and hold slow extracted over func and shift; fast hold +0.06; overflow of the placement's global route (71 edges); sign-off subset passes (setup +0.225 hold +0.064); lvs passes; drc is the router's, the deck run unfinished
+rizhao_rx_08,rizhao_rx,sign-off PASS,0.225,0.00,0.064,71,0,11553344,run 07 layout on 054e475 with the crossing entries; SIGNOFF PASS; flat shift timing open

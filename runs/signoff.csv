@@ -1,4 +1,18 @@
 name,figure,value
+rizhao_rx,bench_pixels_per_cycle,8
+rizhao_rx,cell_area_um2,464724
+rizhao_rx,core_area_um2,1.13956e+07
+rizhao_rx,die_area_um2,1.15533e+07
+rizhao_rx,excepted_endpoints,5742
+rizhao_rx,exceptions,9
+rizhao_rx,hold_slack_ns,0.063854
+rizhao_rx,max_delays_ns,6
+rizhao_rx,period_ns,8.333
+rizhao_rx,power_mw,145.354
+rizhao_rx,setup_slack_ns,0.225296
+rizhao_rx,synth_cells,11935
+rizhao_rx,timed_endpoints,19839
+rizhao_rx,wire_length_um,5.31991e+06
 rx_section,bench_pixels_per_cycle,8
 rx_section,cell_area_um2,518719
 rx_section,core_area_um2,786201
