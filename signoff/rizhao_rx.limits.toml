@@ -79,3 +79,9 @@ driver = "sg13g2_buf_4"
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze: 5,027.04 x 2,298.24 um die (2.19:1) at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 11553343
+max = 11553346

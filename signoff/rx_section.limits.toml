@@ -29,3 +29,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 1,191.36 x 680.40 um die at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 810600
+max = 810602
