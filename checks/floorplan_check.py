@@ -12,13 +12,17 @@ ROOT = Path(__file__).resolve().parent.parent
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # TARGETS
+# Die and core (left, bottom, right, top in um) are fixed since RTL freeze.
 TARGETS = {
-    "rx_section": {"utilization": 0.58, "partition": True},
-    "rizhao_rx": {"utilization": 0.52, "partition": False},
+    "rx_section": {"utilization": 0.58, "partition": True,
+                   "die": (0.0, 0.0, 1191.36, 680.40), "core": (4.80, 7.56, 1186.56, 672.84)},
+    "rizhao_rx": {"utilization": 0.52, "partition": False,
+                  "die": (0.0, 0.0, 5027.04, 2298.24), "core": (9.60, 11.34, 5017.44, 2286.90)},
 }
-# The outline is sized from the synthesized netlist, so the floorplan DEF
-# must meet the target to within the rounding of rows and sites.
+# The frozen outline was sized from the first synthesis, so the netlist
+# must still fill it to within this much of the starting utilization.
 OUTLINE_TOLERANCE = 0.005
+COORDINATE_TOLERANCE = 0.001        # um
 # Lockup latches, repair buffers and later the clock tree come on top of the
 # outline's cells. A design more than this far over the target no longer
 # fits its outline.
@@ -163,9 +167,9 @@ def read_def(path):
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*set (\w+) (\S+)", line)
+        match = re.match(r"\s*set (\w+) (\{[^}]*\}|\S+)", line)
         if match:
-            settings[match.group(1)] = match.group(2)
+            settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -217,6 +221,26 @@ def utilization(design, macros):
         width, height = macros[master]["size"]
         area += width * height
     return area / ((right - left) * (top - bottom))
+
+
+def same_box(box, target):
+    return len(box) == 4 and all(abs(value - goal) <= COORDINATE_TOLERANCE for value, goal in zip(box, target))
+
+
+def check_outline(report, level, settings, design, floorplan):
+    die, core = TARGETS[level]["die"], TARGETS[level]["core"]
+    for name, target in (("die_area", die), ("core_area", core)):
+        try:
+            value = [float(word) for word in settings.get(name, "").split()]
+        except ValueError:
+            value = []
+        report.check(same_box(value, target), f"outline: flow setting {name} {value}, frozen {list(target)}")
+    report.check(same_box(design["die"], die), f"outline: die {design['die']}, frozen {list(die)}")
+    if floorplan is not None:
+        report.check(same_box(floorplan["die"], die), f"outline: floorplan die {floorplan['die']}, frozen {list(die)}")
+        core_found = core_box(floorplan)
+        report.check(same_box(core_found, core),
+                     f"outline: floorplan core {[round(value, 3) for value in core_found]}, frozen {list(core)}")
 
 
 def check_utilization(report, level, settings, design, floorplan, macros):
@@ -531,6 +555,7 @@ def main():
     if not report.check(not unknown, f"cells: every master known ({unknown[:3]})"):
         return 1
     report.check(floorplan is not None, f"utilization: floorplan DEF {floorplan_path}")
+    check_outline(report, options.level, settings, design, floorplan)
     check_utilization(report, options.level, settings, design, floorplan, macros)
     check_layers(report, options.level, settings, design)
     check_pins(report, options.level, design, macros)

@@ -2,11 +2,9 @@ set stage floorplan
 source [file dirname [info script]]/load.tcl
 
 # OUTLINE
-# The core is sized from the synthesized netlist, macros and partitions
-# included, at the level's utilization and aspect ratio. Each flop counts at
-# the area of the scan flop that replaces it right after the floorplan,
-# since flops are a large share of the area here and the swap would
-# otherwise push the partition from 58% to over 70%.
+# Die and core are fixed coordinates from the settings. The netlist's
+# utilization of that core is reported with each flop at the area of the
+# scan flop that replaces it right after the floorplan.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -18,29 +16,22 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area / $utilization}]
 
-set site_width 0.48
-set row_height 3.78
-set sites [expr {int(round(sqrt($core_area / $aspect_ratio) / $site_width))}]
-set rows [expr {int(round($core_area / ($sites * $site_width) / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
 
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_x $core_margin_y \
-        [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
-
-puts [format "outline: cells %.0f um2, core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um, utilization %.1f%%" \
+lassign $die_area die_left die_bottom die_right die_top
+lassign $core_area core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+puts [format "outline: cells %.0f um2, core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um, utilization %.1f%% (start %.0f%%)" \
     $cell_area $core_width $core_height [expr {$core_width * $core_height}] \
-    $die_width $die_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+    [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
+    [expr {100.0 * $cell_area / ($core_width * $core_height)}] [expr {100.0 * $utilization}]]
 
 # TRACKS
 # Metal1 to Metal5 share one grid that matches the cells' pins, rather than
 # the layers' own pitches.
+set site_width 0.48
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
 }

@@ -2,10 +2,10 @@
 set stages {floorplan macros pins scan_swap pdn place groute cts route final}
 
 # OUTLINE
+# Fixed at RTL freeze from the first synthesis (52%, 2.19:1 starting utilization).
+set die_area {0 0 5027.04 2298.24}
+set core_area {9.60 11.34 5017.44 2286.90}
 set utilization 0.52
-set aspect_ratio [expr {2210.0 / 4860.0}]
-set core_margin_x 9.6
-set core_margin_y 11.34
 
 # LIBRARIES
 set sram_cells {RM_IHPSG13_2P_512x32_c2_bm_bist}

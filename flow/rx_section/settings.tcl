@@ -2,10 +2,10 @@
 set stages {floorplan pins scan_swap pdn place cts global_route detail_route final abstract}
 
 # OUTLINE
+# Fixed at RTL freeze from the first synthesis (58% starting utilization).
+set die_area {0 0 1191.36 680.40}
+set core_area {4.80 7.56 1186.56 672.84}
 set utilization 0.58
-set aspect_ratio [expr {620.0 / 1100.0}]
-set core_margin_x 4.8
-set core_margin_y 7.56
 
 # LIBRARIES
 set sram_cells {}
