@@ -32,12 +32,25 @@ set out [open $::env(CHECK_OUT) w]
 puts $out "kind,name,corner,sinks,insertion_min_ns,insertion_max_ns,skew_ns,data_spread_ns"
 
 # CORE CLOCK
-# Every edge-triggered register and SRAM clock pin on core_clk, inside the
-# partitions too.
+# Every edge-triggered register and SRAM clock pin that core_clk reaches,
+# inside the partitions too. The partitions' scan_clk pins hang on the core
+# tree, so the register search also finds the lane domains behind their
+# clock muxes. Those are left out where the arrival shows only a lane clock,
+# since test_mode holds the muxes on the lane clocks.
+proc clocked_by {pin clock} {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    return [string match "*($clock ^)*" $text]
+}
 set sinks [dict create]
+set lane_domain 0
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {![clocked_by $pin core_clk]} {
+        incr lane_domain
+        continue
+    }
     dict set sinks [get_full_name $pin] $pin
 }
+puts "core_clk: $lane_domain lane-domain registers behind the lane clock muxes left out"
 set sram_clocks [get_pins -quiet -hierarchical -filter "is_register_clock" {*/A_CLK */B_CLK}]
 foreach pin $sram_clocks {
     dict set sinks [get_full_name $pin] $pin

@@ -34,11 +34,18 @@ set scan [at_mean_arrival scan_clk]
 set_input_delay {*}$scan -max 10.0 [get_ports {scan_in lane_data_* cfg_in_data cfg_in_valid cfg_out_ready}]
 set_input_delay {*}$scan -min 0.0 [get_ports {scan_in lane_data_* cfg_in_data cfg_in_valid cfg_out_ready}]
 set_output_delay {*}$scan -max 10.0 [all_outputs]
-set_output_delay {*}$scan -min 0.0 [all_outputs]
+# The mean arrival is taken at the one register nearest it at every corner,
+# which is a different register when the block is read flat with its
+# partitions, up to 0.1 ns later in shift. The outputs keep that allowance in
+# their hold budget.
+set_output_delay {*}$scan -min -0.1 [all_outputs]
 
-# ASYNCHRONOUS RESETS
-# The tester holds the resets inactive while shifting, but they still reach
-# every flop through the synchronizer bypass, so they keep the same bound as
-# in functional mode.
-set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n lane_rst_n_*}]
-set_false_path -hold -from [get_ports {rst_n lane_rst_n_*}]
+# RESETS
+# The tester holds the resets high while it shifts and moves them only while
+# scan_clk is low. In this mode they are therefore timed as tester inputs
+# launched from the falling edge, with the scan pins' budget, and their
+# recovery and removal are checked against scan_clk at every flop. The
+# functional mode's 6.0 ns crossing bound does not apply to a pin that the
+# tester holds.
+set_input_delay {*}$scan -clock_fall -max 10.0 [get_ports {rst_n lane_rst_n_*}]
+set_input_delay {*}$scan -clock_fall -min 0.0 [get_ports {rst_n lane_rst_n_*}]

@@ -29,13 +29,21 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 set_input_delay {*}$scan -max 10.0 [get_ports {scan_in lane_data_* px_ready cfg_*}]
-set_input_delay {*}$scan -min 0.0 [get_ports {scan_in lane_data_* px_ready cfg_*}]
+set_input_delay {*}$scan -min 0.0 [get_ports {px_ready cfg_*}]
+# The top times its pins against the mean arrival over its own registers and
+# the partitions'. In shift the lane domains run behind the core domains, so
+# that mean comes up to 0.1 ns ahead of this partition's own. The tester pins
+# that pass through the top keep that allowance in their hold budget here.
+set_input_delay {*}$scan -min -0.1 [get_ports {scan_in lane_data_*}]
 set_output_delay {*}$scan -max 10.0 [all_outputs]
 set_output_delay {*}$scan -min 0.0 [all_outputs]
 
-# ASYNCHRONOUS RESETS
-# The tester holds the resets inactive while shifting, but they still reach
-# every flop through the synchronizer bypass, so they keep the same bound as
-# in functional mode.
-set_max_delay -ignore_clock_latency 6.0 -from [get_ports {rst_n lane_rst_n_*}]
-set_false_path -hold -from [get_ports {rst_n lane_rst_n_*}]
+# RESETS
+# The tester holds the resets high while it shifts and moves them only while
+# scan_clk is low. In this mode they are therefore timed as tester inputs
+# launched from the falling edge, with the scan pins' budget, and their
+# recovery and removal are checked against scan_clk at every flop. The
+# functional mode's 6.0 ns crossing bound does not apply to a pin that the
+# tester holds.
+set_input_delay {*}$scan -clock_fall -max 10.0 [get_ports {rst_n lane_rst_n_*}]
+set_input_delay {*}$scan -clock_fall -min 0.0 [get_ports {rst_n lane_rst_n_*}]

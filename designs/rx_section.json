@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 40.0,
+      "period_ns": 8.333,
       "target_ns": 40.0
     }
   ],

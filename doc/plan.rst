@@ -498,7 +498,8 @@ after the pin rises. 50 ns covers four cycles of the slowest lane clock
 the core domain has left reset. A lane reset makes its section lost. The other
 lanes, sections and the configuration are not disturbed. With ``test_mode``
 high the reset synchronizer passes the raw reset, so a shifted zero can never
-clear a domain.
+clear a domain. The tester therefore holds ``rst_n`` and every ``lane_rst_n_N``
+high while it shifts, and moves them only while ``scan_clk`` is low.
 
 Clocks and modes
 ================
@@ -557,6 +558,9 @@ Outlines
 
 Both outlines follow from the first synthesis, with every flop counted at
 its scan flop's area, since the scan swap adds about a quarter to a flop.
+They were fixed at RTL freeze and stand as coordinates in each level's
+floorplan settings, with the core inset 4.80 x 7.56 um in the partition and
+9.60 x 11.34 um at the top.
 
 .. list-table::
    :header-rows: 1
@@ -572,9 +576,9 @@ its scan flop's area, since the scan swap adds about a quarter to a flop.
      - 786,201 um2
      - 58% (cells over core)
    * - ``rizhao_rx``
-     - 5,027 x 2,298 (2.19:1)
-     - 5,008 x 2,275
-     - 11.39 mm2
+     - 5,027.04 x 2,298.24 (2.19:1)
+     - 5,007.84 x 2,275.56
+     - 11,395,640 um2
      - 52% (cells, SRAMs and partitions over core)
 
 The partition came out about 8% wider than the planned 1,100 x 620 um,
@@ -587,8 +591,8 @@ Partition
 Lane pins run along the south edge in lane order, each lane's 20 data pins
 and its clock together, with ``sec_lock`` beside them. The pixel pair,
 configuration and status pins face the top on the north edge, with
-``core_clk`` at its middle and ``rst_n`` and the scan and test pins at its
-west end, nearest the top's west edge. The 20 capture flops of each lane sit
+``core_clk`` and ``scan_clk`` side by side at its middle and ``rst_n`` and
+the other scan and test pins at its west end, nearest the top's west edge. The 20 capture flops of each lane sit
 in a fence of 76.8 x 26.5 um right above that lane's pins, with the data port
 buffers inside it. Signals route on Metal2 to Metal4, and Metal5 carries the
 grid and the supply pins.
@@ -642,6 +646,12 @@ Clock trees
   the partition's mean sink latency, so each partition pin is reached about
   1.3 ns earlier than a top flop and the partition's flops line up with the
   top's. No SRAM is tapped early.
+- In shift the core tree carries ``scan_clk`` from the top's clock mux.
+  Each partition's ``scan_clk`` pin, which feeds its lane clock muxes, hangs
+  on the same leaf net as its ``core_clk`` pin. The partition's own shift
+  timing assumes both pins clocked at once, and this keeps them so at every
+  corner. A delay chain matched at one corner had left the lane domains
+  1.4 ns behind the core domains in the flat shift timing.
 - Insertion from the ``core_clk`` pin must stay within 5.1 ns at both
   corners and skew within 0.7 ns over all sinks of both levels. The clock
   report of the own checks measures both on the flat layout.

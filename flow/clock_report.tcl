@@ -18,7 +18,7 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     }
     if {[regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+) latency} $text -> low high]} {
         lappend lines [format "%-26s latency %6.3f .. %6.3f ns  mean %6.3f ns" $clock $low $high \
-            [mean_clock_arrival $clock]]
+            [mean_clock_arrival $clock func_$corner]]
     }
 }
 for {set lane 0} {$lane < 4} {incr lane} {

@@ -6,7 +6,7 @@
 set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set spef_file $layout_dir/final_$corner.spef
+set spef_file $layout_dir/[expr {[info exists spef_stem] ? $spef_stem : "final"}]_$corner.spef
 write_spef $spef_file
 set channel [open $spef_file]
 set text [read $channel]

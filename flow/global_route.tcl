@@ -1,6 +1,7 @@
 set stage global_route
 set ::clock_tree_built 1
 set ::all_modes 1
+set ::repair_corners 1
 source [file dirname [info script]]/load.tcl
 
 set report_dir $layout_dir/reports

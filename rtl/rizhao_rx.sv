@@ -93,6 +93,9 @@ module rizhao_rx (
     );
 
     // SECTIONS
+    // The sections' lane clock muxes take the test clock from the core clock
+    // mux, so that in shift it leaves the core tree on the same net for a
+    // section's lane and core domains.
     logic [3:0][63:0] px_data;
     logic [3:0]       px_valid;
     logic [3:0]       px_ready;
@@ -108,7 +111,7 @@ module rizhao_rx (
     rx_section u_section0 (
         .core_clk       (clk),
         .rst_n          (rst_n),
-        .scan_clk       (scan_clk),
+        .scan_clk       (clk),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
         .scan_in        (scan_in[3:0]),
@@ -141,7 +144,7 @@ module rizhao_rx (
     rx_section u_section1 (
         .core_clk       (clk),
         .rst_n          (rst_n),
-        .scan_clk       (scan_clk),
+        .scan_clk       (clk),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
         .scan_in        (scan_in[7:4]),
@@ -174,7 +177,7 @@ module rizhao_rx (
     rx_section u_section2 (
         .core_clk       (clk),
         .rst_n          (rst_n),
-        .scan_clk       (scan_clk),
+        .scan_clk       (clk),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
         .scan_in        (scan_in[11:8]),
@@ -207,7 +210,7 @@ module rizhao_rx (
     rx_section u_section3 (
         .core_clk       (clk),
         .rst_n          (rst_n),
-        .scan_clk       (scan_clk),
+        .scan_clk       (clk),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
         .scan_in        (scan_in[15:12]),

@@ -13,7 +13,11 @@ Outlines
 
 The outlines follow from the starting utilizations of the requirements
 (58% in the partition, 52% at the top) and the first synthesis, and are
-fixed with the freeze.
+fixed with the freeze. Both stand as coordinates in the floorplan settings
+(``die_area`` and ``core_area``), and the floorplan check fails on any other
+die or core. It was seen to fail on a copy of the partition's placed DEF with
+the die widened to 1,200 um, and on a copy of the settings with the same
+change.
 
 .. list-table::
    :header-rows: 1
@@ -21,18 +25,18 @@ fixed with the freeze.
    * - level
      - die
      - die area
-     - core
+     - core (lower left to upper right)
      - core area
    * - ``rx_section``
      - 1,191.36 x 680.40 um
      - 810,601 um2
-     - 1,181.76 x 665.28 um
+     - (4.80, 7.56) to (1,186.56, 672.84), 1,181.76 x 665.28 um
      - 786,201 um2
    * - ``rizhao_rx``
-     - as the final run of the top gives, about 5,027 x 2,300 um (2.19:1)
-     - about 11.6 mm2
-     -
-     -
+     - 5,027.04 x 2,298.24 um (2.19:1)
+     - 11,553,344 um2
+     - (9.60, 11.34) to (5,017.44, 2,286.90), 5,007.84 x 2,275.56 um
+     - 11,395,640 um2
 
 Changes after the freeze
 ========================
@@ -47,3 +51,12 @@ Changes after the freeze
      - ``write_arbiter``'s assertion checks only out of reset
      - the partition's gate-level runs failed at 4 ns from a random start;
        no logic changed
+   * - the sections' test clock
+     - ``rizhao_rx`` drives each section's ``scan_clk`` pin from the core
+       clock mux instead of the ``scan_clk`` port
+     - flat shift timing missed hold by 0.426 ns (slow) on the elastic buffer
+       read pointer synchronizers, because the top's scan clock reached the
+       lane domains 1.4 ns after the core tree reached the core domains. In
+       shift both pins now hang on one leaf of the core tree. The function in
+       both modes is unchanged, since the lane clock muxes select ``scan_clk``
+       only in test mode, when the core clock mux selects it too.

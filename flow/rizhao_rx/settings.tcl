@@ -1,5 +1,5 @@
 # STAGES
-set stages {floorplan macros pins scan_swap pdn place groute cts route final}
+set stages {floorplan macros pins scan_swap pdn place groute cts route eco final}
 
 # OUTLINE
 # Fixed at RTL freeze from the first synthesis (52%, 2.19:1 starting utilization).
@@ -75,7 +75,6 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set scan_clock_delay_cell sg13g2_dlygate4sd1_1
 set insertion_limit 5.1
 set skew_limit 0.7
 
@@ -86,6 +85,10 @@ set skew_limit 0.7
 # at the slow corner and missed by 0.10 ns once extracted.
 set hold_corners {fast}
 set hold_margin 0.1
+# Setup is repaired with a margin, because the extracted layout reads up to
+# 0.3 ns worse than the global routes on the configuration input paths.
+set setup_margin 0.2
+set eco_hold_margin 0.05
 
 # TEST MODES
 set test_mode_sdc_files {shift constraints/rizhao_rx.shift.sdc}

@@ -15,7 +15,7 @@ place_edge_row [list sec_lock] [expr {$die_width / 2.0}] 0 south
 # Reset, scan and test ports take the west end of the north edge, nearest
 # the top's own pins for them on its west edge, and away from the 40 um
 # channels that the east and west edges face at the top.
-set scan_ports [concat [ports_like rst_n] [ports_like scan_clk] [ports_like test_mode] [ports_like scan_en] \
+set scan_ports [concat [ports_like rst_n] [ports_like test_mode] [ports_like scan_en] \
     [ports_like scan_in*] [ports_like scan_out*]]
 set x [place_edge_row $scan_ports 20.0 $interface_pin_pitch north]
 
@@ -31,7 +31,9 @@ set middle [expr {$die_width / 2.0}]
 set pitch [fitting_pitch [llength $control_ports] [expr {$middle - $x}]]
 place_edge_row $control_ports [expr {$middle - [llength $control_ports] * $pitch}] $pitch north
 
-place_edge_row [list core_clk] $middle 0 north
+# scan_clk stands beside core_clk, since the top drives both from one leaf of
+# its core tree.
+place_edge_row [list core_clk scan_clk] $middle $interface_pin_pitch north
 
 set pixel_ports [concat [ports_like px_ready] [ports_like px_valid] [ports_like px_line_start] \
     [ports_like px_frame_start] [ports_like px_data*]]

@@ -43,6 +43,14 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set hold_margin 0.05
 
+# REPAIR CORNERS
+# From global route on, hold is repaired at the fast corner too, where the
+# shift mode's port paths are shortest.
+set hold_corners {fast}
+proc block_libs_at {corner} {
+    return {}
+}
+
 # GLOBAL ROUTE
 # Metal2 carries the pin access under the Metal1 rails and is kept the
 # emptiest. Without signals on Metal5, Metal3 keeps the light cut of the

@@ -11,7 +11,6 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set tree_options {}
 set scan_tree_options {}
 set setup_repair_options {}
-set legalize_options {}
 if {[info exists ::env(TREE_HOOK)]} {
     source $::env(TREE_HOOK)
 }
@@ -88,10 +87,10 @@ for {set lane 0} {$lane < 16} {incr lane} {
 puts "lane clocks: $lane_roots root buffers taken off"
 
 # SCAN CLOCK TREE
-# Built in the shift mode, to the core clock mux and the partitions'
-# scan_clk pins. The tree builder would size the core tree behind the mux
-# again as part of this one, so the core tree's cells are kept as they are.
-# The first named mode takes over the default one.
+# Built in the shift mode, from the port to the core clock mux. The tree
+# builder would size the core tree behind the mux again as part of this one,
+# so the core tree's cells are kept as they are. The first named mode takes
+# over the default one.
 foreach {mode sdc_file} $test_mode_sdc_files {
     read_sdc -mode $mode $sdc_file
     define_scene ${mode}_$corner -mode $mode -liberty $scene_libraries
@@ -101,61 +100,29 @@ set_dont_touch [get_cells clkbuf*]
 clock_tree_synthesis -clk_nets [get_nets scan_clk] -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size {*}$scan_tree_options
 
-# SCAN CLOCK AT THE PARTITIONS
-# The tree builder balances the partitions' scan_clk pins against the core
-# clock mux and not against the core tree behind it, so they came about
-# 1.2 ns ahead of the core_clk pins. The partition was signed off in shift
-# with both pins clocked at once, so delay cells go in front of each
-# scan_clk pin until it is within half a cell of its core_clk pin.
-proc late_arrival {pin} {
-    with_output_to_variable text {
-        report_arrival -scene shift_$::corner -digits 4 $pin
-    }
-    if {![regexp {\(scan_clk \^\) r\s+-?[\d.]+:(-?[\d.]+)} $text -> late]} {
-        error "no scan_clk arrival at [get_full_name $pin]"
-    }
-    return $late
-}
-detailed_placement
-estimate_parasitics -placement
-
-# The cells go just outside the halo over the pin. The detailed placer's
-# default pass, asked to legalize them, moved over 8,000 cells of the logic
-# channels by up to 460 um, so the hook may give it options that keep the
-# moves local.
+# PARTITION SCAN CLOCK PINS
+# A partition's scan_clk pin joins the leaf net that drives its core_clk
+# pin, one pin pitch away. The partition was signed off in shift with both
+# pins clocked at once, and the flat shift timing holds only if the top
+# keeps them so at every corner.
 for {set section 0} {$section < 4} {incr section} {
-    set scan_pin [get_pins u_section$section/scan_clk]
-    set core_pin [get_pins u_section$section/core_clk]
     set partition [$block findInst u_section$section]
-    set location [list [expr {[lindex [[$partition findITerm scan_clk] getAvgXY] 1] / double($dbu)}] \
-        [expr {[[$partition getBBox] yMax] / double($dbu) + $partition_halo + 4.0}]]
-    set gap [expr {[late_arrival $core_pin] - [late_arrival $scan_pin]}]
-    set step $gap
-    set cells 0
-    while {$gap > $step / 2} {
-        set cell [insert_buffer -buffer_cell $scan_clock_delay_cell -load_pins $scan_pin -location $location \
-            -buffer_name u_section${section}_scan_clk_delay -net_name u_section${section}_scan_clk_delayed]
-        set_dont_touch $cell
-        estimate_parasitics -placement
-        set step [expr {$gap - ([late_arrival $core_pin] - [late_arrival $scan_pin])}]
-        set gap [expr {$gap - $step}]
-        incr cells
-        if {$step <= 0} {
-            error "a delay cell in front of u_section$section/scan_clk did not delay it"
-        }
+    set core_net [[$partition findITerm core_clk] getNet]
+    set scan_term [$partition findITerm scan_clk]
+    if {[$scan_term getNet] ne $core_net} {
+        $scan_term disconnect
+        $scan_term connect $core_net
     }
-    puts [format "scan clock: u_section%d/scan_clk behind %d delay cells, %+.3f ns from core_clk" $section $cells [expr {-$gap}]]
+    puts "scan clock: u_section$section/scan_clk on [$core_net getName]"
 }
-global_connect
-detailed_placement {*}$legalize_options
 
 # TREES KEPT
 # Later repair moved tree buffers by up to 300 um and left core_clk with
-# 0.95 ns of skew. The trees' buffers, the clock gates and the scan clock's
-# delay cells keep their cells and places from here on.
+# 0.95 ns of skew. The trees' buffers and the clock gates keep their cells
+# and places from here on.
 set_dont_touch [get_cells clkbuf*]
 foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] || [string match *_scan_clk_delay* [$inst getName]]
+    if {[string match clkbuf* [$inst getName]]
             || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
         $inst setPlacementStatus FIRM
     }
@@ -168,11 +135,11 @@ set_mode func
 source $flow_dir/modes.tcl
 
 # RESET BUFFERS
-# In shift the raw reset must reach every flop within 6 ns of the rst_n pin.
-# Placement left the buffers behind the bypass mux as chains 52 deep (1,666
-# buffers for 2,818 reset pins), which suited the functional recovery from
-# the synchronizers but missed that bound by 2.4 ns. Every buffer that feeds
-# reset pins alone is taken off, and repair_design buffers the nets again.
+# Placement left the buffers behind the reset bypass muxes as chains 52 deep
+# (1,666 buffers for 2,818 reset pins), which met the functional recovery
+# from the synchronizers but put the raw reset over 8 ns from the rst_n pin
+# in test mode. Every buffer that feeds reset pins alone is taken off, and
+# repair_design buffers the nets again as trees.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master] && ![$inst isDoNotTouch]} {
@@ -214,7 +181,7 @@ if {[llength $reset_buffers]} {
 # Hold repair pads every SRAM input behind its input register.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup {*}$setup_repair_options
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -52,59 +52,6 @@ foreach line [split $text \n] {
     lappend lines $line
 }
 
-# SCAN CLOCK PIN
-# The partition was signed off in shift with scan_clk on its core_clk and
-# scan_clk pins at once. The copy makes scan_clk a clock pin with the same
-# clock tree path as core_clk, so that the scan tree taps each partition's
-# scan_clk pin as early as the core tree taps its core_clk pin.
-proc brace_depth {line} {
-    return [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-}
-set tree_groups {}
-set group {}
-set depth 0
-set pin {}
-foreach line $lines {
-    regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin
-    if {$pin ne "core_clk"} {
-        continue
-    }
-    if {![llength $group] && ![regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
-        continue
-    }
-    lappend group $line
-    incr depth [brace_depth $line]
-    if {$depth == 0} {
-        if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} [join $group \n]]} {
-            lappend tree_groups {*}$group
-        }
-        set group {}
-    }
-}
-if {[llength $tree_groups] == 0} {
-    error "no core_clk clock tree path in [file tail $section_dir]/rx_section_slow.lib"
-}
-set copied {}
-set pin {}
-set depth 0
-foreach line $lines {
-    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] && $pin eq "scan_clk"} {
-        set depth 0
-    }
-    if {$pin eq "scan_clk"} {
-        incr depth [brace_depth $line]
-        if {$depth == 0} {
-            lappend copied {*}$tree_groups
-            set pin {}
-        }
-    }
-    lappend copied $line
-    if {$pin eq "scan_clk" && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
-        lappend copied "${indent}clock : true;"
-    }
-}
-set lines $copied
-
 set copy [open $layout_dir/rx_section_slow_tree.lib w]
 puts -nonewline $copy [join $lines \n]
 close $copy
