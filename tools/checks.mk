@@ -13,9 +13,13 @@ CHECK_THREADS := 4
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef build/rx_section/layout/rx_section.lef
-CHECK_LIBS_slow := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The cells' Liberty is the flow platform's, which the layout and sign-off
+# read too. The kit's own copy is a later revision whose input capacitances
+# put the top's longest paths 0.3 ns behind sign-off's figures.
+CHECK_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CHECK_LIBS_slow := $(CHECK_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-CHECK_LIBS_fast := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+CHECK_LIBS_fast := $(CHECK_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 CHECK_CORNERS := slow fast
 CHECK_MODES := func shift
@@ -119,22 +123,36 @@ flat-timing:
 # CLOCK REPORT
 # Flat at the top once both levels have their final files. Until then the
 # partition alone, from its final files or else its newest database, with
-# ideal clocks before its tree is built.
+# ideal clocks before its tree is built. CLOCK_SECTION_DIR and CLOCK_TOP_DIR
+# can name other final layouts. With all 16 lanes the report also writes
+# the lane report, which names the layouts that it comes from.
 CLOCK_OUT := $(CHECKS_OUT)/clocks
-CLOCK_LEVEL ?= $(if $(and $(call has_final,rizhao_rx),$(call has_final,rx_section)),rizhao_rx,rx_section)
-CLOCK_FROM ?= $(if $(call has_final,rx_section),final,latest)
+CLOCK_SECTION_DIR ?= build/rx_section/layout
+CLOCK_TOP_DIR ?= build/rizhao_rx/layout
+LANE_REPORT ?= doc/lane_report.rst
+clock_dir = $(if $(filter rx_section,$(1)),$(CLOCK_SECTION_DIR),$(CLOCK_TOP_DIR))
+clock_spefs = $(foreach corner,$(CHECK_CORNERS),$(call clock_dir,$(1))/final_$(corner).spef)
+clock_final = $(and $(wildcard $(call clock_dir,$(1))/final.odb),$(if $(filter-out $(wildcard $(call clock_spefs,$(1))),$(call clock_spefs,$(1))),,yes))
+clock_views = $(if $(filter latest,$(3)),$(call flat_views,$(1),$(2),latest),\
+	$(call layout_netlist,$(wildcard $(call clock_dir,$(1))/final.odb),$(2)/$(1).v) && \
+	for corner in $(CHECK_CORNERS); do cp $(call clock_dir,$(1))/final_$$corner.spef $(2)/$(1)_$$corner.spef \
+		|| { echo "missing $(1) parasitics at $$corner"; exit 1; }; done)
+CLOCK_LEVEL ?= $(if $(and $(call clock_final,rizhao_rx),$(call clock_final,rx_section)),rizhao_rx,rx_section)
+CLOCK_FROM ?= $(if $(call clock_final,rx_section),final,latest)
 CLOCK_NOTE := $(CLOCK_LEVEL), $(if $(filter final,$(CLOCK_FROM)),final databases with extracted parasitics,$(notdir $(call latest_db,$(CLOCK_LEVEL))) with placement-estimated parasitics), $(if $(filter 1,$(call has_tree,$(CLOCK_LEVEL))),propagated clocks,ideal clocks)
+CLOCK_RST = $(if $(and $(filter rizhao_rx,$(CLOCK_LEVEL)),$(filter final,$(CLOCK_FROM))),\
+	--rst $(LANE_REPORT) --layouts rx_section=$(CLOCK_SECTION_DIR) rizhao_rx=$(CLOCK_TOP_DIR))
 
 clock-report:
 	rm -rf $(CLOCK_OUT); mkdir -p $(CLOCK_OUT)
-	$(call flat_views,rx_section,$(CLOCK_OUT),$(CLOCK_FROM))
-	$(if $(filter rizhao_rx,$(CLOCK_LEVEL)),$(call flat_views,rizhao_rx,$(CLOCK_OUT),$(CLOCK_FROM)))
+	$(call clock_views,rx_section,$(CLOCK_OUT),$(CLOCK_FROM))
+	$(if $(filter rizhao_rx,$(CLOCK_LEVEL)),$(call clock_views,rizhao_rx,$(CLOCK_OUT),$(CLOCK_FROM)))
 	$(foreach corner,$(CHECK_CORNERS),\
 		$(call flat_env,$(CLOCK_OUT),$(CLOCK_LEVEL),func,$(corner),$(CLOCK_FROM)) CHECK_OUT=$(CLOCK_OUT)/$(corner).csv \
 		$(CHECK_TIMEOUT) $(LAYPNR) -exit checks/clock_report.tcl > $(CLOCK_OUT)/$(corner).log 2>&1 \
 		|| { tail -20 $(CLOCK_OUT)/$(corner).log; exit 1; };)
 	python3 checks/clock_report.py $(foreach corner,$(CHECK_CORNERS),$(CLOCK_OUT)/$(corner).csv) \
-		--lanes $(if $(filter rizhao_rx,$(CLOCK_LEVEL)),16,4) --note "$(CLOCK_NOTE)" --out $(CLOCK_OUT)
+		--lanes $(if $(filter rizhao_rx,$(CLOCK_LEVEL)),16,4) --note "$(CLOCK_NOTE)" --out $(CLOCK_OUT) $(CLOCK_RST)
 
 # UTILIZATION
 UTILIZATION_OUT := $(CHECKS_OUT)/utilization

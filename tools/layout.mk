@@ -35,7 +35,8 @@ STAGE_SCRIPTS_final := flow/clock_report.tcl flow/extract.tcl
 
 define layout_stage
 $(call stage_odb,$(1),$(2)): $(call stage_input,$(1),$(2)) flow/$(call stage_name,$(1),$(2)).tcl flow/load.tcl \
-		$(STAGE_SCRIPTS_$(call stage_name,$(1),$(2))) $(wildcard flow/$(1)/*.tcl) constraints/$(1).func.sdc
+		$(STAGE_SCRIPTS_$(call stage_name,$(1),$(2))) $(wildcard flow/$(1)/*.tcl) constraints/$(1).func.sdc \
+		constraints/$(1).shift.sdc
 	@mkdir -p $$(@D)
 	$(call layout_env,$(1)) $(LAYPNR) -exit flow/$(call stage_name,$(1),$(2)).tcl > $$(basename $$@).log 2>&1 \
 		|| { tail -30 $$(basename $$@).log; exit 1; }

@@ -33,9 +33,15 @@ $(TOP_LAYOUT)/9_route.odb: $(TOP_LAYOUT)/8_cts.odb $(TOP_STAGE_DIR)/route.tcl $(
 		$(TOP_STAGE_COMMON)
 	$(call top_stage,route,9_route)
 
-$(TOP_LAYOUT)/10_final.odb $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_LAYOUT)/9_route.odb \
+# The hold ECO runs alone at the fast corner, on that corner's extraction.
+$(TOP_LAYOUT)/10_eco.odb: $(TOP_LAYOUT)/9_route.odb $(TOP_STAGE_DIR)/eco.tcl flow/extract.tcl tools/laypnr_route.tcl \
+		$(TOP_STAGE_COMMON)
+	$(call layout_env,rizhao_rx) CORNER=fast REPAIR_HOOK=tools/laypnr_route.tcl $(LAYPNR) -exit $(TOP_STAGE_DIR)/eco.tcl \
+		> $(TOP_LAYOUT)/10_eco.log 2>&1 || { tail -30 $(TOP_LAYOUT)/10_eco.log; exit 1; }
+
+$(TOP_LAYOUT)/11_final.odb $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_LAYOUT)/10_eco.odb \
 		$(TOP_STAGE_DIR)/final.tcl $(TOP_STAGE_DIR)/clock_tree.tcl flow/extract.tcl $(TOP_STAGE_COMMON)
-	$(call top_stage,final,10_final)
+	$(call top_stage,final,11_final)
 
 # GDS
 # The top's cells, SRAMs and partitions all come from their own GDS.
@@ -55,10 +61,11 @@ $(TOP_LAYOUT)/layout.png $(TOP_LAYOUT)/congestion.png &: $(TOP_LAYOUT)/7_groute.
 		$(OPENROAD) -exit $(TOP_STAGE_DIR)/pictures.tcl > $(TOP_LAYOUT)/pictures.log 2>&1 \
 		|| { tail -20 $(TOP_LAYOUT)/pictures.log; exit 1; }
 
-.PHONY: layout-top-groute layout-top-cts layout-top-route layout-top-final layout-top-pictures
+.PHONY: layout-top-groute layout-top-cts layout-top-route layout-top-eco layout-top-final layout-top-pictures
 layout-top-groute: $(TOP_LAYOUT)/7_groute.odb
 layout-top-cts: $(TOP_LAYOUT)/8_cts.odb
 layout-top-route: $(TOP_LAYOUT)/9_route.odb
+layout-top-eco: $(TOP_LAYOUT)/10_eco.odb
 layout-top-final: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.gds
 layout-top-pictures: $(TOP_LAYOUT)/layout.png $(TOP_LAYOUT)/congestion.png
 
@@ -66,7 +73,7 @@ layout-top-pictures: $(TOP_LAYOUT)/layout.png $(TOP_LAYOUT)/congestion.png
 # The flow times the slow corner on extracted wires. These time the routed
 # top at the typical and fast corners, each alone on its own extraction.
 TOP_CORNER_REPORTS := $(foreach corner,typ fast,$(TOP_LAYOUT)/reports/final_$(corner)_hold.rpt)
-$(TOP_LAYOUT)/reports/final_%_hold.rpt: $(TOP_LAYOUT)/9_route.odb $(TOP_STAGE_DIR)/corner_check.tcl flow/extract.tcl \
+$(TOP_LAYOUT)/reports/final_%_hold.rpt: $(TOP_LAYOUT)/10_eco.odb $(TOP_STAGE_DIR)/corner_check.tcl flow/extract.tcl \
 		$(TOP_STAGE_COMMON)
 	$(call layout_env,rizhao_rx) CORNER=$* $(LAYPNR) -exit $(TOP_STAGE_DIR)/corner_check.tcl \
 		> $(TOP_LAYOUT)/corner_$*.log 2>&1 || { tail -30 $(TOP_LAYOUT)/corner_$*.log; exit 1; }

@@ -6,12 +6,9 @@
 set tree_options {-max_skew 0.15 -no_gate_clones}
 set scan_tree_options {-no_gate_clones}
 
-# REPAIR AND LEGALIZING OPTIONS
+# REPAIR OPTIONS
 # With the shift mode's reset paths missed by over 4 ns, setup repair sizes
 # every cell together and took 23,000 down, mostly the buf_1 chains from the
 # bank read registers to the crossbar, which then missed by 0.5 ns once
-# extracted. Cells are only sized up. The default legalizing pass, given a
-# few new cells, moved 8,000 others by up to 460 um; the diamond legalizer
-# places one cell after another at the nearest free sites.
+# extracted. Cells are only sized up.
 set setup_repair_options {-skip_size_down}
-set legalize_options {-use_diamond_legalizer}
