@@ -15,6 +15,15 @@ sdc = ["constraints/rx_section.func.sdc"]
 name = "shift"
 sdc = ["constraints/rx_section.shift.sdc"]
 
+# EXTRA BENCH
+# The partition alone at its own ports, for what the top's pins cannot show:
+# the pair handshake, px_valid after a loss and the first pair of a line.
+[[extra_bench]]
+top = "rx_section_tb"
+files = ["tb/cells/sg13g2_mux2_2.sv", "tb/cells/sg13g2_slgcp_1.sv", "tb/rizhao_tb_pkg.sv",
+         "tb/section/rx_section_tb.sv"]
+plusargs = ["+seed=1"]
+
 # MACROS
 # The bench runs the section inside the top, whose banks need the SRAM model.
 [[macro]]

@@ -26,7 +26,17 @@ BENCH_RUNS := test=workload test=rotation test=ppm test=three_byte test=skew tes
               test=config_frame test=config test=rejoin test=frame_end \
               test=resets,seed=3 test=lane_resets,seed=5
 
-.PHONY: bench bench-build bench-one bench-vectors
+# PARTITION BENCH
+SECTION_DIR   := $(BENCH_DIR)/section
+SECTION_TOP   := rx_section_tb
+SECTION_RTL   := rtl/cdc_sync.sv rtl/rst_sync.sv rtl/clk_gate.sv rtl/clk_mux.sv rtl/dec_8b10b.sv \
+                 rtl/comma_align.sv rtl/lane_rx.sv rtl/eb_read.sv rtl/sec_lock_ctrl.sv rtl/deskew.sv \
+                 rtl/lane_map.sv rtl/packer.sv rtl/pair_fifo.sv rtl/rx_section.sv
+SECTION_FILES := $(SECTION_RTL) $(wildcard tb/cells/*.sv) tb/rizhao_tb_pkg.sv tb/section/rx_section_tb.sv
+SECTION_FLAGS := --binary --timing --top-module $(SECTION_TOP) --timescale 1ns/1ps \
+                 -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(SECTION_DIR)/obj -o ../$(SECTION_TOP)
+
+.PHONY: bench bench-build bench-one bench-vectors bench-section
 
 bench-build: $(BENCH_DIR)/$(BENCH_TOP)
 
@@ -36,7 +46,23 @@ $(BENCH_DIR)/$(BENCH_TOP): $(BENCH_FILES)
 	verilator $(BENCH_FLAGS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || \
 		{ tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
-bench: bench-build
+$(SECTION_DIR)/$(SECTION_TOP): $(SECTION_FILES)
+	@mkdir -p $(SECTION_DIR)
+	verilator $(SECTION_FLAGS) $(SECTION_FILES) > $(SECTION_DIR)/build.log 2>&1 || \
+		{ tail -40 $(SECTION_DIR)/build.log; exit 1; }
+
+bench-section: $(SECTION_DIR)/$(SECTION_TOP)
+	@$(SECTION_DIR)/$(SECTION_TOP) +seed=1 +period_ns=$(BENCH_PERIOD) > $(SECTION_DIR)/seed_1.log 2>&1; \
+	verdict=$$(grep -v -E '^(- |FIGURE )' $(SECTION_DIR)/seed_1.log | tail -n 1); \
+	if [ "$$verdict" = "BENCH PASS" ]; then \
+		printf '%-28s PASS\n' "$(SECTION_TOP) +seed=1"; \
+	else \
+		printf '%-28s FAIL\n' "$(SECTION_TOP) +seed=1"; \
+		grep -m 3 -E 'MISMATCH|first mismatch|BENCH FAIL|%Error' $(SECTION_DIR)/seed_1.log; \
+		exit 1; \
+	fi
+
+bench: bench-build bench-section
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 		name=$$(echo $$run | tr ',=' '__'); \

@@ -292,6 +292,41 @@ module rizhao_tb;
             end
     endtask
 
+    // LATE LANES
+    // One lane of sections 2 and 3 goes on sending TRAIN after sec_lock. The
+    // section must stay in WORD_LOCK until that lane sends another word, and
+    // the deskew overflow that section 2's late lane causes at its first
+    // marker must only restart the search.
+    localparam int LATE_LANE_2 = 9;
+    localparam int LATE_LANE_3 = 13;
+    localparam int LATE_WORDS_2 = 150;
+    localparam int LATE_WORDS_3 = 80;
+
+    function automatic void set_late_lanes();
+        late_train_words[LATE_LANE_2] = LATE_WORDS_2;
+        late_train_words[LATE_LANE_3] = LATE_WORDS_3;
+    endfunction
+
+    task automatic check_late_lanes();
+        logic [15:0] value;
+        longint header;
+        real header_ns;
+        real lock_ns;
+        wait_until(lane_first_edge_ns[LATE_LANE_3] + 50 * lane_period_ns[LATE_LANE_3]);
+        u_cfg.read(8'h08, value, header);
+        header_ns = (header + 0.5) * core_period;
+        lock_ns   = -1.0;
+        foreach (lock_changes[n])
+            if (lock_changes[n].section == 3 && lock_changes[n].value)
+                lock_ns = (lock_changes[n].cycle + 0.5) * core_period;
+        if (lock_ns < 0.0 || header_ns < lock_ns + 24 * core_period
+            || header_ns > lane_first_edge_ns[LATE_LANE_3] + (LATE_WORDS_3 - 10) * lane_period_ns[LATE_LANE_3])
+            mismatch($sformatf("STATUS read at %0.1f ns, outside the late lane window (sec_lock at %0.1f ns)",
+                               header_ns, lock_ns));
+        if (value[11:9] != 3'd1 || value[8:6] != 3'd1)
+            mismatch($sformatf("STATUS read %04h while a lane of sections 2 and 3 still trains", value));
+    endtask
+
     // END OF AN EXACT RUN
     task automatic final_checks();
         u_cfg.stall_percent = 0;
@@ -655,6 +690,8 @@ module rizhao_tb;
             $fatal(1, "no vectors");
         end
         parse(vector_words, code_words);
+        if (test_name == "config")
+            set_late_lanes();
         $display("test %s seed %0d core period %0.3f ns, %0d cycles", test_name, seed, core_period,
                  run_cycles);
 
@@ -680,6 +717,7 @@ module rizhao_tb;
 
         end_ns = (run_cycles + 0.5) * core_period;
         if (test_name == "config") begin
+            check_late_lanes();
             run_config();
         end else if (test_name == "resets") begin
             run_resets();

@@ -102,6 +102,7 @@ package rizhao_tb_pkg;
     int        lock_falls_expected [4];
     lock_change_t lock_changes_expected [$];
     int        code_table [1024];
+    int        late_train_words [16] = '{default: 0};   // TRAIN up to this word, even after sec_lock
 
     // SHARED MONITOR STATE
     int        mismatches;

@@ -27,7 +27,7 @@ module vbo_lane_tx #(
     function automatic logic [19:0] next_word(int number, real time_ns);
         if (inside_span(bursts[LANE], time_ns))
             return WORD_ERROR;
-        if (!sec_lock)
+        if (!sec_lock || number < late_train_words[LANE])
             return WORD_TRAIN;
         return source_word(LANE / 4, LANE % 4, number - lane_skew[LANE]);
     endfunction

@@ -33,9 +33,9 @@
       ],
       "frame_lanes": [
         1,
-        15,
-        15,
-        15
+        4,
+        4,
+        4
       ]
     },
     {
@@ -50,9 +50,9 @@
       ],
       "frame_lanes": [
         1,
-        15,
-        15,
-        15
+        4,
+        4,
+        4
       ]
     },
     {
@@ -67,9 +67,9 @@
       ],
       "frame_lanes": [
         2,
-        15,
-        15,
-        15
+        4,
+        4,
+        4
       ]
     },
     {
@@ -84,9 +84,9 @@
       ],
       "frame_lanes": [
         2,
-        15,
-        15,
-        15
+        4,
+        4,
+        4
       ]
     },
     {
@@ -101,9 +101,9 @@
       ],
       "frame_lanes": [
         4,
-        15,
-        15,
-        15
+        4,
+        4,
+        4
       ]
     },
     {
@@ -118,9 +118,9 @@
       ],
       "frame_lanes": [
         4,
-        15,
-        15,
-        15
+        4,
+        4,
+        4
       ]
     }
   ],
@@ -232,6 +232,18 @@
       1,
       2,
       60
+    ],
+    [
+      2,
+      2,
+      1,
+      62
+    ],
+    [
+      1,
+      3,
+      2,
+      58
     ]
   ],
   "events": [

@@ -1,0 +1,466 @@
+// Partition bench: one rx_section driven at its own ports.
+module rx_section_tb;
+
+    import rizhao_tb_pkg::*;
+
+    localparam int  WIDTH        = 64;
+    localparam int  PAIRS        = WIDTH / 2;
+    localparam int  LINE_WORDS   = WIDTH / 2;
+    localparam int  PERIOD_WORDS = 48;
+    localparam int  FRAME_LINES  = 5;
+    localparam int  FRAME_SLOTS  = 8;          // five lines, then three periods of blanking
+    localparam int  START_WORD   = 100;
+    localparam int  FRAMES       = 9;
+    localparam real LANE_PERIOD  = 8.333;
+    localparam int  STALL_CYCLES = 60;
+    localparam int  STALL_SKIP   = 6;
+    localparam int  STALL_FIRST  = 1;          // frames with a lane clock stop in every line
+    localparam int  STALL_LAST   = 4;
+    localparam int  RESET_FRAME  = 5;          // frame and line of the lane reset
+    localparam int  RESET_LINE   = 2;
+    localparam int  RESET_LANE   = 2;
+
+    localparam logic [2:0] TRAINING = 3'd0;
+    localparam logic [2:0] LOST     = 3'd5;
+
+    // PORTS OF THE DESIGN
+    logic        core_clk;
+    logic        rst_n;
+    logic [3:0]  lane_clk;
+    logic [19:0] lane_data [4];
+    logic [3:0]  lane_rst_n;
+    logic        sec_lock;
+    logic [63:0] px_data;
+    logic        px_valid;
+    logic        px_ready;
+    logic        px_line_start;
+    logic        px_frame_start;
+    logic [2:0]  stat_state;
+    logic [3:0]  stat_lane_lock;
+    logic [3:0]  scan_out;
+    logic        scan_clk;
+    logic        test_mode;
+
+    rx_section dut (
+        .core_clk       (core_clk),
+        .rst_n          (rst_n),
+        .scan_clk       (scan_clk),
+        .scan_en        (1'b0),
+        .test_mode      (test_mode),
+        .scan_in        (4'd0),
+        .scan_out       (scan_out),
+        .lane_clk_0     (lane_clk[0]),
+        .lane_clk_1     (lane_clk[1]),
+        .lane_clk_2     (lane_clk[2]),
+        .lane_clk_3     (lane_clk[3]),
+        .lane_data_0    (lane_data[0]),
+        .lane_data_1    (lane_data[1]),
+        .lane_data_2    (lane_data[2]),
+        .lane_data_3    (lane_data[3]),
+        .lane_rst_n_0   (lane_rst_n[0]),
+        .lane_rst_n_1   (lane_rst_n[1]),
+        .lane_rst_n_2   (lane_rst_n[2]),
+        .lane_rst_n_3   (lane_rst_n[3]),
+        .sec_lock       (sec_lock),
+        .px_data        (px_data),
+        .px_valid       (px_valid),
+        .px_ready       (px_ready),
+        .px_line_start  (px_line_start),
+        .px_frame_start (px_frame_start),
+        .cfg_width      (10'(WIDTH)),
+        .cfg_byte_mode  (1'b0),
+        .cfg_lane_map   (8'hE4),
+        .stat_state     (stat_state),
+        .stat_lane_lock (stat_lane_lock)
+    );
+
+    // RUN SETTINGS
+    real    core_period;
+    int     seed;
+    longint cycle;
+
+    // MONITOR STATE
+    bit          lane_reset_done;
+    int          lost_count;
+    int          lines_full;
+    int          pairs;
+    int          line_frame;
+    int          line_number;
+    bit          in_line;
+    bit          disturbed;
+    bit          held_valid;
+    logic [65:0] held_pair;
+    int          stall_pairs [$];
+    int          wait_cycles;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period))
+            core_period = 8.333;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+    end
+
+    // CLOCKS
+    initial begin
+        core_clk = 1'b0;
+        #0.001;
+        for (longint edge_index = 1; ; edge_index++) begin
+            #((edge_index * core_period / 2.0) - $realtime);
+            core_clk = ~core_clk;
+        end
+    end
+
+    bit scan_stopped;
+
+    initial begin
+        scan_clk = 1'b0;
+        forever begin
+            #20.0;
+            scan_clk = scan_stopped ? 1'b0 : ~scan_clk;
+        end
+    end
+
+    always @(posedge core_clk)
+        cycle <= cycle + 1;
+
+    // SOURCE
+    // Lines of WIDTH pixels, line 0 of each frame with FRAME, TRAIN while
+    // sec_lock is low. A stopped lane clock also stops the word count, so a
+    // stop loses no word.
+    int  lane_skew [4]  = '{0, 1, 0, 2};
+    real lane_phase [4] = '{1.3, 3.9, 5.2, 7.1};
+    bit  stalled;
+    int  lane_words [4];
+
+    function automatic logic [29:0] pixel_value(int frame, int line, int position);
+        logic [12:0] ident;
+        logic [31:0] hash;
+        ident = {frame[3:0], line[2:0], position[5:0]};
+        hash  = mix({19'd0, ident}, 32'h9E3779B1);
+        return {hash[31:15], ident};
+    endfunction
+
+    function automatic logic [19:0] source_word(int lane, int word);
+        int position;
+        int frame;
+        int slot;
+        int line;
+        int offset;
+        int index;
+        logic [29:0] value;
+        logic [7:0]  byte_value [2];
+        position = word - lane_skew[lane] - START_WORD;
+        if (position < 0)
+            return WORD_FILL;
+        frame  = position / (FRAME_SLOTS * PERIOD_WORDS);
+        slot   = position % (FRAME_SLOTS * PERIOD_WORDS);
+        line   = slot / PERIOD_WORDS;
+        offset = slot % PERIOD_WORDS;
+        if (line >= FRAME_LINES || offset > LINE_WORDS)
+            return WORD_FILL;
+        if (offset == 0)
+            return (line == 0) ? WORD_FRAME : WORD_LINE;
+        index = offset - 1;
+        value = pixel_value(frame, line, 4 * (index / 2) + lane);
+        if (index % 2 == 0) begin
+            byte_value[0] = value[7:0];
+            byte_value[1] = value[15:8];
+        end else begin
+            byte_value[0] = value[23:16];
+            byte_value[1] = {2'b10, value[29:24]};
+        end
+        return {2'b00, byte_value[1], 2'b00, byte_value[0]};
+    endfunction
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        logic rd;
+
+        initial begin
+            bit run;
+            logic [9:0] low;
+            logic [9:0] high;
+            logic [19:0] word;
+            lane_clk[lane]   = 1'b0;
+            lane_data[lane]  = 20'd0;
+            lane_words[lane] = 0;
+            rd = 1'b0;
+            wait (loaded);
+            #(lane_phase[lane]);
+            forever begin
+                run = !stalled;
+                lane_clk[lane] = 1'b0;
+                if (run) begin
+                    word = sec_lock ? source_word(lane, lane_words[lane]) : WORD_TRAIN;
+                    low  = encode_symbol(word[9:0], rd);
+                    high = encode_symbol(word[19:10], rd);
+                    lane_data[lane] = {high, low};
+                    lane_words[lane]++;
+                end
+                #(LANE_PERIOD / 2.0);
+                if (run)
+                    lane_clk[lane] = 1'b1;
+                #(LANE_PERIOD / 2.0);
+            end
+        end
+    end
+
+    // LANE CLOCK STOPS
+    // In each line of the stop frames the lane clocks stop after data word k
+    // of lane 0, k taking every value from 6 to 25 in turn. The first words of
+    // a stopped line stay in the lane pipeline, so k starts at 6.
+    int stall_index;
+
+    initial begin
+        int last_line;
+        stalled     = 1'b0;
+        stall_index = 0;
+        last_line   = -1;
+        wait (loaded);
+        forever begin
+            int position;
+            int frame;
+            int slot;
+            @(posedge lane_clk[0]);
+            position = lane_words[0] - lane_skew[0] - START_WORD;
+            if (position < 0 || !sec_lock)
+                continue;
+            frame = position / (FRAME_SLOTS * PERIOD_WORDS);
+            slot  = position % (FRAME_SLOTS * PERIOD_WORDS);
+            if (frame < STALL_FIRST || frame > STALL_LAST || slot / PERIOD_WORDS >= FRAME_LINES
+                || position / PERIOD_WORDS == last_line)
+                continue;
+            if (slot % PERIOD_WORDS == 1 + STALL_SKIP + stall_index % 20) begin
+                last_line = position / PERIOD_WORDS;
+                stalled = 1'b1;
+                repeat (STALL_CYCLES) @(posedge core_clk);
+                stall_end();
+                stalled = 1'b0;
+                stall_index++;
+            end
+        end
+    end
+
+    // LANE RESET
+    initial begin
+        lane_rst_n = 4'hF;
+        #0.5;
+        lane_rst_n = 4'h0;
+        #(100.0 - $realtime);
+        lane_rst_n = 4'hF;
+        wait (loaded);
+        wait (lane_words[RESET_LANE] == START_WORD + lane_skew[RESET_LANE]
+                                        + (RESET_FRAME * FRAME_SLOTS + RESET_LINE) * PERIOD_WORDS + 20);
+        lane_rst_n[RESET_LANE] = 1'b0;
+        lane_reset_done = 1'b1;
+        #50.0;
+        lane_rst_n[RESET_LANE] = 1'b1;
+    end
+
+    // PIXEL PAIR MONITOR
+
+    function automatic void stall_end();
+        stall_pairs.push_back(in_line ? pairs : 0);
+    endfunction
+
+    function automatic void check_pixel(int position, logic [31:0] got);
+        logic [29:0] want;
+        want = pixel_value(line_frame, line_number, position);
+        if (got != {2'b00, want})
+            mismatch($sformatf("frame %0d line %0d pixel %0d: expected %08h got %08h", line_frame,
+                               line_number, position, {2'b00, want}, got));
+    endfunction
+
+    // The top's schedule: after a cycle with no pair the next pair may wait up
+    // to seven cycles for its bank pair to come round.
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            px_ready    <= 1'b0;
+            wait_cycles <= 0;
+        end else if (px_valid && px_ready) begin
+            px_ready <= 1'b1;
+        end else if (wait_cycles > 0) begin
+            px_ready    <= 1'b0;
+            wait_cycles <= wait_cycles - 1;
+        end else if (px_ready && !px_valid && in_line) begin
+            px_ready    <= 1'b0;
+            wait_cycles <= $urandom_range(6);
+        end else begin
+            px_ready <= 1'b1;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (!rst_n) begin
+            in_line    = 1'b0;
+            held_valid = 1'b0;
+        end else begin
+            if (held_valid && !(px_valid && {px_line_start, px_frame_start, px_data} == held_pair))
+                mismatch("px_valid fell or the pair changed before px_ready took it");
+            held_valid = px_valid && !px_ready;
+            held_pair  = {px_line_start, px_frame_start, px_data};
+
+            if (stat_state == LOST || stat_state == TRAINING) begin
+                if (px_valid)
+                    mismatch($sformatf("px_valid high in state %0d", stat_state));
+                if (stat_state == LOST && !disturbed) begin
+                    lost_count++;
+                    disturbed = 1'b1;
+                end
+            end
+            if (!px_valid && (px_line_start || px_frame_start))
+                mismatch("px_line_start or px_frame_start without px_valid");
+
+            if (px_valid && px_ready) begin
+                if (px_line_start) begin
+                    if (in_line && !disturbed)
+                        mismatch($sformatf("frame %0d line %0d: %0d pairs, expected %0d", line_frame,
+                                           line_number, pairs, PAIRS));
+                    line_frame  = px_data[12:9];
+                    line_number = px_data[8:6];
+                    pairs       = 0;
+                    in_line     = 1'b1;
+                    disturbed   = 1'b0;
+                    if (px_frame_start != (line_number == 0))
+                        mismatch($sformatf("frame %0d line %0d: px_frame_start %0d", line_frame,
+                                           line_number, px_frame_start));
+                end else if (px_frame_start) begin
+                    mismatch("px_frame_start on a pair that does not start a line");
+                end
+                if (!in_line) begin
+                    if (!disturbed)
+                        mismatch("pair outside a line");
+                end else if (pairs >= PAIRS) begin
+                    mismatch($sformatf("frame %0d line %0d: more than %0d pairs", line_frame,
+                                       line_number, PAIRS));
+                    in_line = 1'b0;
+                end else begin
+                    check_pixel(2 * pairs, px_data[31:0]);
+                    check_pixel(2 * pairs + 1, px_data[63:32]);
+                    pairs++;
+                    if (pairs == PAIRS) begin
+                        in_line = 1'b0;
+                        lines_full++;
+                    end
+                end
+            end
+        end
+    end
+
+    // MAIN
+    initial begin
+        int table_words [1024];
+        real end_ns;
+
+        rst_n       = 1'b1;
+        test_mode   = 1'b0;
+        scan_stopped = 1'b0;
+        loaded      = 1'b0;
+        mismatches  = 0;
+        reset_acted = 1'b0;
+        cycle       = 0;
+        lost_count  = 0;
+        lines_full  = 0;
+        pairs       = 0;
+        disturbed   = 1'b0;
+        lane_reset_done = 1'b0;
+        fork
+            begin
+                #0.5;
+                rst_n = 1'b0;
+            end
+        join_none
+        fork
+            begin
+                repeat (2) @(posedge core_clk);
+                #0.01;
+                reset_acted = 1'b1;
+            end
+        join_none
+        #0.01;
+        void'($urandom(seed));
+
+        $readmemh("tb/vectors/code8b10b.hex", table_words);
+        foreach (table_words[n])
+            code_table[n] = table_words[n];
+        if (code_table[10'h0BC] == 0) begin
+            $display("BENCH FAIL: no 8b/10b table in tb/vectors");
+            $fatal(1, "no table");
+        end
+        loaded = 1'b1;
+
+        end_ns = (START_WORD + (FRAMES * FRAME_SLOTS + 1) * PERIOD_WORDS) * LANE_PERIOD
+                 + (STALL_LAST - STALL_FIRST + 1) * FRAME_LINES * STALL_CYCLES * core_period + 2000.0;
+        fork
+            begin
+                #(end_ns + 3000.0);
+                $display("BENCH FAIL: watchdog at %0t ns", $realtime);
+                $fatal(1, "watchdog");
+            end
+        join_none
+
+        #(100.0 - $realtime);
+        rst_n = 1'b1;
+        #(end_ns - $realtime);
+
+        // RESULTS
+        // The clock stops must show the first pair of a line offered exactly
+        // once four pairs are in, so the stop positions must also reach a line
+        // with fewer pairs.
+        begin
+            int smallest;
+            int largest;
+            bit none_offered;
+            smallest     = 1000;
+            largest      = 0;
+            none_offered = 1'b0;
+            foreach (stall_pairs[n]) begin
+                if (stall_pairs[n] == 0)
+                    none_offered = 1'b1;
+                else if (stall_pairs[n] < smallest)
+                    smallest = stall_pairs[n];
+                if (stall_pairs[n] > largest)
+                    largest = stall_pairs[n];
+            end
+            $display("clock stops %0d, pairs offered during a stop %0d to %0d", stall_pairs.size(),
+                     (none_offered ? 0 : smallest), largest);
+            if (!none_offered || largest < 8)
+                mismatch("clock stops did not reach the first pairs of a line");
+            else if (smallest != 4)
+                mismatch($sformatf("first pair offered with %0d pairs in the FIFO, expected 4", smallest));
+        end
+        if (!lane_reset_done || lost_count != 1)
+            mismatch($sformatf("section lost %0d times, expected once at the lane reset", lost_count));
+        if (lines_full < FRAME_LINES * (FRAMES - 3))
+            mismatch($sformatf("only %0d full lines", lines_full));
+
+        // TEST MODE
+        // With test_mode high the reset synchronizers pass the raw reset, so
+        // a lane reset clears its lane at once even with no clock in the lane
+        // domain. The scan clock is held, so the lanes see no edge.
+        for (int lane = 0; lane < 4; lane++) begin
+            scan_stopped = 1'b1;
+            #50.0;
+            test_mode = 1'b1;
+            #50.0;
+            if (stat_lane_lock != 4'hF)
+                mismatch($sformatf("lane lock %b before the test mode reset of lane %0d", stat_lane_lock, lane));
+            lane_rst_n[lane] = 1'b0;
+            repeat (4) @(posedge core_clk);
+            if (stat_lane_lock[lane])
+                mismatch($sformatf("lane %0d kept word lock through a lane reset in test mode", lane));
+            lane_rst_n[lane] = 1'b1;
+            test_mode    = 1'b0;
+            scan_stopped = 1'b0;
+            wait (stat_lane_lock == 4'hF);
+        end
+        $display("lines %0d, mismatches %0d", lines_full, mismatches);
+        if (mismatches != 0) begin
+            $display("first mismatch: %s", first_mismatch);
+            $display("BENCH FAIL");
+            $fatal(1, "mismatches");
+        end
+        $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
