@@ -46,7 +46,7 @@
     {
       "port": "scan_clk",
       "period_ns": 8.333,
-      "target_ns": 40.0
+      "target_ns": 8.333
     }
   ],
   "reset": {

@@ -93,6 +93,11 @@ foreach mode [concat func [dict keys $test_mode_sdc_files]] {
 }
 set_mode func
 
+# PORT BUFFERS KEPT
+# Setup repair once took the buffer off a lane reset pin, which left the
+# port on logic.
+keep_port_buffers
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

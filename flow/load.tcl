@@ -80,6 +80,25 @@ if {$tree_built && [info exists ::all_modes] && $::all_modes} {
 source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Each buffer that an input port drives keeps its cell through repair.
+proc keep_port_buffers {} {
+    set kept 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    puts "port buffers kept: $kept"
+}
+
 proc save_stage {} {
     global stage_index
     write_db [stage_file $stage_index].odb

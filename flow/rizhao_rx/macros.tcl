@@ -74,7 +74,8 @@ if {[llength $srams] != 16} {
 set master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
-set array_width [expr {4 * $sram_width + 3 * $sram_column_gap}]
+set column_gaps [list $sram_column_gap $sram_middle_gap $sram_column_gap]
+set array_width [expr {4 * $sram_width + [tcl::mathop::+ {*}$column_gaps]}]
 set array_height [expr {4 * $sram_height + 2 * $sram_logic_channel + $sram_back_gap}]
 set free_height [expr {$core_top - $partition_top - $array_height}]
 if {$array_width > $core_right - $core_left || $free_height < 0} {
@@ -97,7 +98,7 @@ foreach inst $srams {
     regexp {u_bank(\d+)} [$inst getName] -> bank
     set row [expr {$bank / 4}]
     set column [expr {$bank % 4}]
-    set x [expr {$array_left + $column * ($sram_width + $sram_column_gap)}]
+    set x [expr {$array_left + $column * $sram_width + [tcl::mathop::+ 0 {*}[lrange $column_gaps 0 [expr {$column - 1}]]]}]
     place_macro -macro_name [$inst getName] -location [list $x [lindex $row_bottom $row]] \
         -orientation [lindex $row_orientation $row] -exact
     set_halo $inst $sram_halo
@@ -107,8 +108,9 @@ foreach inst $srams {
 # are kept clear of logic except for the repair buffers on those wires.
 set array_top [expr {$array_bottom + $array_height}]
 for {set column 1} {$column < 4} {incr column} {
-    set left [expr {$array_left + $column * $sram_width + ($column - 1) * $sram_column_gap}]
-    create_blockage -region [list $left $array_bottom [expr {$left + $sram_column_gap}] $array_top] -soft
+    set gap [lindex $column_gaps [expr {$column - 1}]]
+    set left [expr {$array_left + $column * $sram_width + [tcl::mathop::+ 0 {*}[lrange $column_gaps 0 [expr {$column - 2}]]]}]
+    create_blockage -region [list $left $array_bottom [expr {$left + $gap}] $array_top] -soft
 }
 
 # The logic channels hold the bank registers, tie cells and hold delay

@@ -38,6 +38,10 @@ set partition_halo 5.0
 # each row of the array. The extra room comes from the flanks, which are
 # over 900 um wide.
 set sram_column_gap 160.0
+# The middle gap is wider. At 160 um it held about 400 of the 1,370
+# overflowed gcells of the routing stage's global route, and at 280 um that
+# route's overflow fell by a third, from the flanks' spare width.
+set sram_middle_gap 280.0
 set sram_logic_channel 80.0
 set sram_back_gap 20.0
 set sram_halo 10.0
@@ -88,6 +92,7 @@ set hold_margin 0.1
 # Setup is repaired with a margin, because the extracted layout reads up to
 # 0.3 ns worse than the global routes on the configuration input paths.
 set setup_margin 0.2
+set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
 # TEST MODES

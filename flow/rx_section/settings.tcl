@@ -34,14 +34,16 @@ set scan_chain_ports {
 # PLACEMENT
 set place_density 0.70
 set capture_region_width 76.8
-set capture_region_height 26.46
+# Nine rows: at seven, hold repair found no room left in the fence for the
+# lane data's delay cells, which the shift mode's port hold needs.
+set capture_region_height 34.02
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set hold_margin 0.05
+set hold_margin 0.1
 
 # REPAIR CORNERS
 # From global route on, hold is repaired at the fast corner too, where the

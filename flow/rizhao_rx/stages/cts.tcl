@@ -134,6 +134,11 @@ set ::repair_corners 1
 set_mode func
 source $flow_dir/modes.tcl
 
+# PORT BUFFERS KEPT
+# Setup repair took the buffers off two configuration inputs, which left
+# those ports on logic. The reset pin's buffer stays too.
+keep_port_buffers
+
 # RESET BUFFERS
 # Placement left the buffers behind the reset bypass muxes as chains 52 deep
 # (1,666 buffers for 2,818 reset pins), which met the functional recovery

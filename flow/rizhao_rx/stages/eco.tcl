@@ -1,6 +1,7 @@
 set stage eco
 set ::clock_tree_built 1
 set ::all_modes 1
+set ::repair_corners 1
 source [file dirname [file dirname [file dirname [info script]]]]/load.tcl
 
 set report_dir $layout_dir/reports
@@ -14,22 +15,38 @@ if {[info exists ::env(REPAIR_HOOK)]} {
     source $::env(REPAIR_HOOK)
 }
 
-# HOLD AT THE FAST CORNER ON EXTRACTED WIRES
-# The route stage repairs hold on global-route estimates, which take the
-# same wire capacitance at every corner. The extraction at the fast corner
-# has 12% less, and left the scan and configuration outputs up to 0.1 ns
-# short of hold. This stage times the routed top alone at the fast corner,
-# on its extraction, and pads what still misses.
+# REPAIR ON EXTRACTED WIRES
+# The route stage repairs on global-route estimates, which take the same
+# wire capacitance at every corner and miss the detailed router's detours.
+# Read from the extraction, the top's longest register paths lost up to
+# 0.2 ns against those estimates, and the scan and configuration outputs
+# fell up to 0.1 ns short of hold at the fast corner, whose extraction has
+# 12% less capacitance. This stage times the routed top at the slow corner
+# and, for hold, at the fast one, each on its own extraction, and repairs
+# what still misses.
 set spef_stem eco
 source $flow_dir/extract.tcl
-report_worst_slack -min
+set channel [open $spef_file]
+set text [read $channel]
+close $channel
+set fast_spef $layout_dir/eco_fast.spef
+set channel [open $fast_spef w]
+puts -nonewline $channel [regsub {\*C_UNIT \S+ PF} $text "*C_UNIT 0.88 PF"]
+close $channel
+foreach scene [sta::scenes] {
+    if {[string match *_fast [$scene name]]} {
+        read_spef -corner [$scene name] $fast_spef
+    }
+}
 report_worst_slack -max
+report_worst_slack -min
 
 set old [dict create]
 foreach inst [$block getInsts] {
     dict set old [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement {*}$legalize_options
 check_placement -verbose
