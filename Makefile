@@ -82,7 +82,7 @@ ci-early-top: synth-top
 # sign-off command on the partition and the top, and the checks that it does
 # not make. Each step runs even after an earlier one fails, and the target
 # fails if any did.
-SIGNOFF_STEPS := signoff-section signoff-top scan-sim clock-report flat-timing utilization xprop xprop-netlist
+SIGNOFF_STEPS := signoff-section signoff-top scan-sim clock-report flat-timing timing-exceptions utilization xprop xprop-netlist
 
 .PHONY: signoff signoff-section signoff-top
 

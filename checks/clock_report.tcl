@@ -69,6 +69,20 @@ set prefixes [lmap instance [get_cells -quiet -filter "ref_name == rx_section" *
 if {$prefixes eq {}} {
     set prefixes [list ""]
 }
+# In shift both clock pins of a partition must take one leaf of the top's
+# core tree, as the partition's own shift timing assumes.
+foreach prefix $prefixes {
+    if {$prefix eq ""} {
+        continue
+    }
+    set core_net [get_full_name [get_nets -of_objects [get_pins ${prefix}core_clk]]]
+    set scan_net [get_full_name [get_nets -of_objects [get_pins ${prefix}scan_clk]]]
+    if {$core_net ne $scan_net} {
+        error "${prefix}scan_clk is on $scan_net, not on the core_clk leaf $core_net"
+    }
+    puts "${prefix}core_clk and scan_clk on $core_net"
+}
+
 set lane 0
 foreach prefix [lsort -dictionary $prefixes] {
     for {set local 0} {$local < 4} {incr local} {

@@ -534,6 +534,62 @@ Each gets ``set_max_delay -ignore_clock_latency`` with ``set_false_path
 -hold``: 4.0 ns on the Gray pointer bits, so that clock skew cannot mix two
 increments, and 6.0 ns elsewhere.
 
+Timing exceptions
+-----------------
+
+Only the crossings and the functional reset paths are excepted. Each keeps a
+``set_max_delay -ignore_clock_latency`` bound with a ``set_false_path -hold``
+on the same paths, so each row below stands for both lines. The shift mode
+has no exception. Endpoints are path ends as the timer counts them on the
+routed layouts, in a session per level and mode (``checks/exceptions.tcl``
+and ``checks/exceptions.py``, which fail on an exception that names nothing,
+reaches no endpoint or has no written reason).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - paths
+     - bound
+     - endpoints
+     - reason
+   * - ``rx_section``
+     - Gray pointer bits into the first synchronizer stage, both directions
+     - 4.0 ns
+     - 32
+     - under half the period, so clock skew cannot let the second stage see
+       two increments at once
+   * - ``rx_section``
+     - lane clocks into the read sides' word registers
+     - 6.0 ns
+     - 80
+     - an entry is read only after the write pointer that covers it has
+       passed the synchronizer
+   * - ``rx_section``
+     - word lock into its synchronizer
+     - 6.0 ns
+     - 4
+     - a level, sampled by a two-flop synchronizer
+   * - ``rx_section``
+     - ``rst_n`` and ``lane_rst_n_*``
+     - 6.0 ns
+     - 27
+     - asserted at any time and released by each domain's reset
+       synchronizer; 18 synchronizer reset pins and the raw inputs of nine
+       reset bypass muxes, which ``test_mode`` at 0 blocks
+   * - ``rizhao_rx``
+     - ``rst_n`` and ``lane_rst_n_*``
+     - 6.0 ns
+     - 27
+     - the same; the core synchronizer's two reset pins, the 20 reset pins of
+       the partitions, four antenna diodes and the raw input of the top's
+       bypass mux
+
+The partition times 15,216 endpoints in ``func`` and 15,207 in ``shift``,
+the top 10,088 and 9,747. Sign-off's constraint check adds the endpoints of
+every exception line over both modes, so each bound and its hold line count
+twice there (286 at the partition, 54 at the top).
+
 Scan
 ====
 
@@ -593,7 +649,7 @@ and its clock together, with ``sec_lock`` beside them. The pixel pair,
 configuration and status pins face the top on the north edge, with
 ``core_clk`` and ``scan_clk`` side by side at its middle and ``rst_n`` and
 the other scan and test pins at its west end, nearest the top's west edge. The 20 capture flops of each lane sit
-in a fence of 76.8 x 26.5 um right above that lane's pins, with the data port
+in a fence of 76.8 x 34.0 um (nine rows) right above that lane's pins, with the data port
 buffers inside it. Signals route on Metal2 to Metal4, and Metal5 carries the
 grid and the supply pins.
 
