@@ -188,3 +188,25 @@ xprop-netlist: $(SCAN_CELLS) build/rx_section/synth/rx_section.v build/rizhao_rx
 		|| { tail -20 $(XPROP_OUT)/netlist.log; exit 1; }
 	grep -q "XPROP PASS" $(XPROP_OUT)/netlist.log
 	@echo "XPROP PASS: synthesized netlists"
+
+# TIMING EXCEPTIONS
+# Each exception line of each level and mode, with the endpoints that its
+# paths reach on the final layouts and its written reason.
+EXCEPTIONS_OUT := $(CHECKS_OUT)/exceptions
+EXCEPTIONS_SDC_DIR ?= constraints
+EXCEPTIONS_SECTION_DIR ?= build/rx_section/layout
+EXCEPTIONS_TOP_DIR ?= build/rizhao_rx/layout
+exceptions_dir = $(if $(filter rx_section,$(1)),$(EXCEPTIONS_SECTION_DIR),$(EXCEPTIONS_TOP_DIR))
+exceptions_libs = $(CHECK_LIBS_slow) $(if $(filter rizhao_rx,$(1)),$(EXCEPTIONS_SECTION_DIR)/rx_section_slow.lib)
+
+.PHONY: timing-exceptions
+
+timing-exceptions:
+	rm -rf $(EXCEPTIONS_OUT); mkdir -p $(EXCEPTIONS_OUT)
+	$(foreach level,rx_section rizhao_rx,$(foreach mode,$(CHECK_MODES),\
+		CHECK_LIBS="$(call exceptions_libs,$(level))" CHECK_DB=$(call exceptions_dir,$(level))/final.odb \
+		CHECK_SDC=$(EXCEPTIONS_SDC_DIR)/$(level).$(mode).sdc CHECK_OUT=$(EXCEPTIONS_OUT)/$(level)_$(mode).csv \
+		$(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit checks/exceptions.tcl \
+		> $(EXCEPTIONS_OUT)/$(level)_$(mode).log 2>&1 || tail -20 $(EXCEPTIONS_OUT)/$(level)_$(mode).log;))
+	python3 checks/exceptions.py $(EXCEPTIONS_OUT) --levels rx_section rizhao_rx --modes $(CHECK_MODES) \
+		--sdc-dir $(EXCEPTIONS_SDC_DIR) --rst $(EXCEPTIONS_OUT)/exceptions.rst

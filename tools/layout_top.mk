@@ -33,10 +33,10 @@ $(TOP_LAYOUT)/9_route.odb: $(TOP_LAYOUT)/8_cts.odb $(TOP_STAGE_DIR)/route.tcl $(
 		$(TOP_STAGE_COMMON)
 	$(call top_stage,route,9_route)
 
-# The hold ECO runs alone at the fast corner, on that corner's extraction.
+# The ECO times the slow and fast corners on their own extractions.
 $(TOP_LAYOUT)/10_eco.odb: $(TOP_LAYOUT)/9_route.odb $(TOP_STAGE_DIR)/eco.tcl flow/extract.tcl tools/laypnr_route.tcl \
 		$(TOP_STAGE_COMMON)
-	$(call layout_env,rizhao_rx) CORNER=fast REPAIR_HOOK=tools/laypnr_route.tcl $(LAYPNR) -exit $(TOP_STAGE_DIR)/eco.tcl \
+	$(call layout_env,rizhao_rx) REPAIR_HOOK=tools/laypnr_route.tcl $(LAYPNR) -exit $(TOP_STAGE_DIR)/eco.tcl \
 		> $(TOP_LAYOUT)/10_eco.log 2>&1 || { tail -30 $(TOP_LAYOUT)/10_eco.log; exit 1; }
 
 $(TOP_LAYOUT)/11_final.odb $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def &: $(TOP_LAYOUT)/10_eco.odb \
