@@ -42,11 +42,6 @@
       "port": "lane_clk_3",
       "period_ns": 8.333,
       "target_ns": 8.333
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 8.333,
-      "target_ns": 8.333
     }
   ],
   "reset": {

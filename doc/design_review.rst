@@ -243,6 +243,72 @@ was cut short, so areas beyond these five were not covered.
      - bench ``ppm`` (section 3, 141 us of training), model
        ``test_train_words_dropped_in_long_training``
 
+Review of the test clocking change
+==================================
+
+Flat timing of the top in shift showed the sections' lane domains 1.4 ns
+behind their core domains, and the reset bound of 6.0 ns applied in full at
+each level. The plan was changed (the sections' ``scan_clk`` pins on the core
+tree's leaf, the resets timed as tester inputs in shift, and the outlines as
+fixed coordinates) and read again by a reader who had only the requirements
+and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Each ``lane_rst_n_N`` comes from its PHY, not from the tester. With
+       ``test_mode`` high the bypass passes it raw, so a PHY that holds its
+       reset low during test clears lane N's 325 flops and read side, and a
+       chain through them shifts zeros.
+     - serious
+     - none in this release: the integration notes require the chip's test
+       control to hold the PHYs' lane resets inactive in test mode. Taking
+       each lane domain's reset from ``rst_n`` alone in test mode is the RTL
+       fix.
+     - open
+   * - T2
+     - The tree builder treats a section's ``scan_clk`` pin as a sink of its
+       own, balanced like a top flop, about 1.3 ns after the ``core_clk``
+       pin.
+     - moderate
+     - the clock tree stage joins the pin to the leaf net of the section's
+       ``core_clk`` pin
+     - clock report (fails unless both pins share a net), flat timing
+   * - T3
+     - In ``func`` each section's ``scan_clk`` net now carries the core clock
+       to the idle inputs of four lane clock muxes, about 0.25 mW for the
+       block, and clock checks that do not hold ``test_mode`` at 0 count the
+       lane domains as ``core_clk`` sinks.
+     - minor
+     - accepted; the clock report leaves the lane domains out, and the
+       integration notes ask for ``rst_n`` low across a change of
+       ``test_mode``
+     - clock report, sign-off power
+   * - T4
+     - ``scan_en`` is a constant in both modes, so its settling at about
+       22,800 scan enable pins in a capture cycle (``test_mode`` high,
+       ``scan_en`` low) is never timed, nor are capture cycles as a mode.
+     - moderate
+     - none in this release; a capture mode with ``scan_en`` timed from the
+       falling edge of ``scan_clk`` is the fix
+     - open
+   * - T5
+     - The partition pitch of 1,231.36 um is not a whole number of 0.48 um
+       tracks, so the lane pins of sections 1 and 2 stand up to 0.24 um off
+       their partition pins, and the plan gave the capture fence as 26.5 um
+       (7.01 rows).
+     - minor
+     - accepted; the port buffer still takes each wire with a short jog, and
+       the fence is nine whole rows (34.02 um)
+     - sign-off routing, drc and lvs of the top
+
 Results
 =======
 
