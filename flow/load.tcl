@@ -80,17 +80,22 @@ if {$tree_built && [info exists ::all_modes] && $::all_modes} {
 source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Each buffer that an input port drives keeps its cell through repair.
+# Each buffer between a port and the logic keeps its cell through repair:
+# the one that an input port drives and the one that drives an output port.
 proc keep_port_buffers {} {
     set kept 0
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        if {$net eq "NULL" || [$bterm getIoType] ni {INPUT OUTPUT}} {
             continue
         }
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
                 $inst setDoNotTouch 1
                 incr kept
             }
