@@ -23,7 +23,8 @@ for level in LEVELS:
     for corner in CORNERS:
         expected[f"{level}_{corner}.spef"] = (b"*SPEF", f'*DESIGN "{level}"'.encode())
     for mode in MODES:
-        expected[f"{level}.{mode}.sdc"] = (None, b"create_clock")
+        for corner in CORNERS:
+            expected[f"{level}.{mode}.{corner}.sdc"] = (None, b"create_clock")
 for corner in CORNERS:
     expected[f"rx_section_{corner}.lib"] = (f"library (rx_section_{corner})".encode(), b'cell ("rx_section")')
 expected["lane_report.rst"] = (b"===========\nLane report", None)

@@ -5,9 +5,10 @@ set target_sdc $::env(SDC_OUT)
 set_thread_count 4
 
 # LIBRARIES
-# Every corner is loaded, so that a reference pin is the sink nearest the
-# mean arrival at all of them, not at one.
-set corners {slow typ fast}
+# One corner a session, as sign-off times each corner alone: the reference
+# pin is the sink nearest the mean arrival at that corner. One pin for all
+# three put the top's shift budgets up to 30 ps away from sign-off's.
+set corners [list $::env(CORNER)]
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib $::env(LIBS_$corner) {
@@ -17,8 +18,12 @@ foreach corner $corners {
 
 # LAYOUT AND PARASITICS
 # The delivered parasitics, so that the pin is chosen on what the integrator
-# times.
-read_db $layout_dir/final.odb
+# times, in the timer that sign-off uses. The router's own timer placed a
+# reference pin's arrival elsewhere and chose other pins.
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $layout_dir/final.def
 foreach corner $corners {
     read_spef -corner $corner $::env(SPEF_DIR)/${design}_$corner.spef
 }
@@ -104,7 +109,7 @@ proc carry {start command values} {
                 }
                 set pin [get_full_name [lindex $words $at+1]]
                 dict set values $name "-clock [lindex $words 1] -reference_pin \[get_pins {$pin}\]"
-                lappend output "# [lindex $words 1] budgets count from $pin, the sink nearest the mean arrival at every corner"
+                lappend output "# [lindex $words 1] budgets count from $pin, the sink nearest the mean arrival at the $::env(CORNER) corner"
                 lappend ::resolved [list $name [lindex $words 1] $pin]
             } elseif {[regexp {^\s*set\s+(\w+)\s+\[\s*mean_clock_arrival\s+(\S+)\s*\]\s*$} $command -> name clock]} {
                 error "$::source_sdc:$start: mean_clock_arrival differs by corner and has no single value"
