@@ -69,12 +69,13 @@ handoff: $(HANDOFF_BUILD)
 		VIEW_OUT=$(HANDOFF)/rx_section_$(corner).lib FIGURES_OUT=$(HANDOFF_WORK)/clock_$(corner).csv \
 		$(call handoff_session,rx_section_$(corner)_view,$(LAYPNR) -exit flow/handoff_lib.tcl);)
 	@echo "CONSTRAINTS"
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-		DESIGN=$(level) LAYOUT_DIR=$(call handoff_layout,$(level)) SPEF_DIR=$(HANDOFF) \
-		SDC_FILE=$(HANDOFF_SDC)/$(level).$(mode).sdc SDC_OUT=$(HANDOFF)/$(level).$(mode).sdc \
-		$(foreach corner,$(CORNERS),LIBS_$(corner)="$(call handoff_libs,$(level),$(corner))") \
-		$(call handoff_session,$(level)_$(mode)_sdc,$(LAYPNR) -exit flow/handoff_sdc.tcl) && \
-		python3 checks/handoff_sdc.py $(HANDOFF_SDC)/$(level).$(mode).sdc $(HANDOFF)/$(level).$(mode).sdc || exit 1;))
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+		DESIGN=$(level) LAYOUT_DIR=$(call handoff_layout,$(level)) SPEF_DIR=$(HANDOFF) CORNER=$(corner) \
+		SDC_FILE=$(HANDOFF_SDC)/$(level).$(mode).sdc SDC_OUT=$(HANDOFF)/$(level).$(mode).$(corner).sdc \
+		LIBS_$(corner)="$(call handoff_libs,$(level),$(corner))" \
+		LEFS="$(HANDOFF_KIT_LEFS) $(if $(filter rizhao_rx,$(level)),$(HANDOFF_SECTION)/rx_section.lef)" \
+		$(call handoff_session,$(level)_$(mode)_$(corner)_sdc,$(OPENROAD) -no_splash -no_init -threads 4 -exit flow/handoff_sdc.tcl) && \
+		python3 checks/handoff_sdc.py $(HANDOFF_SDC)/$(level).$(mode).sdc $(HANDOFF)/$(level).$(mode).$(corner).sdc || exit 1;)))
 	@echo "PIN ORDERS"
 	python3 flow/pin_order.py $(HANDOFF_SECTION)/final.def $(HANDOFF)/rx_section.pins.csv
 	python3 flow/pin_order.py $(HANDOFF_TOP)/final.def $(HANDOFF)/rizhao_rx.pins.csv
@@ -118,7 +119,7 @@ handoff-timing:
 	rm -rf $(HANDOFF_TIMING_OUT); mkdir -p $(HANDOFF_TIMING_OUT)
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
 		CHECK_LEFS="$(call handoff_lefs,$(level))" CHECK_LIBS="$(call handoff_libs,$(level),$(corner))" \
-		CHECK_NETLIST=$(HANDOFF)/$(level).v CHECK_TOP=$(level) CHECK_SDC=$(HANDOFF)/$(level).$(mode).sdc \
+		CHECK_NETLIST=$(HANDOFF)/$(level).v CHECK_TOP=$(level) CHECK_SDC=$(HANDOFF)/$(level).$(mode).$(corner).sdc \
 		CHECK_SPEF=$(HANDOFF)/$(level)_$(corner).spef CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
 		CHECK_OUT=$(HANDOFF_TIMING_OUT)/$(level)_$(mode)_$(corner).csv \
 		$(call handoff_session,timing/$(level)_$(mode)_$(corner),$(OPENROAD) -no_splash -no_init -threads 4 -exit checks/handoff_timing.tcl);)))
