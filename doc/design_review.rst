@@ -309,6 +309,99 @@ and the plan.
        the fence is nine whole rows (34.02 um)
      - sign-off routing, drc and lvs of the top
 
+Surviving mutants
+=================
+
+Sign-off's mutants check passes at both levels, but some mutants survive
+the bench. Each got a better test where one could show it (rows 18, 20, 24,
+27 and 98 of the partition and 2 and 105 of the top are now caught). For the
+rows below, the argument shows that no output can change. The design was not
+changed for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - mutant
+     - change
+     - why no output can change
+   * - ``rx_section`` 91
+     - ``almost_full`` of the pair FIFO loads 1 instead of 0 on a flush
+     - A flush empties the pair FIFO and clears the valid flags of the
+       deskew and lane map. In every flush cycle the deskew, lane map and
+       packer take the flush branch first, and in the cycle after the last
+       flush cycle the deskew heads, the lane map output and the FIFO are
+       empty, so the extra ``hold`` only keeps the deskew's output word and
+       marker flags, which nothing reads while their valid is 0. That cycle
+       reloads ``almost_full`` from the empty FIFO.
+   * - ``rx_section`` 96
+     - first stage of the read-side reset synchronizer of lane 0 never reset
+     - The read side then leaves reset one core cycle earlier after its
+       first reset. The write pointer that it compares is held at 0 by the
+       same reset in the lane domain, which is released two or three lane
+       cycles after the pin and writes nothing until four commas have given
+       word lock, so the read side finds the buffer empty in every cycle that
+       the change adds. In test mode the synchronizer is bypassed.
+   * - ``rizhao_rx`` 26
+     - decoder of symbol 1 on lane 1 of section 0 gives 0x04 instead of 0x00
+       for a symbol outside the code tables
+     - No disparity table matches such a symbol, so its error flag is set in
+       the same cycle. Every pixel that takes the byte carries ``err``, reads
+       zero at ``pix_data`` and is counted in ``ERRORS`` alike, and the
+       byte's other readers (the FILL, TRAIN and marker compares) match
+       neither 0x00 nor 0x04 with the error flag set.
+   * - ``rizhao_rx`` 27
+     - deskew entry 6 of lane 0 in section 0 never reset
+     - An entry is read only while the FIFO count covers it, and the count
+       covers only entries written since the last reset or flush, because
+       both pointers restart at 0. The head word of an empty FIFO reaches
+       the deskew output register, but every reader of that register (lane
+       map, packer, lock controller, drain) is gated by a valid that is 0.
+   * - ``rizhao_rx`` 94
+     - ``in_line_q`` of section 0's write path set instead of cleared
+     - ``in_line_q`` stops pairs only after a line's last pair or after a
+       line start that was not written. In the second case ``joined`` falls
+       in the same edge, which stops the writes alone. The first case needs
+       a joined section to offer more pairs than ``line_pairs``, but a
+       section packs exactly W/2 pairs a line with the width latched at its
+       FRAME marker, and that width is the one the top recorded for the
+       frame it joined: the committed set cannot change between the latch
+       and the join, since a freeze needs a joined section at line F+2
+       (which makes the late section stay blank) or no enabled section in
+       LOCKED or ACTIVE (the joining section is one). The guard is kept as a
+       defence.
+   * - ``rizhao_rx`` 96
+     - first stage of section 0's core reset synchronizer never reset
+     - Section 0's core domain then leaves reset one core cycle earlier after
+       its first reset. It stays in TRAINING with the deskew, packer and
+       pair FIFO flushed until all four lanes report word lock, which needs
+       the lane domains, reset by the same pin, to release and see four
+       commas, far more than one cycle. ``sec_lock``, ``px_valid`` and the
+       status outputs keep their reset values in the added cycle.
+   * - ``rizhao_rx`` 106
+     - ``push`` of lane 0 in section 0's deskew ignores ``flush``
+     - In a flush cycle the pointer and count registers take the flush
+       branch, so a word pushed then lands in an entry that the count does
+       not cover. After the flush both pointers restart at 0, so that entry
+       is written again before the read pointer can reach it. The overflow
+       flag keeps its own ``flush`` term.
+
+Three survivors have neither a catching test nor such an argument, and stay
+open:
+
+- ``rx_section`` 92 (``aligned`` of the deskew stuck at 1 after a hold) only
+  changes the deskew before the first alignment, and shows only if an
+  overflow flushes a marker that the real design would have kept. No input
+  within the link rules (lane skew of at most 16 words) was found that does
+  so, but there is no proof.
+- ``rizhao_rx`` 8 (a fill compare of section 2, lane 0) needs a data word
+  of K28.5 then D10.6 on that lane while it runs faster than the core clock
+  with the buffer view above five, which no bench run has.
+- ``rizhao_rx`` 100 (fill dropping of section 1, lane 2 always writes)
+  needs section 1 faster than the core clock long enough to fill its
+  buffer, about +600 ppm for 6,000 cycles, where the ``ppm`` run has that
+  section at +200 ppm.
+
 Results
 =======
 

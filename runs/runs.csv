@@ -11,3 +11,6 @@ rizhao_rx_06,rizhao_rx,final and GDS,0.15,0.00,0.08,43,0,6110238,flow uncommitte
 rx_section_04,rx_section,sign-off PASS,0.869,0.00,0.068,0,0,518719,frozen RTL 554f884 with the bench and assertion fixes; SIGNOFF PASS
 rizhao_rx_07,rizhao_rx,final and GDS,0.29,0.00,0.13,78,0,6117532,flow uncommitted on 661f8c6; lane port buffers below the partitions; WNS and hold slow extracted over func and shift; fast hold +0.06; overflow of the placement's global route (71 edges); sign-off subset passes (setup +0.225 hold +0.064); lvs passes; drc is the router's, the deck run unfinished
 rizhao_rx_08,rizhao_rx,sign-off PASS,0.225,0.00,0.064,71,0,11553344,run 07 layout on 054e475 with the crossing entries; SIGNOFF PASS; flat shift timing open
+rx_section_05,rx_section,sign-off PASS,0.819,0.00,0.034,0,0,521420,commit 8d0dff5; scan_clk beside core_clk; hold repaired at fast too; nine-row capture fences; port buffers kept; SIGNOFF PASS; utilization 66.3% over the own check's 66%
+rizhao_rx_09,rizhao_rx,sign-off PASS,0.263,0.00,0.081,21,0,11553344,commit 8d0dff5; sections' scan_clk on the core_clk leaf; resets timed as tester inputs in shift; ECO stage at both corners; SIGNOFF PASS; flat timing passes; overflow of the placement's global route (routing stage 1749 edges)
+rizhao_rx_10,rizhao_rx,global route of placement and routing stage,0.29,0.00,0.16,63,,,worktree on da71851 with the middle column gap at 280 um; routing stage global route 1506 edges against 2365; kept
