@@ -4,9 +4,16 @@ Integration notes
 
 The timing controller carries three ``rizhao_rx`` blocks, for 48 lanes. Each
 block is placed with its lane pins toward the PHYs on its south edge, its
-pixel bus toward the timing engine on the north edge and its configuration
-port toward the management controller on the west edge. The blocks share
-nothing but ``core_clk``, ``rst_n`` and the test pins.
+pixel bus toward the timing engine on its north edge and its configuration
+port toward the management controller on its west edge. The blocks share
+nothing but ``core_clk``, ``rst_n`` and the test pins. The ports and
+registers are given in the interface specification, and the design in the
+Rizhao-RX specification and plan.
+
+Every figure below names the run it comes from. The sign-off figures are
+from runs rx_section_05 and rizhao_rx_09, on the layouts of commit 8d0dff5,
+and the clock report, flat timing and the scan check ran on the same
+layouts.
 
 Views
 =====
@@ -40,57 +47,449 @@ Views
    * - pin order
      - ``rizhao_rx.pins.csv``
      - ``rx_section.pins.csv``
+   * - lane report
+     - ``lane_report.rst``, all 16 lanes at both corners
+     -
 
-The partition's timing views were each written in a session with only that
-corner loaded, from its routed database and extracted parasitics, and from a
-copy of its constraints without the driving cells. The pin order files list
-every pin with its edge, layer and position along the edge, read from the
-final layout.
+The pin order files list every pin with its edge, layer and position along
+the edge, read from the final layout.
 
-Clocks
-======
+Pins
+====
 
-- ``core_clk`` enters at the middle of the north edge. Its insertion delay
-  from the pin to any flop or SRAM, inside the partitions too, is at most
-  5.1 ns at both corners, so that the controller can balance it with the
-  timing engine and the other two blocks. Skew inside the block is at most
-  0.7 ns. The measured figures are in the README.
-- ``lane_clk_N`` comes from lane N's PHY and enters beside that lane's data
-  pins. Each lane has its own small tree inside its partition.
-- ``scan_clk`` runs only in shift. ``test_mode`` selects it ahead of the core
-  tree and in every lane domain.
+Signal pins sit on the die edge, on Metal4 (0.20 x 0.72 um) along the north
+and south edges and on Metal3 (0.72 x 0.20 um) along the west edge. Nothing
+enters from the east. Positions are in um from the die's lower left corner,
+x along the north and south edges and y along the west edge.
 
-The budgets at the pins are those of the specification: lane data 2.2 ns
-setup and hold against the lane clock pin, 3.3 ns on ``sec_lock`` and the
-configuration port, 3.75 ns on the pixel bus, all counted from the mean
-arrival of ``core_clk`` at the block's registers.
+``rizhao_rx``
+-------------
 
-Resets and start-up
-===================
+The die is 5,027.04 x 2,298.24 um. The four partitions stand R0 in a row at
+x = 71.04, 1,302.40, 2,533.76 and 3,765.12 um, y = 20.16 um, 40 um apart.
 
-- Hold ``rst_n`` low for at least 50 ns with every clock running, then
-  release it. The configuration port accepts its first request a few cycles
-  later, once ``cfg_in_ready`` is high.
-- Write ``WIDTH``, ``LANE_MAP_LO``, ``LANE_MAP_HI`` and ``CTRL`` before the
-  sources start. While no enabled section is locked they take effect at once.
-- Each PHY drives its lane's ``lane_rst_n_N``. A lane reset loses its section
-  until the next frame start and disturbs nothing else.
-- The transmitters train until ``sec_lock`` of their section rises, and
-  train again whenever it falls.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - layer
+     - pitch
+     - position
+   * - south
+     - lane N: ``lane_rst_n_N``, ``lane_data_N[0:9]``, ``lane_clk_N``,
+       ``lane_data_N[10:19]``
+     - Metal4
+     - 2.4
+     - 22 pins, from 26.4 west of ``lane_clk_N`` to 24.0 east of it
+   * - south
+     - ``sec_lock[s]``
+     - Metal4
+     -
+     - 666.72, 1,897.92, 3,129.60, 4,360.80
+   * - north
+     - ``pix_valid``, ``pix_line``, ``pix_frame``, ``pix_data[0:117]``
+     - Metal4
+     - 12.96 or 13.44
+     - 902.40 to 2,490.24
+   * - north
+     - ``core_clk``
+     - Metal4
+     -
+     - 2,513.76, the middle of the edge
+   * - north
+     - ``pix_data[118:239]``
+     - Metal4
+     - 12.96 or 13.44
+     - 2,523.36 to 4,124.64
+   * - west
+     - ``cfg_in_data[0]``, ``cfg_in_ready``, ``cfg_in_valid``,
+       ``cfg_in_data[1:15]``
+     - Metal3
+     - 4.2
+     - 720.72 to 792.12
+   * - west
+     - ``cfg_out_data[0]``, ``cfg_out_ready``, ``cfg_out_valid``,
+       ``cfg_out_data[1:15]``
+     - Metal3
+     - 4.2
+     - 796.32 to 867.72
+   * - west
+     - ``rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``
+     - Metal3
+     - 4.2
+     - 871.92 to 884.52
+   * - west
+     - ``scan_in[0:18]``, then ``scan_out[0:18]``
+     - Metal3
+     - 4.2
+     - 888.72 to 1,044.12
+
+Each top lane pin stands straight below the partition pin that it feeds,
+with one buffer between them. The pixel pins spread over the width of the
+SRAM array, split around ``core_clk``, at a pitch snapped to the 0.48 um
+track grid. The lane clock pins stand at these x positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - lane 4s
+     - lane 4s+1
+     - lane 4s+2
+     - lane 4s+3
+   * - ``u_section0``
+     - 221.28
+     - 518.88
+     - 816.96
+     - 1,114.56
+   * - ``u_section1``
+     - 1,452.48
+     - 1,750.08
+     - 2,048.16
+     - 2,345.76
+   * - ``u_section2``
+     - 2,684.16
+     - 2,981.76
+     - 3,279.84
+     - 3,577.44
+   * - ``u_section3``
+     - 3,915.36
+     - 4,212.96
+     - 4,511.04
+     - 4,808.64
+
+``rx_section``
+--------------
+
+The die is 1,191.36 x 680.40 um. All pins are on Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+     - pitch
+     - position
+   * - south
+     - lane k: ``lane_rst_n_k``, ``lane_data_k[0:9]``, ``lane_clk_k``,
+       ``lane_data_k[10:19]``
+     - 2.4
+     - ``lane_clk_k`` at 150.24, 447.84, 745.92, 1,043.52
+   * - south
+     - ``sec_lock``
+     -
+     - 595.68
+   * - north
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0:3]``,
+       ``scan_out[0:3]``
+     - 4.8
+     - 20.16 to 68.16
+   * - north
+     - ``cfg_width[0:9]``, ``cfg_byte_mode``, ``cfg_lane_map[0:7]``,
+       ``stat_state[0:2]``, ``stat_lane_lock[0:3]``
+     - 4.8
+     - 470.88 to 590.88
+   * - north
+     - ``core_clk``, ``scan_clk``
+     - 4.8
+     - 595.68, 600.48
+   * - north
+     - ``px_ready``, ``px_valid``, ``px_line_start``, ``px_frame_start``,
+       ``px_data[0:63]``
+     - 4.8
+     - 605.28 to 926.88
+
+The top drives ``scan_clk`` and ``core_clk`` from one leaf net of its core
+tree, so the two pins stand side by side.
 
 Power
 =====
 
-The top's supply pins are its TopMetal2 straps, over a TopMetal1 and
-TopMetal2 grid. The partitions have their supply pins on Metal5, and the SRAMs
-on Metal4, joined from above. The static drop limit of 3% per rail is shared
-out as 2.0% at the top and 1.0% in a partition.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - supply pins
+     - straps
+     - static drop, limit
+     - static drop, measured
+   * - ``rizhao_rx``
+     - ``VDD`` and ``VSS`` on TopMetal2, 30 straps each
+     - 2.2 um wide, east to west over the core, 75.6 um pitch per net, the
+       two nets 37.8 um apart
+     - 2.0%
+     - 0.245% (rizhao_rx_09)
+   * - ``rx_section``
+     - ``VDD`` 17 and ``VSS`` 18 straps on Metal5
+     - 2.2 um wide, east to west over the core, 37.8 um pitch per net, the
+       two nets 18.9 um apart
+     - 1.0%
+     - 0.067% (rx_section_05)
+
+The drop limit is 3% per rail in all, and the controller's grid and bumps
+take what the block leaves. Both measured figures feed every supply pin of
+the level as an ideal source, so the controller's own drop comes on top.
+Inside the top, TopMetal1 and TopMetal2 straps every 75.6 um land on the
+partitions' Metal5 pins and, through Metal5 straps every 20 um, on the
+SRAMs' Metal4 supply pins.
+
+Sign-off gives 26.5 mW for one partition (rx_section_05) and 147.3 mW for
+the top (rizhao_rx_09), at the typical corner on the bench's workload run.
+The top's figure counts each partition at the 26.5 mW of its own run, and
+120.2 mW of it is the 16 SRAMs.
+
+Clocks
+======
+
+``core_clk`` enters at the middle of the north edge. One tree leaves the
+core clock mux below the pin and reaches the 16 SRAMs, the top's flops and
+the four partitions' ``core_clk`` pins. The controller balances the block
+against the timing engine and the other two blocks with these figures, from
+the pin to every flop and SRAM clock pin of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - sinks
+     - insertion, earliest
+     - insertion, latest
+     - skew
+   * - slow
+     - 17,680
+     - 2.944 ns
+     - 3.271 ns
+     - 0.327 ns
+   * - fast
+     - 17,680
+     - 1.190 ns
+     - 1.363 ns
+     - 0.172 ns
+
+These come from the clock report on the layouts of rizhao_rx_09 and
+rx_section_05. The limits are 5.1 ns of insertion and 0.7 ns of skew at both
+corners.
+
+``lane_clk_N`` comes from lane N's PHY and enters beside that lane's data
+pins. Each lane has its own small tree inside its partition, and the lane
+clocks are asynchronous to each other and to ``core_clk``.
+
+``scan_clk`` runs only in shift. At the top ``test_mode`` selects it in the
+core clock mux, ahead of the core tree. In each partition the lane clock
+muxes select the partition's ``scan_clk`` pin, which hangs on the same leaf net of the core tree as the partition's ``core_clk``
+pin. In shift every flop of the block is therefore clocked by the one tree.
+
+Lane interface
+==============
+
+Each lane word is single data rate, sampled on the rising edge of
+``lane_clk_N`` and centre aligned. The word must be valid 2.2 ns before and
+2.2 ns after every rising edge at the block's pins, with the lane clock at
+120 MHz (90 MHz in three-byte mode, which only adds margin). The
+constraints time this against the lane clock pin itself, as an input delay
+of 6.133 ns maximum and 2.2 ns minimum.
+
+Inside, the path from a lane pin to its capture flop is one top buffer and
+the partition's port buffer. At the capture flops the lane clock skew is at
+most 0.017 ns and the data arrival spread at most 0.237 ns over all 16
+lanes, at both corners (clock report, rizhao_rx_09). The lane report in the
+hand-off gives each lane.
+
+Core clock ports
+================
+
+The budgets count from the mean arrival of ``core_clk`` at the block's
+registers, not from the pin. A maximum output delay is the part of the
+period that the receiver outside takes, and a maximum input delay the
+arrival after that reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - maximum
+     - minimum
+   * - ``pix_data``, ``pix_valid``, ``pix_line``, ``pix_frame``
+     - out
+     - 3.75 ns
+     - 0
+   * - ``sec_lock``, ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``
+     - out
+     - 3.3 ns
+     - 0
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
+     - in
+     - 3.3 ns
+     - 0
+   * - ``scan_in``, ``scan_out`` in the functional mode
+     - in, out
+     - 3.3 ns
+     - 0
+
+Inputs are timed with an ``sg13g2_buf_2`` driver (``sg13g2_buf_4`` on the
+clocks), outputs with a 20 fF load, and each lane data pin carries 10 fF.
+
+Resets and start-up
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum low time
+   * - ``rst_n``
+     - every domain of the block and its partitions
+     - 50 ns
+   * - ``lane_rst_n_N``
+     - lane N's domain and the read side of its elastic buffer
+     - 50 ns
+
+Both resets assert asynchronously. Each domain releases them through its own
+two-flop synchronizer, so it leaves reset two or three cycles of its own
+clock after the pin rises. 50 ns covers four cycles of the slowest lane
+clock. The start-up runs as follows:
+
+- Hold ``rst_n`` low for at least 50 ns with every clock running, then
+  release it. While it is low, ``cfg_in_ready``, ``cfg_out_valid``,
+  ``pix_valid`` and ``sec_lock`` are low.
+- The configuration port accepts its first request once ``cfg_in_ready``
+  is high, a few cycles after the release.
+- Write ``WIDTH``, ``LANE_MAP_LO``, ``LANE_MAP_HI`` and ``CTRL`` before the
+  sources start. While no enabled section is locked they take effect at once.
+- Each PHY drives its lane's ``lane_rst_n_N``. A lane reset loses its
+  section until the next frame start and disturbs nothing else.
+- The transmitters train until ``sec_lock`` of their section rises, and
+  train again whenever it falls.
+
+In the functional mode each reset pin reaches its synchronizers within a
+6.0 ns bound, with no hold check. In test mode the synchronizers pass the
+raw resets, so a shifted zero could clear a domain. The tester must
+therefore hold ``rst_n`` and every ``lane_rst_n_N`` high while it shifts,
+and move them only while ``scan_clk`` is low. The shift constraints time
+them so, as inputs launched on the falling edge of ``scan_clk``, with
+recovery and removal checked at every flop. Because the lane resets come
+from the PHYs, the chip's test control must hold the PHYs' resets inactive
+in test mode. Hold ``rst_n`` low while ``test_mode`` changes, since the
+clock muxes then switch between running clocks.
 
 Test
 ====
 
-Full scan with 19 chains (``scan_in[18:0]`` to ``scan_out[18:0]``), shifted at
-25 MHz with ``test_mode`` and ``scan_en`` high. Chains 4s to 4s+3 run through
-section s and chains 16 to 18 through the top's own flops. In test mode the
-reset synchronizers pass the raw ``rst_n``, which the tester must hold high
-while it shifts.
+Full scan uses ``sg13g2_sdfrbp`` flops in 19 chains, shifted at 25 MHz
+(``scan_clk``, 40 ns) with ``test_mode`` and ``scan_en`` high. All test pins
+are on the west edge. Chains 4s to 4s+3 run through partition s, as its
+chains 0 to 3, and chains 16 to 18 through the top's own flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops per chain
+     - lockup latch
+   * - 4s+k, k = 0 to 2 (s = 0 to 3)
+     - ``scan_in[4s+k]`` to ``scan_out[4s+k]``
+     - 1,252
+     - one ``sg13g2_dllrq_1`` after the first 325 flops
+   * - 4s+3
+     - ``scan_in[4s+3]`` to ``scan_out[4s+3]``
+     - 1,251
+     - one ``sg13g2_dllrq_1`` after the first 325 flops
+   * - 16, 17, 18
+     - ``scan_in[16:18]`` to ``scan_out[16:18]``
+     - 940
+     - none
+
+Partition chain k starts with the 325 flops of lane k's domain, and the
+lockup latch stands where it passes into the core domain. The top's chains
+stay in the core domain. That makes 5,007 flops in each partition, 2,820 at
+the top and 22,848 in all, with 16 lockup latches. The scan check counted
+these lengths on the layouts of rizhao_rx_09 and rx_section_05.
+
+Only the shift is constrained. The capture cycle, with ``test_mode`` high
+and ``scan_en`` low, has no mode of its own and is not timed.
+
+Constraints
+===========
+
+Each level has one SDC for each mode. The modes are never merged, so a
+session or scene reads one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``, ``scan_en``
+     - clocks
+     - data pins
+     - resets
+   * - ``func``
+     - 0, 0
+     - ``core_clk`` and every ``lane_clk_N`` at 8.333 ns
+     - the budgets above
+     - 6.0 ns bound, no hold check
+   * - ``shift``
+     - 1, 1
+     - ``scan_clk`` at 40 ns, in the partition on both its ``scan_clk`` and
+       ``core_clk`` pins, lane clocks held at 0 at the top
+     - 10 ns in and out on ``scan_clk``, every data pin
+     - tester inputs on the falling edge, 10 ns
+
+Both modes use 250 ps of setup and 50 ps of hold uncertainty and 5% OCV
+derates on cells and nets. The only path exceptions are the functional
+mode's bounds on the crossings and the resets, listed with their endpoints
+in the specification and plan (section Timing exceptions). The shift files
+have none.
+
+The project's SDC files count the port budgets from the mean clock arrival
+through a helper of the sign-off command. The hand-off copies are plain SDC.
+``make handoff`` resolves each such budget to ``-clock CLK -reference_pin``
+at the register clock pin nearest the mean arrival at all three corners, and
+adds ``set_propagated_clock [all_clocks]`` at the end. Read them after the
+netlist and the SPEF of the same level, at the top with the partition's
+LEF and Liberty.
+
+Partition model
+===============
+
+The partition comes as its LEF abstract and a Liberty view at each of the
+slow, typical and fast corners. Each view was written in a session with
+only that corner's libraries loaded, from the routed database, its
+extracted parasitics and a copy of the functional constraints without the
+driving cells. The views hold the functional interface timing only, and no
+power data.
+
+The ``core_clk`` pin of a view carries a clock tree path equal to the mean
+latency of the partition's ``core_clk`` sinks at that corner. At the slow
+corner that mean is 1.233 ns, over 3,707 sinks from 1.133 to 1.301 ns
+(rx_section_05). The top's tree was built against a copy of the slow view with
+the same figure, so each partition pin is reached about 1.3 ns before a top
+flop and the partitions' flops line up with the top's. The ``scan_clk`` pin
+is marked as a clock in the delivered views. The reset pins carry setup
+checks against ``core_clk`` and the lane clocks, which end the top's reset
+bound at the partition.
+
+Known limits and open items
+===========================
+
+These stand in the sign-off pending list and the README, with their
+figures.
+
+- Review row T1: each ``lane_rst_n_N`` passes raw to its lane domain in
+  test mode, so the chip's test control must hold the PHYs' lane resets
+  inactive while it shifts.
+- Review row T4: ``scan_en`` is a constant in both modes, so its settling in
+  a capture cycle is not timed.
+- The top's global route overflows on 21 gcell edges of the placement and
+  1,749 of the routing stage. The detailed route ends with no violation.
+- The partition's routed cells fill 66.3% of its core, over the project's
+  own 66% ceiling; it routes with no violation.
+- The top's DRC with the kit's extra rules and the stricter antenna deck
+  ran once each outside ``make signoff`` (runs/rizhao_rx_11_decks.rst).
+  DRC density was not checked at either level.
+- The static drop leaves out the controller's bumps and grid.
+- The capture cycle is not timed, and the partition's views hold neither
+  the shift mode nor power.
