@@ -416,21 +416,33 @@ Results
    * - D2, D3
      - stated in the plan; the RTL already behaved so
    * - R3
-     - the floorplan check passes on the placed and final layouts of both
-       levels (58.0% and 52.0% at the outline)
+     - the floorplan check passes on the placed layouts of both levels
+       (58.0% and 52.0% at the fixed outlines); routed, the partition fills
+       66.3% of its core, over the own check's 66% ceiling (open)
    * - R7
      - the scan shift simulation passes through all 4 chains of the
        partition and all 19 of the top; the crossings check passes in both
        modes at both levels
    * - R9
-     - open: the top's placement leaves 71 gcell edges of global-route
-       overflow (from 2,456 in the first run), and the detailed route ends
-       clean; the congestion map is doc/images/rizhao_rx_congestion.png
+     - open: the top's global route leaves 21 gcell edges of overflow on the
+       placement (2,456 in the first run) and 1,749 in the routing stage,
+       with the middle column gap at 280 um; the detailed route ends clean,
+       and the congestion map is doc/images/rizhao_rx_congestion.png
    * - R10
-     - the clock report over both levels gives 0.473 ns of skew at the slow
-       corner and 0.201 ns at the fast one (limit 0.7 ns)
+     - the clock report over both levels gives 0.327 ns of skew at the slow
+       corner and 0.172 ns at the fast one (limit 0.7 ns)
    * - R12
      - sign-off crossings and constrained pass at both levels
    * - R13
      - routed bank paths meet setup and hold at every corner in the top's
-       sign-off; the thinnest is SRAM enable hold at +0.064 ns (fast)
+       sign-off (run rizhao_rx_09, hold +0.081 ns at the fast corner)
+   * - T1, T4
+     - open, listed in the README and the integration notes
+   * - T2
+     - the clock report passes, with both clock pins of each partition on one
+       leaf net; flat timing passes in both modes at both corners
+   * - T3, T5
+     - accepted; sign-off power, routing, DRC and LVS pass
+   * - surviving mutants
+     - arguments above for partition 91 and 96 and top 26, 27, 94, 96 and
+       106; partition 92 and top 8 and 100 open
