@@ -487,9 +487,10 @@ figures.
   1,749 of the routing stage. The detailed route ends with no violation.
 - The partition's routed cells fill 66.3% of its core, over the project's
   own 66% ceiling; it routes with no violation.
-- The top's DRC with the kit's extra rules and the stricter antenna deck
-  ran once each outside ``make signoff`` (runs/rizhao_rx_11_decks.rst).
-  DRC density was not checked at either level.
+- The top's DRC with the kit's extra rules did not finish in 2 hours 17
+  minutes and stays unchecked; the stricter antenna deck found no marker
+  (runs/rizhao_rx_11_decks.rst). DRC density was not checked at either
+  level.
 - The static drop leaves out the controller's bumps and grid.
 - The capture cycle is not timed, and the partition's views hold neither
   the shift mode nor power.

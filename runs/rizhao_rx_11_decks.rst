@@ -1,0 +1,40 @@
+==============================================================
+rizhao_rx run 11: extra DRC rules and the stricter antenna deck
+==============================================================
+
+The top's sign-off configuration leaves out the kit's extra DRC rules, as a
+release of over 10,000 cells does, since they run on one core for over an
+hour at this size. Both checks below ran once, outside ``make signoff``, on
+the final layout of run rizhao_rx_09 (commit 8d0dff5, top GDS SHA-256
+``2a5dabdc099d2fc7...``), which release 1.0 rebuilds unchanged.
+
+Stricter antenna deck
+=====================
+
+The kit's antenna deck counts a gate as protected by any diode that a
+higher metal joins to it, so it passes gates whose lower wires break the
+ratio before the diode connects. The stricter copy drops that credit: a
+net's ratio counts unless a diode larger than 0.16 um2 is on the same
+layer's connection. It is made at run time from the kit's deck by three
+substitutions and is not part of the project. It ran on the top's GDS, with
+the partitions' layouts merged in, in 20 minutes 40 seconds on one core::
+
+    0 markers (categories Ant.a to Ant.f, Metal1 to TopMetal2 and Via1 up)
+
+OpenROAD's abstract of the partition has no antenna areas, which is why the
+top places a diode beside each partition input and each gate that a
+partition output drives. The stricter deck finds no net left over.
+
+Extra DRC rules
+===============
+
+``signoff run`` with a copy of the top's configuration that sets
+``extra_rules = true``, with ``--only drc``, its own output folder and
+copies of the final DEF and GDS, started at 15:49 UTC. The main deck's three
+parts finished with no marker (front end, back end and wells), the same as
+the sign-off runs. The extra rules' part (the kit's maximal deck, one
+core, 15 GB) had not finished after 2 hours 17 minutes, and was stopped at
+18:12 UTC so that the session could land. It wrote no result, so the
+extra rules stay unchecked at the top; the partition's own sign-off runs
+them on its layout with no marker. A run of several hours, or the rules
+tiled over cores, is needed to close this item.
