@@ -19,7 +19,8 @@ module eb_read (
     logic rd_arst_n;
     logic rd_rst_n;
 
-    assign rd_arst_n = rst_n & lane_rst_n;
+    // As on the write side, test mode ignores the PHY's lane reset.
+    assign rd_arst_n = rst_n & (lane_rst_n | test_mode);
 
     rst_sync u_rd_rst_sync (
         .clk       (core_clk),

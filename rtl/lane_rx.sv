@@ -27,7 +27,9 @@ module lane_rx #(
         .clk       (clk)
     );
 
-    assign lane_arst_n = rst_n & lane_rst_n;
+    // The PHY's lane reset is ignored in test mode, where only the tester's
+    // rst_n may clear the domain.
+    assign lane_arst_n = rst_n & (lane_rst_n | test_mode);
 
     rst_sync u_lane_rst_sync (
         .clk       (clk),

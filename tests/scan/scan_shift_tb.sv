@@ -12,6 +12,10 @@ module scan_shift_tb;
     logic [CHAINS-1:0] scan_in = '0;
     wire  [CHAINS-1:0] scan_out;
 
+    // The tester holds rst_n high, but the PHYs may hold their lane resets
+    // low throughout a test, which must not clear any domain.
+    logic              phy_lane_rst_n = 1'b0;
+
     int    cycles = 3000;
     string trace = "scan_trace.txt";
 
@@ -29,22 +33,22 @@ module scan_shift_tb;
         .scan_in       (scan_in),
         .scan_out      (scan_out),
         .rst_n         (1'b1),
-        .lane_rst_n_0  (1'b1),
-        .lane_rst_n_1  (1'b1),
-        .lane_rst_n_2  (1'b1),
-        .lane_rst_n_3  (1'b1),
-        .lane_rst_n_4  (1'b1),
-        .lane_rst_n_5  (1'b1),
-        .lane_rst_n_6  (1'b1),
-        .lane_rst_n_7  (1'b1),
-        .lane_rst_n_8  (1'b1),
-        .lane_rst_n_9  (1'b1),
-        .lane_rst_n_10 (1'b1),
-        .lane_rst_n_11 (1'b1),
-        .lane_rst_n_12 (1'b1),
-        .lane_rst_n_13 (1'b1),
-        .lane_rst_n_14 (1'b1),
-        .lane_rst_n_15 (1'b1)
+        .lane_rst_n_0  (phy_lane_rst_n),
+        .lane_rst_n_1  (phy_lane_rst_n),
+        .lane_rst_n_2  (phy_lane_rst_n),
+        .lane_rst_n_3  (phy_lane_rst_n),
+        .lane_rst_n_4  (phy_lane_rst_n),
+        .lane_rst_n_5  (phy_lane_rst_n),
+        .lane_rst_n_6  (phy_lane_rst_n),
+        .lane_rst_n_7  (phy_lane_rst_n),
+        .lane_rst_n_8  (phy_lane_rst_n),
+        .lane_rst_n_9  (phy_lane_rst_n),
+        .lane_rst_n_10 (phy_lane_rst_n),
+        .lane_rst_n_11 (phy_lane_rst_n),
+        .lane_rst_n_12 (phy_lane_rst_n),
+        .lane_rst_n_13 (phy_lane_rst_n),
+        .lane_rst_n_14 (phy_lane_rst_n),
+        .lane_rst_n_15 (phy_lane_rst_n)
     );
 `else
     // The top's clock mux feeds scan_clk into the section's core_clk pin in
@@ -57,10 +61,10 @@ module scan_shift_tb;
         .scan_in      (scan_in),
         .scan_out     (scan_out),
         .rst_n        (1'b1),
-        .lane_rst_n_0 (1'b1),
-        .lane_rst_n_1 (1'b1),
-        .lane_rst_n_2 (1'b1),
-        .lane_rst_n_3 (1'b1)
+        .lane_rst_n_0 (phy_lane_rst_n),
+        .lane_rst_n_1 (phy_lane_rst_n),
+        .lane_rst_n_2 (phy_lane_rst_n),
+        .lane_rst_n_3 (phy_lane_rst_n)
     );
 `endif
 
