@@ -12,10 +12,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Shift mode: the clock muxes select scan_clk, the reset synchronizers pass
-# the raw resets and the flops take their scan inputs.
+# Test mode: the clock muxes select scan_clk and the reset synchronizers pass
+# the raw block reset.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 # The lane clocks are stopped in shift. Inside the sections they only reach
 # the lane clock muxes, which the sections' own timing views do not show.
 set_case_analysis 0 [get_ports lane_clk_*]
@@ -40,12 +39,15 @@ set_output_delay {*}$scan -max 10.0 [all_outputs]
 # their hold budget.
 set_output_delay {*}$scan -min -0.1 [all_outputs]
 
-# RESETS
-# The tester holds the resets high while it shifts and moves them only while
-# scan_clk is low. In this mode they are therefore timed as tester inputs
-# launched from the falling edge, with the scan pins' budget, and their
+# RESETS AND SCAN ENABLE
+# The tester holds rst_n high while it shifts and moves it and scan_en only
+# while scan_clk is low, so both are timed as tester inputs launched from
+# the falling edge, with the scan pins' budget of 10 ns, and the resets'
 # recovery and removal are checked against scan_clk at every flop. The
 # functional mode's 6.0 ns crossing bound does not apply to a pin that the
-# tester holds.
-set_input_delay {*}$scan -clock_fall -max 10.0 [get_ports {rst_n lane_rst_n_*}]
-set_input_delay {*}$scan -clock_fall -min 0.0 [get_ports {rst_n lane_rst_n_*}]
+# tester holds. scan_en is not held either, so this one mode times the shift
+# and the capture cycles alike. The partitions take their share of both
+# from 4.0 ns after this budget. In test mode the lane resets from the PHYs
+# reach no flop.
+set_input_delay {*}$scan -clock_fall -max 10.0 [get_ports {rst_n scan_en lane_rst_n_*}]
+set_input_delay {*}$scan -clock_fall -min 0.0 [get_ports {rst_n scan_en lane_rst_n_*}]

@@ -12,10 +12,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Shift mode: every lane clock mux selects scan_clk, the reset synchronizers
-# pass the raw resets and the flops take their scan inputs.
+# Test mode: every lane clock mux selects scan_clk and the reset synchronizers
+# pass the raw block reset.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 [get_ports {core_clk scan_clk lane_clk_*}]
@@ -38,12 +37,17 @@ set_input_delay {*}$scan -min -0.1 [get_ports {scan_in lane_data_*}]
 set_output_delay {*}$scan -max 10.0 [all_outputs]
 set_output_delay {*}$scan -min 0.0 [all_outputs]
 
-# RESETS
-# The tester holds the resets high while it shifts and moves them only while
-# scan_clk is low. In this mode they are therefore timed as tester inputs
-# launched from the falling edge, with the scan pins' budget, and their
-# recovery and removal are checked against scan_clk at every flop. The
-# functional mode's 6.0 ns crossing bound does not apply to a pin that the
-# tester holds.
-set_input_delay {*}$scan -clock_fall -max 10.0 [get_ports {rst_n lane_rst_n_*}]
-set_input_delay {*}$scan -clock_fall -min 0.0 [get_ports {rst_n lane_rst_n_*}]
+# RESETS AND SCAN ENABLE
+# The tester holds rst_n high while it shifts and moves it and scan_en only
+# while scan_clk is low, so both are timed as tester inputs launched from
+# the falling edge, with the scan pins' budget of 10 ns. The functional
+# mode's 6.0 ns crossing bound does not apply to a pin that the tester
+# holds. scan_en is not held either, so this one mode times the shift and
+# the capture cycles alike. Both nets cross the top to every partition,
+# which took up to 3.2 ns in the flat shift timing of the top, so this
+# level's share starts 4.0 ns after the tester's budget. In test mode the
+# lane resets from the PHYs reach no flop.
+set_input_delay {*}$scan -clock_fall -max 14.0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$scan -clock_fall -min 0.0 [get_ports {rst_n scan_en}]
+set_input_delay {*}$scan -clock_fall -max 10.0 [get_ports lane_rst_n_*]
+set_input_delay {*}$scan -clock_fall -min 0.0 [get_ports lane_rst_n_*]
