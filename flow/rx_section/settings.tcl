@@ -42,7 +42,10 @@ set capture_region_height 34.02
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+# The registers behind one clock gate (median 22) span about 250 um, so at a
+# diameter of 60 um a leaf took three of them and the tree had 1,655 cells.
+# At 120 um a leaf takes six, and the tree half as many cells.
+set clock_cluster_diameter 120
 set hold_margin 0.1
 
 # REPAIR CORNERS
