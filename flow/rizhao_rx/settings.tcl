@@ -42,7 +42,11 @@ set sram_column_gap 160.0
 # overflowed gcells of the routing stage's global route, and at 280 um that
 # route's overflow fell by a third, from the flanks' spare width.
 set sram_middle_gap 280.0
-set sram_logic_channel 80.0
+# The logic channels carry every section's write data along the array to
+# each bank's write multiplexer, besides the banks' own buses. At 80 um they
+# held two thirds of the routing stage's overflowed gcells. At 110 um the
+# bands above and below the array give up 30 um each.
+set sram_logic_channel 110.0
 set sram_back_gap 20.0
 set sram_halo 10.0
 
