@@ -88,6 +88,7 @@ module rx_section_tb;
     int          line_number;
     bit          in_line;
     bit          disturbed;
+    bit          was_lost;
     bit          held_valid;
     logic [65:0] held_pair;
     int          stall_pairs [$];
@@ -126,10 +127,15 @@ module rx_section_tb;
     // SOURCE
     // Lines of WIDTH pixels, line 0 of each frame with FRAME, TRAIN while
     // sec_lock is low. A stopped lane clock also stops the word count, so a
-    // stop loses no word.
+    // stop loses no word. Every lane stops after the same word count and
+    // resumes in the period of lane 0, the earliest phase, since a lane that
+    // stopped or resumed one edge apart from the others would add a word of
+    // skew at every stop and pass the 16-word limit within the stop frames.
     int  lane_skew [4]  = '{0, 1, 0, 2};
     real lane_phase [4] = '{1.3, 3.9, 5.2, 7.1};
     bit  stalled;
+    bit  resume;
+    int  stop_word;
     int  lane_words [4];
 
     function automatic logic [29:0] pixel_value(int frame, int line, int position);
@@ -187,7 +193,11 @@ module rx_section_tb;
             wait (loaded);
             #(lane_phase[lane]);
             forever begin
-                run = !stalled;
+                if (lane == 0 && resume) begin
+                    stalled = 1'b0;
+                    resume  = 1'b0;
+                end
+                run = !stalled || lane_words[lane] < stop_word;
                 lane_clk[lane] = 1'b0;
                 if (run) begin
                     word = sec_lock ? source_word(lane, lane_words[lane]) : WORD_TRAIN;
@@ -213,6 +223,7 @@ module rx_section_tb;
     initial begin
         int last_line;
         stalled     = 1'b0;
+        resume      = 1'b0;
         stall_index = 0;
         last_line   = -1;
         wait (loaded);
@@ -231,10 +242,12 @@ module rx_section_tb;
                 continue;
             if (slot % PERIOD_WORDS == 1 + STALL_SKIP + stall_index % 20) begin
                 last_line = position / PERIOD_WORDS;
-                stalled = 1'b1;
+                stop_word = lane_words[0];
+                stalled   = 1'b1;
                 repeat (STALL_CYCLES) @(posedge core_clk);
                 stall_end();
-                stalled = 1'b0;
+                resume = 1'b1;
+                wait (!stalled);
                 stall_index++;
             end
         end
@@ -302,11 +315,13 @@ module rx_section_tb;
             if (stat_state == LOST || stat_state == TRAINING) begin
                 if (px_valid)
                     mismatch($sformatf("px_valid high in state %0d", stat_state));
-                if (stat_state == LOST && !disturbed) begin
+                // every entry into LOST counts, also one before a new line
+                if (stat_state == LOST && !was_lost)
                     lost_count++;
+                if (stat_state == LOST)
                     disturbed = 1'b1;
-                end
             end
+            was_lost = stat_state == LOST;
             if (!px_valid && (px_line_start || px_frame_start))
                 mismatch("px_line_start or px_frame_start without px_valid");
 
@@ -362,6 +377,7 @@ module rx_section_tb;
         lines_full  = 0;
         pairs       = 0;
         disturbed   = 1'b0;
+        was_lost    = 1'b0;
         lane_reset_done = 1'b0;
         fork
             begin
@@ -434,9 +450,9 @@ module rx_section_tb;
             mismatch($sformatf("only %0d full lines", lines_full));
 
         // TEST MODE
-        // With test_mode high the reset synchronizers pass the raw reset, so
-        // a lane reset clears its lane at once even with no clock in the lane
-        // domain. The scan clock is held, so the lanes see no edge.
+        // With test_mode high only rst_n may clear a domain, so a lane reset
+        // from the PHY must leave its lane locked. The scan clock is held, so
+        // the lanes see no edge.
         for (int lane = 0; lane < 4; lane++) begin
             scan_stopped = 1'b1;
             #50.0;
@@ -446,13 +462,29 @@ module rx_section_tb;
                 mismatch($sformatf("lane lock %b before the test mode reset of lane %0d", stat_lane_lock, lane));
             lane_rst_n[lane] = 1'b0;
             repeat (4) @(posedge core_clk);
-            if (stat_lane_lock[lane])
-                mismatch($sformatf("lane %0d kept word lock through a lane reset in test mode", lane));
+            if (!stat_lane_lock[lane])
+                mismatch($sformatf("lane %0d lost word lock through a lane reset in test mode", lane));
             lane_rst_n[lane] = 1'b1;
             test_mode    = 1'b0;
             scan_stopped = 1'b0;
             wait (stat_lane_lock == 4'hF);
         end
+
+        // rst_n passes raw in test mode, so it clears every lane domain even
+        // with no edge there, and no lane can be locked once it rises again.
+        scan_stopped = 1'b1;
+        #50.0;
+        test_mode = 1'b1;
+        #50.0;
+        rst_n = 1'b0;
+        #50.0;
+        rst_n = 1'b1;
+        repeat (4) @(posedge core_clk);
+        if (stat_lane_lock != 4'h0)
+            mismatch($sformatf("lane lock %b after rst_n in test mode", stat_lane_lock));
+        test_mode    = 1'b0;
+        scan_stopped = 1'b0;
+        wait (stat_lane_lock == 4'hF);
         $display("lines %0d, mismatches %0d", lines_full, mismatches);
         if (mismatches != 0) begin
             $display("first mismatch: %s", first_mismatch);
