@@ -115,9 +115,9 @@ reason = "block and lane resets, released by a reset synchronizer in each domain
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "lane_rst_n_*"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers pass the raw resets, which the tester holds inactive while shifting"
+reason = "in test mode the reset synchronizers pass the raw block reset, which the tester holds inactive while shifting; the lane resets reach no flop there"
 
 # SCAN
 [[inserted]]
