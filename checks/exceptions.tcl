@@ -92,12 +92,9 @@ proc endpoint_pins {path_ends} {
     return $pins
 }
 
-proc path_ends {filter unconstrained} {
-    set options [list -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    if {$unconstrained} {
-        lappend options -unconstrained
-    }
-    return [find_timing_paths {*}$filter {*}$options]
+proc path_ends {filter} {
+    return [find_timing_paths {*}$filter -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint]
 }
 
 proc csv_text {text} {
@@ -108,8 +105,9 @@ proc csv_text {text} {
 # A hold false path leaves no hold path to report, so an exception's
 # endpoints are those of the timed paths, setup or hold, that match its
 # -from, -through and -to. Which paths exist does not depend on the check
-# type. A full false path leaves no timed path at all, so its paths are
-# taken unconstrained.
+# type. A full false path leaves no timed path at all, and the timer does
+# not report its paths as unconstrained either, so it is lifted while its
+# paths are found and then set again.
 set out [open $::env(CHECK_OUT) w]
 puts $out "kind,line,endpoints,text"
 set excepted [dict create]
@@ -129,8 +127,13 @@ dict for {line text} $exceptions {
         dict set unmatched $line "no -from, -through or -to"
         continue
     }
-    set full_false [expr {$name eq "set_false_path" && $checks eq {}}]
-    set pins [endpoint_pins [path_ends $filter $full_false]]
+    if {$name eq "set_false_path" && $checks eq {}} {
+        unset_path_exceptions {*}$filter
+        set pins [endpoint_pins [path_ends $filter]]
+        eval $text
+    } else {
+        set pins [endpoint_pins [path_ends $filter]]
+    }
     set excepted [dict merge $excepted $pins]
     puts $out "exception,$line,[dict size $pins],[csv_text $name]"
 }
@@ -141,7 +144,7 @@ dict for {line message} $unmatched {
 # TOTALS
 # Timed endpoints are those with a setup or hold path in this mode, and those
 # that only a full false path reaches.
-set timed [dict merge [endpoint_pins [path_ends {} 0]] $excepted]
+set timed [dict merge [endpoint_pins [path_ends {}]] $excepted]
 puts $out "timed,,[dict size $timed],"
 puts $out "excepted,,[dict size $excepted],"
 puts $out "end,,,"

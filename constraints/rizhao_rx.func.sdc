@@ -52,6 +52,14 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_in]
 set_output_delay {*}$core -max 3.3 [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]
 
+# Each partition's chains begin at a lane domain's flop, so the budget above
+# would also time scan_in from core_clk into the lane clocks, which are
+# asynchronous to it. No flop samples a scan input while scan_en is 0, and
+# the tester does not move these pins in this mode, so those paths are
+# false. A bound in the crossings' way would still count the budget's
+# reference latency at the top's registers, over 3 ns.
+set_false_path -from [get_ports scan_in] -to [get_clocks lane_clk_*]
+
 # ASYNCHRONOUS RESETS
 # rst_n and lane_rst_n_* assert at any time and are released through the
 # reset synchronizers of each domain, here and in the sections.

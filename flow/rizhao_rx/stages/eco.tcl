@@ -46,6 +46,9 @@ foreach inst [$block getInsts] {
     dict set old [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+# The limits are held on the same extraction. The route stage's estimates
+# left one net 12% over its capacitance limit there (337 fF against 300).
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement {*}$legalize_options
