@@ -46,19 +46,19 @@ set_output_delay {*}$core -min 0.0 [get_ports {cfg_in_ready cfg_out_data cfg_out
 
 # SCAN PINS
 # With scan_en low the chain ends carry only the last flop of each chain, so
-# the scan pins take the budget of the other west-edge pins on core_clk.
-set_input_delay {*}$core -max 3.3 [get_ports scan_in]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in]
+# the scan pins take the budget of the other west-edge pins. Each scan input
+# counts it against the clock of its chain's first flop. The partitions'
+# chains 4s to 4s+3 begin in the lane domains of lanes 4s to 4s+3, so on
+# core_clk they would be timed into asynchronous clocks.
+for {set chain 0} {$chain < 16} {incr chain} {
+    set lane [at_mean_arrival lane_clk_$chain]
+    set_input_delay {*}$lane -max 3.3 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$lane -min 0.0 [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}$core -max 3.3 [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
 set_output_delay {*}$core -max 3.3 [get_ports scan_out]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out]
-
-# Each partition's chains begin at a lane domain's flop, so the budget above
-# would also time scan_in from core_clk into the lane clocks, which are
-# asynchronous to it. No flop samples a scan input while scan_en is 0, and
-# the tester does not move these pins in this mode, so those paths are
-# false. A bound in the crossings' way would still count the budget's
-# reference latency at the top's registers, over 3 ns.
-set_false_path -from [get_ports scan_in] -to [get_clocks lane_clk_*]
 
 # ASYNCHRONOUS RESETS
 # rst_n and lane_rst_n_* assert at any time and are released through the
