@@ -104,7 +104,8 @@ module rizhao_tb;
         vbo_lane_tx #(.LANE(lane)) u_tx (
             .lane_clk  (lane_clk[lane]),
             .lane_data (lane_data[lane]),
-            .sec_lock  (sec_lock[lane / 4])
+            .sec_lock  (sec_lock[lane / 4]),
+            .scan_clk  (scan_clk)
         );
     end
 
@@ -165,9 +166,8 @@ module rizhao_tb;
         forever #(SCAN_HALF_NS) scan_clk = ~scan_clk;
     end
 
-    assign scan_en   = 1'b0;
-    assign test_mode = 1'b0;
-    assign scan_in   = 19'd0;
+    assign scan_en = 1'b0;
+    assign scan_in = 19'd0;
 
     always @(posedge core_clk)
         core_cycle <= core_cycle + 1;
@@ -643,6 +643,61 @@ module rizhao_tb;
         check_recovered(8);
     endtask
 
+    // TEST MODE
+    // With test_mode high and scan_en low every domain runs on scan_clk, so
+    // the lanes train on TRAIN words sent on it, and only rst_n may clear a
+    // domain. rst_n is held low while test_mode changes, and every reset pin
+    // moves while scan_clk is low. No lane reset may then cost a section its
+    // lock.
+    localparam int TEST_LOCK_CYCLES = 40;   // scan cycles
+    localparam int TEST_WATCH_CYCLES = 8;
+
+    task automatic switch_test_mode(bit value);
+        @(negedge scan_clk);
+        #1;
+        rst_n = 1'b0;
+        #10;
+        test_mode  = value;
+        scan_train = value;
+        @(negedge scan_clk);
+        @(negedge scan_clk);
+        #1;
+        rst_n = 1'b1;
+    endtask
+
+    task automatic wait_test_lock(output int waited);
+        for (waited = 0; waited < TEST_LOCK_CYCLES && sec_lock != 4'hF; waited++)
+            @(negedge scan_clk);
+    endtask
+
+    task automatic run_test_mode();
+        int waited;
+        switch_test_mode(1'b1);
+        wait_test_lock(waited);
+        $display("test mode: sec_lock %b after %0d scan cycles", sec_lock, waited);
+        if (sec_lock != 4'hF)
+            mismatch($sformatf("sec_lock %b after %0d scan cycles of TRAIN in test mode", sec_lock,
+                               TEST_LOCK_CYCLES));
+        for (int lane = 0; lane < 16; lane++) begin
+            // a section lost at the previous lane trains again first
+            wait_test_lock(waited);
+            #2;
+            lane_rst_n[lane] = 1'b0;
+            @(negedge scan_clk);
+            @(negedge scan_clk);
+            #2;
+            lane_rst_n[lane] = 1'b1;
+            repeat (TEST_WATCH_CYCLES) begin
+                @(negedge scan_clk);
+                if (sec_lock != 4'hF) begin
+                    mismatch($sformatf("sec_lock %b after a reset of lane %0d in test mode", sec_lock, lane));
+                    break;
+                end
+            end
+        end
+        switch_test_mode(1'b0);
+    endtask
+
     // MAIN
     initial begin
         string  vector_file;
@@ -653,6 +708,8 @@ module rizhao_tb;
         // random start.
         rst_n         = 1'b1;
         lane_rst_n    = 16'hFFFF;
+        test_mode     = 1'b0;
+        scan_train    = 1'b0;
         fork
             begin
                 #0.5;
@@ -733,6 +790,8 @@ module rizhao_tb;
         wait_until(end_ns);
         wait_cycles(4);
         u_score.report_end();
+        if (test_name == "lane_resets")
+            run_test_mode();
 
         if (test_name == "workload")
             $display("FIGURE pixels_per_cycle %0.3f",

@@ -103,6 +103,7 @@ package rizhao_tb_pkg;
     lock_change_t lock_changes_expected [$];
     int        code_table [1024];
     int        late_train_words [16] = '{default: 0};   // TRAIN up to this word, even after sec_lock
+    bit        scan_train;                              // every lane sends TRAIN on scan_clk
 
     // SHARED MONITOR STATE
     int        mismatches;

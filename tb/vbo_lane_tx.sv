@@ -3,7 +3,8 @@ module vbo_lane_tx #(
 ) (
     output logic        lane_clk,
     output logic [19:0] lane_data,
-    input  logic        sec_lock
+    input  logic        sec_lock,
+    input  logic        scan_clk
 );
 
     import rizhao_tb_pkg::*;
@@ -13,6 +14,12 @@ module vbo_lane_tx #(
     int          index;
     logic        rd;
     logic [19:0] pending;
+    logic [19:0] link_data;
+    logic        scan_rd;
+    logic [19:0] scan_pending;
+    logic [19:0] scan_data;
+
+    assign lane_data = scan_train ? scan_data : link_data;
 
     function automatic logic [19:0] encode_word(logic [19:0] word);
         logic [9:0] low;
@@ -49,7 +56,7 @@ module vbo_lane_tx #(
         real fall;
         bit  stopped;
         lane_clk  = 1'b0;
-        lane_data = 20'd0;
+        link_data = 20'd0;
         rd        = 1'b0;
         pending   = 20'd0;
         wait (loaded);
@@ -66,12 +73,34 @@ module vbo_lane_tx #(
                 #(fall - $realtime);
             stopped   = inside_span(clock_stops[LANE], rise);
             lane_clk  = 1'b0;
-            lane_data = capture(next_word(index + 1, rise));
+            link_data = capture(next_word(index + 1, rise));
             if (rise > $realtime)
                 #(rise - $realtime);
             if (!stopped)
                 lane_clk = 1'b1;
             index++;
+        end
+    end
+
+    // TEST MODE
+    // The lane domains run on scan_clk in test mode, so TRAIN follows its
+    // falling edges there, at the lane's own bit offset.
+    initial begin
+        scan_rd      = 1'b0;
+        scan_pending = 20'd0;
+        scan_data    = 20'd0;
+    end
+
+    always @(negedge scan_clk) begin
+        if (scan_train) begin
+            logic [9:0]  low;
+            logic [9:0]  high;
+            logic [39:0] stream;
+            low          = encode_symbol(WORD_TRAIN[9:0], scan_rd);
+            high         = encode_symbol(WORD_TRAIN[19:10], scan_rd);
+            stream       = {high, low, scan_pending};
+            scan_pending = {high, low};
+            scan_data    = stream[lane_offset[LANE] +: 20];
         end
     end
 

@@ -20,8 +20,10 @@ module rx_section_tb;
     localparam int  RESET_LINE   = 2;
     localparam int  RESET_LANE   = 2;
 
-    localparam logic [2:0] TRAINING = 3'd0;
-    localparam logic [2:0] LOST     = 3'd5;
+    localparam logic [2:0] TRAINING  = 3'd0;
+    localparam logic [2:0] WORD_LOCK = 3'd1;
+    localparam logic [2:0] LOST      = 3'd5;
+    localparam int         RELOCK_TRIALS = 16;
 
     // PORTS OF THE DESIGN
     logic        core_clk;
@@ -78,6 +80,7 @@ module rx_section_tb;
     real    core_period;
     int     seed;
     longint cycle;
+    real    core_edge_ns;
 
     // MONITOR STATE
     bit          lane_reset_done;
@@ -121,8 +124,10 @@ module rx_section_tb;
         end
     end
 
-    always @(posedge core_clk)
+    always @(posedge core_clk) begin
         cycle <= cycle + 1;
+        core_edge_ns = $realtime;
+    end
 
     // SOURCE
     // Lines of WIDTH pixels, line 0 of each frame with FRAME, TRAIN while
@@ -137,6 +142,8 @@ module rx_section_tb;
     bit  resume;
     int  stop_word;
     int  lane_words [4];
+    bit          lane_forced [4];      // send forced_word whatever sec_lock says
+    logic [19:0] forced_word [4];
 
     function automatic logic [29:0] pixel_value(int frame, int line, int position);
         logic [12:0] ident;
@@ -189,6 +196,7 @@ module rx_section_tb;
             lane_clk[lane]   = 1'b0;
             lane_data[lane]  = 20'd0;
             lane_words[lane] = 0;
+            lane_forced[lane] = 1'b0;
             rd = 1'b0;
             wait (loaded);
             #(lane_phase[lane]);
@@ -200,7 +208,10 @@ module rx_section_tb;
                 run = !stalled || lane_words[lane] < stop_word;
                 lane_clk[lane] = 1'b0;
                 if (run) begin
-                    word = sec_lock ? source_word(lane, lane_words[lane]) : WORD_TRAIN;
+                    if (lane_forced[lane])
+                        word = forced_word[lane];
+                    else
+                        word = sec_lock ? source_word(lane, lane_words[lane]) : WORD_TRAIN;
                     low  = encode_symbol(word[9:0], rd);
                     high = encode_symbol(word[19:10], rd);
                     lane_data[lane] = {high, low};
@@ -408,7 +419,7 @@ module rx_section_tb;
                  + (STALL_LAST - STALL_FIRST + 1) * FRAME_LINES * STALL_CYCLES * core_period + 2000.0;
         fork
             begin
-                #(end_ns + 3000.0);
+                #(end_ns + 3000.0 + RELOCK_TRIALS * 200 * LANE_PERIOD);
                 $display("BENCH FAIL: watchdog at %0t ns", $realtime);
                 $fatal(1, "watchdog");
             end
@@ -484,6 +495,48 @@ module rx_section_tb;
             mismatch($sformatf("lane lock %b after rst_n in test mode", stat_lane_lock));
         test_mode    = 1'b0;
         scan_stopped = 1'b0;
+        wait (stat_lane_lock == 4'hF);
+
+        // RELOCK AFTER A LANE RESET
+        // A lane reset must restart the read side of its elastic buffer too.
+        // A read side that kept its pointer would read cleared entries until
+        // it met the new write pointer, for up to 15 cycles, and such a read
+        // after the lane relocks counts as a word other than TRAIN. So lane 1
+        // drops word lock on an error burst and, with the section in TRAINING,
+        // gets a 50 ns reset that falls just after a core edge and rises
+        // before the next lane 1 edge, for the quickest relock. The section
+        // must then stay in WORD_LOCK while lane 1 sends TRAIN. The TRAIN run
+        // grows by a word a trial, so the reset meets every pointer value.
+        for (int trial = 0; trial < RELOCK_TRIALS; trial++) begin
+            int  last_word;
+            real lag;
+            bit  left;
+            wait (sec_lock);
+            forced_word[1] = WORD_ERROR;
+            lane_forced[1] = 1'b1;
+            wait (stat_state == LOST);
+            wait (stat_state == TRAINING);
+            repeat (8) @(posedge core_clk);
+            @(posedge lane_clk[1]);
+            lag = $realtime - core_edge_ns;
+            #(core_period - lag / 2.0);
+            forced_word[1] = WORD_TRAIN;
+            lane_rst_n[1]  = 1'b0;
+            #50.0;
+            lane_rst_n[1]  = 1'b1;
+            wait (stat_state == WORD_LOCK);
+            last_word = lane_words[1] + 30 + trial;
+            left = 1'b0;
+            while (lane_words[1] < last_word) begin
+                @(posedge core_clk);
+                if (stat_state != WORD_LOCK && !left) begin
+                    mismatch($sformatf("trial %0d: state %0d while lane 1 still sends TRAIN", trial,
+                                       stat_state));
+                    left = 1'b1;
+                end
+            end
+        end
+        lane_forced[1] = 1'b0;
         wait (stat_lane_lock == 4'hF);
         $display("lines %0d, mismatches %0d", lines_full, mismatches);
         if (mismatches != 0) begin
