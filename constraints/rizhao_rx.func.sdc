@@ -49,11 +49,12 @@ set_output_delay {*}$core -min 0.0 [get_ports {cfg_in_ready cfg_out_data cfg_out
 # the scan pins take the budget of the other west-edge pins. Each scan input
 # counts it against the clock of its chain's first flop. The partitions'
 # chains 4s to 4s+3 begin in the lane domains of lanes 4s to 4s+3, so on
-# core_clk they would be timed into asynchronous clocks.
+# core_clk they would be timed into asynchronous clocks. The lane clocks
+# reach no register at this level, so, as for the lane data, the budget
+# counts from the clock pin.
 for {set chain 0} {$chain < 16} {incr chain} {
-    set lane [at_mean_arrival lane_clk_$chain]
-    set_input_delay {*}$lane -max 3.3 [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$lane -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay -clock lane_clk_$chain -max 3.3 [get_ports "scan_in\[$chain\]"]
+    set_input_delay -clock lane_clk_$chain -min 0.0 [get_ports "scan_in\[$chain\]"]
 }
 set_input_delay {*}$core -max 3.3 [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[16] scan_in[17] scan_in[18]}]
