@@ -264,15 +264,14 @@ and the plan.
      - covered by
    * - T1
      - Each ``lane_rst_n_N`` comes from its PHY, not from the tester. With
-       ``test_mode`` high the bypass passes it raw, so a PHY that holds its
-       reset low during test clears lane N's 325 flops and read side, and a
-       chain through them shifts zeros.
+       ``test_mode`` high the bypass passed it raw, so a PHY that holds its
+       reset low during test cleared lane N's 325 flops and read side, and a
+       chain through them shifted zeros.
      - serious
-     - none in this release: the integration notes require the chip's test
-       control to hold the PHYs' lane resets inactive in test mode. Taking
-       each lane domain's reset from ``rst_n`` alone in test mode is the RTL
-       fix.
-     - open
+     - with ``test_mode`` high each lane domain and its read side take
+       ``rst_n`` alone (RTL change after freeze)
+     - scan shift simulation with every lane reset held low, which fails on
+       all four partition chains of the release 1.0 netlist
    * - T2
      - The tree builder treats a section's ``scan_clk`` pin as a sink of its
        own, balanced like a top flop, about 1.3 ns after the ``core_clk``
@@ -292,13 +291,15 @@ and the plan.
        ``test_mode``
      - clock report, sign-off power
    * - T4
-     - ``scan_en`` is a constant in both modes, so its settling at about
-       22,800 scan enable pins in a capture cycle (``test_mode`` high,
-       ``scan_en`` low) is never timed, nor are capture cycles as a mode.
+     - ``scan_en`` was a constant in both modes, so its settling at about
+       5,000 scan enable pins per partition in a capture cycle
+       (``test_mode`` high, ``scan_en`` low) was never timed.
      - moderate
-     - none in this release; a capture mode with ``scan_en`` timed from the
-       falling edge of ``scan_clk`` is the fix
-     - open
+     - the shift constraints leave ``scan_en`` free and time it as a tester
+       input from the falling edge of ``scan_clk``, so the shift mode times
+       the capture cycles too. The flops' data pins were already timed
+       there, since their checks do not depend on ``scan_en``
+     - sign-off slack in ``shift`` at both levels, flat timing
    * - T5
      - The partition pitch of 1,231.36 um is not a whole number of 0.48 um
        tracks, so the lane pins of sections 1 and 2 stand up to 0.24 um off
@@ -314,9 +315,11 @@ Surviving mutants
 
 Sign-off's mutants check passes at both levels, but some mutants survive
 the bench. Each got a better test where one could show it (rows 18, 20, 24,
-27 and 98 of the partition and 2 and 105 of the top are now caught). For the
-rows below, the argument shows that no output can change. The design was not
-changed for any of them.
+27 and 98 of the partition and 2, 8, 100 and 105 of the top are now caught,
+and so are partition 8 and top 109, which the test-mode reset change
+brought). For the rows below, the argument shows that no output can change.
+The design was not changed for any of them. Numbers are those of the
+current draw.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +381,7 @@ changed for any of them.
        the lane domains, reset by the same pin, to release and see four
        commas, far more than one cycle. ``sec_lock``, ``px_valid`` and the
        status outputs keep their reset values in the added cycle.
-   * - ``rizhao_rx`` 106
+   * - ``rizhao_rx`` 107
      - ``push`` of lane 0 in section 0's deskew ignores ``flush``
      - In a flush cycle the pointer and count registers take the flush
        branch, so a word pushed then lands in an entry that the count does
@@ -386,21 +389,46 @@ changed for any of them.
        is written again before the read pointer can reach it. The overflow
        flag keeps its own ``flush`` term.
 
-Three survivors have neither a catching test nor such an argument, and stay
-open:
+The tests that catch the later rows:
 
-- ``rx_section`` 92 (``aligned`` of the deskew stuck at 1 after a hold) only
-  changes the deskew before the first alignment, and shows only if an
-  overflow flushes a marker that the real design would have kept. No input
-  within the link rules (lane skew of at most 16 words) was found that does
-  so, but there is no proof.
-- ``rizhao_rx`` 8 (a fill compare of section 2, lane 0) needs a data word
-  of K28.5 then D10.6 on that lane while it runs faster than the core clock
-  with the buffer view above five, which no bench run has.
-- ``rizhao_rx`` 100 (fill dropping of section 1, lane 2 always writes)
-  needs section 1 faster than the core clock long enough to fill its
-  buffer, about +600 ppm for 6,000 cycles, where the ``ppm`` run has that
-  section at +200 ppm.
+- ``rizhao_rx`` 8 (a fill compare of section 2, lane 0): the ``workload``
+  run has section 2 at +600 ppm with lane 8 leading by 16 words, and K28.5
+  in place of symbol 0 of lane 8's data words whose symbol 1 is D10.6. The
+  design keeps those words as error pixels, and the mutant drops the ones
+  that arrive with the buffer view at six, which shifts the lane's pixels.
+  Only two of the twelve marked words meet that view, so a timing change in
+  the RTL could lose the catch without any run failing.
+- ``rizhao_rx`` 100 (fill dropping of section 1, lane 2 always writes):
+  ``workload`` has section 1 at +600 ppm. Without fill dropping its buffer
+  fills in about 5,200 cycles and overflows, and the section's lines read
+  blank.
+- ``rx_section`` 8 (the read side of lane 1 ignores its lane reset): the
+  read side keeps its pointer and reads up to 15 cleared entries. The
+  partition bench resets lane 1 in TRAINING after an error burst, over
+  every pointer value, and requires WORD_LOCK while lane 1 still sends
+  TRAIN.
+- ``rizhao_rx`` 109 (section 0, lane 0 obeys its lane reset in test mode):
+  ``lane_resets`` ends with every section trained in test mode on
+  ``scan_clk`` and pulses each lane reset, and ``sec_lock`` must stay high.
+
+One survivor has an argument that rests on a measured bound, not a proof,
+and stays open:
+
+- ``rx_section`` 92 (``aligned`` of the deskew stuck at 1 after a hold)
+  only matters between a flush and the first alignment, where it lets the
+  lanes' head words leave together instead of dropping heads that are no
+  marker. The extra words it keeps were at most 4 in every bench run, and
+  with lane skew of at most 16 a lane that holds a marker reaches at most
+  about 21 of its 24 entries, so neither design overflows. Where a lane's
+  marker is missing, both overflow within those few cycles of each other,
+  no marker arrives in that window, and both restart and align at the same
+  next line. A marker on one lane alone inside a window of about two words
+  could show the mutant, and the bench cannot place such a window from the
+  specification.
+
+The partition bench's older test-mode part changes ``test_mode`` with
+``rst_n`` high, which the integration notes no longer allow. It passes,
+but it should be redone under ``rst_n``.
 
 Results
 =======
@@ -418,26 +446,31 @@ Results
    * - R3
      - the floorplan check passes on the placed layouts of both levels
        (58.0% and 52.0% at the fixed outlines); routed, the partition fills
-       66.3% of its core, over the own check's 66% ceiling (open)
+       65.3% of its core and the top 53.7%, within the own check's ceilings
+       of 66% and 60%
    * - R7
      - the scan shift simulation passes through all 4 chains of the
        partition and all 19 of the top; the crossings check passes in both
        modes at both levels
    * - R9
-     - open: the top's global route leaves 21 gcell edges of overflow on the
-       placement (2,456 in the first run) and 1,749 in the routing stage,
-       with the middle column gap at 280 um; the detailed route ends clean,
-       and the congestion map is doc/images/rizhao_rx_congestion.png
+     - open: with 110 um logic channels the routing stage's global route
+       overflows on 3 gcell edges and on 1 after its repair (1,749 with
+       80 um channels), and the placement's on 123 (21 before); the detailed route ends clean, and
+       the congestion map is doc/images/rizhao_rx_congestion.png
    * - R10
-     - the clock report over both levels gives 0.327 ns of skew at the slow
-       corner and 0.172 ns at the fast one (limit 0.7 ns)
+     - the clock report over both levels gives 0.325 ns of skew at the slow
+       corner and 0.148 ns at the fast one (limit 0.7 ns)
    * - R12
      - sign-off crossings and constrained pass at both levels
    * - R13
      - routed bank paths meet setup and hold at every corner in the top's
-       sign-off (run rizhao_rx_09, hold +0.081 ns at the fast corner)
-   * - T1, T4
-     - open, listed in the README and the integration notes
+       sign-off (run rizhao_rx_12, hold +0.095 ns at the fast corner)
+   * - T1
+     - the scan shift simulation passes at both levels with every lane reset
+       held low
+   * - T4
+     - sign-off times ``scan_en`` in the shift mode at both levels, and flat
+       timing passes in both modes at both corners
    * - T2
      - the clock report passes, with both clock pins of each partition on one
        leaf net; flat timing passes in both modes at both corners
@@ -445,4 +478,5 @@ Results
      - accepted; sign-off power, routing, DRC and LVS pass
    * - surviving mutants
      - arguments above for partition 91 and 96 and top 26, 27, 94, 96 and
-       106; partition 92 and top 8 and 100 open
+       107; tests catch top 8, 100 and 109 and partition 8; partition 92
+       has an argument without proof (open)

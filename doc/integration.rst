@@ -11,7 +11,7 @@ registers are given in the interface specification, and the design in the
 Rizhao-RX specification and plan.
 
 Every figure below names the run it comes from. The sign-off figures are
-from runs rx_section_05 and rizhao_rx_09, on the layouts of commit 8d0dff5,
+from runs rx_section_06 and rizhao_rx_12, on the layouts of commit 633f44f,
 and the clock report, flat timing and the scan check ran on the same
 layouts.
 
@@ -219,13 +219,13 @@ Power
      - 2.2 um wide, east to west over the core, 75.6 um pitch per net, the
        two nets 37.8 um apart
      - 2.0%
-     - 0.245% (rizhao_rx_09)
+     - 0.239% (rizhao_rx_12)
    * - ``rx_section``
      - ``VDD`` 17 and ``VSS`` 18 straps on Metal5
      - 2.2 um wide, east to west over the core, 37.8 um pitch per net, the
        two nets 18.9 um apart
      - 1.0%
-     - 0.067% (rx_section_05)
+     - 0.064% (rx_section_06)
 
 The drop limit is 3% per rail in all, and the controller's grid and bumps
 take what the block leaves. Both measured figures feed every supply pin of
@@ -234,10 +234,9 @@ Inside the top, TopMetal1 and TopMetal2 straps every 75.6 um land on the
 partitions' Metal5 pins and, through Metal5 straps every 20 um, on the
 SRAMs' Metal4 supply pins.
 
-Sign-off gives 26.5 mW for one partition (rx_section_05) and 147.3 mW for
-the top (rizhao_rx_09), at the typical corner on the bench's workload run.
-The top's figure counts each partition at the 26.5 mW of its own run, and
-120.2 mW of it is the 16 SRAMs.
+Sign-off gives 25.8 mW for one partition (rx_section_06) and 145.7 mW for
+the top (rizhao_rx_12), at the typical corner on the bench's workload run.
+The top's figure counts each partition at the 25.8 mW of its own run.
 
 Clocks
 ======
@@ -258,17 +257,17 @@ the pin to every flop and SRAM clock pin of both levels.
      - skew
    * - slow
      - 17,680
-     - 2.944 ns
-     - 3.271 ns
-     - 0.327 ns
+     - 3.470 ns
+     - 3.795 ns
+     - 0.325 ns
    * - fast
      - 17,680
-     - 1.190 ns
-     - 1.363 ns
-     - 0.172 ns
+     - 1.368 ns
+     - 1.516 ns
+     - 0.148 ns
 
-These come from the clock report on the layouts of rizhao_rx_09 and
-rx_section_05. The limits are 5.1 ns of insertion and 0.7 ns of skew at both
+These come from the clock report on the layouts of rizhao_rx_12 and
+rx_section_06. The limits are 5.1 ns of insertion and 0.7 ns of skew at both
 corners.
 
 ``lane_clk_N`` comes from lane N's PHY and enters beside that lane's data
@@ -292,8 +291,8 @@ of 6.133 ns maximum and 2.2 ns minimum.
 
 Inside, the path from a lane pin to its capture flop is one top buffer and
 the partition's port buffer. At the capture flops the lane clock skew is at
-most 0.017 ns and the data arrival spread at most 0.237 ns over all 16
-lanes, at both corners (clock report, rizhao_rx_09). The lane report in the
+most 0.011 ns and the data arrival spread at most 0.270 ns over all 16
+lanes, at both corners (clock report, rizhao_rx_12). The lane report in the
 hand-off gives each lane.
 
 Core clock ports
@@ -328,6 +327,11 @@ arrival after that reference.
      - 3.3 ns
      - 0
 
+In the functional mode ``scan_in[N]`` for N = 0 to 15 counts its budget from
+the mean arrival of ``lane_clk_N`` instead, because partition chain N mod 4
+begins in the domain of lane N. The top's own chains, ``scan_in[16:18]``,
+and every ``scan_out`` stay on ``core_clk``.
+
 Inputs are timed with an ``sg13g2_buf_2`` driver (``sg13g2_buf_4`` on the
 clocks), outputs with a 20 fF load, and each lane data pin carries 10 fF.
 
@@ -360,20 +364,20 @@ clock. The start-up runs as follows:
 - Write ``WIDTH``, ``LANE_MAP_LO``, ``LANE_MAP_HI`` and ``CTRL`` before the
   sources start. While no enabled section is locked they take effect at once.
 - Each PHY drives its lane's ``lane_rst_n_N``. A lane reset loses its
-  section until the next frame start and disturbs nothing else.
+  section until the next frame start and disturbs nothing else. With
+  ``test_mode`` high the lane resets are ignored.
 - The transmitters train until ``sec_lock`` of their section rises, and
   train again whenever it falls.
 
 In the functional mode each reset pin reaches its synchronizers within a
 6.0 ns bound, with no hold check. In test mode the synchronizers pass the
-raw resets, so a shifted zero could clear a domain. The tester must
-therefore hold ``rst_n`` and every ``lane_rst_n_N`` high while it shifts,
-and move them only while ``scan_clk`` is low. The shift constraints time
-them so, as inputs launched on the falling edge of ``scan_clk``, with
-recovery and removal checked at every flop. Because the lane resets come
-from the PHYs, the chip's test control must hold the PHYs' resets inactive
-in test mode. Hold ``rst_n`` low while ``test_mode`` changes, since the
-clock muxes then switch between running clocks.
+raw ``rst_n``, so a shifted zero could clear a domain, and every lane domain
+ignores its ``lane_rst_n_N``, so the PHYs need no test control. The tester
+must hold ``rst_n`` high while it shifts, and move it and ``scan_en`` only
+while ``scan_clk`` is low. The shift constraints time both so, as inputs
+launched on the falling edge of ``scan_clk``, with recovery and removal
+checked at every flop. Hold ``rst_n`` low while ``test_mode`` changes, since
+the clock muxes then switch between running clocks.
 
 Test
 ====
@@ -407,10 +411,14 @@ Partition chain k starts with the 325 flops of lane k's domain, and the
 lockup latch stands where it passes into the core domain. The top's chains
 stay in the core domain. That makes 5,007 flops in each partition, 2,820 at
 the top and 22,848 in all, with 16 lockup latches. The scan check counted
-these lengths on the layouts of rizhao_rx_09 and rx_section_05.
+these lengths on the layouts of rizhao_rx_12 and rx_section_06.
 
-Only the shift is constrained. The capture cycle, with ``test_mode`` high
-and ``scan_en`` low, has no mode of its own and is not timed.
+The shift constraints also cover the capture cycles, with ``test_mode`` high
+and ``scan_en`` low, since only ``scan_clk`` runs in both. ``scan_en`` is
+timed there as a tester input from the falling edge of ``scan_clk``, with
+the 10 ns budget of the scan pins. Each partition takes its share of
+``rst_n`` and ``scan_en`` from 4.0 ns after that budget, the top's own
+part of those nets.
 
 Constraints
 ===========
@@ -432,11 +440,12 @@ session or scene reads one of them.
      - the budgets above
      - 6.0 ns bound, no hold check
    * - ``shift``
-     - 1, 1
+     - 1, timed
      - ``scan_clk`` at 40 ns, in the partition on both its ``scan_clk`` and
        ``core_clk`` pins, lane clocks held at 0 at the top
      - 10 ns in and out on ``scan_clk``, every data pin
-     - tester inputs on the falling edge, 10 ns
+     - tester inputs on the falling edge, 10 ns (14 ns at the partition's
+       ``rst_n`` and ``scan_en``)
 
 Both modes use 250 ps of setup and 50 ps of hold uncertainty and 5% OCV
 derates on cells and nets. The only path exceptions are the functional
@@ -464,9 +473,9 @@ power data.
 
 The ``core_clk`` pin of a view carries a clock tree path equal to the mean
 latency of the partition's ``core_clk`` sinks at that corner. At the slow
-corner that mean is 1.233 ns, over 3,707 sinks from 1.133 to 1.301 ns
-(rx_section_05). The top's tree was built against a copy of the slow view with
-the same figure, so each partition pin is reached about 1.3 ns before a top
+corner that mean is 1.359 ns, over 3,707 sinks from 1.271 to 1.412 ns
+(rx_section_06). The top's tree was built against a copy of the slow view with
+the same figure, so each partition pin is reached about 1.4 ns before a top
 flop and the partitions' flops line up with the top's. The ``scan_clk`` pin
 is marked as a clock in the delivered views. The reset pins carry setup
 checks against ``core_clk`` and the lane clocks, which end the top's reset
@@ -478,19 +487,11 @@ Known limits and open items
 These stand in the sign-off pending list and the README, with their
 figures.
 
-- Review row T1: each ``lane_rst_n_N`` passes raw to its lane domain in
-  test mode, so the chip's test control must hold the PHYs' lane resets
-  inactive while it shifts.
-- Review row T4: ``scan_en`` is a constant in both modes, so its settling in
-  a capture cycle is not timed.
-- The top's global route overflows on 21 gcell edges of the placement and
-  1,749 of the routing stage. The detailed route ends with no violation.
-- The partition's routed cells fill 66.3% of its core, over the project's
-  own 66% ceiling; it routes with no violation.
-- The top's DRC with the kit's extra rules did not finish in 2 hours 17
-  minutes and stays unchecked; the stricter antenna deck found no marker
-  (runs/rizhao_rx_11_decks.rst). DRC density was not checked at either
-  level.
+- The top's global route overflows on 123 gcell edges of the placement and
+  3 of the routing stage. The detailed route ends with no violation.
+- The kit's extra DRC rules found no marker on the top's release 1.0
+  layout, and the stricter antenna deck none either
+  (runs/rizhao_rx_11_decks.rst). They have not been run to the end on the
+  current layout. DRC density was not checked at either level.
 - The static drop leaves out the controller's bumps and grid.
-- The capture cycle is not timed, and the partition's views hold neither
-  the shift mode nor power.
+- The partition's views hold neither the shift mode nor power.

@@ -36,7 +36,8 @@ Top ports
      - 1
      - async
      - south
-     - lane N's reset from its PHY, active low
+     - lane N's reset from its PHY, active low, ignored while
+       ``test_mode`` is high
    * - ``sec_lock``
      - out
      - 4

@@ -497,9 +497,10 @@ after the pin rises. 50 ns covers four cycles of the slowest lane clock
 ``pix_valid`` and ``sec_lock`` are low, and no port accepts a transfer until
 the core domain has left reset. A lane reset makes its section lost. The other
 lanes, sections and the configuration are not disturbed. With ``test_mode``
-high the reset synchronizer passes the raw reset, so a shifted zero can never
-clear a domain. The tester therefore holds ``rst_n`` and every ``lane_rst_n_N``
-high while it shifts, and moves them only while ``scan_clk`` is low.
+high the reset synchronizer passes the raw ``rst_n``, so a shifted zero can
+never clear a domain, and the lane resets are ignored, since the PHYs that
+drive them are not under the tester's control. The tester holds ``rst_n``
+high while it shifts, and moves it only while ``scan_clk`` is low.
 
 Clocks and modes
 ================
@@ -523,7 +524,10 @@ Clocks and modes
 The lane clocks are asynchronous to each other and to ``core_clk``. In the
 ``func`` mode ``test_mode`` and ``scan_en`` are 0. In the ``shift`` mode both
 are 1 and only ``scan_clk`` runs, selected by clock-mux wrappers at the top
-(ahead of the core tree) and in every lane domain of the partition. Setup
+(ahead of the core tree) and in every lane domain of the partition. Its
+constraints hold ``test_mode`` alone and time ``scan_en`` as a tester input
+that moves while ``scan_clk`` is low, so they cover the capture cycles as
+well as the shift. Setup
 uncertainty is 250 ps and hold uncertainty 50 ps in both modes, with 5%
 on-chip variation derates.
 
@@ -538,9 +542,9 @@ Timing exceptions
 -----------------
 
 Only the crossings and the functional reset paths are excepted. Each keeps a
-``set_max_delay -ignore_clock_latency`` bound with a ``set_false_path -hold``
-on the same paths, so each row below stands for both lines. The shift mode
-has no exception. Endpoints are path ends as the timer counts them on the
+``set_max_delay -ignore_clock_latency`` bound with a ``set_false_path
+-hold`` on the same paths, so each row below stands for both lines. The
+shift mode has no exception. Endpoints are path ends as the timer counts them on the
 routed layouts, in a session per level and mode (``checks/exceptions.tcl``
 and ``checks/exceptions.py``, which fail on an exception that names nothing,
 reaches no endpoint or has no written reason).
@@ -585,10 +589,12 @@ reaches no endpoint or has no written reason).
        the partitions, four antenna diodes and the raw input of the top's
        bypass mux
 
-The partition times 15,216 endpoints in ``func`` and 15,207 in ``shift``,
-the top 10,088 and 9,747. Sign-off's constraint check adds the endpoints of
-every exception line over both modes, so each bound and its hold line count
-twice there (286 at the partition, 54 at the top).
+The partition times 15,216 endpoints in ``func`` and 20,350 in ``shift``,
+the top 10,088 and 12,615. The shift counts include the scan enable pins,
+which that mode times since ``scan_en`` is no longer held there.
+Sign-off's constraint check adds the endpoints of every exception line over
+both modes, so each bound and its hold line count twice there (286 at the
+partition, 54 at the top).
 
 Scan
 ====
@@ -677,8 +683,11 @@ its size and the band below the array loses only what the row grid leaves
 over (1.26 um).
 
 The 16 banks form a 4 x 4 array centred above the partitions. Rows are
-paired pin edge to pin edge across two 80 um logic channels, which hold the
-bank input and read registers, each fixed beside its SRAM pin. The columns
+paired pin edge to pin edge across two 110 um logic channels, which hold the
+bank input and read registers, each fixed beside its SRAM pin. Every
+section's write data runs along both channels to the banks' write
+multiplexers, and at 80 um the channels held most of the routing stage's
+overflow. The columns
 stand 160 um apart. At the planned 120 um the middle gap stayed at its limit,
 because nothing vertical crosses an SRAM below Metal5 and each row sends about
 700 nets through the gaps. The write multiplexers sit in the band between the
@@ -692,15 +701,17 @@ led to each of these choices.
 Clock trees
 ===========
 
-- In the partition the core tree reaches 3,704 sinks with a latency of 1.17
-  to 1.36 ns at the slow corner, mean 1.285 ns, inside the 1.5 ns budget. Each
+- In the partition the core tree reaches 3,707 sinks with a latency of 1.27
+  to 1.41 ns at the slow corner, mean 1.359 ns, inside the 1.5 ns budget.
+  The registers behind one clock gate (22 at the median) span about 250 um,
+  so the leaf clusters may be 120 um across. Each
   lane tree runs up from its clock pin through its clock mux, with at most
   0.20 ns of skew and 0.04 ns across the capture flops.
 - At the top one tree leaves ``u_core_clk_mux`` under the north-centre pin
   and reaches the 16 SRAMs, the top's flops and the four partition pins. It
   is built against a copy of the partition's slow view whose clock path is
   the partition's mean sink latency, so each partition pin is reached about
-  1.3 ns earlier than a top flop and the partition's flops line up with the
+  1.4 ns earlier than a top flop and the partition's flops line up with the
   top's. No SRAM is tapped early.
 - In shift the core tree carries ``scan_clk`` from the top's clock mux.
   Each partition's ``scan_clk`` pin, which feeds its lane clock muxes, hangs

@@ -38,3 +38,21 @@ core, 15 GB) had not finished after 2 hours 17 minutes, and was stopped at
 extra rules stay unchecked at the top; the partition's own sign-off runs
 them on its layout with no marker. A run of several hours, or the rules
 tiled over cores, is needed to close this item.
+
+Second run, to the end
+----------------------
+
+The same ``--only drc`` run with the extra rules, on the same layout (top
+GDS ``2a5dabdc099d2fc7...``), in a worktree with copies of every file that
+it reads, ran to the end with nothing else stopping it. The command split
+the extra rules into six parts; the longest took 2 hours 10 minutes, and
+the whole run 7,827 s of wall time at 13.6 GB::
+
+    PASS  drc          3 of 3 items passed, 7827 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+All nine marker databases (front end, back end, wells and extra0 to extra5)
+hold no item. This covers the release 1.0 layout. The layout of run
+rizhao_rx_12 changed the floorplan and the partition, so the extra rules
+must run again on it.

@@ -60,3 +60,11 @@ Changes after the freeze
        shift both pins now hang on one leaf of the core tree. The function in
        both modes is unchanged, since the lane clock muxes select ``scan_clk``
        only in test mode, when the core clock mux selects it too.
+   * - fd277d5
+     - ``lane_rx`` and ``eb_read`` take ``rst_n`` alone in test mode, ignoring
+       the PHY's ``lane_rst_n_N``
+     - review row T1: a PHY holding its lane reset low during test cleared
+       the lane's 325 flops and read side, so the chains shifted zeros. The
+       scan shift simulation with every lane reset held low fails on all four
+       partition chains of the release 1.0 netlist and passes on this one.
+       The functional mode is unchanged.

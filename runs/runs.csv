@@ -14,3 +14,5 @@ rizhao_rx_08,rizhao_rx,sign-off PASS,0.225,0.00,0.064,71,0,11553344,run 07 layou
 rx_section_05,rx_section,sign-off PASS,0.819,0.00,0.034,0,0,521420,commit 8d0dff5; scan_clk beside core_clk; hold repaired at fast too; nine-row capture fences; port buffers kept; SIGNOFF PASS; utilization 66.3% over the own check's 66%
 rizhao_rx_09,rizhao_rx,sign-off PASS,0.263,0.00,0.081,21,0,11553344,commit 8d0dff5; sections' scan_clk on the core_clk leaf; resets timed as tester inputs in shift; ECO stage at both corners; SIGNOFF PASS; flat timing passes; overflow of the placement's global route (routing stage 1749 edges)
 rizhao_rx_10,rizhao_rx,global route of placement and routing stage,0.29,0.00,0.16,63,,,worktree on da71851 with the middle column gap at 280 um; routing stage global route 1506 edges against 2365; kept
+rx_section_06,rx_section,sign-off PASS,0.841,0.00,0.007,0,0,513354,commit 944ea3a; 120 um leaf clusters halve the core tree; lane resets ignored in test mode; scan_en timed in shift; SIGNOFF PASS; utilization 65.3%
+rizhao_rx_12,rizhao_rx,sign-off PASS,0.403,0.00,0.095,123,0,11553344,layouts of commit 633f44f (83df48d rebuilds the same final DEF); 110 um logic channels; routing stage global route 3 edges (1 after repair); scan inputs budgeted on their chains' lane clocks; ECO repair_design; SIGNOFF PASS

@@ -1,29 +1,29 @@
 name,figure,value
 rizhao_rx,bench_pixels_per_cycle,8
-rizhao_rx,cell_area_um2,465914
+rizhao_rx,cell_area_um2,472519
 rizhao_rx,core_area_um2,1.13956e+07
 rizhao_rx,die_area_um2,1.15533e+07
 rizhao_rx,excepted_endpoints,54
-rizhao_rx,exceptions,7
-rizhao_rx,hold_slack_ns,0.080501
+rizhao_rx,exceptions,6
+rizhao_rx,hold_slack_ns,0.094623
 rizhao_rx,max_delays_ns,6
 rizhao_rx,period_ns,8.333
-rizhao_rx,power_mw,147.326
-rizhao_rx,setup_slack_ns,0.263076
+rizhao_rx,power_mw,145.697
+rizhao_rx,setup_slack_ns,0.403166
 rizhao_rx,synth_cells,11889
-rizhao_rx,timed_endpoints,19835
-rizhao_rx,wire_length_um,5.25656e+06
+rizhao_rx,timed_endpoints,22703
+rizhao_rx,wire_length_um,5.23787e+06
 rx_section,bench_pixels_per_cycle,8
-rx_section,cell_area_um2,521422
+rx_section,cell_area_um2,513354
 rx_section,core_area_um2,786201
 rx_section,die_area_um2,810601
 rx_section,excepted_endpoints,286
-rx_section,exceptions,12
-rx_section,hold_slack_ns,0.034372
+rx_section,exceptions,11
+rx_section,hold_slack_ns,0.007045
 rx_section,max_delays_ns,10
 rx_section,period_ns,8.333
-rx_section,power_mw,26.4829
-rx_section,setup_slack_ns,0.818951
-rx_section,synth_cells,16658
-rx_section,timed_endpoints,30423
-rx_section,wire_length_um,1.0342e+06
+rx_section,power_mw,25.7662
+rx_section,setup_slack_ns,0.841336
+rx_section,synth_cells,16820
+rx_section,timed_endpoints,35566
+rx_section,wire_length_um,1.03544e+06
