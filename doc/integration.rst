@@ -489,9 +489,9 @@ figures.
 
 - The top's global route overflows on 123 gcell edges of the placement and
   3 of the routing stage. The detailed route ends with no violation.
-- The kit's extra DRC rules found no marker on the top's release 1.0
-  layout, and the stricter antenna deck none either
-  (runs/rizhao_rx_11_decks.rst). They have not been run to the end on the
-  current layout. DRC density was not checked at either level.
+- The kit's extra DRC rules found no marker on the top's final layout nor
+  on the release 1.0 layout, and the stricter antenna deck none on the
+  latter (runs/rizhao_rx_11_decks.rst). DRC density was not checked at
+  either level.
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.

@@ -56,3 +56,7 @@ All nine marker databases (front end, back end, wells and extra0 to extra5)
 hold no item. This covers the release 1.0 layout. The layout of run
 rizhao_rx_12 changed the floorplan and the partition, so the extra rules
 must run again on it.
+
+On the layout of run rizhao_rx_12 (top GDS ``77797e0ee5e6fda6...``) the same
+run passed too, with no item in any of the nine marker databases, in
+8,093 s of wall time.
