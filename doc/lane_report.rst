@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 47f506f4eb96. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 83df48d765cf, with uncommitted changes. The layouts are:
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +24,10 @@ Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock
      - final DEF, SHA-256
    * - ``rx_section``
      - ``build/rx_section/layout``
-     - ``2df064440d4f2e3d``
+     - ``c5bc7110c57468d7``
    * - ``rizhao_rx``
      - ``build/rizhao_rx/layout``
-     - ``9679499faa8be786``
+     - ``a21ff6fa407d8ba9``
 
 Lanes
 =====
@@ -43,195 +43,195 @@ Lanes
      - result
    * - 0
      - fast
-     - 0.549
-     - 0.006
-     - 0.087
+     - 0.540
+     - 0.004
+     - 0.107
      - met
    * - 0
      - slow
-     - 1.299
-     - 0.017
-     - 0.192
+     - 1.271
+     - 0.011
+     - 0.270
      - met
    * - 1
      - fast
-     - 0.552
-     - 0.003
-     - 0.093
+     - 0.561
+     - 0.001
+     - 0.052
      - met
    * - 1
      - slow
-     - 1.309
-     - 0.009
-     - 0.231
+     - 1.327
+     - 0.001
+     - 0.137
      - met
    * - 2
      - fast
-     - 0.523
+     - 0.608
      - 0.005
-     - 0.032
+     - 0.044
      - met
    * - 2
      - slow
-     - 1.249
-     - 0.009
-     - 0.098
-     - met
-   * - 3
-     - fast
-     - 0.557
-     - 0.003
+     - 1.457
+     - 0.010
      - 0.101
      - met
    * - 3
+     - fast
+     - 0.539
+     - 0.003
+     - 0.022
+     - met
+   * - 3
      - slow
-     - 1.324
-     - 0.009
-     - 0.237
+     - 1.275
+     - 0.010
+     - 0.070
      - met
    * - 4
      - fast
-     - 0.549
-     - 0.006
-     - 0.086
-     - met
-   * - 4
-     - slow
-     - 1.300
-     - 0.017
-     - 0.191
-     - met
-   * - 5
-     - fast
-     - 0.552
-     - 0.003
-     - 0.094
-     - met
-   * - 5
-     - slow
-     - 1.310
-     - 0.009
-     - 0.232
-     - met
-   * - 6
-     - fast
-     - 0.523
-     - 0.005
-     - 0.032
-     - met
-   * - 6
-     - slow
-     - 1.249
-     - 0.009
-     - 0.098
-     - met
-   * - 7
-     - fast
-     - 0.557
-     - 0.003
-     - 0.101
-     - met
-   * - 7
-     - slow
-     - 1.324
-     - 0.009
-     - 0.237
-     - met
-   * - 8
-     - fast
-     - 0.549
-     - 0.006
-     - 0.087
-     - met
-   * - 8
-     - slow
-     - 1.300
-     - 0.017
-     - 0.192
-     - met
-   * - 9
-     - fast
-     - 0.552
-     - 0.003
-     - 0.093
-     - met
-   * - 9
-     - slow
-     - 1.310
-     - 0.009
-     - 0.231
-     - met
-   * - 10
-     - fast
-     - 0.523
-     - 0.005
-     - 0.032
-     - met
-   * - 10
-     - slow
-     - 1.249
-     - 0.009
-     - 0.098
-     - met
-   * - 11
-     - fast
-     - 0.557
-     - 0.003
-     - 0.101
-     - met
-   * - 11
-     - slow
-     - 1.324
-     - 0.009
-     - 0.237
-     - met
-   * - 12
-     - fast
-     - 0.549
-     - 0.006
-     - 0.087
-     - met
-   * - 12
-     - slow
-     - 1.300
-     - 0.017
-     - 0.192
-     - met
-   * - 13
-     - fast
-     - 0.552
-     - 0.003
-     - 0.093
-     - met
-   * - 13
-     - slow
-     - 1.310
-     - 0.009
-     - 0.231
-     - met
-   * - 14
-     - fast
-     - 0.523
+     - 0.540
      - 0.004
-     - 0.032
+     - 0.107
+     - met
+   * - 4
+     - slow
+     - 1.271
+     - 0.011
+     - 0.270
+     - met
+   * - 5
+     - fast
+     - 0.561
+     - 0.001
+     - 0.052
+     - met
+   * - 5
+     - slow
+     - 1.327
+     - 0.001
+     - 0.137
+     - met
+   * - 6
+     - fast
+     - 0.608
+     - 0.005
+     - 0.044
+     - met
+   * - 6
+     - slow
+     - 1.457
+     - 0.010
+     - 0.101
+     - met
+   * - 7
+     - fast
+     - 0.539
+     - 0.003
+     - 0.022
+     - met
+   * - 7
+     - slow
+     - 1.275
+     - 0.010
+     - 0.070
+     - met
+   * - 8
+     - fast
+     - 0.540
+     - 0.004
+     - 0.106
+     - met
+   * - 8
+     - slow
+     - 1.271
+     - 0.010
+     - 0.270
+     - met
+   * - 9
+     - fast
+     - 0.561
+     - 0.001
+     - 0.052
+     - met
+   * - 9
+     - slow
+     - 1.327
+     - 0.001
+     - 0.136
+     - met
+   * - 10
+     - fast
+     - 0.608
+     - 0.005
+     - 0.044
+     - met
+   * - 10
+     - slow
+     - 1.457
+     - 0.010
+     - 0.101
+     - met
+   * - 11
+     - fast
+     - 0.539
+     - 0.003
+     - 0.022
+     - met
+   * - 11
+     - slow
+     - 1.275
+     - 0.010
+     - 0.070
+     - met
+   * - 12
+     - fast
+     - 0.540
+     - 0.004
+     - 0.107
+     - met
+   * - 12
+     - slow
+     - 1.272
+     - 0.010
+     - 0.270
+     - met
+   * - 13
+     - fast
+     - 0.561
+     - 0.001
+     - 0.052
+     - met
+   * - 13
+     - slow
+     - 1.327
+     - 0.001
+     - 0.137
+     - met
+   * - 14
+     - fast
+     - 0.608
+     - 0.005
+     - 0.044
      - met
    * - 14
      - slow
-     - 1.249
-     - 0.009
-     - 0.098
-     - met
-   * - 15
-     - fast
-     - 0.557
-     - 0.003
+     - 1.456
+     - 0.010
      - 0.101
      - met
    * - 15
+     - fast
+     - 0.539
+     - 0.003
+     - 0.022
+     - met
+   * - 15
      - slow
-     - 1.324
-     - 0.009
-     - 0.237
+     - 1.275
+     - 0.010
+     - 0.070
      - met
 
 Core clock
@@ -247,11 +247,11 @@ Core clock
      - result
    * - fast
      - 17680
-     - 1.363
-     - 0.172
+     - 1.516
+     - 0.148
      - met
    * - slow
      - 17680
-     - 3.271
-     - 0.327
+     - 3.795
+     - 0.325
      - met
