@@ -70,6 +70,7 @@ SECTION_VIEW_SDC := $(SECTION_LAYOUT)/views.sdc
 SECTION_VIEW_LIBS := $(foreach corner,slow typ fast,$(SECTION_LAYOUT)/rx_section_$(corner).lib)
 
 $(SECTION_VIEW_SDC): constraints/rx_section.func.sdc
+	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(SECTION_LAYOUT)/rx_section_%.lib: $(SECTION_FINAL) $(SECTION_VIEW_SDC) flow/abstract.tcl flow/extract.tcl
