@@ -490,8 +490,11 @@ figures.
 - The top's global route overflows on 123 gcell edges of the placement and
   3 of the routing stage. The detailed route ends with no violation.
 - The kit's extra DRC rules found no marker on the top's final layout nor
-  on the release 1.0 layout, and the stricter antenna deck none on the
-  latter (runs/rizhao_rx_11_decks.rst). DRC density was not checked at
-  either level.
+  on the release 1.0 layout, and the stricter antenna deck none on either
+  (runs/rizhao_rx_11_decks.rst).
+- No fill is drawn. The kit's density deck finds Metal1 to Metal5 and both
+  TopMetal layers under their minimum global density at both levels, and
+  Activ at the top (runs/rizhao_rx_11_decks.rst). Fill must be drawn over
+  the whole block, partitions included, before the chip's density check.
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.

@@ -60,3 +60,75 @@ must run again on it.
 On the layout of run rizhao_rx_12 (top GDS ``77797e0ee5e6fda6...``) the same
 run passed too, with no item in any of the nine marker databases, in
 8,093 s of wall time.
+
+Stricter antenna deck on the final layout
+=========================================
+
+The same stricter copy of the antenna deck ran on the top's GDS from the
+clean run of release 1.1 (commit b30ac1b, final DEF SHA-256
+``a21ff6fa407d8ba9...``, the layout of run rizhao_rx_12), with the
+partitions merged in, in 37 minutes 32 seconds on one core at 3.6 GB::
+
+    0 markers (categories Ant.a to Ant.i, Metal1 to TopMetal2 and Via1 up)
+
+Density deck
+============
+
+Neither level draws fill, and the sign-off configurations leave density
+out. The kit's density deck ran once on each final GDS of release 1.1, to
+measure how far the layouts are from its rules: the partition (final DEF
+``c5bc7110c57468d7...``) in 2 minutes 42 seconds and the top, with the
+partitions and SRAMs merged in, in 57 minutes, both at 4 threads. Global
+densities in percent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rule
+     - ``rx_section``
+     - ``rizhao_rx``
+   * - Activ
+     - 35 to 55
+     - 36.85
+     - 32.47
+   * - GatPoly
+     - at least 15
+     - 21.78
+     - 25.69
+   * - Metal1
+     - 35 to 60
+     - 30.82
+     - 23.11
+   * - Metal2
+     - 35 to 60
+     - 8.85
+     - 12.10
+   * - Metal3
+     - 35 to 60
+     - 13.24
+     - 16.24
+   * - Metal4
+     - 35 to 60
+     - 11.94
+     - 15.09
+   * - Metal5
+     - 35 to 60
+     - 11.23
+     - 12.87
+   * - TopMetal1
+     - 25 to 70
+     - 0
+     - 5.81
+   * - TopMetal2
+     - 25 to 70
+     - 0
+     - 5.72
+
+The partition breaks the seven global rules of Metal1 to TopMetal2 (7
+markers). The top breaks those and the global Activ rule, and 223 windows
+of 800 um fall under the local minimum of Metal1 to Metal5 (231 markers).
+Every miss is a minimum. No maximum is broken, so fill alone can close
+them. The partition's TopMetal layers belong to the top's grid, so the
+partition cannot meet the TopMetal rules on its own, and fill must be
+drawn over the whole top, partitions included. No fill step exists yet.

@@ -131,3 +131,13 @@ Not reached
 The route still overflows on a few edges, so ``top_global_route_overflow``
 stays in signoff/pending with these figures. Three attempts at the cause
 have been made (the middle column gap of run 10 and the two above).
+
+The placement's remaining 123 edges each exceed the adjusted capacity by
+one or two tracks, and the router reports free tracks on every one of them.
+They lie in the band below the array between x = 1,250 and 2,750 um (the
+write arbiter and the bank write multiplexers) and in the band above it
+between x = 1,500 and 3,250 um (the crossbar). A placement with
+``global_placement -routability_driven`` on this floorplan, in a scratch
+worktree of commit b30ac1b, came out byte for byte equal to the committed
+one, because the placer already swells cells in congested areas without
+the flag. No other setting was tried.
