@@ -128,7 +128,10 @@ densities in percent:
 The partition breaks the seven global rules of Metal1 to TopMetal2 (7
 markers). The top breaks those and the global Activ rule, and 223 windows
 of 800 um fall under the local minimum of Metal1 to Metal5 (231 markers).
-Every miss is a minimum. No maximum is broken, so fill alone can close
-them. The partition's TopMetal layers belong to the top's grid, so the
-partition cannot meet the TopMetal rules on its own, and fill must be
-drawn over the whole top, partitions included. No fill step exists yet.
+Every miss is a minimum, and no maximum is broken. The partition's
+TopMetal layers belong to the top's grid, so the partition cannot meet the
+TopMetal rules on its own, and metal fill has to be drawn over the whole
+top, partitions included. Activ fill is harder: the standard cell rows are
+full of cells, filler cells included, and no fill shape may lie over a
+cell, so Activ fill fits only in the halos, channels and core margin.
+Whether those hold the missing 2.5% of the die was not worked out. No fill step exists yet.
