@@ -12,10 +12,11 @@ views and every check, and ended with exit status 0. Release 1.1 is the
 commit that records it, tagged ``v1.1``. It differs from b30ac1b only in
 records and documents.
 
-Both final DEFs came out byte for byte equal to those of the layouts of
-commit 633f44f, on which runs rx_section_06 and rizhao_rx_12 were judged
-(top SHA-256 ``a21ff6fa407d8ba9...``, partition ``c5bc7110c57468d7...``).
-Every sign-off figure equals the one in runs/signoff.csv.
+The top's final DEF came out byte for byte equal to that of the layouts
+of commit 633f44f, on which run rizhao_rx_12 was judged (SHA-256
+``a21ff6fa407d8ba9...``). The partition's final DEF (``c5bc7110c57468d7...``)
+has no earlier checksum on record, but every sign-off figure of both levels
+equals the one in runs/signoff.csv.
 
 Verdicts
 ========
