@@ -9,10 +9,12 @@ rizhao_rx_04,rizhao_rx,global route of placement,0.00,0.00,,73,,,flow uncommitte
 rizhao_rx_05,rizhao_rx,final and GDS,0.52,0.00,0.16,43,0,6340581,flow uncommitted on df8cd53; WNS and hold slow extracted; overflow of the placement's global route (37 edges); fast hold +0.02
 rizhao_rx_06,rizhao_rx,final and GDS,0.15,0.00,0.08,43,0,6110238,flow uncommitted on 0af171a; WNS and hold slow extracted over func and shift; fast hold +0.03; overflow of the placement's global route (37 edges); route stage 2989 edges; sign-off subset fails electrical port_buffers (336 lane_data ports)
 rx_section_04,rx_section,sign-off PASS,0.869,0.00,0.068,0,0,518719,frozen RTL 554f884 with the bench and assertion fixes; SIGNOFF PASS
-rizhao_rx_07,rizhao_rx,final and GDS,0.29,0.00,0.13,78,0,6117532,flow uncommitted on 661f8c6; lane port buffers below the partitions; WNS and hold slow extracted over func and shift; fast hold +0.06; overflow of the placement's global route (71 edges); sign-off subset passes (setup +0.225 hold +0.064); lvs passes; drc is the router's, the deck run unfinished
+rizhao_rx_07,rizhao_rx,final and GDS,0.29,0.00,0.13,78,0,6117532,flow uncommitted on 661f8c6; lane port buffers below the partitions; WNS and hold slow extracted over func and shift; fast hold +0.06; overflow of the placement's global route (71 edges); sign-off subset passes (setup +0.225 hold +0.064); lvs passes; drc is the router's; the deck run unfinished
 rizhao_rx_08,rizhao_rx,sign-off PASS,0.225,0.00,0.064,71,0,11553344,run 07 layout on 054e475 with the crossing entries; SIGNOFF PASS; flat shift timing open
 rx_section_05,rx_section,sign-off PASS,0.819,0.00,0.034,0,0,521420,commit 8d0dff5; scan_clk beside core_clk; hold repaired at fast too; nine-row capture fences; port buffers kept; SIGNOFF PASS; utilization 66.3% over the own check's 66%
 rizhao_rx_09,rizhao_rx,sign-off PASS,0.263,0.00,0.081,21,0,11553344,commit 8d0dff5; sections' scan_clk on the core_clk leaf; resets timed as tester inputs in shift; ECO stage at both corners; SIGNOFF PASS; flat timing passes; overflow of the placement's global route (routing stage 1749 edges)
 rizhao_rx_10,rizhao_rx,global route of placement and routing stage,0.29,0.00,0.16,63,,,worktree on da71851 with the middle column gap at 280 um; routing stage global route 1506 edges against 2365; kept
 rx_section_06,rx_section,sign-off PASS,0.841,0.00,0.007,0,0,513354,commit 944ea3a; 120 um leaf clusters halve the core tree; lane resets ignored in test mode; scan_en timed in shift; SIGNOFF PASS; utilization 65.3%
 rizhao_rx_12,rizhao_rx,sign-off PASS,0.403,0.00,0.095,123,0,11553344,layouts of commit 633f44f (83df48d rebuilds the same final DEF); 110 um logic channels; routing stage global route 3 edges (1 after repair); scan inputs budgeted on their chains' lane clocks; ECO repair_design; SIGNOFF PASS
+release_1_1,rx_section,make signoff from a clean clone,0.841,0.00,0.007,0,0,513354,commit b30ac1b; SIGNOFF PASS 29 checks with record and goals; every own check passes; figures equal rx_section_06
+release_1_1,rizhao_rx,make signoff from a clean clone,0.403,0.00,0.095,123,0,11553344,commit b30ac1b; SIGNOFF PASS 31 checks with levels record and goals; final DEF equals rizhao_rx_12; overflow of the placement's global route (routing stage 3 edges)
