@@ -494,7 +494,9 @@ figures.
   (runs/rizhao_rx_11_decks.rst).
 - No fill is drawn. The kit's density deck finds Metal1 to Metal5 and both
   TopMetal layers under their minimum global density at both levels, and
-  Activ at the top (runs/rizhao_rx_11_decks.rst). Fill must be drawn over
-  the whole block, partitions included, before the chip's density check.
+  Activ at the top (runs/rizhao_rx_11_decks.rst). Metal fill must be drawn
+  over the whole block, partitions included, and the top's Activ can only
+  reach its minimum through the cells, since the free area outside them is
+  too small for the missing Activ.
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.

@@ -131,7 +131,12 @@ of 800 um fall under the local minimum of Metal1 to Metal5 (231 markers).
 Every miss is a minimum, and no maximum is broken. The partition's
 TopMetal layers belong to the top's grid, so the partition cannot meet the
 TopMetal rules on its own, and metal fill has to be drawn over the whole
-top, partitions included. Activ fill is harder: the standard cell rows are
-full of cells, filler cells included, and no fill shape may lie over a
-cell, so Activ fill fits only in the halos, channels and core margin.
-Whether those hold the missing 2.5% of the die was not worked out. No fill step exists yet.
+top, partitions included. Activ fill cannot close the top. The rows are full of
+cells, filler cells included, and no fill shape may lie over a cell. A
+count of the instance outlines in the top's GDS leaves 0.60 mm2 of the
+11.55 mm2 die outside every cell, in halos, channels and the core margin,
+while Activ is short by 0.30 mm2 (3.75 mm2 drawn, 4.04 mm2 needed). That
+is half of the free area, more than the 46% that 3.4 um fill squares at
+their 1.6 um spacing can cover. The top's Activ minimum can only be met
+through the cells themselves, for example with filler cells that draw
+more Activ. No fill step exists yet.
