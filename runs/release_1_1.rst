@@ -93,6 +93,14 @@ for the partition's view constraints wrote into a folder that, under a
 parallel make, did not yet exist. Commit b30ac1b makes that folder first.
 The release run above is a plain ``make signoff``.
 
+Continuous integration
+======================
+
+``.ci/run`` in a clean clone of commit b30ac1b, with an empty home folder
+and the locked limits beside it, gave 8 passed and 0 failed in 35 minutes
+37 seconds. The hand-off timing and the top's density deck ran beside it
+for part of that time.
+
 Open and not run
 ================
 
