@@ -13,7 +13,8 @@ Rizhao-RX specification and plan.
 Every figure below names the run it comes from. The sign-off figures are
 from runs rx_section_06 and rizhao_rx_12, on the layouts of commit 633f44f,
 and the clock report, flat timing and the scan check ran on the same
-layouts.
+layouts. The clean ``make signoff`` of release 1.1 (commit b30ac1b)
+rebuilt the same top layout and gave the same figures at both levels.
 
 Views
 =====
