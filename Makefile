@@ -99,6 +99,17 @@ signoff-section:
 signoff-top:
 	signoff run signoff/rizhao_rx.toml -j 8 --out build/signoff/rizhao_rx
 
+# DROP WITH THE SUPPLY AT THE EDGES
+# Outside sign-off, an estimate: the same power and drop checks of the top
+# with VDD and VSS entering only at the west and east ends of its TopMetal2
+# straps, where a chip's straps would abut, instead of along their length.
+.PHONY: ir-edge-feed
+
+ir-edge-feed:
+	mkdir -p build/signoff
+	python3 flow/rizhao_rx/edge_feed.py build/rizhao_rx/layout/final.def build/signoff/rizhao_rx_edge_feed.toml
+	signoff run build/signoff/rizhao_rx_edge_feed.toml -j 8 --only power,ir --out build/signoff/rizhao_rx_edge_feed
+
 # PROTOCOL MODEL
 # Outside CI: the Murphi models of the line-slot protocol.
 include model/model.mk

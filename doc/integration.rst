@@ -235,6 +235,14 @@ Inside the top, TopMetal1 and TopMetal2 straps every 75.6 um land on the
 partitions' Metal5 pins and, through Metal5 straps every 20 um, on the
 SRAMs' Metal4 supply pins.
 
+Where the controller's grid joins the block only at its sides, the drop is
+larger. With ``VDD`` and ``VSS`` entering only at the west and east ends of
+the 30 TopMetal2 straps of each net (``make ir-edge-feed``, run
+rizhao_rx_13), the top drops 1.65% on ``VDD`` and 1.58% on ``VSS``, worst at
+the pins of ``u_section1``. With the partition's own 0.064% this is 1.72% of
+the 3%, so the block also meets its limits when it is fed from its sides
+alone.
+
 Sign-off gives 25.8 mW for one partition (rx_section_06) and 145.7 mW for
 the top (rizhao_rx_12), at the typical corner on the bench's workload run.
 The top's figure counts each partition at the 25.8 mW of its own run.

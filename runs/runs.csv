@@ -18,3 +18,4 @@ rx_section_06,rx_section,sign-off PASS,0.841,0.00,0.007,0,0,513354,commit 944ea3
 rizhao_rx_12,rizhao_rx,sign-off PASS,0.403,0.00,0.095,123,0,11553344,layouts of commit 633f44f (83df48d rebuilds the same final DEF); 110 um logic channels; routing stage global route 3 edges (1 after repair); scan inputs budgeted on their chains' lane clocks; ECO repair_design; SIGNOFF PASS
 release_1_1,rx_section,make signoff from a clean clone,0.841,0.00,0.007,0,0,513354,commit b30ac1b; SIGNOFF PASS 29 checks with record and goals; every own check passes; figures equal rx_section_06
 release_1_1,rizhao_rx,make signoff from a clean clone,0.403,0.00,0.095,123,0,11553344,commit b30ac1b; SIGNOFF PASS 31 checks with levels record and goals; final DEF equals rizhao_rx_12; overflow of the placement's global route (routing stage 3 edges)
+rizhao_rx_13,rizhao_rx,power and drop checks only,,,,,,,layout of release 1.1 (commit b30ac1b); supplies fed only at the west and east ends of the TopMetal2 straps; drop 1.65% VDD and 1.58% VSS against the top's 2%
