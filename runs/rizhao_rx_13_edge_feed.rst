@@ -24,6 +24,9 @@ typed by hand::
     drop/VDD  1.6507 % (at most 2), 19.8 mV at u_section1 (1898.08, 358.02)
     drop/VSS  1.5847 % (at most 2), 19 mV at u_section1 (1898.08, 358.02)
 
+``make ir-edge-feed`` at commit 92f507d, in the same clone, then gave the
+same two figures.
+
 The worst ``VDD`` pin voltage of each group, from the check's voltage file:
 
 .. list-table::
