@@ -140,4 +140,8 @@ between x = 1,500 and 3,250 um (the crossbar). A placement with
 ``global_placement -routability_driven`` on this floorplan, in a scratch
 worktree of commit b30ac1b, came out byte for byte equal to the committed
 one, because the placer already swells cells in congested areas without
-the flag. No other setting was tried.
+the flag. The placement's global route with ``-congestion_iterations 50``,
+which also turns off its early end, stopped after the same 22 rounds with
+the same 123 edges: the router ends its rounds once no edge is short of
+physical tracks (GRT-9010, "all have free tracks"), whatever the limit.
+No other setting was tried.
