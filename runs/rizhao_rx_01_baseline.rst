@@ -12,9 +12,10 @@ Cause
 =====
 
 The overflow sat in the middle column gap over the whole height of the
-array, and along the first logic channel next to it::
+array, and along the first logic channel next to it. The router's summary
+gave 2,456 gcell edges over the adjusted capacity by 4,036 tracks in all,
+and a count of its congestion report by region gave::
 
-    [INFO GRT-9010] 2456 gcell edges exceed the adjusted capacity by 4036 tracks
     ('Vertical', 'gap2', 1080) 78 gcells 181 tracks over
     ('Horizontal', 'col2', 1200) 91 gcells 312 tracks over
 

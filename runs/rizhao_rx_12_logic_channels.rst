@@ -143,5 +143,5 @@ one, because the placer already swells cells in congested areas without
 the flag. The placement's global route with ``-congestion_iterations 50``,
 which also turns off its early end, stopped after the same 22 rounds with
 the same 123 edges: the router ends its rounds once no edge is short of
-physical tracks (GRT-9010, "all have free tracks"), whatever the limit.
+physical tracks, whatever the limit.
 No other setting was tried.
