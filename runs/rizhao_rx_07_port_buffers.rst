@@ -175,7 +175,7 @@ Failed
 ======
 
 - A hard placement blockage over the band: the legalizer refused the fixed
-  buffers under it (DPL-9532).
+  buffers under it.
 - The partitions' 5 um halo on every side: the grid generator refused it
   over the band's rows (PDN-0008).
 - ``remove_buffers`` on the tree builder's lane clock roots: it keeps
