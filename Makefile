@@ -1,6 +1,6 @@
 .DEFAULT_GOAL := synth
 
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 # Sign-off writes to build/signoff/NAME unless a folder is given here.
 SIGNOFF_DIR ?=
 
