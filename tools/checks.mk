@@ -31,13 +31,18 @@ RC_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # The newest database of a level is final.odb once the flow has finished,
 # else the stage from placement on that was written last. A level has a
 # clock tree once its cts stage has run.
+# TOP_CHECK_DIR can name the layout of an ECO on the top, and
+# TOP_CHECK_NETLIST its synthesized netlist.
+TOP_CHECK_DIR ?= build/rizhao_rx/layout
+TOP_CHECK_NETLIST ?= build/rizhao_rx/synth/rizhao_rx.v
+level_layout = $(if $(filter rizhao_rx,$(1)),$(TOP_CHECK_DIR),build/$(1)/layout)
 PRE_PLACE_STAGES := floorplan macros pins scan_swap pdn
-latest_db = $(or $(wildcard build/$(1)/layout/final.odb),$(firstword $(shell ls -t build/$(1)/layout/[0-9]*_*.odb 2>/dev/null \
+latest_db = $(or $(wildcard $(call level_layout,$(1))/final.odb),$(firstword $(shell ls -t $(call level_layout,$(1))/[0-9]*_*.odb 2>/dev/null \
 	| grep -v -E '/[0-9]+_($(subst $(eval) ,|,$(PRE_PLACE_STAGES)))\.odb$$')))
-has_tree = $(if $(wildcard build/$(1)/layout/final.odb build/$(1)/layout/*_cts.odb),1,0)
-final_spef = build/$(1)/layout/final_$(2).spef
+has_tree = $(if $(wildcard $(call level_layout,$(1))/final.odb $(call level_layout,$(1))/*_cts.odb),1,0)
+final_spef = $(call level_layout,$(1))/final_$(2).spef
 final_spefs = $(foreach corner,$(CHECK_CORNERS),$(call final_spef,$(1),$(corner)))
-has_final = $(and $(wildcard build/$(1)/layout/final.odb),$(if $(filter-out $(wildcard $(call final_spefs,$(1))),$(call final_spefs,$(1))),,yes))
+has_final = $(and $(wildcard $(call level_layout,$(1))/final.odb),$(if $(filter-out $(wildcard $(call final_spefs,$(1))),$(call final_spefs,$(1))),,yes))
 
 # $(call layout_netlist,DB,NETLIST[,SPEF]) writes a level's netlist, and
 # with SPEF also parasitics estimated from its placement.
@@ -78,7 +83,7 @@ scan-sim-top: $(SCAN_CELLS)
 	$(CHECK_TIMEOUT) poppy sim -f $(SCAN_OUT)/top.f -DTOP -DFUNCTIONAL --top scan_shift_tb --threads $(CHECK_THREADS) \
 		+cycles=$(SCAN_CYCLES) +trace=$(SCAN_OUT)/top_trace.txt > $(SCAN_OUT)/top_sim.log 2>&1 || { tail -20 $(SCAN_OUT)/top_sim.log; exit 1; }
 	python3 checks/scan_chains.py $(SCAN_OUT)/top_trace.txt --netlist $(SCAN_OUT)/rizhao_rx.v \
-		--log build/rizhao_rx/layout/*.log --section-log build/rx_section/layout/*.log --report $(SCAN_OUT)/rizhao_rx.txt
+		--log $(TOP_CHECK_DIR)/*.log --section-log build/rx_section/layout/*.log --report $(SCAN_OUT)/rizhao_rx.txt
 
 # TIMING VIEWS
 # $(call flat_views,LEVEL,DIR,FROM) writes into DIR the netlist and the SPEF
@@ -88,8 +93,8 @@ scan-sim-top: $(SCAN_CELLS)
 flat_views = $(if $(filter latest,$(3)),\
 	$(call layout_netlist,$(call latest_db,$(1)),$(2)/$(1).v,$(2)/$(1).spef) && \
 	for corner in $(CHECK_CORNERS); do cp $(2)/$(1).spef $(2)/$(1)_$$corner.spef; done,\
-	$(call layout_netlist,$(wildcard build/$(1)/layout/final.odb),$(2)/$(1).v) && \
-	for corner in $(CHECK_CORNERS); do cp build/$(1)/layout/final_$$corner.spef $(2)/$(1)_$$corner.spef \
+	$(call layout_netlist,$(wildcard $(call level_layout,$(1))/final.odb),$(2)/$(1).v) && \
+	for corner in $(CHECK_CORNERS); do cp $(call level_layout,$(1))/final_$$corner.spef $(2)/$(1)_$$corner.spef \
 		|| { echo "missing $(1) parasitics at $$corner"; exit 1; }; done)
 flat_tree = $(if $(filter latest,$(2)),$(call has_tree,$(1)),1)
 
@@ -128,7 +133,7 @@ flat-timing:
 # the lane report, which names the layouts that it comes from.
 CLOCK_OUT := $(CHECKS_OUT)/clocks
 CLOCK_SECTION_DIR ?= build/rx_section/layout
-CLOCK_TOP_DIR ?= build/rizhao_rx/layout
+CLOCK_TOP_DIR ?= $(TOP_CHECK_DIR)
 LANE_REPORT ?= doc/lane_report.rst
 clock_dir = $(if $(filter rx_section,$(1)),$(CLOCK_SECTION_DIR),$(CLOCK_TOP_DIR))
 clock_spefs = $(foreach corner,$(CHECK_CORNERS),$(call clock_dir,$(1))/final_$(corner).spef)
@@ -180,10 +185,10 @@ xprop:
 	grep -q "XPROP PASS" $(XPROP_OUT)/rtl.log
 	@echo "XPROP PASS: RTL"
 
-xprop-netlist: $(SCAN_CELLS) build/rx_section/synth/rx_section.v build/rizhao_rx/synth/rizhao_rx.v
+xprop-netlist: $(SCAN_CELLS) build/rx_section/synth/rx_section.v $(TOP_CHECK_NETLIST)
 	mkdir -p $(XPROP_OUT)
 	printf '%s\n' $(SCAN_CELLS) tb/cells/sg13g2_slgcp_1.sv $(SRAM_MODELS) build/rx_section/synth/rx_section.v \
-		build/rizhao_rx/synth/rizhao_rx.v tests/xprop/rizhao_xprop_tb.sv > $(XPROP_OUT)/netlist.f
+		$(TOP_CHECK_NETLIST) tests/xprop/rizhao_xprop_tb.sv > $(XPROP_OUT)/netlist.f
 	$(CHECK_TIMEOUT) poppy sim -f $(XPROP_OUT)/netlist.f -DFUNCTIONAL --top rizhao_xprop_tb > $(XPROP_OUT)/netlist.log 2>&1 \
 		|| { tail -20 $(XPROP_OUT)/netlist.log; exit 1; }
 	grep -q "XPROP PASS" $(XPROP_OUT)/netlist.log
