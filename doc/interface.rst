@@ -230,6 +230,14 @@ pending registers at the freeze points given in the specification.
      - read
      - 0x0000
      - count of frames started on ``pix_frame``, wrapping at 16 bits
+   * - 0x0B
+     - ``LOST``
+     - read, write
+     - 0x0000
+     - bit s is set when section s leaves LOCKED or ACTIVE while enabled;
+       bits 15 to 4 read 0. A write clears each bit whose data bit is 1, and
+       a value with any of bits 15 to 4 set is refused. Added by the ECO of
+       release 1.2
    * - 0x0C to 0x0F
      - ``ERRORS0`` to ``ERRORS3``
      - read, write
@@ -238,7 +246,35 @@ pending registers at the freeze points given in the specification.
        0xFFFF; any write clears it
 
 Every address not listed reads 0x0000 and refuses writes. ``ID``, ``STATUS``,
-``JOINED`` and ``FRAMES`` refuse writes.
+``JOINED`` and ``FRAMES`` refuse writes. Release 1.1 has no ``LOST``
+register, so 0x0B reads 0x0000 and refuses writes there.
+
+Loss events
+===========
+
+``LOST`` keeps a record of every loss of an enabled section, so that a
+section that is lost and rejoins between two reads is still seen. The
+register was added by the ECO of release 1.2.
+
+Let edge E be the ``core_clk`` edge at which section s's lock controller
+leaves LOCKED or ACTIVE. ``sec_lock[s]`` is low from edge E, ``STATUS`` shows
+the new state to a read whose header is taken at edge E+2 or later, and bit s
+of ``LOST`` is set at edge E+2, when the section was enabled in the committed
+set between edges E and E+1. A read whose header is taken at edge E+3 or later
+returns the bit set.
+
+- Every cause counts: loss of word lock, an elastic buffer or deskew
+  overflow, and a lane reset.
+- A section that leaves WORD_LOCK or DESKEW for LOST never reached lock and
+  sets nothing.
+- Disabling a section through ``CTRL`` does not change its lock controller,
+  so it sets nothing. A disabled section sets nothing when it is lost.
+- The bit stays set through the section's return to TRAINING and its rejoin,
+  until a write clears it or ``rst_n`` is asserted.
+- A lane reset alone never clears ``LOST``. When it hits a lane of an enabled
+  section in LOCKED or ACTIVE, the section is lost and its bit is set as
+  above.
+- ``rst_n`` clears every bit.
 
 Where events meet
 =================
@@ -249,6 +285,10 @@ Where events meet
 - A write that clears ``ERRORSs`` in the same cycle as error pixels are
   written leaves the count at the number of those pixels (1 or 2), not 0. The
   clear happens in the cycle in which the data word is taken.
+- A write to ``LOST`` clears the bits at the edge at which its data word is
+  taken. A loss whose bit is set at that same edge (edge E+2 above) leaves the
+  bit set, so no event is lost, and the write is still answered 0x0000. A
+  write taken at edge E+3 or later clears it.
 - A write to ``CTRL``, ``WIDTH`` or ``LANE_MAP_*`` takes effect only through
   the committed set, at the first or the second frame start after it, as the
   specification says. Two writes before a freeze leave only the second.

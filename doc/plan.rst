@@ -474,6 +474,15 @@ every section and the readout switch at the same frame. A value written while
 frames run takes effect at the first or the second frame start after the
 write.
 
+The ECO of release 1.2 adds the ``LOST`` register (0x0B), with one sticky
+bit a section. The decoder keeps a registered copy of "enabled and in LOCKED
+or ACTIVE" for each section and sets the section's bit in the cycle after
+that copy is 1 and the present state is neither. It takes the state from the
+same registered copy that ``STATUS`` reads, so a bit is set one cycle after
+``STATUS`` shows the loss. A clearing write and a new loss in the same cycle
+leave the bit set. The change adds eight flops and the read and clear logic
+to the configuration decoder, and nothing in the partition.
+
 Resets
 ======
 
