@@ -1,0 +1,23 @@
+"""Points a copied design.json at the copy's sources, for the ECO's build folder."""
+
+import json
+import sys
+from pathlib import Path
+
+source, target, prefix = sys.argv[1], sys.argv[2], sys.argv[3].rstrip("/")
+design = json.loads(Path(source).read_text())
+
+
+def moved(path):
+    if path.split("/")[0] in ("rtl", "tb"):
+        return f"{prefix}/{path}"
+    return path
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["inc"] = [moved(path) for path in design["inc"]]
+bench = design["bench"]
+for key in ("files", "inc", "data"):
+    bench[key] = [moved(path) for path in bench.get(key, [])]
+
+Path(target).write_text(json.dumps(design, indent=2) + "\n")
