@@ -1,6 +1,10 @@
 .DEFAULT_GOAL := synth
 
 SIGNOFF_CORES ?= 8
+# ECO 1 builds in its own folder, and the hand-off takes the top from it.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_LAYOUT := $(ECO1_DIR)/layout
 # Sign-off writes to build/signoff/NAME unless a folder is given here.
 SIGNOFF_DIR ?=
 
@@ -36,23 +40,37 @@ check:
 
 # CONTINUOUS INTEGRATION
 # One pass of every check that needs no routed layout: the reference model,
-# the bench with coverage and mutants at both levels, the partition through placement with
-# its floorplan and equivalence checks, and the constraints of both levels.
+# the bench with coverage and mutants at both levels and on the ECO's
+# patched design, the partition through placement with its floorplan and
+# equivalence checks, and the constraints of every level. The first group
+# runs side by side, with the sign-off runs at 4 jobs each beside the
+# placement, and the second group, which reads the placed partition and the
+# netlists, after it.
 CI_OUT := build/ci
-CI_STEPS := ci-model ci-check-section ci-check-top ci-place ci-floorplan ci-equivalence ci-early-section ci-early-top
+CI_CORES := 4
+CI_FIRST := ci-model ci-check-section ci-check-top ci-check-eco1 ci-place ci-synth
+CI_SECOND := ci-floorplan ci-equivalence ci-early-section ci-early-top ci-early-eco1
+CI_STEPS := $(CI_FIRST) $(CI_SECOND)
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-group $(CI_STEPS)
+
+# Each step leaves its log and a PASS or FAIL file.
+$(CI_OUT)/%.result:
+	@mkdir -p $(@D)
+	@if $(MAKE) --no-print-directory $* SIGNOFF_CORES=$(CI_CORES) > $(CI_OUT)/$*.log 2>&1; then \
+		echo PASS > $@; else echo FAIL > $@; fi; echo "$$(cat $@) $*"
 
 ci:
-	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco1-src > $(CI_OUT)/eco1-src.log 2>&1 || { tail -15 $(CI_OUT)/eco1-src.log; exit 1; }; \
+	$(MAKE) --no-print-directory -j $(words $(CI_FIRST)) $(CI_FIRST:%=$(CI_OUT)/%.result); \
+	$(MAKE) --no-print-directory -j $(words $(CI_SECOND)) $(CI_SECOND:%=$(CI_OUT)/%.result); \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-			echo "PASS $$step"; passed=$$((passed + 1)); \
-		else \
-			echo "FAIL $$step"; tail -15 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); \
-		fi; \
+		if grep -q PASS $(CI_OUT)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
+		else echo "FAIL $$step"; tail -15 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 ci-model:
@@ -63,6 +81,11 @@ ci-check-section:
 
 ci-check-top:
 	signoff run signoff/rizhao_rx.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rizhao_rx.check
+
+ci-check-eco1: $(ECO1_SRC)/design.json
+	signoff run signoff/rizhao_rx_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rizhao_rx_eco1.check
+
+ci-synth: synth-top eco1-synth
 
 ci-place: $(SECTION_PLACE_STAGE)
 
@@ -77,18 +100,31 @@ ci-early-section: $(SECTION_PLACE_STAGE)
 ci-early-top: synth-top
 	signoff run signoff/rizhao_rx.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH)/rizhao_rx.v $(section_as_box) --out $(CI_OUT)/rizhao_rx.early
 
+ci-early-eco1: eco1-synth
+	signoff run signoff/rizhao_rx_eco1.toml -j $(SIGNOFF_CORES) --early $(ECO1_DIR)/synth/rizhao_rx.v $(section_as_box) \
+		--out $(CI_OUT)/rizhao_rx_eco1.early
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS and its hand-off views, then the
-# sign-off command on the partition and the top, and the checks that it does
-# not make. Each step runs even after an earlier one fails, and the target
-# fails if any did.
-SIGNOFF_STEPS := signoff-section signoff-top scan-sim clock-report flat-timing timing-exceptions utilization xprop xprop-netlist
+# sign-off command on the partition beside the own checks of both base
+# levels, on the base top and the ECO top side by side (both need the
+# partition's whole run first), and last the own checks on the ECO top.
+# Each step runs even after an earlier one fails, and the target fails if
+# any did.
+BASE_CHECKS := scan-sim clock-report-base flat-timing timing-exceptions utilization xprop xprop-netlist
 
-.PHONY: signoff signoff-section signoff-top
+.PHONY: signoff signoff-section signoff-top signoff-eco1 base-checks clock-report-base eco1-checks
 
 signoff: handoff
 	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	$(MAKE) --no-print-directory -k -j 2 signoff-section base-checks || { echo "FAILED partition sign-off or a base check"; failed=1; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-eco1 || { echo "FAILED sign-off of a top"; failed=1; }; \
+	$(MAKE) --no-print-directory eco1-checks || { echo "FAILED eco1-checks"; failed=1; }; \
+	test $$failed -eq 0
+
+base-checks:
+	@failed=0; \
+	for step in $(BASE_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || { echo "FAILED $$step"; failed=1; }; \
 	done; \
 	test $$failed -eq 0
@@ -98,6 +134,21 @@ signoff-section:
 
 signoff-top:
 	signoff run signoff/rizhao_rx.toml -j 8 --out build/signoff/rizhao_rx
+
+signoff-eco1: $(ECO1_SRC)/design.json
+	signoff run signoff/rizhao_rx_eco1.toml -j 8 --out build/signoff/rizhao_rx_eco1
+
+# The base top's clock report keeps its lane report in build/; the one in
+# doc/ comes from the ECO top, which the hand-off delivers.
+clock-report-base:
+	$(MAKE) --no-print-directory clock-report LANE_REPORT=build/checks/base_lane_report.rst
+
+# The own checks again on the ECO top: scan shift, flat timing, the clock
+# and lane report, utilization and the four-state check of its netlist.
+eco1-checks:
+	$(MAKE) --no-print-directory scan-sim-top flat-timing clock-report utilization xprop-netlist \
+		TOP_CHECK_DIR=$(ECO1_LAYOUT) TOP_CHECK_NETLIST=$(ECO1_DIR)/synth/rizhao_rx.v \
+		CHECKS_OUT=build/checks/eco1 FLAT_LEVELS=rizhao_rx
 
 # DROP WITH THE SUPPLY AT THE EDGES
 # Outside sign-off, an estimate: the same power and drop checks of the top
@@ -109,6 +160,29 @@ ir-edge-feed:
 	mkdir -p build/signoff
 	python3 flow/rizhao_rx/edge_feed.py build/rizhao_rx/layout/final.def build/signoff/rizhao_rx_edge_feed.toml
 	signoff run build/signoff/rizhao_rx_edge_feed.toml -j 8 --only power,ir --out build/signoff/rizhao_rx_edge_feed
+
+# ECO 1 SOURCES
+# The frozen RTL and bench stay as they are. The ECO's patches apply to a
+# copy, whose design.json names the copied files. A copied file is only
+# written when its content changes, so that a bench change alone does not
+# synthesize and lay out the ECO again.
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_RTL := $(patsubst %,$(ECO1_SRC)/%,$(wildcard rtl/*.sv))
+
+$(ECO1_SRC)/design.json $(ECO1_RTL) &: design.json $(wildcard rtl/*.sv) $(shell find tb -type f) $(ECO1_PATCHES) eco/copy_paths.py
+	rm -rf $(ECO1_DIR)/staged
+	mkdir -p $(ECO1_DIR)/staged $(ECO1_SRC)
+	cp -a rtl tb design.json $(ECO1_DIR)/staged/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_DIR)/staged < $$patch || exit 1; done
+	python3 eco/copy_paths.py $(ECO1_DIR)/staged/design.json $(ECO1_DIR)/staged/design.json $(ECO1_SRC)
+	cd $(ECO1_DIR)/staged && find . -type f | while read file; do \
+		cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; done
+	touch $(ECO1_SRC)/design.json
+
+.PHONY: eco1-src
+eco1-src: $(ECO1_SRC)/design.json
+
+include tools/eco.mk
 
 # PROTOCOL MODEL
 # Outside CI: the Murphi models of the line-slot protocol.
