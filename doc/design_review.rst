@@ -391,6 +391,15 @@ current draw.
 
 The tests that catch the later rows:
 
+- ``rx_section`` 92 (``aligned`` of the deskew stuck at 1 after a hold):
+  the partition bench ends with a line marker on one lane alone after a
+  deskew flush (tb/README.rst). The mutant keeps the other lanes' backlog,
+  overflows the lagging lane while still searching, reaches LOCKED one line
+  late and is never lost, and the bench fails on both. The window of about
+  two words that this table first gave was too short to show it, because
+  the extra words stayed at four or fewer; the case stops the marker lane's
+  clock across the end of the flush instead.
+
 - ``rizhao_rx`` 8 (a fill compare of section 2, lane 0): the ``workload``
   run has section 2 at +600 ppm with lane 8 leading by 16 words, and K28.5
   in place of symbol 0 of lane 8's data words whose symbol 1 is D10.6. The
@@ -410,25 +419,6 @@ The tests that catch the later rows:
 - ``rizhao_rx`` 109 (section 0, lane 0 obeys its lane reset in test mode):
   ``lane_resets`` ends with every section trained in test mode on
   ``scan_clk`` and pulses each lane reset, and ``sec_lock`` must stay high.
-
-One survivor has an argument that rests on a measured bound, not a proof,
-and stays open:
-
-- ``rx_section`` 92 (``aligned`` of the deskew stuck at 1 after a hold)
-  only matters between a flush and the first alignment, where it lets the
-  lanes' head words leave together instead of dropping heads that are no
-  marker. The extra words it keeps were at most 4 in every bench run, and
-  with lane skew of at most 16 a lane that holds a marker reaches at most
-  about 21 of its 24 entries, so neither design overflows. Where a lane's
-  marker is missing, both overflow within those few cycles of each other,
-  no marker arrives in that window, and both restart and align at the same
-  next line. A marker on one lane alone inside a window of about two words
-  could show the mutant, and the bench cannot place such a window from the
-  specification.
-
-The partition bench's older test-mode part changes ``test_mode`` with
-``rst_n`` high, which the integration notes no longer allow. It passes,
-but it should be redone under ``rst_n``.
 
 Results
 =======
@@ -478,5 +468,4 @@ Results
      - accepted; sign-off power, routing, DRC and LVS pass
    * - surviving mutants
      - arguments above for partition 91 and 96 and top 26, 27, 94, 96 and
-       107; tests catch top 8, 100 and 109 and partition 8; partition 92
-       has an argument without proof (open)
+       107; tests catch top 8, 100 and 109 and partition 8 and 92

@@ -19,9 +19,15 @@ module rx_section_tb;
     localparam int  RESET_FRAME  = 5;          // frame and line of the lane reset
     localparam int  RESET_LINE   = 2;
     localparam int  RESET_LANE   = 2;
+    localparam int  LONE_LEAD    = 33;         // lane 2 trains again this many words before a frame start
+    localparam int  LONE_STOP    = 4;          // lane 1 stops this many words later
+    localparam int  LONE_RESUME  = 6;          // and resumes this many words after WORD_LOCK
+    localparam int  TEST_LOCK_CYCLES = 40;     // scan cycles
 
     localparam logic [2:0] TRAINING  = 3'd0;
     localparam logic [2:0] WORD_LOCK = 3'd1;
+    localparam logic [2:0] LOCKED    = 3'd3;
+    localparam logic [2:0] ACTIVE    = 3'd4;
     localparam logic [2:0] LOST      = 3'd5;
     localparam int         RELOCK_TRIALS = 16;
 
@@ -144,6 +150,8 @@ module rx_section_tb;
     int  lane_words [4];
     bit          lane_forced [4];      // send forced_word whatever sec_lock says
     logic [19:0] forced_word [4];
+    bit          lane_paused [4];      // lane clock stopped, no word counted
+    logic [19:0] link_data [4];
 
     function automatic logic [29:0] pixel_value(int frame, int line, int position);
         logic [12:0] ident;
@@ -186,7 +194,28 @@ module rx_section_tb;
     endfunction
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-        logic rd;
+        logic        rd;
+        logic        scan_rd;
+        logic [19:0] scan_data;
+
+        // The lane domains run on scan_clk in test mode, so TRAIN follows its
+        // falling edges there.
+        initial begin
+            scan_rd   = 1'b0;
+            scan_data = 20'd0;
+        end
+
+        always @(negedge scan_clk) begin
+            if (scan_train) begin
+                logic [9:0] low;
+                logic [9:0] high;
+                low       = encode_symbol(WORD_TRAIN[9:0], scan_rd);
+                high      = encode_symbol(WORD_TRAIN[19:10], scan_rd);
+                scan_data = {high, low};
+            end
+        end
+
+        assign lane_data[lane] = scan_train ? scan_data : link_data[lane];
 
         initial begin
             bit run;
@@ -194,9 +223,10 @@ module rx_section_tb;
             logic [9:0] high;
             logic [19:0] word;
             lane_clk[lane]   = 1'b0;
-            lane_data[lane]  = 20'd0;
+            link_data[lane]  = 20'd0;
             lane_words[lane] = 0;
             lane_forced[lane] = 1'b0;
+            lane_paused[lane] = 1'b0;
             rd = 1'b0;
             wait (loaded);
             #(lane_phase[lane]);
@@ -205,7 +235,7 @@ module rx_section_tb;
                     stalled = 1'b0;
                     resume  = 1'b0;
                 end
-                run = !stalled || lane_words[lane] < stop_word;
+                run = (!stalled || lane_words[lane] < stop_word) && !lane_paused[lane];
                 lane_clk[lane] = 1'b0;
                 if (run) begin
                     if (lane_forced[lane])
@@ -214,7 +244,7 @@ module rx_section_tb;
                         word = sec_lock ? source_word(lane, lane_words[lane]) : WORD_TRAIN;
                     low  = encode_symbol(word[9:0], rd);
                     high = encode_symbol(word[19:10], rd);
-                    lane_data[lane] = {high, low};
+                    link_data[lane] = {high, low};
                     lane_words[lane]++;
                 end
                 #(LANE_PERIOD / 2.0);
@@ -372,6 +402,24 @@ module rx_section_tb;
         end
     end
 
+    // TEST MODE SWITCH
+    // rst_n is held low while test_mode changes, and moves only while
+    // scan_clk is low.
+    task automatic switch_test_mode(bit value);
+        if (!scan_stopped)
+            @(negedge scan_clk);
+        #1.0;
+        rst_n = 1'b0;
+        #10.0;
+        test_mode  = value;
+        scan_train = value;
+        #50.0;
+        if (!scan_stopped)
+            @(negedge scan_clk);
+        #1.0;
+        rst_n = 1'b1;
+    endtask
+
     // MAIN
     initial begin
         int table_words [1024];
@@ -380,6 +428,7 @@ module rx_section_tb;
         rst_n       = 1'b1;
         test_mode   = 1'b0;
         scan_stopped = 1'b0;
+        scan_train  = 1'b0;
         loaded      = 1'b0;
         mismatches  = 0;
         reset_acted = 1'b0;
@@ -419,7 +468,7 @@ module rx_section_tb;
                  + (STALL_LAST - STALL_FIRST + 1) * FRAME_LINES * STALL_CYCLES * core_period + 2000.0;
         fork
             begin
-                #(end_ns + 3000.0 + RELOCK_TRIALS * 200 * LANE_PERIOD);
+                #(end_ns + 3000.0 + (RELOCK_TRIALS * 200 + 3 * FRAME_SLOTS * PERIOD_WORDS) * LANE_PERIOD);
                 $display("BENCH FAIL: watchdog at %0t ns", $realtime);
                 $fatal(1, "watchdog");
             end
@@ -461,13 +510,16 @@ module rx_section_tb;
             mismatch($sformatf("only %0d full lines", lines_full));
 
         // TEST MODE
-        // With test_mode high only rst_n may clear a domain, so a lane reset
-        // from the PHY must leave its lane locked. The scan clock is held, so
-        // the lanes see no edge.
+        // The lanes lock on TRAIN sent on scan_clk. Then, with the scan clock
+        // held so that the lanes see no edge, a lane reset from the PHY must
+        // leave its lane locked, since only rst_n may clear a domain in test
+        // mode.
+        switch_test_mode(1'b1);
         for (int lane = 0; lane < 4; lane++) begin
+            // a lane cleared by the previous reset trains again first
+            for (int waited = 0; waited < TEST_LOCK_CYCLES && stat_lane_lock != 4'hF; waited++)
+                @(negedge scan_clk);
             scan_stopped = 1'b1;
-            #50.0;
-            test_mode = 1'b1;
             #50.0;
             if (stat_lane_lock != 4'hF)
                 mismatch($sformatf("lane lock %b before the test mode reset of lane %0d", stat_lane_lock, lane));
@@ -476,16 +528,12 @@ module rx_section_tb;
             if (!stat_lane_lock[lane])
                 mismatch($sformatf("lane %0d lost word lock through a lane reset in test mode", lane));
             lane_rst_n[lane] = 1'b1;
-            test_mode    = 1'b0;
             scan_stopped = 1'b0;
-            wait (stat_lane_lock == 4'hF);
         end
 
         // rst_n passes raw in test mode, so it clears every lane domain even
         // with no edge there, and no lane can be locked once it rises again.
         scan_stopped = 1'b1;
-        #50.0;
-        test_mode = 1'b1;
         #50.0;
         rst_n = 1'b0;
         #50.0;
@@ -493,7 +541,7 @@ module rx_section_tb;
         repeat (4) @(posedge core_clk);
         if (stat_lane_lock != 4'h0)
             mismatch($sformatf("lane lock %b after rst_n in test mode", stat_lane_lock));
-        test_mode    = 1'b0;
+        switch_test_mode(1'b0);
         scan_stopped = 1'b0;
         wait (stat_lane_lock == 4'hF);
 
@@ -538,6 +586,86 @@ module rx_section_tb;
         end
         lane_forced[1] = 1'b0;
         wait (stat_lane_lock == 4'hF);
+
+        // LINE MARKER ON ONE LANE AFTER A FLUSH
+        // An error burst on lane 2 returns the section to TRAINING, and lane 2
+        // trains again LONE_LEAD words before a frame start, so the deskew
+        // flush ends about 23 words before the FRAME words are sent. Lane 1
+        // stops across the end of the flush and resumes with LINE in place of
+        // a FILL word. Until the first alignment the other lanes drop every
+        // word that is not a marker, so lane 1 holds its LINE for about 18
+        // words and it leaves with their FRAME markers. LOCKED comes with the
+        // frame start and line 0 is dropped. Lane 1 then trails by the 30
+        // words up to its own FRAME marker, which it cannot hold until the
+        // line 1 markers, so the deskew overflows in LOCKED, the section is
+        // lost and the next frame is the first with pairs.
+        // Lane 1 must stay silent for some words after the flush. A deskew
+        // that let head words leave before the first alignment would keep
+        // what the other lanes receive meanwhile, and lane 1 would overflow
+        // before their FRAME markers reached the heads.
+        begin
+            int     frame_number;
+            int     frame_word;          // lane 2 word that starts the frame
+            longint frame_cycle;
+            longint locked_cycle;
+            int     first_frame;
+            int     first_line;
+            int     full_before;
+
+            wait (sec_lock);
+            forced_word[2] = WORD_ERROR;
+            lane_forced[2] = 1'b1;
+            wait (stat_state == LOST);
+            frame_number = (lane_words[2] - lane_skew[2] - START_WORD + LONE_LEAD + PERIOD_WORDS / 2)
+                         / (FRAME_SLOTS * PERIOD_WORDS) + 1;
+            frame_word   = START_WORD + lane_skew[2] + frame_number * FRAME_SLOTS * PERIOD_WORDS;
+            frame_cycle  = 0;
+            first_frame  = -1;
+            full_before  = lines_full;
+            fork
+                begin
+                    wait (lane_words[3] > frame_word - lane_skew[2] + lane_skew[3]);
+                    frame_cycle = cycle;
+                end
+                begin
+                    do
+                        @(posedge core_clk);
+                    while (!(px_valid && px_ready && px_line_start));
+                    first_frame = int'(px_data[12:9]);
+                    first_line  = int'(px_data[8:6]);
+                end
+            join_none
+
+            wait (lane_words[2] == frame_word - LONE_LEAD);
+            @(negedge lane_clk[2]);
+            lane_forced[2] = 1'b0;
+            wait (lane_words[2] == frame_word - LONE_LEAD + LONE_STOP);
+            @(negedge lane_clk[1]);
+            lane_paused[1] = 1'b1;
+            wait (stat_state == WORD_LOCK);
+            repeat (LONE_RESUME) @(posedge lane_clk[2]);
+            @(negedge lane_clk[2]);
+            forced_word[1] = WORD_LINE;
+            lane_forced[1] = 1'b1;
+            lane_paused[1] = 1'b0;
+            @(posedge lane_clk[1]);
+            lane_forced[1] = 1'b0;
+
+            wait (stat_state == LOCKED);
+            locked_cycle = cycle;
+            if (frame_cycle == 0 || locked_cycle > frame_cycle + longint'(PERIOD_WORDS) / 2)
+                mismatch($sformatf("lone marker: LOCKED at cycle %0d, FRAME sent on every lane at cycle %0d",
+                                   locked_cycle, frame_cycle));
+            wait (stat_state == LOST || stat_state == ACTIVE);
+            if (stat_state != LOST || cycle > locked_cycle + 2 * longint'(PERIOD_WORDS))
+                mismatch($sformatf("lone marker: state %0d at cycle %0d after LOCKED at cycle %0d, expected LOST",
+                                   stat_state, cycle, locked_cycle));
+            wait (lines_full > full_before);
+            if (first_frame != (frame_number + 1) % 16 || first_line != 0)
+                mismatch($sformatf("lone marker: first line frame %0d line %0d, expected frame %0d line 0",
+                                   first_frame, first_line, (frame_number + 1) % 16));
+        end
+
         $display("lines %0d, mismatches %0d", lines_full, mismatches);
         if (mismatches != 0) begin
             $display("first mismatch: %s", first_mismatch);
