@@ -411,16 +411,23 @@ chains 0 to 3, and chains 16 to 18 through the top's own flops.
      - ``scan_in[4s+3]`` to ``scan_out[4s+3]``
      - 1,251
      - one ``sg13g2_dllrq_1`` after the first 325 flops
-   * - 16, 17, 18
-     - ``scan_in[16:18]`` to ``scan_out[16:18]``
+   * - 16
+     - ``scan_in[16]`` to ``scan_out[16]``
+     - 948 (940 in release 1.1)
+     - none
+   * - 17, 18
+     - ``scan_in[17:18]`` to ``scan_out[17:18]``
      - 940
      - none
 
 Partition chain k starts with the 325 flops of lane k's domain, and the
 lockup latch stands where it passes into the core domain. The top's chains
-stay in the core domain. That makes 5,007 flops in each partition, 2,820 at
-the top and 22,848 in all, with 16 lockup latches. The scan check counted
-these lengths on the layouts of rizhao_rx_12 and rx_section_06.
+stay in the core domain. ECO 1 of release 1.2 puts its eight new flops
+(``LOST`` and the locked copies behind it) into chain 16, between two
+``FRAMES`` flops of the configuration decoder, the chain link nearest
+them. That makes 5,007 flops in each partition, 2,828 at the top and 22,856
+in all, with 16 lockup latches. The scan check counted these lengths on the
+layouts of rx_section_06 and of ECO 1 on rizhao_rx_12.
 
 The shift constraints also cover the capture cycles, with ``test_mode`` high
 and ``scan_en`` low, since only ``scan_clk`` runs in both. ``scan_en`` is
