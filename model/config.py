@@ -8,6 +8,7 @@ LANE_MAP_HI = 0x04
 STATUS = 0x08
 JOINED = 0x09
 FRAMES = 0x0A
+LOST = 0x0B
 ERRORS0 = 0x0C
 
 ID_VALUE = 0x5258
@@ -26,6 +27,8 @@ class Registers:
         self.joined = 0
         self.frames = 0
         self.errors = [0, 0, 0, 0]
+        self.lost = 0
+        self.new_losses = 0
 
     # VALUES FOR THE DATA PATH
 
@@ -46,6 +49,14 @@ class Registers:
     def count_frame(self):
         self.frames = (self.frames + 1) & 0xFFFF
 
+    def lose(self, section):
+        """An enabled section has left LOCKED or ACTIVE."""
+        self.lost |= 1 << section
+        self.new_losses |= 1 << section
+
+    def end_cycle(self):
+        self.new_losses = 0
+
     # PORT ACCESS
 
     def read(self, address):
@@ -59,6 +70,8 @@ class Registers:
             return self.joined
         if address == FRAMES:
             return self.frames
+        if address == LOST:
+            return self.lost
         if ERRORS0 <= address <= ERRORS0 + 3:
             return self.errors[address - ERRORS0]
         return 0
@@ -78,6 +91,12 @@ class Registers:
             return TAKEN
         if ERRORS0 <= address <= ERRORS0 + 3:
             self.errors[address - ERRORS0] = 0
+            return TAKEN
+        if address == LOST:
+            if data & 0xFFF0:
+                return REFUSED
+            # A loss in the cycle of the clear keeps its bit, whichever comes first.
+            self.lost &= ~(data & ~self.new_losses)
             return TAKEN
         return REFUSED
 

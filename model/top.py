@@ -52,6 +52,7 @@ class Top:
         self.destination = [None] * 4
         self.write_rotation = [0] * 4
         self.frame_lines = [None] * 4   # lines started since the section's own frame start
+        self.was_locked = [False] * 4
         self.frames = {}            # frame index -> (width, mode)
         self.reading = None
         self.lines = {}
@@ -325,6 +326,14 @@ class Top:
 
     def step(self, cycle, sections):
         self.sections = sections
+
+        # LOSS EVENTS
+        locked = [unit.state in (LOCKED, ACTIVE) for unit in sections]
+        for section in range(4):
+            if self.was_locked[section] and not locked[section] and self.registers.enabled(section):
+                self.registers.lose(section)
+        self.was_locked = locked
+
         for section in range(4):
             state = sections[section].state
             if state not in (LOCKED, ACTIVE) or (self.joined[section] and state != ACTIVE):
@@ -340,3 +349,4 @@ class Top:
             self.registers.commit()
         self.registers.joined = sum(1 << s for s in range(4) if self.joined[s])
         self.registers.status = sum(sections[s].state << (3 * s) for s in range(4))
+        self.registers.end_cycle()

@@ -4,13 +4,13 @@ import pytest
 
 from model import code8b10b as code
 from model import link
-from model.config import CTRL, WIDTH, PacketDecoder, Registers
+from model.config import CTRL, LOST as LOST_REGISTER, WIDTH, PacketDecoder, Registers
 from model.lane import LaneReceiver
 from model.receiver import Faults, check_pixels, summary
 from model.resets import ResetSynchronizer
 from model.scenario import load_case
-from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, LOCKED, LOST, MAX_LANE_SKEW, PackedLine, Pair,
-                           Section)
+from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, LOCKED, LOST, MAX_LANE_SKEW, TRAINING, PackedLine,
+                           Pair, Section)
 from model.top import NONE, PENDING, Top
 
 
@@ -144,6 +144,41 @@ def test_errors_count_saturates_and_clears():
     assert registers.read(0x0E) == 0xFFFF
     assert registers.write(0x0E, 0x5555) == 0
     assert registers.read(0x0E) == 0
+
+
+def test_lost_register_clears_and_refuses():
+    registers = Registers()
+    assert registers.read(LOST_REGISTER) == 0
+    registers.lose(1)
+    registers.lose(3)
+    registers.end_cycle()
+    assert registers.read(LOST_REGISTER) == 0xA
+    for value in (0x0010, 0x8000, 0xFFFF, 0x001A):
+        assert registers.write(LOST_REGISTER, value) == 1
+    assert registers.read(LOST_REGISTER) == 0xA
+    assert registers.write(LOST_REGISTER, 0x0005) == 0
+    assert registers.read(LOST_REGISTER) == 0xA
+    assert registers.write(LOST_REGISTER, 0x0002) == 0
+    assert registers.read(LOST_REGISTER) == 0x8
+    registers.reset()
+    assert registers.read(LOST_REGISTER) == 0
+
+
+@pytest.mark.parametrize("clear_first", [False, True])
+def test_lost_clear_in_the_cycle_of_a_loss(clear_first):
+    registers = Registers()
+    registers.lose(0)
+    registers.end_cycle()
+    if clear_first:
+        assert registers.write(LOST_REGISTER, 0x1) == 0
+        registers.lose(0)
+    else:
+        registers.lose(0)
+        assert registers.write(LOST_REGISTER, 0x1) == 0
+    assert registers.read(LOST_REGISTER) == 0x1
+    registers.end_cycle()
+    assert registers.write(LOST_REGISTER, 0x1) == 0
+    assert registers.read(LOST_REGISTER) == 0
 
 
 def test_packet_decoder_answers_each_request_once():
@@ -471,6 +506,12 @@ def test_disabled_section_never_joins():
     assert all(record[2][2] is not None for record in frames[6])
 
 
+def test_lost_bits_of_the_cases():
+    assert run_case("all_lost").registers.read(LOST_REGISTER) == 0xF
+    assert run_case("rejoin").registers.read(LOST_REGISTER) == 0x8
+    assert run_case("config").registers.read(LOST_REGISTER) == 0
+
+
 def test_workload_keeps_every_section():
     receiver = run_case("workload")
     assert masks(receiver) == [0xF] * 18
@@ -619,3 +660,28 @@ def test_frame_open_blanks_older_line(faults):
     assert bench.decided(1)[1:] == [(250, "blank behind at frame open"), (260, "join 3")]
     assert bench.read() == [(0, 0x3), (1, 0x3), (2, 0x1), (3, 0x3)]
     assert check_pixels(bench.top.output) == []
+
+
+def test_lost_only_from_enabled_lock():
+    bench = SlotBench()
+    registers = bench.top.registers
+    registers.write(CTRL, 0x00B0)
+    registers.commit()
+    for section, state in enumerate((ACTIVE, LOCKED, ACTIVE, DESKEW)):
+        bench.set(section, state)
+    bench.run_to(5)
+    for section in range(4):
+        bench.set(section, LOST)
+    bench.run_to(10)
+    assert registers.read(LOST_REGISTER) == 0x3
+
+    # the bits stay set through training and the rejoin
+    for section in range(4):
+        bench.set(section, TRAINING)
+    bench.run_to(20)
+    for section in range(4):
+        bench.set(section, ACTIVE)
+    bench.run_to(30)
+    assert registers.read(LOST_REGISTER) == 0x3
+    assert registers.write(LOST_REGISTER, 0x0002) == 0
+    assert registers.read(LOST_REGISTER) == 0x1
