@@ -1,0 +1,354 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -72,7 +72,9 @@
+    * - ``+test=all_lost``
+      - R6: every section removed mid-frame (lane resets and error bursts, the
+        one of section 0 on its lane 1 alone), readout restart, sections back
+-       one frame apart
++       one frame apart. LOST around each loss: a clear taken at E+2 (the bit
++       stays set) and at E+3 (cleared), reads at E+2 and E+3, refused writes,
++       and the bits still set once every section is back
+      - 7,000
+    * - ``+test=config_frame``
+      - R8, S4 and case (d): width and lane maps changed twice, before and after the
+@@ -82,10 +84,11 @@
+        first pair, with a WIDTH write pending that must apply at frame 6
+      - 10,100
+    * - ``+test=config``
+-     - every register, refused writes, header bits 14:8, reads of FRAMES and
+-       ERRORS while they count, back-pressure, section enable, symbol errors,
+-       three errored words in a row and four K27.7 symbols in a row on one lane
+-       (neither may drop word lock), FRAME on one lane of every section, and
++     - every register (LOST with no loss), refused writes, header bits 14:8,
++       reads of FRAMES and ERRORS while they count, back-pressure, section
++       enable, symbol errors, three errored words in a row and four K27.7
++       symbols in a row on one lane (neither may drop word lock), FRAME on
++       one lane of every section, and
+        cut lines padded by two, one and three pixels a lane. Lanes 9 and 13
+        send TRAIN up to words 150 and 80 after ``sec_lock``: STATUS must show
+        WORD_LOCK for sections 2 and 3 meanwhile, and the deskew overflow at
+@@ -93,7 +96,8 @@
+      - 5,200
+    * - ``+test=rejoin``
+      - S1 and case (a): section 3 restarted out of phase (others at line 200) stays
+-       blank, then rejoins leading by 50 cycles
++       blank, then rejoins leading by 50 cycles. LOST read before the loss,
++       before the rejoin and after it, then cleared
+      - 12,400
+    * - ``+test=frame_end``
+      - S2 and case (b): section 1's lane clocks stop mid-line in a frame's last line
+@@ -103,14 +107,23 @@
+    * - ``+test=resets +seed=3``
+      - ``rst_n`` alone in mid-traffic, with every lane reset, at a line start,
+        and between the two words of a write; 50 ns pulses; a request held from
+-       inside the reset
++       inside the reset. A lane reset in frame 1 sets a LOST bit, and a read
++       of LOST is the first request after each of the first three resets
+      - 10,100
+    * - ``+test=lane_resets +seed=5``
+      - each ``lane_rst_n`` alone in mid-traffic, then the reset edge swept
+        across a lane period in eighths; a request in the first cycle after
+-       each. Then test mode (below)
++       each. LOST after every round, a clear of two bits, and a second lane
++       reset of section 0 while it is out of lock. Section 3 is disabled in
++       frame 0 and lost there, which sets nothing. Then test mode (below)
+      - 6,600, then 7 us of ``scan_clk``
+ 
++The ``LOST`` checks find edge E, at which a section's lock controller leaves
++LOCKED or ACTIVE, as the first core edge after which ``sec_lock`` reads low.
++A clear at E+n has its data word taken at that edge, with the header sent
++ahead of the loss. The exact runs can add only requests, since any other
++stimulus would change the model's line list and ``sec_lock`` edges.
++
+ The reset runs have no fixed expected line list: their seed places the resets,
+ and the scoreboard allows a blank region or a break in the line sequence only
+ from a reset to the frame by which the section must be back.
+--- a/tb/rizhao_tb.sv
++++ b/tb/rizhao_tb.sv
+@@ -6,6 +6,8 @@
+     localparam real MIN_RESET_NS = 50.0;
+     localparam real SCAN_HALF_NS = 20.0;
+     localparam int  LOCK_SLACK   = 16;     // cycles between the model's sec_lock edge and the design's
++    localparam int  FALL_TIMEOUT = 400;    // cycles to wait for a loss
++    localparam int  ADDR_LOST    = 8'h0B;
+ 
+     // PORTS OF THE DESIGN
+     logic         core_clk;
+@@ -230,6 +232,18 @@
+             mismatch($sformatf("write %02h after reset refused", address));
+     endtask
+ 
++    task automatic first_read_after_reset(int address, int value);
++        logic [15:0] response;
++        longint taken;
++        u_cfg.send_word({1'b0, 7'd0, address[7:0]}, 1'b1, taken);
++        if (taken - release_cycle < 2 || taken - release_cycle > 6)
++            mismatch($sformatf("first request taken %0d cycles after reset", taken - release_cycle));
++        u_cfg.wait_response(response);
++        if (response != value[15:0])
++            mismatch($sformatf("read %02h first after reset: expected %04h, got %04h", address,
++                               value[15:0], response));
++    endtask
++
+     task automatic pulse_rst(real length_ns, bit with_lanes);
+         rst_n = 1'b0;
+         if (with_lanes)
+@@ -371,6 +385,124 @@
+         end
+     endfunction
+ 
++    // LOSS EVENTS
++    // Edge E of a loss is the core edge after which sec_lock reads low. The
++    // edge is given in the count that send_word reports for a taken word, so a
++    // word taken at E+n reports fall_edge + n.
++    task automatic wait_lock_fall(int section, output longint fall_edge);
++        longint edge_count;
++        fall_edge = -1;
++        if (!sec_lock[section]) begin
++            mismatch($sformatf("section %0d out of lock before its loss", section));
++            return;
++        end
++        repeat (FALL_TIMEOUT) begin
++            @(posedge core_clk);
++            edge_count = u_cfg.cycle;
++            #0.05;
++            if (!sec_lock[section]) begin
++                fall_edge = edge_count;
++                return;
++            end
++        end
++        mismatch($sformatf("section %0d not lost within %0d cycles", section, FALL_TIMEOUT));
++    endtask
++
++    // The header goes out ahead of the loss, and the data word waits for edge E+edges.
++    task automatic write_lost_after_fall(int section, int data, int edges, int response);
++        logic [15:0] got;
++        longint fall_edge;
++        longint taken;
++        u_cfg.acquire();
++        u_cfg.send_word({1'b1, 7'd0, ADDR_LOST[7:0]}, 1'b0, taken);
++        wait_lock_fall(section, fall_edge);
++        repeat (edges - 1) @(posedge core_clk);
++        u_cfg.send_word(data[15:0], 1'b1, taken);
++        u_cfg.wait_response(got);
++        u_cfg.busy = 1'b0;
++        if (fall_edge >= 0 && taken != fall_edge + edges)
++            mismatch($sformatf("LOST data word taken at E+%0d, not E+%0d", taken - fall_edge, edges));
++        if (got != response[15:0])
++            mismatch($sformatf("write %02h <= %04h at E+%0d: expected response %04h, got %04h",
++                               ADDR_LOST, data[15:0], edges, response[15:0], got));
++    endtask
++
++    task automatic read_lost_after_fall(int section, int edges, int value);
++        logic [15:0] got;
++        longint fall_edge;
++        longint header;
++        wait_lock_fall(section, fall_edge);
++        repeat (edges - 1) @(posedge core_clk);
++        u_cfg.read(ADDR_LOST, got, header);
++        if (fall_edge >= 0 && header != fall_edge + edges)
++            mismatch($sformatf("LOST header taken at E+%0d, not E+%0d", header - fall_edge, edges));
++        if (got != value[15:0])
++            mismatch($sformatf("read %02h at E+%0d: expected %04h, got %04h", ADDR_LOST, edges,
++                               value[15:0], got));
++    endtask
++
++    // For a loss that has already begun. The count of sec_lock falls moves at
++    // E+1, so three more edges pass the setting of the section's bit.
++    task automatic wait_lock_falls(int section, int count);
++        for (int waited = 0; waited < FALL_TIMEOUT && lock_falls[section] < count; waited++)
++            @(posedge core_clk);
++        if (lock_falls[section] < count)
++            mismatch($sformatf("section %0d not lost within %0d cycles", section, FALL_TIMEOUT));
++        wait_cycles(3);
++    endtask
++
++    // One cause after another: sections 0, 1 and 3 lose word lock on an error
++    // burst, section 2 on a lane reset. The clear at E+2 meets the setting of
++    // bit 0 and loses, the clear at E+3 comes after bit 1 is set and wins.
++    task automatic lost_every_cause();
++        wait_until(bursts[1][0].from_ns - 10 * core_period);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++        write_lost_after_fall(0, 16'h0001, 2, 16'h0000);
++        u_cfg.read_check(ADDR_LOST, 16'h0001);
++
++        wait_until(bursts[6][0].from_ns);
++        write_lost_after_fall(1, 16'h0002, 3, 16'h0000);
++        u_cfg.read_check(ADDR_LOST, 16'h0001);
++
++        read_lost_after_fall(2, 2, 16'h0001);
++        u_cfg.read_check(ADDR_LOST, 16'h0005);
++        read_lost_after_fall(3, 3, 16'h000D);
++
++        // refused writes, and writes to other registers, clear nothing
++        u_cfg.write_check(ADDR_LOST, 16'h001F, 1);
++        u_cfg.write_check(ADDR_LOST, 16'h800F, 1);
++        u_cfg.write_check(ADDR_LOST, 16'hFFFF, 1);
++        u_cfg.read_check(ADDR_LOST, 16'h000D);
++        u_cfg.write_check(8'h01, 16'h00FE, 0);
++        u_cfg.write_check(8'h03, 16'hE4E4, 0);
++        u_cfg.read_check(ADDR_LOST, 16'h000D);
++
++        // every section back in the open frame, the bits still set
++        wait_until(frame_time(3, 6, 2, 0));
++        u_cfg.read_check(8'h09, 16'h000F);
++        u_cfg.read_check(ADDR_LOST, 16'h000D);
++        u_cfg.write_check(ADDR_LOST, 16'h000F, 0);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++    endtask
++
++    // Section 3 is lost in line 100 of frame 1, comes back out of phase in its
++    // own frame 2, which the top refuses, and rejoins in frame 3.
++    task automatic lost_through_rejoin();
++        wait_until(frame_time(3, 1, 90, 0));
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++        wait_until(frame_time(3, 2, 5, 0));
++        u_cfg.read_check(8'h08, STATUS_ALL_ACTIVE);
++        u_cfg.read_check(8'h09, 16'h0007);
++        u_cfg.read_check(ADDR_LOST, 16'h0008);
++        wait_until(frame_time(3, 3, 2, 0));
++        u_cfg.read_check(8'h09, 16'h000F);
++        u_cfg.read_check(ADDR_LOST, 16'h0008);
++        u_cfg.write_check(ADDR_LOST, 16'h0007, 0);
++        u_cfg.read_check(ADDR_LOST, 16'h0008);
++        u_cfg.write_check(ADDR_LOST, 16'h0008, 0);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++    endtask
++
+     // CONFIGURATION RUN
+     // A frame start within a few cycles of the header may or may not be counted.
+     task automatic read_frames_while_counting();
+@@ -434,7 +566,7 @@
+         logic [15:0] value;
+         longint header;
+         int refused_widths [7] = '{0, 56, 63, 100, 648, 16'hFFFF, 16'h8280};
+-        int unlisted [8] = '{8'h05, 8'h06, 8'h07, 8'h0B, 8'h10, 8'h3F, 8'h80, 8'hFF};
++        int unlisted [7] = '{8'h05, 8'h06, 8'h07, 8'h10, 8'h3F, 8'h80, 8'hFF};
+ 
+         u_cfg.stall_percent = 30;
+         u_cfg.read_check(8'h00, 16'h5258);
+@@ -486,6 +618,11 @@
+         u_cfg.write_check(8'h0A, 16'h0000, 1);
+         u_cfg.read_check(8'h0A, frames_seen[15:0]);
+ 
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++        u_cfg.write_check(ADDR_LOST, 16'h0010, 1);
++        u_cfg.write_check(ADDR_LOST, 16'h000F, 0);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++
+         for (int s = 0; s < 4; s++) begin
+             u_cfg.read_check(8'h0C + s, errors_expected[s]);
+             u_cfg.write_check(8'h0C + s, 16'hA5A5, 0);
+@@ -542,7 +679,8 @@
+     endtask
+ 
+     task automatic check_after_block_reset();
+-        first_access_after_reset(8'h02, generic_width);
++        first_read_after_reset(ADDR_LOST, 16'h0000);
++        u_cfg.write_check(8'h02, generic_width, 0);
+         u_cfg.read_check(8'h00, 16'h5258);
+         u_cfg.read_check(8'h01, 16'h00F0);
+         u_cfg.read_check(8'h0A, 16'h0000);
+@@ -560,6 +698,16 @@
+ 
+     task automatic run_resets();
+         longint taken;
++        real start;
++        int falls;
++
++        // a loss for rst_n to clear
++        start = frame_time(0, 1, 1, 30);
++        allow_blank(0, start, frame_time(0, 2, 0, 0));
++        falls = lock_falls[0];
++        lane_reset_pulse(1, start, MIN_RESET_NS);
++        wait_lock_falls(0, falls + 1);
++        u_cfg.read_check(ADDR_LOST, 16'h0001);
+ 
+         // rst_n alone in mid-traffic
+         block_reset(2, 1, 1'b0);
+@@ -610,10 +758,32 @@
+             mismatch($sformatf("WIDTH read %0d after lane %0d reset", value, lane));
+     endtask
+ 
++    // Section 3 is disabled from the start, so it never joins frame 0, and its
++    // loss there sets nothing. It is enabled again before the line 2 freeze and
++    // joins frame 1.
++    task automatic lost_while_disabled();
++        int falls;
++        u_cfg.write_check(8'h01, 16'h0070, 0);
++        allow_blank(3, 0.0, frame_time(3, 1, 0, 0));
++        wait_until(frame_time(3, 0, 1, 20));
++        u_cfg.read_check(8'h08, STATUS_ALL_ACTIVE);
++        u_cfg.read_check(8'h09, 16'h0007);
++        falls = lock_falls[3];
++        lane_reset_pulse(14, $realtime, MIN_RESET_NS);
++        wait_lock_falls(3, falls + 1);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++        u_cfg.write_check(8'h01, 16'h00F0, 0);
++    endtask
++
+     // Resets in rounds, one frame each: in round r section s resets one of its
+     // lanes in line min(s, 2). Rounds 4 and 5 sweep the reset edge across a lane
+     // clock period in eighths.
+     task automatic run_lane_resets();
++        int lost_expected;
++        int falls [4];
++        lost_while_disabled();
++        lost_expected = 0;
++        u_cfg.read_check(ADDR_LOST, lost_expected);
+         for (int round = 0; round < 6; round++) begin
+             int frame;
+             frame = 1 + round;
+@@ -636,11 +806,41 @@
+                     start = start + random_real(0.0, lane_period_ns[lane]);
+                 end
+                 allow_blank(s, start, frame_time(s, frame + 1, 0, 0));
++                falls[s] = lock_falls[s];
+                 lane_reset_pulse(lane, start, MIN_RESET_NS);
++
++                // Section 1 resets a line later, which leaves time for a second
++                // lane reset while section 0 is out of lock. It sets nothing, so
++                // the bit must survive it.
++                if (round == 1 && s == 0) begin
++                    wait_lock_falls(0, falls[0] + 1);
++                    u_cfg.read_check(ADDR_LOST, lost_expected | 16'h0001);
++                    if (sec_lock[0])
++                        mismatch("section 0 back in lock before its second lane reset");
++                    lane_reset_pulse(lane, $realtime, MIN_RESET_NS);
++                    wait_cycles(8);
++                    u_cfg.read_check(ADDR_LOST, lost_expected | 16'h0001);
++                end
++            end
++
++            // Sections 2 and 3 reset a few words apart, so the bits are read
++            // once every section of the round is lost.
++            for (int s = 0; s < 4; s++)
++                wait_lock_falls(s, falls[s] + 1);
++            lost_expected = 16'h000F;
++            u_cfg.read_check(ADDR_LOST, lost_expected);
++
++            // a clear leaves the bits whose data bit is 0
++            if (round == 0) begin
++                u_cfg.write_check(ADDR_LOST, 16'h0005, 0);
++                lost_expected = 16'h000A;
++                u_cfg.read_check(ADDR_LOST, lost_expected);
+             end
+         end
+         check_recovered(7);
+         check_recovered(8);
++        u_cfg.write_check(ADDR_LOST, 16'h000F, 0);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
+     endtask
+ 
+     // TEST MODE
+@@ -784,6 +984,10 @@
+             fork
+                 play_config_events();
+             join_none
++            if (test_name == "all_lost")
++                lost_every_cause();
++            else if (test_name == "rejoin")
++                lost_through_rejoin();
+             wait_until(end_ns);
+             final_checks();
+         end
