@@ -13,6 +13,20 @@ rizhao_rx,setup_slack_ns,0.403166
 rizhao_rx,synth_cells,11889
 rizhao_rx,timed_endpoints,22703
 rizhao_rx,wire_length_um,5.23787e+06
+rizhao_rx_eco1,bench_pixels_per_cycle,8
+rizhao_rx_eco1,cell_area_um2,475338
+rizhao_rx_eco1,core_area_um2,1.13956e+07
+rizhao_rx_eco1,die_area_um2,1.15533e+07
+rizhao_rx_eco1,excepted_endpoints,54
+rizhao_rx_eco1,exceptions,6
+rizhao_rx_eco1,hold_slack_ns,0.094623
+rizhao_rx_eco1,max_delays_ns,6
+rizhao_rx_eco1,period_ns,8.333
+rizhao_rx_eco1,power_mw,145.757
+rizhao_rx_eco1,setup_slack_ns,0.139794
+rizhao_rx_eco1,synth_cells,11893
+rizhao_rx_eco1,timed_endpoints,22759
+rizhao_rx_eco1,wire_length_um,5.26371e+06
 rx_section,bench_pixels_per_cycle,8
 rx_section,cell_area_um2,513354
 rx_section,core_area_um2,786201
