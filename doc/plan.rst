@@ -483,6 +483,12 @@ same registered copy that ``STATUS`` reads, so a bit is set one cycle after
 leave the bit set. The change adds eight flops and the read and clear logic
 to the configuration decoder, and nothing in the partition.
 
+The ECO's targets come from the patched synthesis, whose cones of the four
+changed read-data registers and the eight new flops hold 172 cells. Buffers
+for far sources and the repair of the new cells may double that, so the
+targets are at most 350 cells added, 50 removed, none moved or resized, and
+at most 700 nets routed again.
+
 Resets
 ======
 

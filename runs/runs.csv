@@ -19,3 +19,4 @@ rizhao_rx_12,rizhao_rx,sign-off PASS,0.403,0.00,0.095,123,0,11553344,layouts of 
 release_1_1,rx_section,make signoff from a clean clone,0.841,0.00,0.007,0,0,513354,commit b30ac1b; SIGNOFF PASS 29 checks with record and goals; every own check passes; figures equal rx_section_06
 release_1_1,rizhao_rx,make signoff from a clean clone,0.403,0.00,0.095,123,0,11553344,commit b30ac1b; SIGNOFF PASS 31 checks with levels record and goals; final DEF equals rizhao_rx_12; overflow of the placement's global route (routing stage 3 edges)
 rizhao_rx_13,rizhao_rx,power and drop checks only,,,,,,,layout of release 1.1 (commit b30ac1b); supplies fed only at the west and east ends of the TopMetal2 straps; drop 1.65% VDD and 1.58% VSS against the top's 2%
+rizhao_rx_eco1_01,rizhao_rx,ECO 1 on the final top and sign-off,0.140,0.00,0.095,,0,11553344,commits cc0ad3d to 8852cb1 from the working build; SIGNOFF PASS 31 checks with frozen and goals; 309 cells added 41 removed 0 moved; not a clean make signoff
