@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit b30ac1b65600. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit a85a2c589ef3. The layouts are:
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,8 @@ Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock
      - ``build/rx_section/layout``
      - ``c5bc7110c57468d7``
    * - ``rizhao_rx``
-     - ``build/rizhao_rx/layout``
-     - ``a21ff6fa407d8ba9``
+     - ``build/eco1/layout``
+     - ``e4d37b80d0769f04``
 
 Lanes
 =====
@@ -246,12 +246,12 @@ Core clock
      - skew
      - result
    * - fast
-     - 17680
-     - 1.516
+     - 17688
+     - 1.517
      - 0.148
      - met
    * - slow
-     - 17680
-     - 3.795
-     - 0.325
+     - 17688
+     - 3.796
+     - 0.326
      - met
