@@ -101,4 +101,13 @@ Not run
 
 - ``make signoff`` from a clean checkout with ECO 1 in it has not run.
   These figures come from the working build.
-- The hand-off from the ECO database (``make handoff``) has not run.
+
+After it, in the same build: the own checks on the ECO top passed (scan
+shift through 19 chains, flat timing, the clock and lane report,
+utilization, the four-state check), ``make handoff`` wrote the views with
+the ECO top, and ``make handoff-timing`` passed:
+
+::
+
+   rizhao_rx   func   slow    0.1398  0.2322  0.1398  0.2322  +0.0  +0.0  ok
+   HANDOFF TIMING PASS: 8 sessions within 5 ps of sign-off
