@@ -10,11 +10,12 @@ nothing but ``core_clk``, ``rst_n`` and the test pins. The ports and
 registers are given in the interface specification, and the design in the
 Rizhao-RX specification and plan.
 
-Every figure below names the run it comes from. The sign-off figures are
-from runs rx_section_06 and rizhao_rx_12, on the layouts of commit 633f44f,
-and the clock report, flat timing and the scan check ran on the same
-layouts. The clean ``make signoff`` of release 1.1 (commit b30ac1b)
-rebuilt the same top layout and gave the same figures at both levels.
+Every figure below names the run it comes from. The delivered top is the
+top with ECO 1 (run rizhao_rx_eco1_01) on the base top of run rizhao_rx_12,
+and the partition is that of run rx_section_06. The clean ``make signoff``
+of release 1.2 (commit cf2f421) rebuilt these layouts, gave the same
+sign-off figures, and ran the clock report, flat timing and the scan check
+on them.
 
 Views
 =====
@@ -220,7 +221,7 @@ Power
      - 2.2 um wide, east to west over the core, 75.6 um pitch per net, the
        two nets 37.8 um apart
      - 2.0%
-     - 0.239% (rizhao_rx_12)
+     - 0.239% (rizhao_rx_eco1_01)
    * - ``rx_section``
      - ``VDD`` 17 and ``VSS`` 18 straps on Metal5
      - 2.2 um wide, east to west over the core, 37.8 um pitch per net, the
@@ -243,8 +244,9 @@ the pins of ``u_section1``. With the partition's own 0.064% this is 1.72% of
 the 3%, so the block also meets its limits when it is fed from its sides
 alone.
 
-Sign-off gives 25.8 mW for one partition (rx_section_06) and 145.7 mW for
-the top (rizhao_rx_12), at the typical corner on the bench's workload run.
+Sign-off gives 25.8 mW for one partition (rx_section_06) and 145.8 mW for
+the top (rizhao_rx_eco1_01), at the typical corner on the bench's workload
+run.
 The top's figure counts each partition at the 25.8 mW of its own run.
 
 Clocks
@@ -265,19 +267,19 @@ the pin to every flop and SRAM clock pin of both levels.
      - insertion, latest
      - skew
    * - slow
-     - 17,680
+     - 17,688
      - 3.470 ns
-     - 3.795 ns
-     - 0.325 ns
+     - 3.796 ns
+     - 0.326 ns
    * - fast
-     - 17,680
-     - 1.368 ns
-     - 1.516 ns
+     - 17,688
+     - 1.369 ns
+     - 1.517 ns
      - 0.148 ns
 
-These come from the clock report on the layouts of rizhao_rx_12 and
-rx_section_06. The limits are 5.1 ns of insertion and 0.7 ns of skew at both
-corners.
+These come from the clock report of release 1.2 on the layouts of
+rizhao_rx_eco1_01 and rx_section_06. The limits are 5.1 ns of insertion
+and 0.7 ns of skew at both corners.
 
 ``lane_clk_N`` comes from lane N's PHY and enters beside that lane's data
 pins. Each lane has its own small tree inside its partition, and the lane
@@ -301,8 +303,8 @@ of 6.133 ns maximum and 2.2 ns minimum.
 Inside, the path from a lane pin to its capture flop is one top buffer and
 the partition's port buffer. At the capture flops the lane clock skew is at
 most 0.011 ns and the data arrival spread at most 0.270 ns over all 16
-lanes, at both corners (clock report, rizhao_rx_12). The lane report in the
-hand-off gives each lane.
+lanes, at both corners (clock report, rizhao_rx_eco1_01). The lane report
+in the hand-off gives each lane.
 
 Core clock ports
 ================

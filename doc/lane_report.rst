@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit a85a2c589ef3. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit cf2f42103c54. The layouts are:
 
 .. list-table::
    :header-rows: 1

@@ -20,3 +20,6 @@ release_1_1,rx_section,make signoff from a clean clone,0.841,0.00,0.007,0,0,5133
 release_1_1,rizhao_rx,make signoff from a clean clone,0.403,0.00,0.095,123,0,11553344,commit b30ac1b; SIGNOFF PASS 31 checks with levels record and goals; final DEF equals rizhao_rx_12; overflow of the placement's global route (routing stage 3 edges)
 rizhao_rx_13,rizhao_rx,power and drop checks only,,,,,,,layout of release 1.1 (commit b30ac1b); supplies fed only at the west and east ends of the TopMetal2 straps; drop 1.65% VDD and 1.58% VSS against the top's 2%
 rizhao_rx_eco1_01,rizhao_rx,ECO 1 on the final top and sign-off,0.140,0.00,0.095,,0,11553344,commits cc0ad3d to 8852cb1 from the working build; SIGNOFF PASS 31 checks with frozen and goals; 309 cells added 41 removed 0 moved; not a clean make signoff
+release_1_2,rx_section,make signoff from a clean clone,0.841,0.00,0.007,0,0,513354,commit cf2f421; SIGNOFF PASS 29 checks with record and goals; final DEF equals release 1.1
+release_1_2,rizhao_rx,make signoff from a clean clone,0.403,0.00,0.095,123,0,11553344,commit cf2f421; base top; SIGNOFF PASS 31 checks with levels record and goals; final DEF equals release 1.1
+release_1_2,rizhao_rx,ECO 1 and make signoff from a clean clone,0.140,0.00,0.095,,0,11553344,commit cf2f421; ECO top; SIGNOFF PASS 32 checks with frozen goals and record; 309 added 41 removed 0 moved 0 resized 541 nets rerouted; final DEF equals rizhao_rx_eco1_01; every own check passes
