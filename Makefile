@@ -42,29 +42,32 @@ check:
 # One pass of every check that needs no routed layout: the reference model,
 # the bench with coverage and mutants at both levels and on the ECO's
 # patched design, the partition through placement with its floorplan and
-# equivalence checks, and the constraints of every level. The first group
-# runs side by side, with the sign-off runs at 4 jobs each beside the
-# placement, and the second group, which reads the placed partition and the
-# netlists, after it.
+# equivalence checks, and the constraints of every level. Every step runs
+# side by side with the others, the sign-off runs at 4 jobs each. A step
+# that reads the placed partition or a netlist waits only for the step that
+# builds it, since two makes must never build one file at once.
 CI_OUT := build/ci
 CI_CORES := 4
-CI_FIRST := ci-model ci-check-section ci-check-top ci-check-eco1 ci-place ci-synth
-CI_SECOND := ci-floorplan ci-equivalence ci-early-section ci-early-top ci-early-eco1
-CI_STEPS := $(CI_FIRST) $(CI_SECOND)
+CI_STEPS := ci-model ci-check-section ci-check-top ci-check-eco1 ci-place ci-synth \
+	ci-floorplan ci-equivalence ci-early-section ci-early-top ci-early-eco1
 
-.PHONY: ci ci-group $(CI_STEPS)
+.PHONY: ci $(CI_STEPS)
 
-# Each step leaves its log and a PASS or FAIL file.
+# Each step leaves its log and a PASS or FAIL file with its time.
 $(CI_OUT)/%.result:
 	@mkdir -p $(@D)
-	@if $(MAKE) --no-print-directory $* SIGNOFF_CORES=$(CI_CORES) > $(CI_OUT)/$*.log 2>&1; then \
-		echo PASS > $@; else echo FAIL > $@; fi; echo "$$(cat $@) $*"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* SIGNOFF_CORES=$(CI_CORES) > $(CI_OUT)/$*.log 2>&1; then \
+		verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict $* $$(( $$(date +%s) - start )) s" | tee $@
+
+$(addprefix $(CI_OUT)/,ci-floorplan.result ci-equivalence.result ci-early-section.result): $(CI_OUT)/ci-place.result
+$(addprefix $(CI_OUT)/,ci-early-top.result ci-early-eco1.result): $(CI_OUT)/ci-synth.result
 
 ci:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco1-src > $(CI_OUT)/eco1-src.log 2>&1 || { tail -15 $(CI_OUT)/eco1-src.log; exit 1; }; \
-	$(MAKE) --no-print-directory -j $(words $(CI_FIRST)) $(CI_FIRST:%=$(CI_OUT)/%.result); \
-	$(MAKE) --no-print-directory -j $(words $(CI_SECOND)) $(CI_SECOND:%=$(CI_OUT)/%.result); \
+	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_OUT)/%.result); \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		if grep -q PASS $(CI_OUT)/$$step.result 2>/dev/null; then passed=$$((passed + 1)); \
