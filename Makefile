@@ -157,11 +157,15 @@ eco1-checks:
 # Outside sign-off, an estimate: the same power and drop checks of the top
 # with VDD and VSS entering only at the west and east ends of its TopMetal2
 # straps, where a chip's straps would abut, instead of along their length.
+# It takes the delivered top, the one with ECO 1, unless told otherwise.
+EDGE_FEED_DEF ?= $(ECO1_LAYOUT)/final.def
+EDGE_FEED_CONFIG ?= signoff/rizhao_rx_eco1.toml
+
 .PHONY: ir-edge-feed
 
-ir-edge-feed:
+ir-edge-feed: $(EDGE_FEED_DEF)
 	mkdir -p build/signoff
-	python3 flow/rizhao_rx/edge_feed.py build/rizhao_rx/layout/final.def build/signoff/rizhao_rx_edge_feed.toml
+	python3 flow/rizhao_rx/edge_feed.py $(EDGE_FEED_DEF) build/signoff/rizhao_rx_edge_feed.toml --base $(EDGE_FEED_CONFIG)
 	signoff run build/signoff/rizhao_rx_edge_feed.toml -j 8 --only power,ir --out build/signoff/rizhao_rx_edge_feed
 
 # ECO 1 SOURCES

@@ -173,5 +173,6 @@ Open and not run
   R9). The ECO routes incrementally and was not measured for it.
 - DRC density: no fill is drawn in either level (runs/rizhao_rx_11_decks.rst).
 - The drop with the supplies fed only at the ends of the TopMetal2 straps
-  was estimated on the release 1.1 top (run rizhao_rx_13). The ECO leaves
-  the grid as it was and adds 309 cells, and was not estimated again.
+  is an estimate outside sign-off. After this run it was taken again on
+  the ECO top: 1.65% on ``VDD`` and 1.59% on ``VSS``, within the top's 2%
+  (runs/rizhao_rx_13_edge_feed.rst).

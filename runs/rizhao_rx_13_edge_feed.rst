@@ -56,3 +56,20 @@ which gives 1.72% of the 3% in all, and the top's part stays within its
 
 Not covered: the chip's own drop up to the block's sides, a feed from
 above through bumps, and dynamic drop.
+
+On the top with ECO 1
+=====================
+
+``make ir-edge-feed`` now takes the delivered top, the one with ECO 1
+(final DEF ``e4d37b80d0769f04...``, the layout of release 1.2), with the
+ECO's sign-off configuration as the base. It ran at commit 10a43d5 with
+the target as committed with this section::
+
+    PASS  power        20 of 20 items passed, 191 s
+    PASS  ir           2 of 2 items passed, 639 s
+    drop/VDD  1.6514 % (at most 2), 19.8 mV at u_section1 (1898.08, 358.02)
+    drop/VSS  1.5854 % (at most 2), 19 mV at u_section1 (1898.08, 358.02)
+
+The ECO's 309 cells sit by the configuration decoder on the west flank,
+far from the worst point, and add 0.0007 points to each rail. With the
+partition's own 0.064% the total stays at 1.72% of the 3%.
