@@ -310,6 +310,98 @@ and the plan.
        the fence is nine whole rows (34.02 um)
      - sign-off routing, drc and lvs of the top
 
+Review of ECO 1
+===============
+
+The ``LOST`` register of ECO 1 changed the specification after release 1.1,
+so its text was read by a reader who had only the requirements, the plan and
+the interface specification, with no RTL, bench or model. The reader worked
+cases edge by edge through the register table, "Loss events" and "Where
+events meet", and recomputed the ECO's targets. Rows E1 to E8 are the faults
+that were shown. None needed a change of the ECO's RTL: each fix states in
+the specification what the patched RTL does. Found sound: reads and clears
+at edges E+1 to E+3, refused writes, losses from states before LOCKED,
+``rst_n`` and lane resets against the bit, the cell and net targets, and the
+budget of the clear path from ``cfg_in_data`` (about 4.8 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``CTRL`` disables section 0, the disable is frozen at line F+2 and
+       section 0 is lost before its next frame start. The register table
+       and the plan said only "enabled", so the loss of a section that
+       still finishes its frame was either recorded (by the value that
+       ``CTRL`` reads) or not (by the committed set, as "Loss events" said).
+     - serious
+     - The register table and the plan name the committed set, and "Loss
+       events" says that a loss after a frozen disable sets nothing.
+     - not tested: the bench disables a section only before its first lock
+       (``lane_resets``)
+   * - E2
+     - The plan did not say what the decoder's registered copy is loaded
+       from. A copy loaded in parallel with the ``STATUS`` copy never sees
+       a change between the two, and never sets a bit.
+     - moderate
+     - The plan says that the register takes the ``STATUS`` copy and the
+       committed enable, and compares with the ``STATUS`` copy.
+     - bench ``all_lost`` (reads at E+2 and E+3)
+   * - E3
+     - While no enabled section is locked, ``CTRL`` enables section 0 and
+       section 0 is lost at the edge at which the write's data word is
+       taken. The edge at which the committed set follows was not given,
+       so the bit could be either.
+     - moderate
+     - "Where events meet" gives the edge (W+1) and the rule for a freeze
+       at a line start.
+     - not tested: no run places a loss within a cycle of a change of the
+       committed enable
+   * - E4
+     - A lock controller that meets a loss and its next exit in one cycle
+       (first aligned markers in DESKEW, or a FRAME marker in LOCKED) had no
+       stated priority, so the bit could be set or not.
+     - moderate
+     - The plan gives a loss priority over every other exit, and "Loss
+       events" gives both outcomes. The RTL already did so.
+     - not tested at the ``LOST`` register
+   * - E5
+     - Bit 0 is read set, section 0 rejoins and is lost again, and the
+       clear comes after the second loss. The second loss is never seen,
+       against "a record of every loss".
+     - minor
+     - "Loss events" says that a bit records at least one loss since the
+       last clear, and that software clears only the bits that it read.
+     - bench ``all_lost`` (bits still set once every section is back)
+   * - E6
+     - "A read returns the pending value" also covered ``LOST`` and
+       ``ERRORSs``, so a write of 0x0001 to a ``LOST`` of 0x0003 read back
+       0x0001 by one rule and 0x0002 by the other.
+     - minor
+     - The pending rule names the four configuration registers, and reads
+       of ``LOST`` and ``ERRORSs`` return the register.
+     - bench ``config`` and ``all_lost`` (reads after clears)
+   * - E7
+     - ``rst_n`` falls between the header and the data word of a write. The
+       specification gave no outcome, so the data word could be taken as a
+       header after the reset.
+     - minor
+     - The configuration port section says that ``rst_n`` abandons the
+       request and its response, and that the next word is a header. The
+       RTL already did so.
+     - bench ``resets`` (``rst_n`` between the two words of a write)
+   * - E8
+     - The cycles from a lane reset to the section's loss are not given,
+       so a late loss cannot be failed by a fixed bound.
+     - minor
+     - None in this release: the latency crosses two asynchronous clocks.
+     - the bench waits for ``sec_lock`` to fall within a time-out
+
 Surviving mutants
 =================
 
@@ -466,6 +558,14 @@ Results
        leaf net; flat timing passes in both modes at both corners
    * - T3, T5
      - accepted; sign-off power, routing, DRC and LVS pass
+   * - E2, E5 to E7
+     - stated in the specification; the bench runs named above pass on the
+       patched RTL in the ECO top's sign-off
+   * - E1, E3, E4
+     - stated in the specification; no run places these cases, so they
+       stay listed
+   * - E8
+     - open, listed
    * - surviving mutants
      - arguments above for partition 91 and 96 and top 26, 27, 94, 96 and
        107; tests catch top 8, 100 and 109 and partition 8 and 92

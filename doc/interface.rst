@@ -168,16 +168,19 @@ register's range), in which case nothing changes.
 
 The decoder takes one request at a time. ``cfg_in_ready`` is low from the
 last word of a request until its response has left on ``cfg_out``, and while
-the core domain is in reset. A response is offered in the cycle after the
+the core domain is in reset. ``rst_n`` abandons a request in progress and its
+response, and the first word taken after the reset is a header. A response is offered in the cycle after the
 request's last word is taken, and ``cfg_out_valid`` then stays high, with the
 same word, until ``cfg_out_ready`` takes it.
 
 Registers
 =========
 
-Writable registers hold pending values. A read returns the pending value.
-The committed set, which the sections and readout use, is taken from the
-pending registers at the freeze points given in the specification.
+``CTRL``, ``WIDTH``, ``LANE_MAP_LO`` and ``LANE_MAP_HI`` hold pending
+values, and a read returns the pending value. The committed set, which the
+sections and readout use, is taken from these registers at the freeze points
+given in the specification. A read of ``LOST`` or ``ERRORS0`` to ``ERRORS3``
+returns the register itself, after any clear.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +237,8 @@ pending registers at the freeze points given in the specification.
      - ``LOST``
      - read, write
      - 0x0000
-     - bit s is set when section s leaves LOCKED or ACTIVE while enabled;
-       bits 15 to 4 read 0. A write clears each bit whose data bit is 1, and
+     - bit s is set when section s leaves LOCKED or ACTIVE while enabled
+       in the committed set; bits 15 to 4 read 0. A write clears each bit whose data bit is 1, and
        a value with any of bits 15 to 4 set is refused. Added by the ECO of
        release 1.2
    * - 0x0C to 0x0F
@@ -269,6 +272,18 @@ returns the bit set.
   sets nothing.
 - Disabling a section through ``CTRL`` does not change its lock controller,
   so it sets nothing. A disabled section sets nothing when it is lost.
+- The enable is the committed one, not the value that ``CTRL`` reads. Once
+  a disable is frozen into the committed set, the section still finishes
+  the frame that it has joined, and a loss there sets nothing. An enable
+  counts only from the edge at which it is committed.
+- A loss takes priority over every other change of the lock controller in
+  the same cycle. A section in DESKEW that meets its first aligned markers
+  and a loss together goes to LOST and sets nothing. A section in LOCKED
+  that meets its FRAME marker and a loss together leaves LOCKED for LOST and
+  sets its bit.
+- A bit records that at least one loss happened since it was last cleared.
+  Further losses while it is set are not counted apart, so software should
+  clear only the bits that it has read.
 - The bit stays set through the section's return to TRAINING and its rejoin,
   until a write clears it or ``rst_n`` is asserted.
 - A lane reset alone never clears ``LOST``. When it hits a lane of an enabled
@@ -289,6 +304,12 @@ Where events meet
   taken. A loss whose bit is set at that same edge (edge E+2 above) leaves the
   bit set, so no event is lost, and the write is still answered 0x0000. A
   write taken at edge E+3 or later clears it.
+- A loss is judged by the committed enable in the cycle from edge E to edge
+  E+1. While no enabled section is in LOCKED or ACTIVE, a ``CTRL`` write
+  whose data word is taken at edge W reaches the committed set at edge W+1,
+  so a loss at edge W+1 or later is judged by the new enable and a loss at
+  edge W by the old one. A freeze at a line F+2 start follows the same rule
+  from the edge at which the committed set changes.
 - A write to ``CTRL``, ``WIDTH`` or ``LANE_MAP_*`` takes effect only through
   the committed set, at the first or the second frame start after it, as the
   specification says. Two writes before a freeze leave only the second.

@@ -280,7 +280,8 @@ Section lock controller
 
 A section is lost when, in any state but TRAINING and LOST, a lane loses word
 lock, a lane is reset or an elastic buffer overflows, and in the LOCKED and
-ACTIVE states also when the deskew overflows.
+ACTIVE states also when the deskew overflows. A loss takes priority over
+every other exit in the same cycle.
 LOST empties the deskew FIFOs, the packer and the pair FIFO, and a line in
 progress is abandoned. Lines before the first FRAME marker are dropped. The
 section rejoins at the next frame start, as ``Alignment limits`` says.
@@ -475,11 +476,11 @@ frames run takes effect at the first or the second frame start after the
 write.
 
 The ECO of release 1.2 adds the ``LOST`` register (0x0B), with one sticky
-bit a section. The decoder keeps a registered copy of "enabled and in LOCKED
-or ACTIVE" for each section and sets the section's bit in the cycle after
-that copy is 1 and the present state is neither. It takes the state from the
-same registered copy that ``STATUS`` reads, so a bit is set one cycle after
-``STATUS`` shows the loss. A clearing write and a new loss in the same cycle
+bit a section. For each section the decoder registers "enabled in the
+committed set and in LOCKED or ACTIVE", with the state taken from the
+registered copy that ``STATUS`` reads. It sets the section's bit in the
+cycle after that register is 1 and the ``STATUS`` copy shows neither state,
+so a bit is set one cycle after ``STATUS`` shows the loss. A clearing write and a new loss in the same cycle
 leave the bit set. The change adds eight flops and the read and clear logic
 to the configuration decoder, and nothing in the partition.
 
