@@ -342,8 +342,10 @@ budget of the clear path from ``cfg_in_data`` (about 4.8 ns).
      - serious
      - The register table and the plan name the committed set, and "Loss
        events" says that a loss after a frozen disable sets nothing.
-     - not tested: the bench disables a section only before its first lock
-       (``lane_resets``)
+     - bench ``lane_resets``: section 2 is lost with its disable pending
+       (bit set), after the disable is frozen in a frame that it has joined
+       (not set), and after the enable is frozen again (set). A decoder copy
+       that uses the pending enable fails the first read.
    * - E2
      - The plan did not say what the decoder's registered copy is loaded
        from. A copy loaded in parallel with the ``STATUS`` copy never sees
@@ -558,10 +560,11 @@ Results
        leaf net; flat timing passes in both modes at both corners
    * - T3, T5
      - accepted; sign-off power, routing, DRC and LVS pass
-   * - E2, E5 to E7
+   * - E1, E2, E5 to E7
      - stated in the specification; the bench runs named above pass on the
-       patched RTL in the ECO top's sign-off
-   * - E1, E3, E4
+       patched RTL and its netlists (E1 after release 1.2, in the bench and
+       the gate-level runs only)
+   * - E3, E4
      - stated in the specification; no run places these cases, so they
        stay listed
    * - E8

@@ -37,7 +37,7 @@
       - 12,400
     * - ``+test=frame_end``
       - S2 and case (b): section 1's lane clocks stop mid-line in a frame's last line
-@@ -103,14 +107,23 @@
+@@ -103,14 +107,26 @@
     * - ``+test=resets +seed=3``
       - ``rst_n`` alone in mid-traffic, with every lane reset, at a line start,
         and between the two words of a write; 50 ns pulses; a request held from
@@ -51,7 +51,10 @@
 -       each. Then test mode (below)
 +       each. LOST after every round, a clear of two bits, and a second lane
 +       reset of section 0 while it is out of lock. Section 3 is disabled in
-+       frame 0 and lost there, which sets nothing. Then test mode (below)
++       frame 0 and lost there, which sets nothing. Section 2, disabled after
++       the line 2 freeze of frame 2, sets its bit when lost there; it still
++       joins frame 3, and its loss after that frame's freeze sets nothing.
++       Then test mode (below)
       - 6,600, then 7 us of ``scan_clk``
  
 +The ``LOST`` checks find edge E, at which a section's lock controller leaves
@@ -266,7 +269,7 @@
  
          // rst_n alone in mid-traffic
          block_reset(2, 1, 1'b0);
-@@ -610,10 +758,32 @@
+@@ -610,10 +758,45 @@
              mismatch($sformatf("WIDTH read %0d after lane %0d reset", value, lane));
      endtask
  
@@ -290,19 +293,51 @@
      // Resets in rounds, one frame each: in round r section s resets one of its
      // lanes in line min(s, 2). Rounds 4 and 5 sweep the reset edge across a lane
      // clock period in eighths.
++    //
++    // In rounds 1 to 3 LOST follows the committed enable. Section 2 is disabled
++    // in round 1 after the line 2 freeze, so the disable is still pending at its
++    // loss there, which sets its bit. The section still joins round 2's frame,
++    // and its loss after that frame's freeze sets nothing. Enabled again, it
++    // sits out round 3's frame, and its loss after the freeze counts again.
++    // Section 2 resets at word 30 of line 2 in these rounds: the freeze reaches
++    // the decoder about 15 words into the line, and section 3 resets from
++    // word 45.
++    localparam int COMMITTED_WORD = 30;
++
      task automatic run_lane_resets();
 +        int lost_expected;
 +        int falls [4];
++        logic [15:0] joined;
++        longint header;
 +        lost_while_disabled();
 +        lost_expected = 0;
 +        u_cfg.read_check(ADDR_LOST, lost_expected);
          for (int round = 0; round < 6; round++) begin
              int frame;
              frame = 1 + round;
-@@ -636,11 +806,41 @@
+@@ -635,12 +818,68 @@
+                 end else begin
                      start = start + random_real(0.0, lane_period_ns[lane]);
                  end
-                 allow_blank(s, start, frame_time(s, frame + 1, 0, 0));
+-                allow_blank(s, start, frame_time(s, frame + 1, 0, 0));
++                if (round >= 1 && round <= 3 && s == 2)
++                    start = start - frame_time(s, frame, 2, word) + frame_time(s, frame, 2, COMMITTED_WORD);
++
++                // disable pending, then frozen
++                if (round == 1 && s == 2) begin
++                    wait_until(frame_time(s, frame, 2, 24));
++                    u_cfg.write_check(8'h01, 16'h00B0, 0);
++                end
++                if (round == 2 && s == 2) begin
++                    u_cfg.read(8'h09, joined, header);
++                    if (!joined[2])
++                        mismatch($sformatf("section 2 not joined in frame %0d", frame));
++                end
++
++                if (round == 2 && s == 2)
++                    allow_blank(s, start, frame_time(s, frame + 2, 0, 0));
++                else
++                    allow_blank(s, start, frame_time(s, frame + 1, 0, 0));
 +                falls[s] = lock_falls[s];
                  lane_reset_pulse(lane, start, MIN_RESET_NS);
 +
@@ -324,8 +359,17 @@
 +            // once every section of the round is lost.
 +            for (int s = 0; s < 4; s++)
 +                wait_lock_falls(s, falls[s] + 1);
-+            lost_expected = 16'h000F;
++            lost_expected = (round == 2) ? 16'h000B : 16'h000F;
 +            u_cfg.read_check(ADDR_LOST, lost_expected);
++
++            // clear between the halves, enable after the second
++            if (round == 1) begin
++                u_cfg.write_check(ADDR_LOST, 16'h0004, 0);
++                lost_expected = 16'h000B;
++                u_cfg.read_check(ADDR_LOST, lost_expected);
++            end
++            if (round == 2)
++                u_cfg.write_check(8'h01, 16'h00F0, 0);
 +
 +            // a clear leaves the bits whose data bit is 0
 +            if (round == 0) begin
@@ -341,7 +385,7 @@
      endtask
  
      // TEST MODE
-@@ -784,6 +984,10 @@
+@@ -784,6 +1023,10 @@
              fork
                  play_config_events();
              join_none
