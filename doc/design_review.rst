@@ -362,8 +362,13 @@ budget of the clear path from ``cfg_in_data`` (about 4.8 ns).
      - moderate
      - "Where events meet" gives the edge (W+1) and the rule for a freeze
        at a line start.
-     - not tested: no run places a loss within a cycle of a change of the
-       committed enable
+     - bench ``resets``: with every section disabled but in lock, a
+       ``CTRL`` write enabling section 1 is taken at E-1 (bit set) and one
+       enabling section 2 at E (no bit). E is placed by the latency from a
+       lane reset that falls just after a core edge, measured in the same
+       run, and the run fails if the data word is not taken at the intended
+       edge. Decoder copies that commit at edge W or use the pending enable
+       fail it.
    * - E4
      - A lock controller that meets a loss and its next exit in one cycle
        (first aligned markers in DESKEW, or a FRAME marker in LOCKED) had no
@@ -402,7 +407,9 @@ budget of the clear path from ``cfg_in_data`` (about 4.8 ns).
        so a late loss cannot be failed by a fixed bound.
      - minor
      - None in this release: the latency crosses two asynchronous clocks.
-     - the bench waits for ``sec_lock`` to fall within a time-out
+     - the bench waits for ``sec_lock`` to fall within a time-out; the
+       ``resets`` run measures 3 core edges from a lane reset that falls
+       0.2 ns after a core edge, but checks no bound
 
 Surviving mutants
 =================
@@ -560,13 +567,13 @@ Results
        leaf net; flat timing passes in both modes at both corners
    * - T3, T5
      - accepted; sign-off power, routing, DRC and LVS pass
-   * - E1, E2, E5 to E7
+   * - E1 to E3, E5 to E7
      - stated in the specification; the bench runs named above pass on the
-       patched RTL and its netlists (E1 after release 1.2, in the bench and
-       the gate-level runs only)
-   * - E3, E4
-     - stated in the specification; no run places these cases, so they
-       stay listed
+       patched RTL and its netlists (the cases of E1 and E3 after release
+       1.2, in the bench, gate-level, coverage and mutant checks only)
+   * - E4
+     - stated in the specification; no run places this case, so it stays
+       listed
    * - E8
      - open, listed
    * - surviving mutants

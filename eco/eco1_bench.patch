@@ -37,13 +37,17 @@
       - 12,400
     * - ``+test=frame_end``
       - S2 and case (b): section 1's lane clocks stop mid-line in a frame's last line
-@@ -103,14 +107,26 @@
+@@ -103,14 +107,30 @@
     * - ``+test=resets +seed=3``
       - ``rst_n`` alone in mid-traffic, with every lane reset, at a line start,
         and between the two words of a write; 50 ns pulses; a request held from
 -       inside the reset
 +       inside the reset. A lane reset in frame 1 sets a LOST bit, and a read
-+       of LOST is the first request after each of the first three resets
++       of LOST is the first request after each of the first three resets.
++       From frame 4's freeze every section is disabled but in lock. A CTRL
++       write enabling a section taken at E-1 before its loss sets its bit,
++       one taken at E does not; E is placed by the latency from a lane reset
++       just after a core edge, measured in the same run
       - 10,100
     * - ``+test=lane_resets +seed=5``
       - each ``lane_rst_n`` alone in mid-traffic, then the reset edge swept
@@ -252,8 +256,114 @@
          u_cfg.read_check(8'h00, 16'h5258);
          u_cfg.read_check(8'h01, 16'h00F0);
          u_cfg.read_check(8'h0A, 16'h0000);
-@@ -560,6 +698,16 @@
+@@ -558,14 +696,131 @@
+                                u_score.full_lines - full_before));
+     endtask
  
++    // LOSS AGAINST A CTRL WRITE
++    // With every section disabled in the committed set, a CTRL write reaches
++    // the committed set one edge after its data word is taken. The loss is
++    // placed against that edge by its latency from a lane reset that falls
++    // 0.2 ns after a core edge. The lane reset clears the lane's word lock at
++    // once and only core clock flops follow, so the latency is a fixed number
++    // of core edges, whatever the lane clock's phase.
++    localparam real AFTER_EDGE_NS = 0.2;
++
++    task automatic lane_reset_after_edge(int lane, output longint reset_edge);
++        @(posedge core_clk);
++        reset_edge = u_cfg.cycle;
++        #(AFTER_EDGE_NS);
++        lane_rst_n[lane] = 1'b0;
++        fork
++            begin
++                #(MIN_RESET_NS);
++                lane_rst_n[lane] = 1'b1;
++            end
++        join_none
++    endtask
++
++    task automatic check_locked(int section);
++        logic [15:0] status;
++        longint header;
++        int state;
++        u_cfg.read(8'h08, status, header);
++        state = (status >> (3 * section)) & 7;
++        if (state != 3 && state != 4)
++            mismatch($sformatf("section %0d in state %0d, not LOCKED or ACTIVE, before its loss", section,
++                               state));
++    endtask
++
++    task automatic measure_loss_latency(int section, output int latency);
++        longint reset_edge;
++        longint fall_edge;
++        check_locked(section);
++        lane_reset_after_edge(4 * section, reset_edge);
++        wait_lock_fall(section, fall_edge);
++        latency = int'(fall_edge - reset_edge);
++        $display("section %0d lost %0d core edges after a lane reset", section, latency);
++    endtask
++
++    // The CTRL data word is taken at edge W = E + offset, where E is the loss
++    // of the section that the write enables.
++    task automatic enable_against_loss(int section, int latency, int offset, int lost_expected);
++        logic [15:0] got;
++        logic [15:0] lost;
++        longint reset_edge;
++        longint fall_edge;
++        longint taken;
++        longint header;
++        check_locked(section);
++        if (latency + offset < 1) begin
++            mismatch($sformatf("loss latency %0d too short for a write at E + %0d", latency, offset));
++            return;
++        end
++        u_cfg.acquire();
++        u_cfg.send_word({1'b1, 7'd0, 8'h01}, 1'b0, taken);
++        lane_reset_after_edge(4 * section, reset_edge);
++        fork
++            wait_lock_fall(section, fall_edge);
++            begin
++                repeat (latency + offset - 1) @(posedge core_clk);
++                u_cfg.send_word(16'h0010 << section, 1'b1, taken);
++                u_cfg.wait_response(got);
++            end
++        join
++        u_cfg.busy = 1'b0;
++
++        if (fall_edge < 0 || taken != fall_edge + offset)
++            mismatch($sformatf("CTRL data word taken at E + %0d, not E + %0d", taken - fall_edge, offset));
++        if (got != 16'h0000)
++            mismatch($sformatf("CTRL write enabling section %0d refused", section));
++        wait_cycles(3);
++        u_cfg.read(ADDR_LOST, lost, header);
++        if (lost != lost_expected[15:0])
++            mismatch($sformatf("LOST %04h, expected %04h, with section %0d lost at E and enabled at E + %0d",
++                               lost, lost_expected[15:0], section, offset));
++    endtask
++
++    // Every section is disabled from frame 4's freeze on and stays in lock, so
++    // frame 5 is blank until its reset. Section 0 gives the loss latency.
++    // Section 1 is enabled by a write taken at E-1 and sets its bit, section 2
++    // by one taken at E and does not.
++    task automatic lost_against_enable();
++        int latency;
++        for (int s = 0; s < 4; s++)
++            allow_blank(s, frame_time(s, 5, 0, 0), frame_time(s, 6, 0, 0));
++        allow_gap(frame_time(0, 5, 0, 0), frame_time(0, 6, 0, 0));
++        u_cfg.write_check(8'h01, 16'h0000, 0);
++
++        wait_until(frame_time(2, 4, 4, 10));
++        u_cfg.read_check(8'h01, 16'h0000);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++        measure_loss_latency(0, latency);
++        wait_cycles(8);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++
++        enable_against_loss(1, latency, -1, 16'h0002);
++        u_cfg.write_check(8'h01, 16'h0000, 0);
++        enable_against_loss(2, latency, 0, 16'h0002);
++    endtask
++
      task automatic run_resets();
          longint taken;
 +        real start;
@@ -269,7 +379,16 @@
  
          // rst_n alone in mid-traffic
          block_reset(2, 1, 1'b0);
-@@ -610,10 +758,45 @@
+         check_after_block_reset();
+         check_recovered(3);
+ 
++        // a loss against the enabling write
++        lost_against_enable();
++
+         // rst_n with every lane reset
+         block_reset(5, 2, 1'b1);
+         check_after_block_reset();
+@@ -610,10 +865,45 @@
              mismatch($sformatf("WIDTH read %0d after lane %0d reset", value, lane));
      endtask
  
@@ -315,7 +434,7 @@
          for (int round = 0; round < 6; round++) begin
              int frame;
              frame = 1 + round;
-@@ -635,12 +818,68 @@
+@@ -635,12 +925,68 @@
                  end else begin
                      start = start + random_real(0.0, lane_period_ns[lane]);
                  end
@@ -385,7 +504,7 @@
      endtask
  
      // TEST MODE
-@@ -784,6 +1023,10 @@
+@@ -784,6 +1130,10 @@
              fork
                  play_config_events();
              join_none
