@@ -19,7 +19,8 @@ The stricter antenna deck ran beside it on the ECO top's GDS for its first
 49 minutes. A DRC run with the kit's extra rules also started beside it
 and was stopped after 21 minutes, at 11.6 GB in one process, so that the
 two top sign-off runs would have the memory. It was started again after
-the release run ended (see below).
+the release run ended (runs/rizhao_rx_11_decks.rst, "On the top with ECO
+1").
 
 Databases
 =========
@@ -165,6 +166,11 @@ release's, with the partitions merged in. It took 48 minutes 56 seconds on
 one core at 3.7 GB::
 
     0 markers (categories Ant.a to Ant.i, Metal1 to TopMetal2 and Via1 up)
+
+The kit's extra DRC rules, run again after the release run with the
+machine shared, found no marker in four of their six parts and in the main
+deck. Two parts (extra0 and extra4) did not finish within the sign-off
+command's 180 minutes and stay unchecked on the ECO top.
 
 Open and not run
 ================

@@ -140,3 +140,33 @@ is half of the free area, more than the 46% that 3.4 um fill squares at
 their 1.6 um spacing can cover. The top's Activ minimum can only be met
 through the cells themselves, for example with filler cells that draw
 more Activ. No fill step exists yet.
+
+On the top with ECO 1
+=====================
+
+Both checks ran again on the top that release 1.2 delivers, outside
+``make signoff``.
+
+The stricter antenna deck ran on the ECO top's GDS of run
+rizhao_rx_eco1_01, whose content equals that of the release (KLayout's
+layout compare), with the partitions merged in. It took 48 minutes 56
+seconds on one core at 3.7 GB::
+
+    0 markers (categories Ant.a to Ant.i, Metal1 to TopMetal2 and Via1 up)
+
+The ``--only drc`` run with the extra rules ran on the release's ECO top
+GDS at 6 jobs, from 16:38 to 20:00 UTC, while bench, mutant and gate-level
+runs shared the machine. Two of the six extra parts did not finish within
+the command's limit of 180 minutes, so the check ended in an error::
+
+    ERROR drc          2 of 3 items passed, 12102 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+
+The main deck's three parts (front end, back end, wells) and the extra
+parts extra1, extra2, extra3 and extra5 wrote marker databases with no
+item. Parts extra0 and extra4 wrote none, so their rules are unchecked on
+the ECO top. On the release 1.1 top the same parts finished in at most
+2 hours 10 minutes with the machine otherwise idle, and gave no marker.
+The ECO added 309 cells and removed 41 by the configuration decoder, and
+routed 541 nets again. A run of the two parts alone on an idle machine is
+needed to close this.

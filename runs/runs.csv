@@ -24,3 +24,4 @@ release_1_2,rx_section,make signoff from a clean clone,0.841,0.00,0.007,0,0,5133
 release_1_2,rizhao_rx,make signoff from a clean clone,0.403,0.00,0.095,123,0,11553344,commit cf2f421; base top; SIGNOFF PASS 31 checks with levels record and goals; final DEF equals release 1.1
 release_1_2,rizhao_rx,ECO 1 and make signoff from a clean clone,0.140,0.00,0.095,,0,11553344,commit cf2f421; ECO top; SIGNOFF PASS 32 checks with frozen goals and record; 309 added 41 removed 0 moved 0 resized 541 nets rerouted; final DEF equals rizhao_rx_eco1_01; every own check passes
 rizhao_rx_eco1_02,rizhao_rx,power and drop checks only,,,,,,,layout of release 1.2 (ECO top); supplies fed only at the west and east ends of the TopMetal2 straps; drop 1.65% VDD and 1.59% VSS against the top's 2%
+rizhao_rx_eco1_03,rizhao_rx,drc with the extra rules only,,,,,0,11553344,layout of release 1.2 (ECO top); main deck and extra parts 1 2 3 5 without marker; parts extra0 and extra4 stopped by the 180 minute limit on a shared machine; ERROR
