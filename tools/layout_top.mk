@@ -61,13 +61,23 @@ $(TOP_LAYOUT)/layout.png $(TOP_LAYOUT)/congestion.png &: $(TOP_LAYOUT)/7_groute.
 		$(OPENROAD) -exit $(TOP_STAGE_DIR)/pictures.tcl > $(TOP_LAYOUT)/pictures.log 2>&1 \
 		|| { tail -20 $(TOP_LAYOUT)/pictures.log; exit 1; }
 
-.PHONY: layout-top-groute layout-top-cts layout-top-route layout-top-eco layout-top-final layout-top-pictures
+# The README's picture: the floorplan of the delivered top's GDS, its partitions,
+# SRAMs and standard cells by kind, without wires or the power grid, for
+# example make readme-picture README_PICTURE_TOP=DIR README_PICTURE=FILE.
+README_PICTURE_TOP ?= $(ECO1_LAYOUT)
+README_PICTURE ?= doc/images/rizhao_rx.png
+$(README_PICTURE): $(README_PICTURE_TOP)/final.gds flow/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_picture.py -rd gds=$(abspath $<) -rd png=$(abspath $@) \
+		-rd width=950 -rd plan=1
+
+.PHONY: layout-top-groute layout-top-cts layout-top-route layout-top-eco layout-top-final layout-top-pictures readme-picture
 layout-top-groute: $(TOP_LAYOUT)/7_groute.odb
 layout-top-cts: $(TOP_LAYOUT)/8_cts.odb
 layout-top-route: $(TOP_LAYOUT)/9_route.odb
 layout-top-eco: $(TOP_LAYOUT)/10_eco.odb
 layout-top-final: $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.gds
 layout-top-pictures: $(TOP_LAYOUT)/layout.png $(TOP_LAYOUT)/congestion.png
+readme-picture: $(README_PICTURE)
 
 # OTHER CORNERS
 # The flow times the slow corner on extracted wires. These time the routed
