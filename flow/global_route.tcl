@@ -22,6 +22,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# POWER RECOVERY
+# Setup repair on the placement buffered and sized up paths that have slack
+# on the routes. Those cells are taken out or sized down while every path
+# keeps the margin, and hold is repaired again behind them. The clock trees
+# keep their cells.
+set_dont_touch [get_cells clkbuf*]
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [get_cells clkbuf*]
 detailed_placement
 global_route -end_incremental
 

@@ -76,6 +76,74 @@ proc fix_in_rows {entries ys {spread 1.0}} {
     }
 }
 
+# SRAM TIE-OFFS
+# Synthesis leaves one tie-high and one tie-low cell for every constant SRAM
+# input (BIST port, masks, A_DLY and B_DLY), some 4,100 pins along all the
+# pin edges. A tie cell per pin, fixed behind the input registers, made the
+# repair add a second one beside each pin and leave the first unconnected:
+# 8,193 tie cells in all. Here each run of up to eight neighbouring pins of
+# one value on one edge (the cells' fanout limit, about 30 um of edge)
+# shares a tie cell, fixed in the first two rows outside the halo next to
+# the read registers, right in front of the middle pin of its run. The rest
+# of the tie loads get their own cells.
+set tie_fanout 8
+set tie_masters {hi sg13g2_tiehi lo sg13g2_tielo}
+
+proc tie_value {net} {
+    foreach iterm [$net getITerms] {
+        if {[regexp {^sg13g2_tie(hi|lo)$} [[[$iterm getInst] getMaster] getName] -> value]} {
+            return $value
+        }
+    }
+    return ""
+}
+
+set tie_count 0
+set tie_rows {}
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ni $sram_cells} {
+        continue
+    }
+    set constant_pins {hi {} lo {}}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set value [tie_value $net]
+        if {$value ne ""} {
+            set box [$iterm getBBox]
+            dict lappend constant_pins $value [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+    }
+    set row_entries {0 {} 1 {}}
+    dict for {value pins} $constant_pins {
+        set pins [lsort -integer -index 1 $pins]
+        set master [[ord::get_db] findMaster [dict get $tie_masters $value]]
+        set port [expr {$value eq "hi" ? "L_HI" : "L_LO"}]
+        for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
+            set run [lrange $pins $first [expr {$first + $tie_fanout - 1}]]
+            set name [$sram getName]_tie_${value}_$first
+            set tie [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$tie findITerm $port] connect $net
+            foreach pin $run {
+                [lindex $pin 0] disconnect
+                [lindex $pin 0] connect $net
+            }
+            $net setDoNotTouch 1
+            set middle [lindex $run [expr {[llength $run] / 2}] 1]
+            dict lappend row_entries [expr {$value eq "hi"}] [list $tie $middle]
+            incr tie_count
+        }
+    }
+    dict set tie_rows $sram $row_entries
+}
+puts "SRAM tie cells, one per run of up to $tie_fanout pins: $tie_count"
+
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+
 set fixed 0
 foreach sram [$block getInsts] {
     if {[[$sram getMaster] getName] ni $sram_cells} {
@@ -115,8 +183,9 @@ foreach sram [$block getInsts] {
     dict for {register xs} $wanted {
         lappend input_entries [list $register [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]]
     }
-    fix_in_rows [dict get $read_entries 0] [list [row_y $sram 0]]
-    fix_in_rows [dict get $read_entries 1] [list [row_y $sram 1]]
+    set ties [dict get $tie_rows $sram]
+    fix_in_rows [concat [dict get $read_entries 0] [dict get $ties 0]] [list [row_y $sram 0]]
+    fix_in_rows [concat [dict get $read_entries 1] [dict get $ties 1]] [list [row_y $sram 1]]
     fix_in_rows $input_entries [lmap row {2 3 4} {row_y $sram $row}]
     incr fixed [expr {[llength [dict get $read_entries 0]] + [llength [dict get $read_entries 1]] + [llength $input_entries]}]
 }
@@ -256,40 +325,6 @@ set clock_mux [$block findInst u_core_clk_mux.u_mux]
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 fix_in_rows [list [list $clock_mux [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]] \
     [band_rows [expr {[$core yMax] - 2 * $row_step}] 0 1]
-
-# SRAM TIE-OFFS
-# Synthesis leaves one tie-high and one tie-low cell for every constant SRAM
-# input (BIST port, masks, A_DLY and B_DLY), some 4,000 pins along all the
-# pin edges. That one net fills the logic channels, so each pin gets a tie
-# cell of its own, fixed in the two rows behind the input registers.
-repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
-
-set tie_entries [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-            continue
-        }
-        foreach load [[$output getNet] getITerms] {
-            set sram [$load getInst]
-            if {[[$sram getMaster] getName] in $sram_cells} {
-                set box [$load getBBox]
-                dict lappend tie_entries $sram [list $inst [expr {([$box xMin] + [$box xMax]) / 2}]]
-                break
-            }
-        }
-    }
-}
-set ties 0
-dict for {sram entries} $tie_entries {
-    fix_in_rows $entries [list [row_y $sram 5] [row_y $sram 6]]
-    incr ties [llength $entries]
-}
-puts "SRAM tie cells fixed behind the registers: $ties"
 
 # LANE PORT BUFFERS
 # Each lane port reaches its partition pin through one buffer in the band

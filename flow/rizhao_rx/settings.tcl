@@ -82,7 +82,10 @@ set write_mux_rows 16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+# The bank registers stand about 20 um apart along the pin edges, so leaf
+# clusters of 60 um held 3.5 sinks on average, and 820 leaf buffers drew
+# 3.6 mW. At 120 um a leaf takes about twice as many.
+set clock_cluster_diameter 120
 set insertion_limit 5.1
 set skew_limit 0.7
 
@@ -96,6 +99,9 @@ set hold_margin 0.1
 # Setup is repaired with a margin, because the extracted layout reads up to
 # 0.3 ns worse than the global routes on the configuration input paths.
 set setup_margin 0.2
+# Power recovery on global routes keeps more, for the same reason and for
+# the configuration inputs, which ECO 1 loads further.
+set recover_setup_margin 0.35
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 

@@ -40,13 +40,21 @@ set capture_region_height 34.02
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set clock_root_buffer sg13g2_buf_16
+# The root buffer also starts the tree behind each clock gate, where a
+# buf_16 drove three or four leaves of a gate's 22 registers: 129 such
+# roots drew 1.1 mW of the partition's 5.4 mW clock network. A buf_8 drives
+# those and the core clock pin's trunk.
+set clock_root_buffer sg13g2_buf_8
 set clock_cluster_size 8
 # The registers behind one clock gate (median 22) span about 250 um, so at a
 # diameter of 60 um a leaf took three of them and the tree had 1,655 cells.
 # At 120 um a leaf takes six, and the tree half as many cells.
 set clock_cluster_diameter 120
 set hold_margin 0.1
+# Power recovery on global routes keeps this much setup slack. Extraction
+# read up to 0.1 ns worse than the global routes, and the partition's target
+# is 0.1 ns at the slow corner.
+set recover_setup_margin 0.3
 
 # REPAIR CORNERS
 # From global route on, hold is repaired at the fast corner too, where the

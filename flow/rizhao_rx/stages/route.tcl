@@ -83,6 +83,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# POWER RECOVERY
+# Setup repair on the placement and behind the tree buffered and sized up
+# paths that have slack on the routes, most of them on the bank buses.
+# Those cells are taken out or sized down while every path keeps the
+# margin, and hold is repaired again behind them.
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
