@@ -14,9 +14,9 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 # TARGETS
 # Die and core (left, bottom, right, top in um) are fixed since RTL freeze.
 TARGETS = {
-    "rx_section": {"utilization": 0.58, "partition": True,
+    "rx_section": {"utilization": 0.58, "partition": True, "ties": None,
                    "die": (0.0, 0.0, 1191.36, 680.40), "core": (4.80, 7.56, 1186.56, 672.84)},
-    "rizhao_rx": {"utilization": 0.52, "partition": False,
+    "rizhao_rx": {"utilization": 0.52, "partition": False, "ties": 1100,
                   "die": (0.0, 0.0, 5027.04, 2298.24), "core": (9.60, 11.34, 5017.44, 2286.90)},
 }
 # The frozen outline was sized from the first synthesis, so the netlist
@@ -27,6 +27,10 @@ COORDINATE_TOLERANCE = 0.001        # um
 # outline's cells. A design more than this far over the target no longer
 # fits its outline.
 PLACED_GROWTH = 0.08
+# The top's SRAM tie-offs share a cell per run of pins, up to the library's
+# fanout limit; at one per pin they were 8,193 cells.
+TIE_CELL = re.compile(r"^sg13g2_tie(hi|lo)$")
+TIE_FANOUT = 8
 CORE_CLOCK_SPREAD = 0.02            # share of the die width around the middle
 PARTITION_CHANNEL = 40.0            # um, most between partitions
 LANE_PIN_OFFSET = 1.0               # um, top lane pin against its partition pin
@@ -413,6 +417,24 @@ def check_port_buffers(report, settings, design, macros):
     report.check(lanes and not bad, f"pins: {len(lanes) - len(bad)} of {len(lanes)} lane ports buffered below their partition pins ({bad[:3]})")
 
 
+def check_ties(report, level, design):
+    components = design["components"]
+    ties = {name for name, component in components.items() if TIE_CELL.match(component["master"])}
+    loads = dict.fromkeys(ties, 0)
+    for members in design["nets"].values():
+        drivers = [member[0] for member in members if member[0] in ties]
+        for driver in drivers:
+            loads[driver] += len(members) - 1
+    idle = sorted(name for name, count in loads.items() if count == 0)
+    over = sorted(name for name, count in loads.items() if count > TIE_FANOUT)
+    limit = TARGETS[level]["ties"]
+    if limit is not None:
+        report.check(len(ties) <= limit, f"ties: {len(ties)} tie cells, at most {limit}")
+    report.check(not idle and not over,
+                 f"ties: every tie cell drives 1 to {TIE_FANOUT} pins ({len(idle)} drive none {idle[:2]}, "
+                 f"{len(over)} more {over[:2]})")
+
+
 def clock_source(design, inst_pins, drivers, net):
     for _ in range(100):
         driver = drivers.get(net)
@@ -564,6 +586,7 @@ def main():
     else:
         check_macros(report, settings, design, macros)
         check_port_buffers(report, settings, design, macros)
+    check_ties(report, options.level, design)
     check_scan(report, settings, design, macros)
 
     print(f"{len(report.failures)} failed")
