@@ -23,6 +23,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # nothing else reads, and the eight new flops join the core clock tree's
 # leaves; every other start cell stays where it was.
 except = [
+    "_17833_",
     "_17925_",
     "_17949_",
     "_17952_",
@@ -36,12 +37,14 @@ except = [
     "_17990_",
     "_17993_",
     "_17994_",
+    "_17995_",
     "_17996_",
     "_18002_",
     "_18003_",
     "_18004_",
     "_18005_",
     "_18008_",
+    "_18009_",
     "_18010_",
     "_18011_",
     "_18012_",
@@ -50,9 +53,11 @@ except = [
     "_18015_",
     "_18016_",
     "_18018_",
+    "_18019_",
     "_18020_",
     "_18021_",
     "_18022_",
+    "_18023_",
     "_18024_",
     "_18025_",
     "_18026_",
@@ -61,9 +66,6 @@ except = [
     "_18029_",
     "_18030_",
     "_18031_",
-    "remap41605",
-    "remap41606",
-    "remap41655",
     "u_cfg_decoder.live_q[0]$_DFF_PP0_",
     "u_cfg_decoder.live_q[1]$_DFF_PP0_",
     "u_cfg_decoder.live_q[2]$_DFF_PP0_",
@@ -73,7 +75,7 @@ except = [
     "u_cfg_decoder.lost_q[2]$_DFF_PP0_",
     "u_cfg_decoder.lost_q[3]$_DFF_PP0_",
 ]
-reason = "ECO 1 adds the LOST register on the routed base top of release 1.1: the listed gates are the swept parts of the old cones of cfg_out_data[3:0], and the listed flops are its eight new registers, on leaves of the core clock tree"
+reason = "ECO 1 adds the LOST register on the routed base top: the listed gates are the swept parts of the old cones of cfg_out_data[3:0], and the listed flops are its eight new registers, on leaves of the core clock tree"
 
 # ECO TARGETS
 # From the estimate in the specification's configuration section.

@@ -99,37 +99,63 @@ proc port_net {name} {
 # passes the library's fanout limit. Clock, reset and shift enable come
 # from the tree that feeds the reference register.
 set fanout_limit 8
-proc tree_root {net} {
+# Repair builds these trees of buffers and inverters. A tree is followed
+# through both, and a leaf is taken only where it has the polarity of the
+# reference net.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc is_cell {inst pattern} {
+    return [expr {$inst ne "NULL" && [string match $pattern [[$inst getMaster] getName]]}]
+}
+
+# The tree's root net and the inverters from it to the given net, mod 2.
+proc tree_climb {net} {
+    set parity 0
     while {1} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
+        set driver [net_driver $net]
+        if {[is_cell $driver sg13g2_buf_*]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[is_cell $driver sg13g2_inv_*]} {
+            set net [[$driver findITerm A] getNet]
+            set parity [expr {1 - $parity}]
+        } else {
+            return [list $net $parity]
         }
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            return $net
-        }
-        set net [[$driver findITerm A] getNet]
     }
 }
 
-proc tree_leaves {root} {
+proc tree_root {net} {
+    return [lindex [tree_climb $net] 0]
+}
+
+proc tree_leaves {root {parity 0}} {
     set leaves {}
-    set pending [list $root]
+    set pending [list [list $root 0]]
     while {$pending ne {}} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net level
         set pending [lrange $pending 1 end]
         set sinks 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm X] getNet]
-            } elseif {[$iterm isInputSignal]} {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_cell $inst sg13g2_buf_*]} {
+                lappend pending [list [[$inst findITerm X] getNet] $level]
+            } elseif {[is_cell $inst sg13g2_inv_*]} {
+                lappend pending [list [[$inst findITerm Y] getNet] [expr {1 - $level}]]
+            } else {
                 set sinks 1
             }
         }
-        if {$sinks} {
+        if {$sinks && $level == $parity} {
             lappend leaves $net
         }
     }
@@ -160,10 +186,10 @@ proc nearest_leaf {reference_net x y {climb 1}} {
 
 proc pick_leaf {reference_net x y climb limited} {
     global fanout_limit leaf_cache
-    set root [expr {$climb ? [tree_root $reference_net] : $reference_net}]
-    set key [$root getName]
+    lassign [expr {$climb ? [tree_climb $reference_net] : [list $reference_net 0]}] root parity
+    set key [$root getName]/$parity
     if {![info exists leaf_cache($key)]} {
-        set leaf_cache($key) [tree_leaves $root]
+        set leaf_cache($key) [tree_leaves $root $parity]
     }
     set best NULL
     set best_distance 0
