@@ -75,6 +75,25 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout"
 
 # DECKS
+# AREA AND POWER TARGETS
+# Release 1.2's top placed 32,337 cells of its own, 8,193 of them tie cells
+# and some 9,000 repair buffers; 24,000 is that less the surplus ties and
+# a quarter of the buffers. Its sign-off power, the four partitions
+# counted, was 145.8 mW, and 138.5 mW is 5% below that at the same
+# workload. Setup slack is kept to 0.1 ns at the slow corner, so no margin
+# goes for area.
+[[goal]]
+figure = "placed_cells"
+max = 24000
+
+[[goal]]
+figure = "power_mw"
+max = 138.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.1
+
 # The top is over 10,000 cells and 11 mm2, where the kit's extra rules take
 # over an hour on one core. They are left out as a release of this size
 # leaves them out; the partition's own run checks them on its layout.

@@ -136,3 +136,14 @@ reason = "lockup latches where a scan chain passes from a lane clock domain into
 what = "unread_input"
 names = ["cfg_width[0]", "cfg_width[1]"]
 reason = "the committed width is a multiple of 8 (the top refuses any other value), so bits 1 and 0 are always zero and the packer's word counts never use them"
+
+# AREA AND POWER TARGETS
+# Release 1.2 placed 21,513 cells, and power recovery must add none. Setup
+# slack is kept to 0.1 ns at the slow corner, so no margin goes for area.
+[[goal]]
+figure = "placed_cells"
+max = 21513
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.1
