@@ -1,10 +1,7 @@
-# Small picture of a GDS for the documents, drawn by KLayout without a display.
-#   klayout -zz -r flow/gds_picture.py -rd gds=FILE -rd png=FILE -rd width=PIXELS -rd layers=LYP
-# draws every layer in the colours of the layer properties file LYP.
-#   klayout -zz -r flow/gds_picture.py -rd gds=FILE -rd png=FILE -rd width=PIXELS -rd plan=1
-# draws the floorplan of the top cell instead: each partition and SRAM as a box with its
-# name, each standard cell as its boundary in the colour of its kind, with a key below.
-# Wires, vias and the power grid are left out, and so is the inside of the blocks.
+# klayout -zz -r flow/gds_picture.py -rd gds=FILE -rd png=FILE -rd width=PIXELS -rd layers=LYP
+# klayout -zz -r flow/gds_picture.py -rd gds=FILE -rd png=FILE -rd width=PIXELS -rd plan=1
+# The second draws the top's floorplan: blocks as named boxes and standard
+# cells by kind, without wires, vias or the power grid.
 import re
 
 import pya
@@ -34,7 +31,6 @@ CHARACTER = 0.8  # width of a character of the view's font 2 over its size
 
 
 def full_picture(view):
-    """Every layer of the GDS, in the colours of the layer properties file."""
     index = view.load_layout(gds, 0)
     view.load_layer_props(layers)
     view.max_hier()
@@ -43,7 +39,6 @@ def full_picture(view):
 
 
 def outline(cell):
-    """The cell's boundary layer box in micrometres, or its extent without one."""
     index = cell.layout().find_layer(BOUNDARY)
     if index is not None and not cell.dbbox_per_layer(index).empty():
         return cell.dbbox_per_layer(index)
@@ -51,7 +46,6 @@ def outline(cell):
 
 
 def kind_of(name):
-    """The name of the standard cell's kind in KINDS."""
     for kind, pattern, _ in KINDS:
         if pattern and pattern.match(name[len(STDCELL):]):
             return kind
@@ -59,7 +53,6 @@ def kind_of(name):
 
 
 def label(text, x, y, size, centre=False):
-    """A text of the view's scalable font, left aligned or centred on the point."""
     shape = pya.DText(text, pya.DTrans(pya.DVector(x, y)))
     shape.size = size
     shape.halign = pya.HAlign.HAlignCenter if centre else pya.HAlign.HAlignLeft
@@ -68,9 +61,6 @@ def label(text, x, y, size, centre=False):
 
 
 def plan_layout(source):
-    """A layout of boxes only: the top's die, blocks and standard cells by kind, and
-    a key below the die. Returns the layout, its layer numbers by name and the area
-    that the picture shows."""
     top = source.top_cell()
     die = outline(top)
     size = die.width() / 60
@@ -122,7 +112,6 @@ def plan_layout(source):
 
 
 def layer_entry(view, number, fill, frame, width=1):
-    """Appends layer NUMBER/0 to the view's list, solid in FILL or hollow without it."""
     entry = pya.LayerPropertiesNode()
     entry.source = "%d/0@1" % number
     entry.fill_color = int(fill[1:], 16) if fill else 0
@@ -133,7 +122,6 @@ def layer_entry(view, number, fill, frame, width=1):
 
 
 def plan_picture(view):
-    """The top's floorplan: blocks, standard cells by kind, a key; no wires."""
     source = pya.Layout()
     source.read(gds)
     plan, numbers, area = plan_layout(source)
