@@ -168,6 +168,25 @@ ir-edge-feed: $(EDGE_FEED_DEF)
 	python3 flow/rizhao_rx/edge_feed.py $(EDGE_FEED_DEF) build/signoff/rizhao_rx_edge_feed.toml --base $(EDGE_FEED_CONFIG)
 	signoff run build/signoff/rizhao_rx_edge_feed.toml -j 8 --only power,ir --out build/signoff/rizhao_rx_edge_feed
 
+# EXTRA DRC RULES ON THE DELIVERED TOP
+# Outside sign-off: the kit's extra rules on the ECO top, which the top's
+# own runs leave out. Two of their six parts ran for over two hours each on
+# one core, so the copied configuration also raises the patience to 4 (a
+# limit of 240 minutes), and nothing else should run beside it.
+EXTRA_DRC_DIR := build/extra_drc_eco1
+
+.PHONY: extra-drc-eco1
+
+extra-drc-eco1: $(ECO1_SRC)/design.json
+	rm -rf $(EXTRA_DRC_DIR)
+	mkdir -p $(EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rizhao_rx.common.toml > $(EXTRA_DRC_DIR)/rizhao_rx.common.toml
+	grep -qx 'extra_rules = true' $(EXTRA_DRC_DIR)/rizhao_rx.common.toml
+	{ echo 'patience = 4'; sed 's|"signoff/rizhao_rx.common.toml"|"$(EXTRA_DRC_DIR)/rizhao_rx.common.toml"|' \
+		signoff/rizhao_rx_eco1.toml; } > $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml
+	grep -q '$(EXTRA_DRC_DIR)/rizhao_rx.common.toml' $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml
+	signoff run $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml -j 6 --only drc --out $(EXTRA_DRC_DIR)/signoff
+
 # ECO 1 SOURCES
 # The frozen RTL and bench stay as they are. The ECO's patches apply to a
 # copy, whose design.json names the copied files. A copied file is only
