@@ -7,12 +7,17 @@ set block [ord::get_db_block]
 
 # SCAN INPUT BUFFERS
 # The scan inputs were joined to their chains after the port buffers were
-# placed, so they get theirs now.
+# placed, so they get theirs now. Each is a delay cell, kept through repair.
+# A chain's first flop sits in a lane domain, whose scan_clk arrives up to
+# 0.2 ns after the tree's mean, from which the port's budget counts, and the
+# extracted fast corner left that hold check 0.05 ns short behind a buf_2.
+# In shift the port's setup has over 25 ns to spare.
 foreach chain $scan_chain_ports {
     set port [lindex $chain 0]
     set name [string map {[ _ ] {}} $port]
-    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell sg13g2_buf_2 \
+    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell sg13g2_dlygate4sd3_1 \
         -buffer_name ${name}_buffer -net_name ${name}_buffered
+    set_dont_touch [get_cells ${name}_buffer]
 }
 
 # SCAN CLOCK NET

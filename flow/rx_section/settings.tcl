@@ -53,8 +53,10 @@ set clock_cluster_diameter 120
 set hold_margin 0.1
 # Power recovery on global routes keeps this much setup slack. Extraction
 # read up to 0.1 ns worse than the global routes, and the partition's target
-# is 0.1 ns at the slow corner.
-set recover_setup_margin 0.3
+# is 0.1 ns at the slow corner. At 0.3 ns the recovery of one layout only
+# sized cells down, with no buffer taken out and 21,950 cells placed; at
+# 0.2 ns it took out 574 buffers, for 21,494.
+set recover_setup_margin 0.2
 
 # REPAIR CORNERS
 # From global route on, hold is repaired at the fast corner too, where the
