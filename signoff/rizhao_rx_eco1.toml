@@ -23,7 +23,6 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # nothing else reads, and the eight new flops join the core clock tree's
 # leaves; every other start cell stays where it was.
 except = [
-    "_17833_",
     "_17925_",
     "_17949_",
     "_17952_",
