@@ -376,7 +376,13 @@ budget of the clear path from ``cfg_in_data`` (about 4.8 ns).
      - moderate
      - The plan gives a loss priority over every other exit, and "Loss
        events" gives both outcomes. The RTL already did so.
-     - not tested at the ``LOST`` register
+     - bench ``resets``: a loss meets section 0's first aligned markers in
+       DESKEW (no bit) and its FRAME marker in LOCKED (bit set at E+2), and
+       ``sec_lock`` must fall at the exit edge. That edge is measured in the
+       same run by STATUS reads over two earlier exits of each kind at
+       opposite phases, and the run fails unless STATUS still shows the old
+       state one edge before it. Lock controller copies in which either exit
+       wins fail it.
    * - E5
      - Bit 0 is read set, section 0 rejoins and is lost again, and the
        clear comes after the second loss. The second loss is never seen,
@@ -406,10 +412,15 @@ budget of the clear path from ``cfg_in_data`` (about 4.8 ns).
      - The cycles from a lane reset to the section's loss are not given,
        so a late loss cannot be failed by a fixed bound.
      - minor
-     - None in this release: the latency crosses two asynchronous clocks.
-     - the bench waits for ``sec_lock`` to fall within a time-out; the
-       ``resets`` run measures 3 core edges from a lane reset that falls
-       0.2 ns after a core edge, but checks no bound
+     - "Loss events" gives the bound: the lane reset clears word lock with
+       no lane clock edge, so the loss comes at the third ``core_clk`` edge
+       after the reset, at worst the fourth, and the bit by the sixth.
+     - every bench run: each lane reset that finds its section in lock must
+       bring ``sec_lock`` low by the third edge, or the fourth for a reset
+       that falls at an edge. 34 such resets in ``all_lost``, ``rejoin``,
+       ``resets`` and ``lane_resets`` take 3 edges, and 4 for the one at an
+       edge. Lock controller copies that take word lock one or two cycles
+       late fail it.
 
 Surviving mutants
 =================
@@ -571,11 +582,11 @@ Results
      - stated in the specification; the bench runs named above pass on the
        patched RTL and its netlists (the cases of E1 and E3 after release
        1.2, in the bench, gate-level, coverage and mutant checks only)
-   * - E4
-     - stated in the specification; no run places this case, so it stays
-       listed
-   * - E8
-     - open, listed
+   * - E4, E8
+     - stated in the specification; after release 1.2 all 12 bench runs
+       pass on the patched RTL, in the bench target and in sign-off's bench
+       check, and the copies named above fail them. The gate-level,
+       coverage and mutant runs have not been repeated
    * - surviving mutants
      - arguments above for partition 91 and 96 and top 26, 27, 94, 96 and
        107; tests catch top 8, 100 and 109 and partition 8 and 92

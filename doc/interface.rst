@@ -289,6 +289,19 @@ returns the bit set.
 - A lane reset alone never clears ``LOST``. When it hits a lane of an enabled
   section in LOCKED or ACTIVE, the section is lost and its bit is set as
   above.
+- A lane reset clears its lane's word lock at once, with no lane clock edge,
+  and the lock reaches the lock controller through a two-flop synchronizer in
+  ``core_clk``. A section in any state but TRAINING and LOST goes to LOST two
+  edges after the first ``core_clk`` edge that samples the cleared lock: at
+  the third edge after ``lane_rst_n_N`` falls, or at worst at the fourth, when
+  the reset reaches the synchronizer within the setup time of the first edge.
+  ``sec_lock[s]`` is low from that edge, which is edge E above for a section
+  in LOCKED or ACTIVE, so a bit that the loss sets is set by the sixth edge.
+  The lane clock takes no part, so the bound holds at 120 MHz, at 90 MHz and
+  with the lane clock stopped. It takes the reset's path on chip to the
+  synchronizer, through two asynchronous clears, as shorter than a
+  ``core_clk`` period less setup; the timing constraints bound its parts, not
+  the whole.
 - ``rst_n`` clears every bit.
 
 Where events meet

@@ -37,17 +37,20 @@
       - 12,400
     * - ``+test=frame_end``
       - S2 and case (b): section 1's lane clocks stop mid-line in a frame's last line
-@@ -103,14 +107,30 @@
+@@ -103,14 +107,49 @@
     * - ``+test=resets +seed=3``
       - ``rst_n`` alone in mid-traffic, with every lane reset, at a line start,
         and between the two words of a write; 50 ns pulses; a request held from
 -       inside the reset
-+       inside the reset. A lane reset in frame 1 sets a LOST bit, and a read
-+       of LOST is the first request after each of the first three resets.
-+       From frame 4's freeze every section is disabled but in lock. A CTRL
-+       write enabling a section taken at E-1 before its loss sets its bit,
-+       one taken at E does not; E is placed by the latency from a lane reset
-+       just after a core edge, measured in the same run
++       inside the reset. Section 0 is lost in frames 0 and 1, and a loss
++       meets its first aligned markers in DESKEW in frame 1 (no LOST bit)
++       and its FRAME marker in LOCKED in frame 2 (bit set); the exit edge is
++       measured in frames 0 and 1 (below). A lane reset in frame 1 sets a
++       LOST bit, and a read of LOST is the first request after each of the
++       first three resets. From frame 4's freeze every section is disabled
++       but in lock. A CTRL write enabling a section taken at E-1 before its
++       loss sets its bit, one taken at E does not; E is placed by the latency
++       from a lane reset just after a core edge, measured in the same run
       - 10,100
     * - ``+test=lane_resets +seed=5``
       - each ``lane_rst_n`` alone in mid-traffic, then the reset edge swept
@@ -66,6 +69,22 @@
 +A clear at E+n has its data word taken at that edge, with the header sent
 +ahead of the loss. The exact runs can add only requests, since any other
 +stimulus would change the model's line list and ``sec_lock`` edges.
++
++In ``resets`` the lane clocks have the core clock's period, so section 0
++leaves DESKEW, and LOCKED at a FRAME marker, a fixed number of core edges
++after the first core edge of the marker's line. STATUS reads back to back
++sample every other edge; two exits of each kind, read at opposite phases,
++give that number exactly. A loss is then placed on a third exit of each
++kind, with the reset on lane 0, whose marker already waits in the deskew,
++and the run fails unless ``sec_lock`` falls at the exit edge and STATUS
++still shows the old state one edge before it.
++
++In every run, each lane reset that finds its section in lock (``rst_n``
++high, outside test mode) must have ``sec_lock`` low after the third core
++edge at or after the reset, or the fourth when the reset falls at an edge:
++the bound of "Loss events" in the interface specification, with no delays.
++Each run prints the count, the late ones and the largest number of edges
++seen.
 +
  The reset runs have no fixed expected line list: their seed places the resets,
  and the scoreboard allows a blank region or a break in the line sequence only
@@ -100,7 +119,7 @@
      task automatic pulse_rst(real length_ns, bit with_lanes);
          rst_n = 1'b0;
          if (with_lanes)
-@@ -371,6 +385,124 @@
+@@ -371,6 +385,188 @@
          end
      endfunction
  
@@ -170,6 +189,70 @@
 +        wait_cycles(3);
 +    endtask
 +
++    // LANE RESET TO LOSS
++    // A lane reset clears its lane's word lock at once, and the lock reaches
++    // the lock controller through a two-flop synchronizer in core_clk. The
++    // specification puts edge E at most two edges after the first core edge
++    // that samples the cleared lock, which with no delays in the bench is the
++    // first edge at or after the reset, or the next one when the reset falls
++    // at an edge. So every lane reset that finds its section in lock (rst_n
++    // high, outside test mode) must have sec_lock low after the third core
++    // edge at or after it, or after the fourth.
++    localparam int LOSS_EDGES = 3;
++
++    int loss_checks;
++    int loss_late;
++    int loss_edges_worst [2];   // after a reset between edges, and at an edge
++
++    initial begin
++        loss_checks      = 0;
++        loss_late        = 0;
++        loss_edges_worst = '{0, 0};
++    end
++
++    task automatic check_loss_bound(int lane);
++        int     section;
++        real    fall_ns;
++        longint first;
++        longint last;
++        longint count;
++        longint low_edge;
++        bit     at_edge;
++        section = lane / 4;
++        fall_ns = $realtime;
++        if (test_mode || !rst_n || !sec_lock[section])
++            return;
++        first   = longint'($ceil((fall_ns - 0.002) / core_period - 0.5));
++        at_edge = (real'(first) + 0.5) * core_period - fall_ns < 0.002;
++        last    = first + LOSS_EDGES - 1 + longint'(at_edge);
++        low_edge = -1;
++        do begin
++            @(posedge core_clk);
++            count = u_cfg.cycle;
++            #0.05;
++            if (low_edge < 0 && !sec_lock[section])
++                low_edge = count;
++        end while (count < last);
++        if (!rst_n)
++            return;
++        loss_checks++;
++        if (sec_lock[section]) begin
++            loss_late++;
++            mismatch($sformatf("section %0d still in lock %0d core edges after a reset of lane %0d",
++                               section, last - first + 1, lane));
++            return;
++        end
++        if (low_edge - first + 1 > loss_edges_worst[at_edge])
++            loss_edges_worst[at_edge] = int'(low_edge - first + 1);
++    endtask
++
++    for (genvar lane = 0; lane < 16; lane++) begin : g_loss_bound
++        always @(negedge lane_rst_n[lane])
++            fork
++                check_loss_bound(lane);
++            join_none
++    end
++
 +    // One cause after another: sections 0, 1 and 3 lose word lock on an error
 +    // burst, section 2 on a lane reset. The clear at E+2 meets the setting of
 +    // bit 0 and loses, the clear at E+3 comes after bit 1 is set and wins.
@@ -225,7 +308,7 @@
      // CONFIGURATION RUN
      // A frame start within a few cycles of the header may or may not be counted.
      task automatic read_frames_while_counting();
-@@ -434,7 +566,7 @@
+@@ -434,7 +630,7 @@
          logic [15:0] value;
          longint header;
          int refused_widths [7] = '{0, 56, 63, 100, 648, 16'hFFFF, 16'h8280};
@@ -234,7 +317,7 @@
  
          u_cfg.stall_percent = 30;
          u_cfg.read_check(8'h00, 16'h5258);
-@@ -486,6 +618,11 @@
+@@ -486,6 +682,11 @@
          u_cfg.write_check(8'h0A, 16'h0000, 1);
          u_cfg.read_check(8'h0A, frames_seen[15:0]);
  
@@ -246,7 +329,7 @@
          for (int s = 0; s < 4; s++) begin
              u_cfg.read_check(8'h0C + s, errors_expected[s]);
              u_cfg.write_check(8'h0C + s, 16'hA5A5, 0);
-@@ -542,7 +679,8 @@
+@@ -542,7 +743,8 @@
      endtask
  
      task automatic check_after_block_reset();
@@ -256,7 +339,7 @@
          u_cfg.read_check(8'h00, 16'h5258);
          u_cfg.read_check(8'h01, 16'h00F0);
          u_cfg.read_check(8'h0A, 16'h0000);
-@@ -558,14 +696,131 @@
+@@ -558,14 +760,296 @@
                                 u_score.full_lines - full_before));
      endtask
  
@@ -293,14 +376,14 @@
 +                               state));
 +    endtask
 +
-+    task automatic measure_loss_latency(int section, output int latency);
++    task automatic measure_loss_latency(int lane, output int latency);
 +        longint reset_edge;
 +        longint fall_edge;
-+        check_locked(section);
-+        lane_reset_after_edge(4 * section, reset_edge);
-+        wait_lock_fall(section, fall_edge);
++        check_locked(lane / 4);
++        lane_reset_after_edge(lane, reset_edge);
++        wait_lock_fall(lane / 4, fall_edge);
 +        latency = int'(fall_edge - reset_edge);
-+        $display("section %0d lost %0d core edges after a lane reset", section, latency);
++        $display("section %0d lost %0d core edges after a reset of lane %0d", lane / 4, latency, lane);
 +    endtask
 +
 +    // The CTRL data word is taken at edge W = E + offset, where E is the loss
@@ -364,10 +447,169 @@
 +        enable_against_loss(2, latency, 0, 16'h0002);
 +    endtask
 +
++    // LOSS AGAINST ANOTHER EXIT
++    // The lane clocks of this run have the core clock's period, so every lane
++    // word keeps one phase against the core edges, and section 0 leaves DESKEW
++    // (at its first aligned markers) and LOCKED (at a FRAME marker) a fixed
++    // number of edges after the first core edge at or after the start of the
++    // marker's line on lane 0. Back-to-back STATUS reads sample every other
++    // edge, and a read whose header is taken at edge H shows the state after
++    // edge H-2, so one exit gives its offset within two edges. Two exits of
++    // each kind, read at opposite phases, give it exactly. A third exit of
++    // each kind then meets a loss placed by the latency from a lane reset
++    // just after a core edge, measured in the same run. Lane 1, the last of
++    // the section by 10 words, is reset before the second measured exits and
++    // the tests alike; lane 0, the first by 10 words, makes the loss, so its
++    // marker already waits in the deskew.
++    localparam int STATE_DESKEW = 2;
++    localparam int STATE_LOCKED = 3;
++    localparam int STATE_ACTIVE = 4;
++    localparam int STATE_LOST   = 5;
++    localparam int EXIT_READS   = 40;
++
++    function automatic longint edge_at_or_after(real time_ns);
++        return longint'($ceil(time_ns / core_period - 0.5));
++    endfunction
++
++    task automatic wait_edge(longint edge_count);
++        longint count;
++        do begin
++            @(posedge core_clk);
++            count = u_cfg.cycle;
++        end while (count < edge_count);
++        if (count != edge_count)
++            mismatch($sformatf("edge %0d passed before it was waited for", edge_count));
++    endtask
++
++    task automatic read_at(int address, longint header_edge, output logic [15:0] value);
++        longint header;
++        u_cfg.read(address, value, header);
++        if (header != header_edge)
++            mismatch($sformatf("read %02h taken at edge %0d, not %0d", address, header, header_edge));
++    endtask
++
++    // Section 0's exit from `from` to `to` at the marker of a line, as an offset
++    // from the line's first core edge, narrowed into [lo, hi]. Reads sample the
++    // edges of the offset's parity `phase`.
++    task automatic measure_exit(int frame, int line, int from, int to, int phase, inout int lo, inout int hi);
++        logic [15:0] value;
++        longint base;
++        longint header;
++        int state;
++        base = edge_at_or_after(frame_time(0, frame, line, 0));
++        wait_edge(base + phase + 1);
++        for (int n = 0; n < EXIT_READS; n++) begin
++            header = base + phase + 2 + 2 * n;
++            read_at(8'h08, header, value);
++            state = value[2:0];
++            if (state == to) begin
++                if (n == 0)
++                    mismatch($sformatf("section 0 left state %0d before edge %0d", from, header - 2));
++                lo = (int'(header - 3 - base) > lo) ? int'(header - 3 - base) : lo;
++                hi = (int'(header - 2 - base) < hi) ? int'(header - 2 - base) : hi;
++                $display("section 0 leaves state %0d for %0d at frame %0d line %0d, %0d or %0d edges after its start",
++                         from, to, frame, line, header - 3 - base, header - 2 - base);
++                return;
++            end
++            if (state != from) begin
++                mismatch($sformatf("section 0 in state %0d, not %0d or %0d", state, from, to));
++                return;
++            end
++        end
++        mismatch($sformatf("section 0 still in state %0d %0d edges after frame %0d line %0d", from,
++                           2 * EXIT_READS, frame, line));
++    endtask
++
++    task automatic measure_exits(output int deskew_offset, output int frame_offset, output int latency);
++        int deskew_lo;
++        int deskew_hi;
++        int frame_lo;
++        int frame_hi;
++        if (lane_skew[1] - lane_skew[0] < 4 && lane_skew[2] - lane_skew[0] < 4 && lane_skew[3] - lane_skew[0] < 4)
++            mismatch("lane 0 does not lead section 0 by 4 words");
++        deskew_lo = -1000;
++        deskew_hi = 1000;
++        frame_lo  = -1000;
++        frame_hi  = 1000;
++
++        // the first lock, read at even offsets
++        measure_exit(0, -2, STATE_DESKEW, STATE_LOCKED, 0, deskew_lo, deskew_hi);
++        measure_exit(0, 0, STATE_LOCKED, STATE_ACTIVE, 0, frame_lo, frame_hi);
++
++        // lost in line 1 of frame 0 by a reset of lane 1, back in frame 1,
++        // read at odd offsets
++        wait_until(frame_time(0, 0, 1, 20));
++        allow_blank(0, $realtime, frame_time(0, 1, 0, 0));
++        measure_loss_latency(1, latency);
++        wait_cycles(3);
++        u_cfg.read_check(ADDR_LOST, 16'h0001);
++        u_cfg.write_check(ADDR_LOST, 16'h0001, 0);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++        measure_exit(0, 2, STATE_DESKEW, STATE_LOCKED, 1, deskew_lo, deskew_hi);
++        measure_exit(1, 0, STATE_LOCKED, STATE_ACTIVE, 1, frame_lo, frame_hi);
++
++        if (deskew_lo != deskew_hi || frame_lo != frame_hi)
++            mismatch($sformatf("exit offsets not found: DESKEW %0d to %0d, LOCKED %0d to %0d", deskew_lo,
++                               deskew_hi, frame_lo, frame_hi));
++        deskew_offset = deskew_lo;
++        frame_offset  = frame_lo;
++    endtask
++
++    // The loss meets section 0's exit from `from` at the marker of a line:
++    // sec_lock falls at the exit edge X, STATUS still shows `from` after edge
++    // X-1 and LOST after edge X+3, and LOST, cleared before, reads
++    // lost_expected at X+3 and X+7.
++    task automatic exit_against_loss(int frame, int line, int offset, int latency, int from,
++                                     int lost_expected);
++        logic [15:0] value;
++        longint exit_edge;
++        longint fall_edge;
++        u_cfg.write_check(ADDR_LOST, 16'h0001, 0);
++        u_cfg.read_check(ADDR_LOST, 16'h0000);
++        exit_edge = edge_at_or_after(frame_time(0, frame, line, 0)) + offset;
++        wait_edge(exit_edge - latency - 1);
++        fork
++            begin
++                longint reset_edge;
++                lane_reset_after_edge(0, reset_edge);
++                wait_lock_fall(0, fall_edge);
++            end
++            begin
++                wait_edge(exit_edge);
++                read_at(8'h08, exit_edge + 1, value);
++                if (value[2:0] != from[2:0])
++                    mismatch($sformatf("section 0 in state %0d, not %0d, one edge before its exit", value[2:0],
++                                       from));
++                read_at(ADDR_LOST, exit_edge + 3, value);
++                if (value != lost_expected[15:0])
++                    mismatch($sformatf("LOST %04h at E+3, expected %04h, with a loss in the exit from state %0d",
++                                       value, lost_expected[15:0], from));
++                read_at(8'h08, exit_edge + 5, value);
++                if (value[2:0] != STATE_LOST)
++                    mismatch($sformatf("section 0 in state %0d, not LOST, at E+5", value[2:0]));
++                read_at(ADDR_LOST, exit_edge + 7, value);
++                if (value != lost_expected[15:0])
++                    mismatch($sformatf("LOST %04h at E+7, expected %04h, with a loss in the exit from state %0d",
++                                       value, lost_expected[15:0], from));
++            end
++        join
++        if (fall_edge != exit_edge)
++            mismatch($sformatf("sec_lock fell at edge %0d, %0d edges after the exit from state %0d", fall_edge,
++                               fall_edge - exit_edge, from));
++        $display("section 0 lost at its exit from state %0d at frame %0d line %0d, edge %0d", from, frame,
++                 line, exit_edge);
++    endtask
++
      task automatic run_resets();
          longint taken;
 +        real start;
 +        int falls;
++        int deskew_offset;
++        int frame_offset;
++        int latency;
++
++        // section 0's exits in frames 0 and 1, and its loss latency
++        measure_exits(deskew_offset, frame_offset, latency);
 +
 +        // a loss for rst_n to clear
 +        start = frame_time(0, 1, 1, 30);
@@ -376,6 +618,12 @@
 +        lane_reset_pulse(1, start, MIN_RESET_NS);
 +        wait_lock_falls(0, falls + 1);
 +        u_cfg.read_check(ADDR_LOST, 16'h0001);
++
++        // losses at the first aligned markers in DESKEW (no bit), then at the
++        // FRAME marker in LOCKED (bit set), which costs section 0 frame 2
++        exit_against_loss(1, 2, deskew_offset, latency, STATE_DESKEW, 16'h0000);
++        allow_blank(0, frame_time(0, 2, 0, 0), frame_time(0, 3, 0, 0));
++        exit_against_loss(2, 0, frame_offset, latency, STATE_LOCKED, 16'h0001);
  
          // rst_n alone in mid-traffic
          block_reset(2, 1, 1'b0);
@@ -388,7 +636,7 @@
          // rst_n with every lane reset
          block_reset(5, 2, 1'b1);
          check_after_block_reset();
-@@ -610,10 +865,45 @@
+@@ -610,10 +1094,45 @@
              mismatch($sformatf("WIDTH read %0d after lane %0d reset", value, lane));
      endtask
  
@@ -434,7 +682,7 @@
          for (int round = 0; round < 6; round++) begin
              int frame;
              frame = 1 + round;
-@@ -635,12 +925,68 @@
+@@ -635,12 +1154,68 @@
                  end else begin
                      start = start + random_real(0.0, lane_period_ns[lane]);
                  end
@@ -504,7 +752,7 @@
      endtask
  
      // TEST MODE
-@@ -784,6 +1130,10 @@
+@@ -784,6 +1359,10 @@
              fork
                  play_config_events();
              join_none
@@ -515,3 +763,12 @@
              wait_until(end_ns);
              final_checks();
          end
+@@ -796,6 +1375,8 @@
+         if (test_name == "workload")
+             $display("FIGURE pixels_per_cycle %0.3f",
+                      8.0 * real'(u_score.beats_total) / real'(u_score.span_cycles));
++        $display("lane resets in lock %0d, %0d late, others low within %0d core edges (%0d from a reset at an edge)",
++                 loss_checks, loss_late, loss_edges_worst[0], loss_edges_worst[1]);
+         $display("lines %0d (full %0d), frames %0d, beats %0d, mismatches %0d", u_score.lines_seen,
+                  u_score.full_lines, frames_seen, u_score.beats_total, mismatches);
+         if (mismatches != 0) begin
