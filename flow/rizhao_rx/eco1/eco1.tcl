@@ -654,16 +654,15 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-set eco_repair_options {}
 if {[info exists ::env(ECO_HOOK)]} {
     source $::env(ECO_HOOK)
 }
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_repair_options
+repair_timing -setup -setup_margin $eco_setup_margin
 # Hold is repaired only where it fails: every start path met it at
 # sign-off, and padding them would reroute nets that the ECO left alone.
 if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin 0 {*}$eco_repair_options
+    repair_timing -hold -hold_margin 0
 }
 foreach inst $untouched {
     $inst setDoNotTouch 0
