@@ -653,6 +653,16 @@ foreach inst [$block getInsts] {
         lappend untouched $inst
     }
 }
+# Start cells are locked as well, since repair makes room for its cells by
+# moving neighbours, dont_touch ones too: on the recovered base it shifted
+# a start gate by one site, which the frozen placement forbids.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 global_route -start_incremental
 if {[info exists ::env(ECO_HOOK)]} {
     source $::env(ECO_HOOK)
@@ -668,13 +678,6 @@ foreach inst $untouched {
     $inst setDoNotTouch 0
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
 detailed_placement {*}$legalize_options
 foreach inst $locked {
     $inst setPlacementStatus PLACED
