@@ -1,43 +1,43 @@
 name,figure,value
 rizhao_rx,bench_pixels_per_cycle,8
-rizhao_rx,cell_area_um2,472519
+rizhao_rx,cell_area_um2,377798
 rizhao_rx,core_area_um2,1.13956e+07
 rizhao_rx,die_area_um2,1.15533e+07
 rizhao_rx,excepted_endpoints,54
 rizhao_rx,exceptions,6
-rizhao_rx,hold_slack_ns,0.094623
+rizhao_rx,hold_slack_ns,0.092877
 rizhao_rx,max_delays_ns,6
 rizhao_rx,period_ns,8.333
-rizhao_rx,power_mw,145.697
-rizhao_rx,setup_slack_ns,0.403166
+rizhao_rx,power_mw,142.516
+rizhao_rx,setup_slack_ns,0.361526
 rizhao_rx,synth_cells,11889
 rizhao_rx,timed_endpoints,22703
-rizhao_rx,wire_length_um,5.23787e+06
+rizhao_rx,wire_length_um,4.89608e+06
 rizhao_rx_eco1,bench_pixels_per_cycle,8
-rizhao_rx_eco1,cell_area_um2,475338
+rizhao_rx_eco1,cell_area_um2,380650
 rizhao_rx_eco1,core_area_um2,1.13956e+07
 rizhao_rx_eco1,die_area_um2,1.15533e+07
 rizhao_rx_eco1,excepted_endpoints,54
 rizhao_rx_eco1,exceptions,6
-rizhao_rx_eco1,hold_slack_ns,0.094623
+rizhao_rx_eco1,hold_slack_ns,0.092877
 rizhao_rx_eco1,max_delays_ns,6
 rizhao_rx_eco1,period_ns,8.333
-rizhao_rx_eco1,power_mw,145.757
-rizhao_rx_eco1,setup_slack_ns,0.139794
+rizhao_rx_eco1,power_mw,142.576
+rizhao_rx_eco1,setup_slack_ns,0.22786
 rizhao_rx_eco1,synth_cells,11893
 rizhao_rx_eco1,timed_endpoints,22759
-rizhao_rx_eco1,wire_length_um,5.26371e+06
+rizhao_rx_eco1,wire_length_um,4.91388e+06
 rx_section,bench_pixels_per_cycle,8
-rx_section,cell_area_um2,513354
+rx_section,cell_area_um2,508925
 rx_section,core_area_um2,786201
 rx_section,die_area_um2,810601
 rx_section,excepted_endpoints,286
 rx_section,exceptions,11
-rx_section,hold_slack_ns,0.007045
+rx_section,hold_slack_ns,0.06114
 rx_section,max_delays_ns,10
 rx_section,period_ns,8.333
-rx_section,power_mw,25.7662
-rx_section,setup_slack_ns,0.841336
+rx_section,power_mw,25.5771
+rx_section,setup_slack_ns,0.607268
 rx_section,synth_cells,16820
 rx_section,timed_endpoints,35566
-rx_section,wire_length_um,1.03544e+06
+rx_section,wire_length_um,1.03795e+06
