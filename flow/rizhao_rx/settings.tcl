@@ -102,7 +102,10 @@ set setup_margin 0.2
 # Power recovery on global routes keeps more, for the same reason and for
 # the configuration inputs, which ECO 1 loads further.
 set recover_setup_margin 0.35
-set eco_setup_margin 0.1
+# The repairs on the routed top aim at 0.2 ns: sign-off's extraction read
+# the long write data paths about 0.06 ns slower than the flow's (0.077 ns
+# against 0.14 ns from b_data_q[202] to bank 12), and the goal is 0.1 ns.
+set eco_setup_margin 0.2
 set eco_hold_margin 0.05
 
 # TEST MODES

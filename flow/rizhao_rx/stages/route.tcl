@@ -89,7 +89,19 @@ repair_timing -hold -hold_margin $hold_margin
 # paths that have slack on the routes, most of them on the bank buses.
 # Those cells are taken out or sized down while every path keeps the
 # margin, and hold is repaired again behind them.
+# The cells behind the configuration inputs keep what repair built: ECO 1
+# loads those inputs further and may not resize a start cell, and with them
+# sized down its paths from cfg_in_data met by only 0.05 ns.
+set configuration_cone {}
+foreach cell [get_fanout -from [get_ports cfg_in_*] -only_cells] {
+    if {[get_full_name $cell] ne ""} {
+        lappend configuration_cone $cell
+    }
+}
+puts "power recovery: [llength $configuration_cone] cells behind the configuration inputs kept"
+set_dont_touch $configuration_cone
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+unset_dont_touch $configuration_cone
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
