@@ -25,3 +25,12 @@ release_1_2,rizhao_rx,make signoff from a clean clone,0.403,0.00,0.095,123,0,115
 release_1_2,rizhao_rx,ECO 1 and make signoff from a clean clone,0.140,0.00,0.095,,0,11553344,commit cf2f421; ECO top; SIGNOFF PASS 32 checks with frozen goals and record; 309 added 41 removed 0 moved 0 resized 541 nets rerouted; final DEF equals rizhao_rx_eco1_01; every own check passes
 rizhao_rx_eco1_02,rizhao_rx,power and drop checks only,,,,,,,layout of release 1.2 (ECO top); supplies fed only at the west and east ends of the TopMetal2 straps; drop 1.65% VDD and 1.59% VSS against the top's 2%
 rizhao_rx_eco1_03,rizhao_rx,drc with the extra rules only,,,,,0,11553344,layout of release 1.2 (ECO top); main deck and extra parts 1 2 3 5 without marker; parts extra0 and extra4 stopped by the 180 minute limit on a shared machine; ERROR
+rx_section_07,rx_section,sign-off PASS,0.668,0.00,0.055,0,0,508940,commit 9081d6d; power recovery at 0.3 ns (679 buffers out) and smaller tree roots; 21473 cells; 25.58 mW; own flat timing failed shift fast hold by 0.055 ns on scan_in[3]
+rizhao_rx_14,rizhao_rx,final and GDS,0.13,0.00,0.17,48,0,11553344,commit 9081d6d; flow figures; 529 ties and recovery at 0.35 ns; 22152 cells; routing stage overflow 6 edges (10 after repair); ECO found no scan enable leaf (inverters in the tree)
+rx_section_cts_a,rx_section,clock tree only,,,,,,,tree trials on one placement: 180 um leaf clusters 603 leaves 6.05 mW; 250 um 586 leaves 5.81 mW; no buf_8 957 leaves 6.03 mW; kept tree 743 leaves 5.77 mW (estimates)
+rizhao_rx_cts_a,rizhao_rx,clock tree only,,,,,,,tree trials on one placement: buf_8 gate roots 560 leaves 7.09 mW; 180 um leaf clusters 481 leaves 7.00 mW; kept tree 537 leaves 6.77 mW (estimates)
+rx_section_08,rx_section,sign-off PASS,0.607,0.00,0.061,0,0,508925,commit ae3ac53; scan input delay cells; recovery at 0.2 ns (574 buffers out); 21495 cells; 25.58 mW; every own check passes
+rizhao_rx_15,rizhao_rx,sign-off FAIL then power renewed,0.362,0.00,0.093,61,0,11553344,commit ae3ac53; 21986 cells and 529 ties; run beside the partition's before that judged its GDS: lvs and levels failed and no partition power counted (40.21 mW); power alone again after it: 142.52 mW; routing stage overflow 3 edges (2 after repair); every own check passes
+rizhao_rx_eco1_04,rizhao_rx,sign-off FAIL,0.239,0.00,0.093,,0,11553344,ECO on rizhao_rx_15; frozen failed: repair moved start gate remap34132 by one site; power 142.58 mW over the goal
+rizhao_rx_eco1_05,rizhao_rx,frozen slack power routing placement only,0.228,0.00,0.093,,0,11553344,commit bf3b318; start cells locked through repair; frozen passes; 142.58 mW
+release_1_3_a,rizhao_rx,make signoff from a clean clone,0.077,0.00,0.088,61,0,11553344,commit 6b8ddcd; partition SIGNOFF PASS 29 checks; base and ECO top SIGNOFF FAIL on the setup goal (0.077 ns from b_data_q[202] to bank 12 where the flow gave 0.14 ns) and the base's record of setup slack; every own check passes; the working build had timed its routed repair against a stale fast partition view
