@@ -48,8 +48,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # The limits are held on the same extraction. The route stage's estimates
 # left one net 12% over its capacitance limit there (337 fF against 300).
-repair_design
+# Sign-off's extraction still found one net 2% over (rebuffer37260, 306 fF)
+# after setup repair had changed cells at 0.2 ns, so capacitance keeps a 5%
+# margin and is repaired again behind setup repair.
+repair_design -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_design -cap_margin 5
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement {*}$legalize_options
 check_placement -verbose
