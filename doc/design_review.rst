@@ -555,18 +555,20 @@ Results
        partition and all 19 of the top; the crossings check passes in both
        modes at both levels
    * - R9
-     - open: with 110 um logic channels the routing stage's global route
-       overflows on 3 gcell edges and on 1 after its repair (1,749 with
-       80 um channels), and the placement's on 123 (21 before); the detailed route ends clean, and
-       the congestion map is doc/images/rizhao_rx_congestion.png
+     - open: with 110 um logic channels, and since release 1.3 with 529 tie
+       cells instead of 8,193 and some 2,000 fewer repair buffers in the
+       bands, the placement's global route overflows on 61 gcell edges (123
+       before) and the routing stage's on 1, 6 after its repair (1,749 with
+       80 um channels). The detailed route ends clean, and the congestion
+       map is doc/images/rizhao_rx_congestion.png
    * - R10
-     - the clock report over both levels gives 0.325 ns of skew at the slow
-       corner and 0.148 ns at the fast one (limit 0.7 ns)
+     - the clock report over both levels gives 0.396 ns of skew at the slow
+       corner and 0.159 ns at the fast one (limit 0.7 ns)
    * - R12
      - sign-off crossings and constrained pass at both levels
    * - R13
      - routed bank paths meet setup and hold at every corner in the top's
-       sign-off (run rizhao_rx_12, hold +0.095 ns at the fast corner)
+       sign-off (release 1.3, hold +0.092 ns at the fast corner)
    * - T1
      - the scan shift simulation passes at both levels with every lane reset
        held low
@@ -583,10 +585,9 @@ Results
        patched RTL and its netlists (the cases of E1 and E3 after release
        1.2, in the bench, gate-level, coverage and mutant checks only)
    * - E4, E8
-     - stated in the specification; after release 1.2 all 12 bench runs
-       pass on the patched RTL, in the bench target and in sign-off's bench
-       check, and the copies named above fail them. The gate-level,
-       coverage and mutant runs have not been repeated
+     - stated in the specification; in release 1.3 the ECO top's sign-off
+       passes the bench on the patched RTL and on both netlists, with its
+       coverage and mutant bars, and the copies named above fail the bench
    * - surviving mutants
      - arguments above for partition 91 and 96 and top 26, 27, 94, 96 and
        107; tests catch top 8, 100 and 109 and partition 8 and 92

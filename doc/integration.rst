@@ -221,13 +221,13 @@ Power
      - 2.2 um wide, east to west over the core, 75.6 um pitch per net, the
        two nets 37.8 um apart
      - 2.0%
-     - 0.239% (rizhao_rx_eco1_01)
+     - 0.237% (release 1.3)
    * - ``rx_section``
      - ``VDD`` 17 and ``VSS`` 18 straps on Metal5
      - 2.2 um wide, east to west over the core, 37.8 um pitch per net, the
        two nets 18.9 um apart
      - 1.0%
-     - 0.064% (rx_section_06)
+     - 0.065% (release 1.3)
 
 The drop limit is 3% per rail in all, and the controller's grid and bumps
 take what the block leaves. Both measured figures feed every supply pin of
@@ -239,15 +239,14 @@ SRAMs' Metal4 supply pins.
 Where the controller's grid joins the block only at its sides, the drop is
 larger. With ``VDD`` and ``VSS`` entering only at the west and east ends of
 the 30 TopMetal2 straps of each net (``make ir-edge-feed``, run
-rizhao_rx_13), the top drops 1.65% on ``VDD`` and 1.58% on ``VSS``, worst at
-the pins of ``u_section1``. With the partition's own 0.064% this is 1.72% of
-the 3%, so the block also meets its limits when it is fed from its sides
-alone.
+rizhao_rx_13), the top of release 1.2 dropped 1.65% on ``VDD`` and 1.58% on
+``VSS``, worst at the pins of ``u_section1``. With the partition's own
+0.064% this was 1.72% of the 3%. That estimate was not repeated on release
+1.3, whose top draws 2% less power on the same grid.
 
-Sign-off gives 25.8 mW for one partition (rx_section_06) and 145.8 mW for
-the top (rizhao_rx_eco1_01), at the typical corner on the bench's workload
-run.
-The top's figure counts each partition at the 25.8 mW of its own run.
+Sign-off gives 25.6 mW for one partition and 142.56 mW for the ECO top
+(release 1.3), at the typical corner on the bench's workload run. The
+top's figure counts each partition at the 25.6 mW of its own run.
 
 Clocks
 ======
@@ -268,17 +267,18 @@ the pin to every flop and SRAM clock pin of both levels.
      - skew
    * - slow
      - 17,688
-     - 3.470 ns
-     - 3.796 ns
-     - 0.326 ns
+     - 2.572 ns
+     - 2.968 ns
+     - 0.396 ns
    * - fast
      - 17,688
-     - 1.369 ns
-     - 1.517 ns
-     - 0.148 ns
+     - 1.025 ns
+     - 1.184 ns
+     - 0.159 ns
 
-These come from the clock report of release 1.2 on the layouts of
-rizhao_rx_eco1_01 and rx_section_06. The limits are 5.1 ns of insertion
+These come from the clock report of the clean run of commit 5d1d4e2 on
+the ECO top, before the routed repair of 29d2fd8 resized 5 data path
+drivers. The limits are 5.1 ns of insertion
 and 0.7 ns of skew at both corners.
 
 ``lane_clk_N`` comes from lane N's PHY and enters beside that lane's data
@@ -302,8 +302,8 @@ of 6.133 ns maximum and 2.2 ns minimum.
 
 Inside, the path from a lane pin to its capture flop is one top buffer and
 the partition's port buffer. At the capture flops the lane clock skew is at
-most 0.011 ns and the data arrival spread at most 0.270 ns over all 16
-lanes, at both corners (clock report, rizhao_rx_eco1_01). The lane report
+most 0.009 ns and the data arrival spread at most 0.324 ns over all 16
+lanes, at both corners (clock report of the same run). The lane report
 in the hand-off gives each lane.
 
 Core clock ports
@@ -505,11 +505,15 @@ Known limits and open items
 These stand in the sign-off pending list and the README, with their
 figures.
 
-- The top's global route overflows on 123 gcell edges of the placement and
-  3 of the routing stage. The detailed route ends with no violation.
-- The kit's extra DRC rules found no marker on the top's final layout nor
-  on the release 1.0 layout, and the stricter antenna deck none on either
-  (runs/rizhao_rx_11_decks.rst).
+- The top's global route overflows on 61 gcell edges of the placement and
+  1 of the routing stage (6 after its repair). The detailed route ends with
+  no violation.
+- The top's sign-off power, 142.56 mW with the ECO, is over the goal of
+  138.5 mW that release 1.3 set itself (5% below release 1.2).
+- The kit's extra DRC rules found no marker on the release 1.0 and 1.1
+  tops, and the stricter antenna deck none on the release 1.2 ECO top
+  (runs/rizhao_rx_11_decks.rst). On the release 1.3 ECO top see
+  runs/release_1_3.rst.
 - No fill is drawn. The kit's density deck finds Metal1 to Metal5 and both
   TopMetal layers under their minimum global density at both levels, and
   Activ at the top (runs/rizhao_rx_11_decks.rst). Metal fill must be drawn

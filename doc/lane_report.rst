@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit cf2f42103c54. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 5d1d4e27bfb7, with uncommitted changes. The layouts are:
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +24,10 @@ Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock
      - final DEF, SHA-256
    * - ``rx_section``
      - ``build/rx_section/layout``
-     - ``c5bc7110c57468d7``
+     - ``2d7bdc78542ca80f``
    * - ``rizhao_rx``
      - ``build/eco1/layout``
-     - ``e4d37b80d0769f04``
+     - ``72e82c12ddb45027``
 
 Lanes
 =====
@@ -43,195 +43,195 @@ Lanes
      - result
    * - 0
      - fast
-     - 0.540
-     - 0.004
-     - 0.107
+     - 0.549
+     - 0.003
+     - 0.131
      - met
    * - 0
      - slow
-     - 1.271
-     - 0.011
-     - 0.270
+     - 1.309
+     - 0.009
+     - 0.324
      - met
    * - 1
      - fast
-     - 0.561
-     - 0.001
-     - 0.052
+     - 0.517
+     - 0.002
+     - 0.060
      - met
    * - 1
      - slow
-     - 1.327
-     - 0.001
-     - 0.137
+     - 1.222
+     - 0.003
+     - 0.147
      - met
    * - 2
      - fast
-     - 0.608
-     - 0.005
-     - 0.044
+     - 0.480
+     - 0.004
+     - 0.027
      - met
    * - 2
      - slow
-     - 1.457
-     - 0.010
-     - 0.101
+     - 1.151
+     - 0.007
+     - 0.091
      - met
    * - 3
      - fast
-     - 0.539
-     - 0.003
-     - 0.022
+     - 0.527
+     - 0.001
+     - 0.066
      - met
    * - 3
      - slow
-     - 1.275
-     - 0.010
-     - 0.070
+     - 1.253
+     - 0.003
+     - 0.167
      - met
    * - 4
      - fast
-     - 0.540
-     - 0.004
-     - 0.107
+     - 0.549
+     - 0.003
+     - 0.131
      - met
    * - 4
      - slow
-     - 1.271
-     - 0.011
-     - 0.270
+     - 1.309
+     - 0.009
+     - 0.324
      - met
    * - 5
      - fast
-     - 0.561
-     - 0.001
-     - 0.052
+     - 0.517
+     - 0.002
+     - 0.060
      - met
    * - 5
      - slow
-     - 1.327
-     - 0.001
-     - 0.137
+     - 1.222
+     - 0.003
+     - 0.147
      - met
    * - 6
      - fast
-     - 0.608
-     - 0.005
-     - 0.044
+     - 0.480
+     - 0.004
+     - 0.027
      - met
    * - 6
      - slow
-     - 1.457
-     - 0.010
-     - 0.101
+     - 1.151
+     - 0.007
+     - 0.091
      - met
    * - 7
      - fast
-     - 0.539
-     - 0.003
-     - 0.022
+     - 0.527
+     - 0.001
+     - 0.066
      - met
    * - 7
      - slow
-     - 1.275
-     - 0.010
-     - 0.070
+     - 1.253
+     - 0.003
+     - 0.167
      - met
    * - 8
      - fast
-     - 0.540
-     - 0.004
-     - 0.106
+     - 0.549
+     - 0.003
+     - 0.131
      - met
    * - 8
      - slow
-     - 1.271
-     - 0.010
-     - 0.270
+     - 1.309
+     - 0.009
+     - 0.323
      - met
    * - 9
      - fast
-     - 0.561
-     - 0.001
-     - 0.052
+     - 0.517
+     - 0.002
+     - 0.061
      - met
    * - 9
      - slow
-     - 1.327
-     - 0.001
-     - 0.136
-     - met
-   * - 10
-     - fast
-     - 0.608
-     - 0.005
-     - 0.044
-     - met
-   * - 10
-     - slow
-     - 1.457
-     - 0.010
-     - 0.101
-     - met
-   * - 11
-     - fast
-     - 0.539
+     - 1.222
      - 0.003
-     - 0.022
+     - 0.147
      - met
-   * - 11
-     - slow
-     - 1.275
-     - 0.010
-     - 0.070
-     - met
-   * - 12
+   * - 10
      - fast
-     - 0.540
+     - 0.480
      - 0.004
-     - 0.107
+     - 0.027
+     - met
+   * - 10
+     - slow
+     - 1.151
+     - 0.007
+     - 0.091
+     - met
+   * - 11
+     - fast
+     - 0.528
+     - 0.002
+     - 0.066
+     - met
+   * - 11
+     - slow
+     - 1.253
+     - 0.003
+     - 0.167
+     - met
+   * - 12
+     - fast
+     - 0.550
+     - 0.003
+     - 0.131
      - met
    * - 12
      - slow
-     - 1.272
-     - 0.010
-     - 0.270
+     - 1.309
+     - 0.009
+     - 0.324
      - met
    * - 13
      - fast
-     - 0.561
-     - 0.001
-     - 0.052
+     - 0.517
+     - 0.002
+     - 0.060
      - met
    * - 13
      - slow
-     - 1.327
-     - 0.001
-     - 0.137
-     - met
-   * - 14
-     - fast
-     - 0.608
-     - 0.005
-     - 0.044
-     - met
-   * - 14
-     - slow
-     - 1.456
-     - 0.010
-     - 0.101
-     - met
-   * - 15
-     - fast
-     - 0.539
+     - 1.222
      - 0.003
-     - 0.022
+     - 0.147
+     - met
+   * - 14
+     - fast
+     - 0.480
+     - 0.004
+     - 0.027
+     - met
+   * - 14
+     - slow
+     - 1.151
+     - 0.007
+     - 0.091
+     - met
+   * - 15
+     - fast
+     - 0.527
+     - 0.001
+     - 0.066
      - met
    * - 15
      - slow
-     - 1.275
-     - 0.010
-     - 0.070
+     - 1.253
+     - 0.003
+     - 0.167
      - met
 
 Core clock
@@ -247,11 +247,11 @@ Core clock
      - result
    * - fast
      - 17688
-     - 1.517
-     - 0.148
+     - 1.184
+     - 0.159
      - met
    * - slow
      - 17688
-     - 3.796
-     - 0.326
+     - 2.968
+     - 0.396
      - met

@@ -700,7 +700,9 @@ over (1.26 um).
 
 The 16 banks form a 4 x 4 array centred above the partitions. Rows are
 paired pin edge to pin edge across two 110 um logic channels, which hold the
-bank input and read registers, each fixed beside its SRAM pin. Every
+bank input and read registers, each fixed beside its SRAM pin. The
+constant SRAM inputs share a tie cell for each run of up to eight pins of one
+value (the cells' fanout limit), fixed beside the read registers. Every
 section's write data runs along both channels to the banks' write
 multiplexers, and at 80 um the channels held most of the routing stage's
 overflow. The columns
@@ -717,18 +719,20 @@ led to each of these choices.
 Clock trees
 ===========
 
-- In the partition the core tree reaches 3,707 sinks with a latency of 1.27
-  to 1.41 ns at the slow corner, mean 1.359 ns, inside the 1.5 ns budget.
+- In the partition the core tree reaches 3,707 sinks with a latency of 1.09
+  to 1.30 ns at the slow corner, mean 1.219 ns, inside the 1.5 ns budget.
   The registers behind one clock gate (22 at the median) span about 250 um,
-  so the leaf clusters may be 120 um across. Each
-  lane tree runs up from its clock pin through its clock mux, with at most
-  0.20 ns of skew and 0.04 ns across the capture flops.
+  so the leaf clusters may be 120 um across, and each gate's tree starts
+  with a buf_8. Each lane tree runs up from its clock pin through its clock
+  mux, with at most 0.20 ns of skew and 0.04 ns across the capture flops.
 - At the top one tree leaves ``u_core_clk_mux`` under the north-centre pin
-  and reaches the 16 SRAMs, the top's flops and the four partition pins. It
-  is built against a copy of the partition's slow view whose clock path is
-  the partition's mean sink latency, so each partition pin is reached about
-  1.4 ns earlier than a top flop and the partition's flops line up with the
-  top's. No SRAM is tapped early.
+  and reaches the 16 SRAMs, the top's flops and the four partition pins. The
+  bank registers stand about 20 um apart along the pin edges, so its leaf
+  clusters are 120 um across as well. It is built against a copy of the
+  partition's slow view whose clock path is the partition's mean sink
+  latency, so each partition pin is reached about 1.2 ns earlier than a top
+  flop and the partition's flops line up with the top's. No SRAM is tapped
+  early.
 - In shift the core tree carries ``scan_clk`` from the top's clock mux.
   Each partition's ``scan_clk`` pin, which feeds its lane clock muxes, hangs
   on the same leaf net as its ``core_clk`` pin. The partition's own shift

@@ -34,3 +34,8 @@ rizhao_rx_15,rizhao_rx,sign-off FAIL then power renewed,0.362,0.00,0.093,61,0,11
 rizhao_rx_eco1_04,rizhao_rx,sign-off FAIL,0.239,0.00,0.093,,0,11553344,ECO on rizhao_rx_15; frozen failed: repair moved start gate remap34132 by one site; power 142.58 mW over the goal
 rizhao_rx_eco1_05,rizhao_rx,frozen slack power routing placement only,0.228,0.00,0.093,,0,11553344,commit bf3b318; start cells locked through repair; frozen passes; 142.58 mW
 release_1_3_a,rizhao_rx,make signoff from a clean clone,0.077,0.00,0.088,61,0,11553344,commit 6b8ddcd; partition SIGNOFF PASS 29 checks; base and ECO top SIGNOFF FAIL on the setup goal (0.077 ns from b_data_q[202] to bank 12 where the flow gave 0.14 ns) and the base's record of setup slack; every own check passes; the working build had timed its routed repair against a stale fast partition view
+release_1_3_b,rx_section,make signoff from a clean clone,0.607,0.00,0.061,0,0,508925,commit 5d1d4e2; SIGNOFF PASS 29 checks with record and goals; final DEF equals rx_section_08
+release_1_3_b,rizhao_rx,make signoff from a clean clone,0.320,0.00,0.092,61,0,11553344,commit 5d1d4e2; base top SIGNOFF FAIL on electrical (rebuffer37260 305.7 fF against 300) with the power goal open; every own check passes; handoff timing within 5 ps
+release_1_3_b,rizhao_rx,ECO 1 and make signoff from a clean clone,0.276,0.00,0.089,,0,11553344,commit 5d1d4e2; ECO top SIGNOFF OPEN (power goal); 319 added 42 removed 0 moved 0 resized 573 nets rerouted
+rizhao_rx_16,rizhao_rx,sign-off OPEN,0.322,0.00,0.092,61,0,11553344,commit 29d2fd8 working build; routed repair with a 5% capacitance margin; electrical passes; power goal open at 142.50 mW
+rizhao_rx_eco1_06,rizhao_rx,sign-off OPEN,0.187,0.00,0.082,,0,11553344,commit 29d2fd8 working build; frozen and ECO goals pass; 310 added 42 removed 0 moved 0 resized 560 nets rerouted; power goal open at 142.56 mW

@@ -1,0 +1,106 @@
+===========
+Release 1.3
+===========
+
+Release 1.3 brings the area and power recovery of
+runs/area_power_recovery.rst to both levels and to ECO 1. Two clean
+``make signoff`` runs decided its last changes, and a sign-off of the
+working build closed it. The clean run of the final commit was not made.
+
+First clean run, commit 6b8ddcd
+===============================
+
+From a clean clone with an empty build folder, 23:35 to 01:00 UTC, beside
+a CI run at low priority. The partition passed (29 checks) and every own
+check passed, but both tops missed the setup goal and the base top its
+record::
+
+    fail setup_slack_ns: 0.077444 (at least 0.1)
+    setup/func/slow_1p08V_125C 0.077444 ns, u_write_arbiter.b_data_q[202]$_DFFE_PP0P_/Q to u_bank12.wr_data_q[10]$_DFF_PP0_/D
+    fail setup_slack_ns: 0.077444, recorded as 0.36153 (within 0.167)
+
+The flow's own extraction gave that path 0.14 ns. The working build had
+built its routed repair against a stale fast view of the partition, so its
+top came out different, with +0.362 ns at sign-off, and its figures had
+gone into the record. The routed repairs of the base top and of ECO 1 now
+aim at 0.2 ns instead of 0.1 ns. ECO 1's paths from ``cfg_in_data`` then
+met by only 0.05 ns in the flow, through base buffers that power recovery
+had sized down and the ECO may not resize, so the 688 cells behind the
+configuration inputs keep their sizes through recovery (commit 953607f).
+Sign-off of the working build then gave +0.320 ns on the base top and
++0.276 ns on the ECO top, and the record took those slacks (5d1d4e2).
+
+Second clean run, commit 5d1d4e2
+================================
+
+From a clean clone, 01:24 to 02:46 UTC, with the DRC run of the extra rules
+beside it (below). The final DEFs of all three levels equal those of the
+working build (SHA-256 ``2d7bdc78...``, ``38b4b5df...`` and
+``72e82c12...``)::
+
+    SIGNOFF PASS rx_section: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL rizhao_rx (not signed off): 29 passed; failed: electrical; open: goals; not applicable: frozen, rebuilt, faults
+    SIGNOFF OPEN rizhao_rx_eco1 (not signed off): 31 passed; open: goals; not applicable: rebuilt, faults
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer37260/Y 305.7 fF (at most 300)
+
+The ECO's routed repair had taken that net under the limit on the ECO top.
+Every own check passed on both base levels and on the ECO top::
+
+    SCAN PASS: 4 chains, 3000 cycles
+    SCAN PASS: 19 chains, 3000 cycles
+    CLOCK REPORT PASS: 16 lanes at fast, slow (rizhao_rx, final databases with extracted parasitics, propagated clocks)
+    FLAT TIMING PASS: rx_section rizhao_rx, 2 modes at 2 corners (final layout files)
+    EXCEPTIONS PASS: 10 exception lines in 4 level and mode pairs, each matched and covering endpoints
+    UTILIZATION PASS: rx_section 0.647 against the plan's 0.58
+    UTILIZATION PASS: rizhao_rx 0.529 against the plan's 0.52
+    XPROP PASS: RTL
+    XPROP PASS: synthesized netlists
+    SCAN PASS: 19 chains, 3000 cycles                   (ECO top)
+    FLAT TIMING PASS: rizhao_rx, 2 modes at 2 corners   (ECO top)
+
+The floorplan check, outside ``make signoff``, passed on both placed
+levels of this run, the top with 529 tie cells.
+
+The ECO's own figures: 319 cells added (at most 350), 42 removed (50),
+none moved or resized, 573 nets routed again (700). The patched top's
+bench, with the cases of review rows E4 and E8, passed on the RTL and on
+both netlists, with 99.45% of lines and 98.47% of branches covered and
+93.3% of all mutants and 85% of control mutants caught.
+
+Last change, commit 29d2fd8
+===========================
+
+The base top's routed repair now holds capacitance 5% under the limit and
+runs again behind its setup repair (5 drivers resized). The base top was
+rebuilt from its routed repair on, and ECO 1 again on it. Sign-off of this
+working build:
+
+::
+
+    SIGNOFF OPEN rizhao_rx (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF OPEN rizhao_rx_eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+    fail power_mw: 142.5 (at most 138.5) [open: ...]     (base top)
+    fail power_mw: 142.56 (at most 138.5) [open: ...]    (ECO top)
+
+Both ran with ``--record`` and renewed runs/signoff.csv, so the record
+check is not applicable in them. Electrical, DRC and LVS pass on both.
+Setup is +0.322 ns on the base top and +0.187 ns on the ECO top, hold
++0.092 ns and +0.082 ns, and the drop 0.237% on both. ECO 1 added 310
+cells, removed 42, moved and resized none and routed 560 nets again. The
+partition is unchanged from the clean run above. The own checks and the
+hand-off were not repeated on this build, and a clean ``make signoff`` of
+29d2fd8 was not run. In the clean run of 5d1d4e2 ``make handoff-timing``
+found all 8 sessions of the delivered views within 5 ps of sign-off.
+
+The extra DRC rules
+===================
+
+``make extra-drc-eco1`` ran on the ECO top of commit 5d1d4e2 (the working
+build's GDS of the DEF that the clean run rebuilt), from 01:24 UTC, beside
+the second clean run until 02:46 and beside the working build's sign-off
+after it. The ECO top of 29d2fd8 differs from it in the 5 resized drivers
+of the base and in the ECO's repair around them.
+
+The main deck (front end, back end, wells) and the extra parts extra1,
+extra2, extra3 and extra5 wrote marker databases with no item. Parts extra0
+and extra4 were still running, after 115 minutes, when this was written.
