@@ -101,6 +101,10 @@ the second clean run until 02:46 and beside the working build's sign-off
 after it. The ECO top of 29d2fd8 differs from it in the 5 resized drivers
 of the base and in the ECO's repair around them.
 
-The main deck (front end, back end, wells) and the extra parts extra1,
-extra2, extra3 and extra5 wrote marker databases with no item. Parts extra0
-and extra4 were still running, after 115 minutes, when this was written.
+The parts started at 01:35 UTC. The main deck (front end, back end,
+wells) and the extra parts extra0, extra1, extra2, extra3 and extra5 wrote
+marker databases with no item; extra0 took 2 hours 31 minutes. Part extra4
+had not finished after 2 hours 48 minutes, and the run was stopped at
+04:23 UTC to close the session, so the rules of extra4 stay unchecked on
+this top. On the release 1.1 top the same part finished within 2 hours 10
+minutes on an idle machine.
