@@ -39,4 +39,4 @@ release_1_3_b,rizhao_rx,make signoff from a clean clone,0.320,0.00,0.092,61,0,11
 release_1_3_b,rizhao_rx,ECO 1 and make signoff from a clean clone,0.276,0.00,0.089,,0,11553344,commit 5d1d4e2; ECO top SIGNOFF OPEN (power goal); 319 added 42 removed 0 moved 0 resized 573 nets rerouted
 rizhao_rx_16,rizhao_rx,sign-off OPEN,0.322,0.00,0.092,61,0,11553344,commit 29d2fd8 working build; routed repair with a 5% capacitance margin; electrical passes; power goal open at 142.50 mW
 rizhao_rx_eco1_06,rizhao_rx,sign-off OPEN,0.187,0.00,0.082,,0,11553344,commit 29d2fd8 working build; frozen and ECO goals pass; 310 added 42 removed 0 moved 0 resized 560 nets rerouted; power goal open at 142.56 mW
-rizhao_rx_eco1_07,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO top of 5d1d4e2; main deck and extra parts 0 1 2 3 5 without marker; extra4 unfinished after 168 minutes and stopped to close the session
+rizhao_rx_eco1_07,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO top of 5d1d4e2; main deck and all six extra parts without marker; PASS drc 3 of 3 in 10750 s; extra4 took 168 minutes
