@@ -209,9 +209,10 @@ def core_box(design):
     return left, bottom, right, top
 
 
-# The outline counts each flop at the area of its scan twin, which replaces
-# it right after the floorplan. Fill and decap cells only take up room that
-# is left, so they are not counted.
+# The outline counts each flop at the area of sg13g2_sdfrbp, the scan flop
+# that it was sized with at RTL freeze. The Q-only scan flops placed now are
+# smaller, and the placed figure counts them as they are. Fill and decap
+# cells only take up room that is left, so they are not counted.
 def utilization(design, macros):
     left, bottom, right, top = core_box(design)
     area = 0.0

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 STITCHED = re.compile(r"scan chain \d+: scan_in\[(\d+)\] -> scan_out\[\d+\], (\d+) flops")
-SCAN_FLOP = re.compile(r"^\s*sg13g2_sdfrbp_\d+\s", re.M)
+SCAN_FLOP = re.compile(r"^\s*sg13g2_sdfrbpq?_\d+\s", re.M)
 # Bits compared after the first one that has passed the whole chain
 WINDOW = 200
 

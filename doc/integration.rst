@@ -393,7 +393,7 @@ the clock muxes then switch between running clocks.
 Test
 ====
 
-Full scan uses ``sg13g2_sdfrbp`` flops in 19 chains, shifted at 25 MHz
+Full scan uses ``sg13g2_sdfrbpq`` flops in 19 chains, shifted at 25 MHz
 (``scan_clk``, 40 ns) with ``test_mode`` and ``scan_en`` high. All test pins
 are on the west edge. Chains 4s to 4s+3 run through partition s, as its
 chains 0 to 3, and chains 16 to 18 through the top's own flops.

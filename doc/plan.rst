@@ -615,8 +615,11 @@ partition, 54 at the top).
 Scan
 ====
 
-Full scan uses ``sg13g2_sdfrbp`` flops stitched by location and shifted at
-25 MHz. A chain stays in one clock domain or has a lockup latch
+Full scan uses ``sg13g2_sdfrbpq`` flops, the Q-only variant of
+``sg13g2_sdfrbp``, stitched by location and shifted at 25 MHz. Every
+register uses Q alone, and the unused Q_N stage of ``sg13g2_sdfrbp``
+switches with each data change (about 2 mW a partition at the sustained
+workload). A chain stays in one clock domain or has a lockup latch
 (``sg13g2_dllrq_1``) where it changes domain. No chain ends on a
 synchronizer's first stage. The scan ports stand in the RTL at both levels,
 with their outputs tied low until the chains are stitched:
@@ -635,7 +638,9 @@ Outlines
 --------
 
 Both outlines follow from the first synthesis, with every flop counted at
-its scan flop's area, since the scan swap adds about a quarter to a flop.
+the area of ``sg13g2_sdfrbp``, since the scan swap adds about a quarter to a
+flop. The Q-only scan flops used since release 1.3 are 8% smaller, so the
+partition now starts at 54.8% of its fixed core and the top at 51.9%.
 They were fixed at RTL freeze and stand as coordinates in each level's
 floorplan settings, with the core inset 4.80 x 7.56 um in the partition and
 9.60 x 11.34 um at the top.

@@ -3,8 +3,9 @@ source [file dirname [info script]]/load.tcl
 
 # OUTLINE
 # Die and core are fixed coordinates from the settings. The netlist's
-# utilization of that core is reported with each flop at the area of the
-# scan flop that replaces it right after the floorplan.
+# utilization of that core is reported with each flop at the area of
+# sg13g2_sdfrbp, the scan flop that the outline was sized with at RTL freeze.
+# The Q-only scan flops that replace them take 8% less.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]

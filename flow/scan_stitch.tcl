@@ -38,7 +38,7 @@ proc clock_source {net} {
 
 set domain_flops [dict create]
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
         continue
     }
     set domain [clock_source [[$inst findITerm CLK] getNet]]

@@ -4,6 +4,9 @@ source [file dirname [info script]]/load.tcl
 # FLOP SWAP
 # Every flop becomes its scan twin of the same drive, with the shift enable on
 # SCE. SCD stays open until the chains are stitched after global placement.
+# A flop that uses Q alone takes the Q-only twin: the Q_N stage of
+# sg13g2_sdfrbp switches with every data change and draws about 2 mW a
+# partition at the workload's activity, driving nothing.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
@@ -14,10 +17,10 @@ if {$scan_enable eq "NULL"} {
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_dfrbpq?_([12])$} $master_name -> drive]} {
+    if {![regexp {^sg13g2_dfrbp(q?)_([12])$} $master_name -> q_only drive]} {
         continue
     }
-    set scan_master [$db findMaster sg13g2_sdfrbp_$drive]
+    set scan_master [$db findMaster sg13g2_sdfrbp${q_only}_$drive]
     set connections {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

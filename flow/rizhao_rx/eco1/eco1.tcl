@@ -243,8 +243,8 @@ foreach record $eco_records {
         flop {
             # Brackets in a register's name are escaped, as the start
             # database holds the names of the synthesized registers.
-            regexp {_(\d)$} $master -> drive
-            set inst [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp_$drive] [regsub -all {([][])} $name {\\\1}]]
+            regexp {^sg13g2_dfrbp(q?)_(\d)$} $master -> q_only drive
+            set inst [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp${q_only}_$drive] [regsub -all {([][])} $name {\\\1}]]
             lappend new_cells $inst
         }
         register {
@@ -437,7 +437,7 @@ for {set round 0} {$round < 8} {incr round} {
 
 set scan_enable_net [[[lindex $changed_registers 0] findITerm SCE] getNet]
 foreach inst $new_cells {
-    if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
         lappend shared_pins [list [$inst findITerm SCE] $scan_enable_net]
     }
 }
@@ -466,7 +466,7 @@ check_placement -verbose
 # drives the first new flop, and the last one drives the flop that it drove.
 set new_flops {}
 foreach inst $new_cells {
-    if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
         lappend new_flops $inst
     }
 }
@@ -486,7 +486,7 @@ set best_distance 0
 foreach leaf $core_leaves {
     foreach iterm [$leaf getITerms] {
         set flop [$iterm getInst]
-        if {![string match sg13g2_sdfrbp_* [[$flop getMaster] getName]] || [lsearch -exact $new_flops $flop] >= 0} {
+        if {![string match sg13g2_sdfrbp* [[$flop getMaster] getName]] || [lsearch -exact $new_flops $flop] >= 0} {
             continue
         }
         set q_net [[$flop findITerm Q] getNet]
@@ -500,7 +500,7 @@ foreach leaf $core_leaves {
             continue
         }
         set next_flop [$next getInst]
-        if {![string match sg13g2_sdfrbp_* [[$next_flop getMaster] getName]]
+        if {![string match sg13g2_sdfrbp* [[$next_flop getMaster] getName]]
             || [tree_root [[$next_flop findITerm CLK] getNet]] ne $core_root} {
             continue
         }
@@ -558,7 +558,7 @@ proc scan_source {net} {
         if {[$iterm isOutputSignal]} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match sg13g2_sdfrbp_* $master]} {
+            if {[string match sg13g2_sdfrbp* $master]} {
                 return [list flop $inst [[$inst findITerm SCD] getNet]]
             }
             if {[string match sg13g2_dllrq_* $master]} {
