@@ -15,9 +15,17 @@ set block [ord::get_db_block]
 foreach chain $scan_chain_ports {
     set port [lindex $chain 0]
     set name [string map {[ _ ] {}} $port]
-    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell sg13g2_dlygate4sd3_1 \
+    set port_net [[$block findBTerm $port] getNet]
+    insert_buffer -net [$port_net getName] -buffer_cell sg13g2_dlygate4sd3_1 \
         -buffer_name ${name}_buffer -net_name ${name}_buffered
-    set_dont_touch [get_cells ${name}_buffer]
+
+    # The new cell's name carries a number after the one given, so it is
+    # found as the port net's one load.
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]} {
+        error "$port: no single delay cell on the port net"
+    }
+    [[lindex $loads 0] getInst] setDoNotTouch 1
 }
 
 # SCAN CLOCK NET
