@@ -24,6 +24,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # leaves; every other start cell stays where it was.
 except = [
     "_17925_",
+    "_17942_",
     "_17949_",
     "_17952_",
     "_17954_",
@@ -53,7 +54,6 @@ except = [
     "_18016_",
     "_18018_",
     "_18019_",
-    "_18020_",
     "_18021_",
     "_18022_",
     "_18023_",
