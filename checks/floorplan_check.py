@@ -261,8 +261,12 @@ def check_utilization(report, level, settings, design, floorplan, macros):
         # taken from the floorplan.
         design = dict(design, rows=floorplan["rows"])
     placed = utilization(design, macros)
-    report.check(target - OUTLINE_TOLERANCE <= placed <= target + PLACED_GROWTH,
-                 f"utilization: {placed:.3f} now, at most {target + PLACED_GROWTH:.2f}")
+    # The Q-only scan flops take 3.5% of the partition's core less than the
+    # flops that the outline was sized with, so the placed design can stay
+    # under the starting figure. The outline check above holds the sizing,
+    # and only growth is bounded here.
+    report.check(placed <= target + PLACED_GROWTH,
+                 f"utilization: {placed:.3f} now against {target} at the start, at most {target + PLACED_GROWTH:.2f}")
 
 
 def side(design, location):
