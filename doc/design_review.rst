@@ -546,10 +546,12 @@ Results
    * - D2, D3
      - stated in the plan; the RTL already behaved so
    * - R3
-     - the floorplan check passes on the placed layouts of both levels
-       (58.0% and 52.0% at the fixed outlines); routed, the partition fills
-       65.3% of its core and the top 53.7%, within the own check's ceilings
-       of 66% and 60%
+     - the floorplan check passes on both levels: the synthesized netlists
+       fill 58.2% and 52.0% of the fixed outlines with each flop at the
+       area of ``sg13g2_sdfrbp``; with the smaller Q-only scan flops of
+       release 1.3 the placed partition fills 57.2%; routed, the partition
+       fills 60.9% and the top 52.7%, within the own check's ceilings of 66%
+       and 60%
    * - R7
      - the scan shift simulation passes through all 4 chains of the
        partition and all 19 of the top; the crossings check passes in both
@@ -557,18 +559,19 @@ Results
    * - R9
      - open: with 110 um logic channels, and since release 1.3 with 529 tie
        cells instead of 8,193 and some 2,000 fewer repair buffers in the
-       bands, the placement's global route overflows on 61 gcell edges (123
-       before) and the routing stage's on 1, 6 after its repair (1,749 with
+       bands, the placement's global route overflows on 31 gcell edges (123
+       before) and the routing stage's on 2, 10 after its repair (1,749 with
        80 um channels). The detailed route ends clean, and the congestion
        map is doc/images/rizhao_rx_congestion.png
    * - R10
-     - the clock report over both levels gives 0.396 ns of skew at the slow
-       corner and 0.159 ns at the fast one (limit 0.7 ns)
+     - the clock report over both levels gives 0.358 ns of skew at the slow
+       corner and 0.151 ns at the fast one (limit 0.7 ns)
    * - R12
      - sign-off crossings and constrained pass at both levels
    * - R13
      - routed bank paths meet setup and hold at every corner in the top's
-       sign-off (release 1.3, hold +0.092 ns at the fast corner)
+       sign-off (release 1.3, bank paths hold +0.088 ns at worst, at the fast
+       corner)
    * - T1
      - the scan shift simulation passes at both levels with every lane reset
        held low

@@ -242,11 +242,11 @@ the 30 TopMetal2 straps of each net (``make ir-edge-feed``, run
 rizhao_rx_13), the top of release 1.2 dropped 1.65% on ``VDD`` and 1.58% on
 ``VSS``, worst at the pins of ``u_section1``. With the partition's own
 0.064% this was 1.72% of the 3%. That estimate was not repeated on release
-1.3, whose top draws 2% less power on the same grid.
+1.3, whose top draws 9% less power on the same grid.
 
-Sign-off gives 25.6 mW for one partition and 142.56 mW for the ECO top
+Sign-off gives 23.3 mW for one partition and 132.82 mW for the ECO top
 (release 1.3), at the typical corner on the bench's workload run. The
-top's figure counts each partition at the 25.6 mW of its own run.
+top's figure counts each partition at the 23.3 mW of its own run.
 
 Clocks
 ======
@@ -267,19 +267,18 @@ the pin to every flop and SRAM clock pin of both levels.
      - skew
    * - slow
      - 17,688
-     - 2.572 ns
-     - 2.968 ns
-     - 0.396 ns
+     - 2.471 ns
+     - 2.829 ns
+     - 0.358 ns
    * - fast
      - 17,688
-     - 1.025 ns
-     - 1.184 ns
-     - 0.159 ns
+     - 0.979 ns
+     - 1.130 ns
+     - 0.151 ns
 
-These come from the clock report of the clean run of commit 5d1d4e2 on
-the ECO top, before the routed repair of 29d2fd8 resized 5 data path
-drivers. The limits are 5.1 ns of insertion
-and 0.7 ns of skew at both corners.
+These come from the clock report of the clean run of commit bfc7c2d on
+the ECO top. The limits are 5.1 ns of insertion and 0.7 ns of skew at both
+corners.
 
 ``lane_clk_N`` comes from lane N's PHY and enters beside that lane's data
 pins. Each lane has its own small tree inside its partition, and the lane
@@ -302,7 +301,7 @@ of 6.133 ns maximum and 2.2 ns minimum.
 
 Inside, the path from a lane pin to its capture flop is one top buffer and
 the partition's port buffer. At the capture flops the lane clock skew is at
-most 0.009 ns and the data arrival spread at most 0.324 ns over all 16
+most 0.013 ns and the data arrival spread at most 0.237 ns over all 16
 lanes, at both corners (clock report of the same run). The lane report
 in the hand-off gives each lane.
 
@@ -505,11 +504,9 @@ Known limits and open items
 These stand in the sign-off pending list and the README, with their
 figures.
 
-- The top's global route overflows on 61 gcell edges of the placement and
-  1 of the routing stage (6 after its repair). The detailed route ends with
-  no violation.
-- The top's sign-off power, 142.56 mW with the ECO, is over the goal of
-  138.5 mW that release 1.3 set itself (5% below release 1.2).
+- The top's global route overflows on 31 gcell edges of the placement and
+  2 of the routing stage (10 after its repair). The detailed route ends
+  with no violation.
 - The kit's extra DRC rules found no marker on the release 1.0 and 1.1
   tops, and the stricter antenna deck none on the release 1.2 ECO top
   (runs/rizhao_rx_11_decks.rst). On the release 1.3 ECO top see

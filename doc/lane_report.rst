@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 5d1d4e27bfb7, with uncommitted changes. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit bfc7c2d7d991, with uncommitted changes. The layouts are:
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +24,10 @@ Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock
      - final DEF, SHA-256
    * - ``rx_section``
      - ``build/rx_section/layout``
-     - ``2d7bdc78542ca80f``
+     - ``743cb7efe456056e``
    * - ``rizhao_rx``
      - ``build/eco1/layout``
-     - ``72e82c12ddb45027``
+     - ``fc990a0848fb7068``
 
 Lanes
 =====
@@ -43,195 +43,195 @@ Lanes
      - result
    * - 0
      - fast
-     - 0.549
-     - 0.003
-     - 0.131
+     - 0.537
+     - 0.004
+     - 0.069
      - met
    * - 0
      - slow
-     - 1.309
-     - 0.009
-     - 0.324
+     - 1.269
+     - 0.011
+     - 0.175
      - met
    * - 1
      - fast
-     - 0.517
+     - 0.498
      - 0.002
-     - 0.060
+     - 0.050
      - met
    * - 1
      - slow
-     - 1.222
+     - 1.201
      - 0.003
-     - 0.147
+     - 0.129
      - met
    * - 2
      - fast
-     - 0.480
-     - 0.004
-     - 0.027
+     - 0.510
+     - 0.005
+     - 0.095
      - met
    * - 2
      - slow
-     - 1.151
-     - 0.007
-     - 0.091
+     - 1.229
+     - 0.013
+     - 0.236
      - met
    * - 3
      - fast
-     - 0.527
-     - 0.001
-     - 0.066
+     - 0.540
+     - 0.004
+     - 0.039
      - met
    * - 3
      - slow
-     - 1.253
-     - 0.003
-     - 0.167
+     - 1.284
+     - 0.010
+     - 0.125
      - met
    * - 4
      - fast
-     - 0.549
-     - 0.003
-     - 0.131
+     - 0.537
+     - 0.004
+     - 0.069
      - met
    * - 4
      - slow
-     - 1.309
-     - 0.009
-     - 0.324
+     - 1.269
+     - 0.011
+     - 0.175
      - met
    * - 5
      - fast
-     - 0.517
+     - 0.498
      - 0.002
-     - 0.060
+     - 0.050
      - met
    * - 5
      - slow
-     - 1.222
+     - 1.201
      - 0.003
-     - 0.147
+     - 0.129
      - met
    * - 6
      - fast
-     - 0.480
-     - 0.004
-     - 0.027
+     - 0.510
+     - 0.005
+     - 0.095
      - met
    * - 6
      - slow
-     - 1.151
-     - 0.007
-     - 0.091
+     - 1.228
+     - 0.013
+     - 0.236
      - met
    * - 7
      - fast
-     - 0.527
-     - 0.001
-     - 0.066
+     - 0.540
+     - 0.004
+     - 0.039
      - met
    * - 7
      - slow
-     - 1.253
-     - 0.003
-     - 0.167
+     - 1.284
+     - 0.010
+     - 0.125
      - met
    * - 8
      - fast
-     - 0.549
-     - 0.003
-     - 0.131
+     - 0.537
+     - 0.004
+     - 0.069
      - met
    * - 8
      - slow
-     - 1.309
-     - 0.009
-     - 0.323
+     - 1.270
+     - 0.011
+     - 0.175
      - met
    * - 9
      - fast
-     - 0.517
+     - 0.498
      - 0.002
-     - 0.061
+     - 0.050
      - met
    * - 9
      - slow
-     - 1.222
+     - 1.201
      - 0.003
-     - 0.147
+     - 0.130
      - met
    * - 10
      - fast
-     - 0.480
-     - 0.004
-     - 0.027
+     - 0.510
+     - 0.005
+     - 0.095
      - met
    * - 10
      - slow
-     - 1.151
-     - 0.007
-     - 0.091
+     - 1.228
+     - 0.013
+     - 0.237
      - met
    * - 11
      - fast
-     - 0.528
-     - 0.002
-     - 0.066
-     - met
-   * - 11
-     - slow
-     - 1.253
-     - 0.003
-     - 0.167
-     - met
-   * - 12
-     - fast
-     - 0.550
-     - 0.003
-     - 0.131
-     - met
-   * - 12
-     - slow
-     - 1.309
-     - 0.009
-     - 0.324
-     - met
-   * - 13
-     - fast
-     - 0.517
-     - 0.002
-     - 0.060
-     - met
-   * - 13
-     - slow
-     - 1.222
-     - 0.003
-     - 0.147
-     - met
-   * - 14
-     - fast
-     - 0.480
+     - 0.540
      - 0.004
-     - 0.027
+     - 0.039
+     - met
+   * - 11
+     - slow
+     - 1.284
+     - 0.010
+     - 0.125
+     - met
+   * - 12
+     - fast
+     - 0.537
+     - 0.004
+     - 0.069
+     - met
+   * - 12
+     - slow
+     - 1.270
+     - 0.010
+     - 0.175
+     - met
+   * - 13
+     - fast
+     - 0.498
+     - 0.002
+     - 0.050
+     - met
+   * - 13
+     - slow
+     - 1.201
+     - 0.003
+     - 0.129
+     - met
+   * - 14
+     - fast
+     - 0.510
+     - 0.005
+     - 0.095
      - met
    * - 14
      - slow
-     - 1.151
-     - 0.007
-     - 0.091
+     - 1.228
+     - 0.013
+     - 0.237
      - met
    * - 15
      - fast
-     - 0.527
-     - 0.001
-     - 0.066
+     - 0.540
+     - 0.004
+     - 0.039
      - met
    * - 15
      - slow
-     - 1.253
-     - 0.003
-     - 0.167
+     - 1.284
+     - 0.010
+     - 0.125
      - met
 
 Core clock
@@ -247,11 +247,11 @@ Core clock
      - result
    * - fast
      - 17688
-     - 1.184
-     - 0.159
+     - 1.130
+     - 0.151
      - met
    * - slow
      - 17688
-     - 2.968
-     - 0.396
+     - 2.829
+     - 0.358
      - met

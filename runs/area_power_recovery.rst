@@ -308,3 +308,13 @@ routing demand rather than the floorplan, and the row stays pending.
 
 Not run here: the kit's extra DRC rules (a run of their own on the
 delivered top), and fill, which the block still lacks.
+
+Fourth attempt
+==============
+
+The three attempts above took the registers as set by the RTL. They were
+not: the scan swap had turned every Q-only register into
+``sg13g2_sdfrbp``, whose unused Q_N stage switches with each data change.
+With ``sg13g2_sdfrbpq`` instead (runs/q_only_scan_flops.rst) the partition
+draws 23.32 mW and the top with its partitions 132.75 mW, and the goal is
+met. The figures above are those of the layouts before that change.

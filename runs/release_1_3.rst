@@ -3,9 +3,9 @@ Release 1.3
 ===========
 
 Release 1.3 brings the area and power recovery of
-runs/area_power_recovery.rst to both levels and to ECO 1. Two clean
-``make signoff`` runs decided its last changes, and a sign-off of the
-working build closed it. The clean run of the final commit was not made.
+runs/area_power_recovery.rst and runs/q_only_scan_flops.rst to both levels
+and to ECO 1. Three clean ``make signoff`` runs decided its last changes,
+and the fourth, of commit bfc7c2d, signed off every level.
 
 First clean run, commit 6b8ddcd
 ===============================
@@ -108,3 +108,58 @@ extra0 took 2 hours 31 minutes and extra4 2 hours 48 minutes, finishing at
 
     PASS  drc          3 of 3 items passed, 10750 s
     Number of DRC errors for maximum rule set: 0        (extra4)
+
+Third clean run, commit e483ea0
+===============================
+
+The first with Q-only scan flops (runs/q_only_scan_flops.rst), 04:51 to
+06:00 UTC. Both tops met the power goal (133.02 and 133.08 mW), but the
+partition failed one shift hold check at the fast corner, and every level
+failed its record, which the change had moved::
+
+    SIGNOFF FAIL rx_section (not signed off): 27 passed; failed: slack, record
+    fail hold/shift/fast_1p32V_m40C: -0.001926 ns (at least 0), scan_in[3] to u_lane3.g_entry[2].value[6]$_DFF_PP0_/SCD
+    SIGNOFF FAIL rizhao_rx (not signed off): 28 passed; failed: levels, goals, record
+    SIGNOFF FAIL rizhao_rx_eco1 (not signed off): 28 passed; failed: frozen, levels, goals, record
+
+The goals check failed only on the pending power row, which no longer
+failed. ``frozen`` failed on the ECO's except list, written for the old
+base. The fixes are in runs/q_only_scan_flops.rst (commits e570d91 and
+71b0264), and the working build was signed off with ``--record``
+(bfc7c2d).
+
+Fourth clean run, commit bfc7c2d
+================================
+
+From a clean clone with an empty build folder, 06:55 to 08:20 UTC, beside
+the extra DRC rules (below) and two CI runs. The final DEFs of all three
+levels equal those of the working build (SHA-256 ``743cb7ef...``,
+``a2bb1e94...`` and ``fc990a08...``)::
+
+    SIGNOFF PASS rx_section: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS rizhao_rx: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS rizhao_rx_eco1: 32 passed; not applicable: rebuilt, faults
+
+Every own check passed on both base levels and on the ECO top::
+
+    SCAN PASS: 4 chains, 3000 cycles
+    SCAN PASS: 19 chains, 3000 cycles
+    CLOCK REPORT PASS: 16 lanes at fast, slow (rizhao_rx, final databases with extracted parasitics, propagated clocks)
+    FLAT TIMING PASS: rx_section rizhao_rx, 2 modes at 2 corners (final layout files)
+    EXCEPTIONS PASS: 10 exception lines in 4 level and mode pairs, each matched and covering endpoints
+    UTILIZATION PASS: rx_section 0.609 against the plan's 0.58
+    UTILIZATION PASS: rizhao_rx 0.527 against the plan's 0.52
+    XPROP PASS: RTL
+    XPROP PASS: synthesized netlists
+    SCAN PASS: 19 chains, 3000 cycles                   (ECO top)
+    FLAT TIMING PASS: rizhao_rx, 2 modes at 2 corners   (ECO top)
+    CLOCK REPORT PASS: 16 lanes at fast, slow           (ECO top)
+    HANDOFF TIMING PASS: 8 sessions within 5 ps of sign-off
+
+Power is 23.32 mW in the partition, 132.75 mW on the base top and
+132.82 mW on the ECO top with the partitions, against the goal of
+138.5 mW. Setup is +0.562, +0.332 and +0.215 ns, hold +0.104, +0.081 and
++0.081 ns. ECO 1 added 302 cells, removed 42, moved and resized none and
+routed 559 nets again. The floorplan check of commit 3f16017, run on this
+run's placed DEFs beside it, passed at both levels with 529 tie cells at
+the top. doc/lane_report.rst is this run's.

@@ -40,3 +40,12 @@ release_1_3_b,rizhao_rx,ECO 1 and make signoff from a clean clone,0.276,0.00,0.0
 rizhao_rx_16,rizhao_rx,sign-off OPEN,0.322,0.00,0.092,61,0,11553344,commit 29d2fd8 working build; routed repair with a 5% capacitance margin; electrical passes; power goal open at 142.50 mW
 rizhao_rx_eco1_06,rizhao_rx,sign-off OPEN,0.187,0.00,0.082,,0,11553344,commit 29d2fd8 working build; frozen and ECO goals pass; 310 added 42 removed 0 moved 0 resized 560 nets rerouted; power goal open at 142.56 mW
 rizhao_rx_eco1_07,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO top of 5d1d4e2; main deck and all six extra parts without marker; PASS drc 3 of 3 in 10750 s; extra4 took 168 minutes
+release_1_3_c,rx_section,make signoff from a clean clone,0.533,0.00,-0.002,0,0,480830,commit e483ea0; Q-only scan flops; SIGNOFF FAIL on slack (shift hold at fast -0.002 ns from scan_in[3] behind a buf_2 that repair had made of its delay cell) and on the record; 21410 cells; 23.37 mW
+release_1_3_c,rizhao_rx,make signoff from a clean clone,0.307,0.00,0.097,99,0,11553344,commit e483ea0; 133.02 mW meets the power goal; SIGNOFF FAIL on levels (the partition) and record and on the pending power row that no longer failed; placement overflow 99 edges and routing stage 2
+release_1_3_c,rizhao_rx,ECO 1 and make signoff from a clean clone,0.307,0.00,0.097,,0,11553344,commit e483ea0; 133.08 mW; SIGNOFF FAIL also on frozen: the except list of the old base (4 listed cells not swept and 5 swept cells not listed); 301 added 43 removed
+rx_section_09,rx_section,sign-off PASS,0.562,0.00,0.104,0,0,478960,commit e570d91 working build; scan input delay cells kept; 21089 cells; 23.32 mW; --record
+rizhao_rx_17,rizhao_rx,sign-off PASS,0.332,0.00,0.081,31,0,11553344,commit e570d91 working build; 21473 cells; 132.75 mW; routing stage overflow 2 edges (10 after repair); --record
+rizhao_rx_eco1_08,rizhao_rx,sign-off FAIL on frozen then frozen PASS,0.215,0.00,0.081,,0,11553344,commit e570d91 working build; frozen failed with the except list of the old base and passes with that of 71b0264 (--only frozen); 302 added 42 removed 0 moved 0 resized 559 nets; 132.82 mW; --record
+release_1_3_d,rx_section,make signoff from a clean clone,0.562,0.00,0.104,0,0,478960,commit bfc7c2d; SIGNOFF PASS 29 checks with record and goals; final DEF equals rx_section_09; 23.32 mW; every own check passes
+release_1_3_d,rizhao_rx,make signoff from a clean clone,0.332,0.00,0.081,31,0,11553344,commit bfc7c2d; SIGNOFF PASS 31 checks; 132.75 mW; final DEF equals rizhao_rx_17; routing stage overflow 2 edges (10 after repair); every own check passes
+release_1_3_d,rizhao_rx,ECO 1 and make signoff from a clean clone,0.215,0.00,0.081,,0,11553344,commit bfc7c2d; SIGNOFF PASS 32 checks; 132.82 mW; 302 added 42 removed 0 moved 0 resized 559 nets; handoff timing within 5 ps
