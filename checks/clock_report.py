@@ -117,7 +117,10 @@ def list_table(header, body):
 
 if args.rst:
     commit = subprocess.run(["git", "rev-parse", "--short=12", "HEAD"], capture_output=True, text=True).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+    # The report itself was written by an earlier run of the same build, so
+    # it is left out of the status.
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", f":!{args.rst}"],
+                             capture_output=True, text=True).stdout
     source = f"{commit or 'unknown'}{', with uncommitted changes' if changed.strip() else ''}"
     verdict = "Every lane and the core clock are within their limits." if not failures else \
         f"Out of limits: {', '.join(failures)}."
