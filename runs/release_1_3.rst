@@ -163,3 +163,16 @@ Power is 23.32 mW in the partition, 132.75 mW on the base top and
 routed 559 nets again. The floorplan check of commit 3f16017, run on this
 run's placed DEFs beside it, passed at both levels with 529 tie cells at
 the top. doc/lane_report.rst is this run's.
+
+The extra DRC rules on the delivered top
+========================================
+
+``make extra-drc-eco1`` ran on the ECO top of the working build of
+e570d91, whose final DEF the fourth clean run rebuilt byte for byte, from
+06:57 UTC. It shared the machine with that run and two CI runs until
+08:35, and ran alone after. The main deck and all six extra parts wrote
+marker databases with no item. extra0 took 1 hour 48 minutes and extra4
+2 hours 27 minutes, finishing at 09:33 UTC::
+
+    PASS  drc          3 of 3 items passed, 9391 s
+    Number of DRC errors for maximum rule set: 0        (extra4)

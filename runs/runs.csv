@@ -49,3 +49,4 @@ rizhao_rx_eco1_08,rizhao_rx,sign-off FAIL on frozen then frozen PASS,0.215,0.00,
 release_1_3_d,rx_section,make signoff from a clean clone,0.562,0.00,0.104,0,0,478960,commit bfc7c2d; SIGNOFF PASS 29 checks with record and goals; final DEF equals rx_section_09; 23.32 mW; every own check passes
 release_1_3_d,rizhao_rx,make signoff from a clean clone,0.332,0.00,0.081,31,0,11553344,commit bfc7c2d; SIGNOFF PASS 31 checks; 132.75 mW; final DEF equals rizhao_rx_17; routing stage overflow 2 edges (10 after repair); every own check passes
 release_1_3_d,rizhao_rx,ECO 1 and make signoff from a clean clone,0.215,0.00,0.081,,0,11553344,commit bfc7c2d; SIGNOFF PASS 32 checks; 132.82 mW; 302 added 42 removed 0 moved 0 resized 559 nets; handoff timing within 5 ps
+rizhao_rx_eco1_09,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO top of e570d91 (DEF equal to release_1_3_d); main deck and all six extra parts without marker; PASS drc 3 of 3 in 9391 s; extra4 took 147 minutes
