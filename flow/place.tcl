@@ -18,7 +18,9 @@ source $flow_dir/scan_stitch.tcl
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+if {$place_setup_repair} {
+    repair_timing -setup
+}
 detailed_placement
 check_placement -verbose
 

@@ -75,6 +75,11 @@ set scan_chain_ports {
 
 # PLACEMENT
 set place_density 0.60
+# Setup is first repaired behind the clock tree. Repair on the placement,
+# with ideal clocks, chased the reset paths that the tree stage buffers again
+# as trees and put in some 4,400 buffers, where the layout without it placed
+# 1,700 fewer cells, overflowed less and ended with more setup slack.
+set place_setup_repair 0
 set write_mux_offset 6                  ;# rows between the array's halo and the multiplexers
 set write_mux_rows 16
 # Every register lies within 150 um of a spare group's cells. The groups

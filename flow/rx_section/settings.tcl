@@ -33,6 +33,7 @@ set scan_chain_ports {
 
 # PLACEMENT
 set place_density 0.70
+set place_setup_repair 1
 set capture_region_width 76.8
 # Nine rows: at seven, hold repair found no room left in the fence for the
 # lane data's delay cells, which the shift mode's port hold needs.
