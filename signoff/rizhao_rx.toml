@@ -17,8 +17,8 @@ def = "build/rizhao_rx/layout/final.def"
 gds = "build/rizhao_rx/layout/final.gds"
 
 # AREA TARGET
-# Release 1.3's base top placed 21,473 cells. The 87 spare groups add 1,392
+# Release 1.3's base top placed 21,473 cells. The 84 spare groups add 1,344
 # with their tie cells, and nothing else may grow.
 [[goal]]
 figure = "placed_cells"
-max = 22865
+max = 22817

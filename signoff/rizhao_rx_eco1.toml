@@ -56,6 +56,7 @@ except = [
     "_18016_",
     "_18018_",
     "_18019_",
+    "_18020_",
     "_18021_",
     "_18022_",
     "_18023_",
@@ -67,7 +68,6 @@ except = [
     "_18029_",
     "_18030_",
     "_18031_",
-    "rebuffer31687",
     "u_cfg_decoder.live_q[0]$_DFF_PP0_",
     "u_cfg_decoder.live_q[1]$_DFF_PP0_",
     "u_cfg_decoder.live_q[2]$_DFF_PP0_",
@@ -88,7 +88,7 @@ max = 350
 # The base top's count, and what the ECO may add.
 [[goal]]
 figure = "placed_cells"
-max = 23215
+max = 23167
 
 [[goal]]
 figure = "cells_removed"
