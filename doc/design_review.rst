@@ -560,9 +560,10 @@ Results
      - open: with 110 um logic channels, and since release 1.3 with 529 tie
        cells instead of 8,193, the placement's global route overflowed on 31
        gcell edges in release 1.3 (123 before) and the routing stage's on 2
-       (1,749 with 80 um channels). Release 1.4, whose top places some
-       2,400 more repair buffers, overflows on 53 and 2. The detailed route
-       ends clean, and the congestion map is
+       (1,749 with 80 um channels). Release 1.4, whose top leaves setup
+       repair to the tree stage, overflows on 28 and 3 (53 and 2 with the
+       placement's repair). The detailed route ends clean, and the
+       congestion map is
        doc/images/rizhao_rx_congestion.png
    * - R10
      - the clock report over both levels gives 0.358 ns of skew at the slow

@@ -538,18 +538,15 @@ Known limits and open items
 These stand in the sign-off pending list and the README, with their
 figures.
 
-- The top's global route overflows on 31 gcell edges of the placement and
-  2 of the routing stage (10 after its repair). The detailed route ends
+- The top's global route overflows on 28 gcell edges of the placement and
+  3 of the routing stage (7 after its repair). The detailed route ends
   with no violation.
+- The top places 23,951 cells, 1,344 of them spare, against the 22,817
+  aimed at (release 1.3's count and the spare cells), nearly all of the
+  excess in repair buffers and hold delay cells.
 - The kit's extra DRC rules found no marker on the release 1.0 and 1.1
   tops, and the stricter antenna deck none on the release 1.2 ECO top
   (runs/rizhao_rx_11_decks.rst). On the release 1.3 ECO top see
   runs/release_1_3.rst.
-- No fill is drawn. The kit's density deck finds Metal1 to Metal5 and both
-  TopMetal layers under their minimum global density at both levels, and
-  Activ at the top (runs/rizhao_rx_11_decks.rst). Metal fill must be drawn
-  over the whole block, partitions included, and the top's Activ can only
-  reach its minimum through the cells, since the free area outside them is
-  too small for the missing Activ.
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.

@@ -740,7 +740,7 @@ logic's placement, clock trees and repairs are those of a layout without
 them, and every register lies within 150 um of a cell of some group. The
 partition has 25 groups (400 cells, 1.9% of its placed cells). The top's
 registers stand in five lines across the array, 350 to 600 um apart, and
-need 87 groups (1,392 cells) for the same distance. The spare maps list
+need 84 groups (1,344 cells) for the same distance. The spare maps list
 the groups (doc/spare_map_rx_section.rst, doc/spare_map_rizhao_rx.rst).
 
 Each level's GDS is filled after the final route, in its top cell alone:

@@ -60,3 +60,6 @@ rizhao_rx_eco1_10,rizhao_rx,ECO 1 with fill and sign-off,0.321,0.00,0.093,,0,115
 rizhao_rx_eco1_11,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO top of rizhao_rx_eco1_10 with fill (GDS 83da952818d63efe); no marker in 31 categories; 2062 s on one core
 rizhao_rx_eco1_12,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO top of rizhao_rx_eco1_10; VDD 1.563% and VSS 1.499% against the top's 2%; make ir-edge-feed at 4 jobs
 rizhao_rx_21,rizhao_rx,route (scratch folder),0.57,0.00,0.13,28,0,11553344,flow of 6735f69 with the top's placement setup repair left out; 23437 placed cells with 1344 spares; flow estimate at the route stage; not taken into the flow yet
+rizhao_rx_22,rizhao_rx,final with fill,0.20,0.00,0.18,28,0,11553344,commit 9e13e12 working build; placement setup repair off at the top; 23951 placed cells with 1344 spares (84 groups); flow estimate at the final stage; routing stage overflow 3 edges (7 after repair)
+rizhao_rx_eco1_13,rizhao_rx,ECO 1 with fill,0.22,0.00,0.09,,0,11553344,ECO 1 on rizhao_rx_22; 42 gates removed (_18020_ in place of rebuffer31687); 274 cells added besides fill; flow estimate; farthest register from a spare cell 126.0 um
+rizhao_rx_23,rizhao_rx,route (stopped; scratch folder),,,,5700,,11553344,flow of 9e13e12 with the placement's -keep_resize_below_overflow 0 at the top; 23796 cells after the tree stage against 22150; stopped in the route stage

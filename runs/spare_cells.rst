@@ -151,9 +151,89 @@ the route stage) gave:
      - 0
 
 That is better on every count, and still 620 cells over release 1.3's
-21,473 besides its 1,344 spare cells. It was not taken into the flow in
-this release, because its layout has not been through the ECO, the fill
-and sign-off; the next layout of the top should take it.
+21,473 besides its 1,344 spare cells at that stage.
+
+The top without the placement's setup repair (rizhao_rx_22)
+-----------------------------------------------------------
+
+``place_setup_repair`` is now a level setting, off at the top and on in the
+partition, whose final DEF and timing views came out unchanged. Through
+all stages (rizhao_rx_22, commit 9e13e12), the top's classes against
+release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.3
+     - rizhao_rx_20
+     - rizhao_rx_22
+   * - logic
+     - 7,897
+     - not kept
+     - 7,867
+   * - clock tree
+     - 742
+     - 745
+     - 682
+   * - fanout and slew buffers
+     - 665
+     - 1,264
+     - 1,113
+   * - setup buffers
+     - 5,375
+     - 7,032
+     - 5,908
+   * - hold delay cells
+     - 2,607
+     - not kept
+     - 2,850
+   * - spare cells with ties
+     - none
+     - 1,392
+     - 1,344
+   * - placed cells
+     - 21,473
+     - 25,294
+     - 23,951
+
+The repair stage on extracted wires adds 514 cells to the 23,437
+of rizhao_rx_21, most of them hold delay cells. The top's own cells are
+22,607, 1,134 over release 1.3, and the goals stay open. The extra
+buffers are not in the flanks beside the rowless regions: of the 1,113
+fanout and slew buffers, 12 lie west or east of the array, and of the
+5,908 setup buffers 161. They are spread over the array, the band below
+it and the output registers, as in release 1.3. The final stage reads
++0.20 ns of setup and +0.18 ns of hold at the slow corner on the flow's
+extraction, and the placement's route overflows on 28 edges.
+
+A placement that keeps none of its own buffers (rizhao_rx_23)
+-------------------------------------------------------------
+
+The timing-driven placement itself rebuffers the netlist: its database
+holds 21,171 buffers named by repair before any repair command runs, and
+the tree stage's setup repair removes 16,208 of them and inserts 1,989.
+One run in a scratch folder gave the placement
+``-keep_resize_below_overflow 0``, which keeps the netlist as synthesis
+wrote it. It placed worse on both counts, and was stopped in the route
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rizhao_rx_22
+     - rizhao_rx_23
+   * - placement's global route overflow
+     - 28 edges
+     - 5,700 edges
+   * - cells after the tree stage
+     - 22,150
+     - 23,796
+
+Five placements of the top have now been measured against the goal. The
+best, rizhao_rx_22, is in the flow, and the top's placed-cell goals stay in
+signoff/pending with its figures.
 
 Design radius
 =============
@@ -210,6 +290,6 @@ about every 260 um. A greedy cover of the top's 2,820 registers gives:
      - 1.5%
 
 We keep the distance, which is what a metal-only change needs, and the
-top carries 87 groups at a design radius of 130 um (1,392 cells, 5.5% of
-its placed cells). Over the top and its four partitions the spare cells
-are 2,992 of 111,246 placed cells, 2.7%.
+top carries 84 groups at a design radius of 130 um (1,344 cells, 5.6% of
+its placed cells, rizhao_rx_22). Over the top and its four partitions the
+spare cells are 2,944 of 109,903 placed cells, 2.7%.
