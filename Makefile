@@ -51,7 +51,7 @@ check:
 CI_OUT := build/ci
 CI_CORES := 4
 CI_STEPS := ci-model ci-check-section ci-check-top ci-check-eco1 ci-place ci-synth \
-	ci-floorplan ci-equivalence ci-early-section ci-early-top ci-early-eco1
+	ci-floorplan ci-equivalence ci-early-section ci-early-top ci-early-eco1 ci-antenna-probe
 
 .PHONY: ci $(CI_STEPS)
 
@@ -80,6 +80,8 @@ ci:
 
 ci-model:
 	python3 -m pytest tests -q
+
+ci-antenna-probe: antenna-strict-probe
 
 ci-check-section:
 	signoff run signoff/rx_section.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rx_section.check
@@ -251,6 +253,50 @@ extra-drc-eco1: $(ECO1_SRC)/design.json
 		signoff/rizhao_rx_eco1.toml; } > $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml
 	grep -q '$(EXTRA_DRC_DIR)/rizhao_rx.common.toml' $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml
 	signoff run $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml -j 6 --only drc --out $(EXTRA_DRC_DIR)/signoff
+
+# STRICTER ANTENNA CHECK ON THE DELIVERED TOP
+# Outside sign-off: the kit's antenna deck credits a gate with a diode that
+# joins its net through any metal, even one above the layer whose ratio is
+# checked. checks/antenna_strict.py derives, at run time, a deck that takes
+# the diode of each layer's own connection, and reads its report. The probe
+# draws two one-gate layouts, with the diode joined on Metal1 and only
+# through Metal2: the kit's deck must pass both, the derived deck the first
+# only, with its single marker in Ant.b_Metal1. The ECO top's run takes
+# about 35 minutes on one core.
+ANTENNA_DIR := build/antenna_strict
+ANTENNA_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+ANTENNA_GDS ?= $(ECO1_LAYOUT)/final.gds
+ANTENNA_TOP ?= rizhao_rx
+
+# $(call antenna_run,DECK,GDS,TOPCELL,NAME) writes $(ANTENNA_DIR)/NAME.lyrdb and .log.
+antenna_run = timeout 4h klayout -b -r $(1) \
+	-rd drc_json_default=$(ANTENNA_KIT)/tech/drc/rule_decks/sg13g2_tech_default.json \
+	-rd drc_json=$(ANTENNA_KIT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
+	-rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(ANTENNA_DIR)/$(4).lyrdb) -rd threads=1 \
+	> $(ANTENNA_DIR)/$(4).log 2>&1 || { tail -20 $(ANTENNA_DIR)/$(4).log; exit 1; }
+
+.PHONY: antenna-strict-deck antenna-strict-probe antenna-strict-eco1
+
+antenna-strict-deck:
+	rm -rf $(ANTENNA_DIR)
+	mkdir -p $(ANTENNA_DIR)
+	python3 checks/antenna_strict.py derive $(ANTENNA_KIT)/tech/drc/rule_decks/antenna.drc $(ANTENNA_DIR)/strict.drc
+
+antenna-strict-probe: antenna-strict-deck
+	klayout -b -r checks/antenna_probe.py -rd out=$(abspath $(ANTENNA_DIR))
+	$(foreach probe,late early,\
+		$(call antenna_run,$(ANTENNA_KIT)/tech/drc/rule_decks/antenna.drc,$(ANTENNA_DIR)/probe_$(probe).gds,probe,probe_$(probe)_kit);\
+		$(call antenna_run,$(ANTENNA_DIR)/strict.drc,$(ANTENNA_DIR)/probe_$(probe).gds,probe,probe_$(probe)_strict);)
+	python3 checks/antenna_strict.py report $(ANTENNA_DIR)/probe_late_kit.lyrdb
+	python3 checks/antenna_strict.py report $(ANTENNA_DIR)/probe_early_kit.lyrdb
+	python3 checks/antenna_strict.py report $(ANTENNA_DIR)/probe_early_strict.lyrdb
+	python3 checks/antenna_strict.py report $(ANTENNA_DIR)/probe_late_strict.lyrdb --expect Ant.b_Metal1
+
+antenna-strict-eco1: antenna-strict-probe $(ANTENNA_GDS)
+	sha256sum $(ANTENNA_GDS) | cut -c1-16
+	start=$$(date +%s); $(call antenna_run,$(ANTENNA_DIR)/strict.drc,$(ANTENNA_GDS),$(ANTENNA_TOP),top); \
+		echo "$$(( $$(date +%s) - start )) s"
+	python3 checks/antenna_strict.py report $(ANTENNA_DIR)/top.lyrdb
 
 # ECO 1 SOURCES
 # The frozen RTL and bench stay as they are. The ECO's patches apply to a
