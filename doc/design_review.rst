@@ -566,8 +566,9 @@ Results
        congestion map is
        doc/images/rizhao_rx_congestion.png
    * - R10
-     - the clock report over both levels gives 0.358 ns of skew at the slow
-       corner and 0.151 ns at the fast one (limit 0.7 ns)
+     - the clock report over both levels gives 0.436 ns of skew at the slow
+       corner and 0.210 ns at the fast one on the release 1.4 ECO top (limit
+       0.7 ns)
    * - R12
      - sign-off crossings and constrained pass at both levels
    * - R13

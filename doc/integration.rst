@@ -11,10 +11,10 @@ registers are given in the interface specification, and the design in the
 Rizhao-RX specification and plan.
 
 Every figure below names the run it comes from. The delivered top is the
-top with ECO 1 (run rizhao_rx_eco1_10) on the base top of run rizhao_rx_20,
+top with ECO 1 (run rizhao_rx_eco1_13) on the base top of run rizhao_rx_22,
 and the partition is that of run rx_section_12, all of release 1.4 with
-their fill (runs/release_1_4.rst). No clean ``make signoff`` of release 1.4
-has run yet.
+their fill, as the clean ``make signoff`` of commit 6b1a964 rebuilt them
+(runs/release_1_4.rst).
 
 Views
 =====
@@ -238,11 +238,11 @@ SRAMs' Metal4 supply pins.
 Where the controller's grid joins the block only at its sides, the drop is
 larger. With ``VDD`` and ``VSS`` entering only at the west and east ends of
 the 30 TopMetal2 straps of each net (``make ir-edge-feed``, run
-rizhao_rx_eco1_12), the ECO top of release 1.4 drops 1.56% on ``VDD`` and
-1.50% on ``VSS``, worst at the pins of ``u_section1``. With the partition's
-own 0.064% this is 1.63% of the 3%.
+rizhao_rx_eco1_15), the ECO top of release 1.4 drops 1.56% on ``VDD`` and
+1.49% on ``VSS``, worst at the pins of ``u_section1``. With the partition's
+own 0.064% this is 1.62% of the 3%.
 
-Sign-off gives 23.3 mW for one partition and 133.04 mW for the ECO top
+Sign-off gives 23.3 mW for one partition and 132.40 mW for the ECO top
 (release 1.4), at the typical corner on the bench's workload run. The
 top's figure counts each partition at the 23.3 mW of its own run.
 
@@ -301,17 +301,17 @@ the pin to every flop and SRAM clock pin of both levels.
      - skew
    * - slow
      - 17,688
-     - 2.594 ns
-     - 2.889 ns
-     - 0.295 ns
+     - 2.618 ns
+     - 3.054 ns
+     - 0.436 ns
    * - fast
      - 17,688
-     - 1.025 ns
-     - 1.186 ns
-     - 0.161 ns
+     - 1.002 ns
+     - 1.212 ns
+     - 0.210 ns
 
-These come from the clock report of release 1.4's working build on the
-ECO top (runs/release_1_4.rst). The limits are 5.1 ns of insertion and
+These come from the clock report of the clean run of commit 6b1a964 on
+the ECO top (runs/release_1_4.rst). The limits are 5.1 ns of insertion and
 0.7 ns of skew at both corners.
 
 ``lane_clk_N`` comes from lane N's PHY and enters beside that lane's data
@@ -544,6 +544,10 @@ figures.
 - The top places 23,951 cells, 1,344 of them spare, against the 22,817
   aimed at (release 1.3's count and the spare cells), nearly all of the
   excess in repair buffers and hold delay cells.
+- Flat timing across the hierarchy meets hold in the shift mode at the
+  fast corner by 9 ps, on the pixel outputs, which the shift constraints
+  time against the clock's arrival at a flop inside ``u_section2``. A
+  tester that strobes the outputs in shift should allow for it.
 - The kit's extra DRC rules found no marker on the release 1.0 and 1.1
   tops, and the stricter antenna deck none on the release 1.2 ECO top
   (runs/rizhao_rx_11_decks.rst). On the release 1.3 ECO top see

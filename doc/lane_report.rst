@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit f77cc9b1a110, with uncommitted changes. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 6b1a964d06e4. The layouts are:
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock
      - ``636ed2ef410c9a2a``
    * - ``rizhao_rx``
      - ``build/eco1/layout``
-     - ``b4c920f60a34db98``
+     - ``270a3fce613a7ade``
 
 Lanes
 =====
@@ -247,11 +247,11 @@ Core clock
      - result
    * - fast
      - 17688
-     - 1.186
-     - 0.161
+     - 1.212
+     - 0.210
      - met
    * - slow
      - 17688
-     - 2.889
-     - 0.295
+     - 3.054
+     - 0.436
      - met

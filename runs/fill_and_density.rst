@@ -90,6 +90,13 @@ report differs by a few hundred boxes):
    Activ         58277   27.6%   38.3%   35.1%   48.6%  0.42 um 100%
    GatPoly        3214   20.4%   20.6%    5.5%   26.2%  1.10 um 100%
 
+The delivered top, rizhao_rx_22 with ECO 1 (rizhao_rx_eco1_13), in the
+clean run of commit 6b1a964, has up to 1,600 more boxes on a metal layer
+and the same densities within 0.5 points; its lowest windows are
+30.1% on Metal2 and 30.8% on Metal4, 27.4% on TopMetal1 and 35.0% on
+Activ (doc/images/rizhao_rx_density.txt). Its fill took 326 s at four
+threads, the partition's 45 s.
+
 The kit's bounds are 35 to 60% global and 25 to 75% in a window on Metal1
 to Metal5, 25 to 70% global on the TopMetal layers, 35 to 55% global and
 25 to 65% in a window on Activ, and at least 15% global on GatPoly. The
@@ -163,10 +170,17 @@ that shows it can fail.
 Decks with fill
 ===============
 
-Sign-off of release 1.4 (runs/release_1_4.rst) read the filled GDS of each
-level. The partition's drc, with the kit's extra rules, passed with no
+The working build's sign-off of rizhao_rx_20 (runs/release_1_4.rst) read
+the filled GDS of each level. The partition's drc, with the kit's extra rules, passed with no
 marker in 1,083 s, and its LVS in 848 s. Both tops passed drc with no
 marker in the front-end, back-end, wells and density databases, in 3,098 s
 (base top) and 2,896 s (ECO top), of which the density deck took about 29
 minutes, and LVS in about 30 minutes, with no short or open beside the
 fill. The kit's extra rules were not run on the tops.
+
+In the clean ``make signoff`` of commit 6b1a964, on the delivered layouts,
+the partition's drc, with the kit's extra rules (862 rules, eight marker
+databases), passed with no marker in 716 s and its LVS in 257 s;
+the base top's drc in 1,912 s, of which the density deck took 18 minutes 48
+seconds, and the ECO top's in 1,917 s, all four marker databases of each
+top empty; LVS in 1,194 s and 1,283 s.
