@@ -238,8 +238,8 @@ ir-edge-feed: $(EDGE_FEED_DEF)
 # EXTRA DRC RULES ON THE DELIVERED TOP
 # Outside sign-off: the kit's extra rules on the ECO top, which the top's
 # own runs leave out. Two of their six parts ran for over two hours each on
-# one core, so the copied configuration also raises the patience to 4 (a
-# limit of 240 minutes), and nothing else should run beside it.
+# one core, so the copied configuration raises the patience to 4 in place
+# of its own (a limit of 240 minutes), and nothing else should run beside it.
 EXTRA_DRC_DIR := build/extra_drc_eco1
 
 .PHONY: extra-drc-eco1
@@ -249,9 +249,10 @@ extra-drc-eco1: $(ECO1_SRC)/design.json
 	mkdir -p $(EXTRA_DRC_DIR)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rizhao_rx.common.toml > $(EXTRA_DRC_DIR)/rizhao_rx.common.toml
 	grep -qx 'extra_rules = true' $(EXTRA_DRC_DIR)/rizhao_rx.common.toml
-	{ echo 'patience = 4'; sed 's|"signoff/rizhao_rx.common.toml"|"$(EXTRA_DRC_DIR)/rizhao_rx.common.toml"|' \
-		signoff/rizhao_rx_eco1.toml; } > $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml
+	{ echo 'patience = 4'; sed -e 's|"signoff/rizhao_rx.common.toml"|"$(EXTRA_DRC_DIR)/rizhao_rx.common.toml"|' \
+		-e '/^patience = /d' signoff/rizhao_rx_eco1.toml; } > $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml
 	grep -q '$(EXTRA_DRC_DIR)/rizhao_rx.common.toml' $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml
+	test "$$(grep -c '^patience = ' $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml)" -eq 1
 	signoff run $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml -j 6 --only drc --out $(EXTRA_DRC_DIR)/signoff
 
 # STRICTER ANTENNA CHECK ON THE DELIVERED TOP
