@@ -171,12 +171,13 @@ Decks with fill
 ===============
 
 The working build's sign-off of rizhao_rx_20 (runs/release_1_4.rst) read
-the filled GDS of each level. The partition's drc, with the kit's extra rules, passed with no
-marker in 1,083 s, and its LVS in 848 s. Both tops passed drc with no
-marker in the front-end, back-end, wells and density databases, in 3,098 s
-(base top) and 2,896 s (ECO top), of which the density deck took about 29
-minutes, and LVS in about 30 minutes, with no short or open beside the
-fill. The kit's extra rules were not run on the tops.
+the filled GDS of each level. The partition's drc, with the kit's extra
+rules, passed with no marker in 1,083 s, and its LVS in 848 s. Both tops
+passed drc with no marker in the front-end, back-end, wells and density
+databases, in 3,098 s (base top) and 2,896 s (ECO top), of which the
+density deck took about 29 minutes, and LVS in about 30 minutes, with no
+short or open beside the fill. The kit's extra rules were not run on the
+tops.
 
 In the clean ``make signoff`` of commit 6b1a964, on the delivered layouts,
 the partition's drc, with the kit's extra rules (862 rules, eight marker

@@ -4,11 +4,17 @@ Release 1.4
 
 Release 1.4 adds spare groups at both levels, fill in every layer and the
 kit's density rules to the top's sign-off (runs/spare_cells.rst,
-runs/fill_and_density.rst). This record gives the runs of the release's
-working build; no clean ``make signoff`` of the release has run yet.
+runs/fill_and_density.rst). The first layout of the top with spares,
+rizhao_rx_20, placed 25,294 cells; the delivered top, rizhao_rx_22, leaves
+setup repair out of its placement and places 23,951. This record gives
+the working build of the first, then the clean ``make signoff`` of the
+second and the runs on its delivered ECO top.
+
+First top with spares: working build of commit 9ba8b86
+========================================================
 
 Layouts
-=======
+-------
 
 The partition (rx_section_12) keeps release 1.3's placement, clock tree
 and repairs: the spare groups go into free sites after the global route's
@@ -26,7 +32,7 @@ base again; its goals are unchanged.
    func_fast    setup      1.8 ns (TNS 0.00)  hold     0.09 ns (TNS 0.00)
 
 Sign-off
-========
+--------
 
 Partition, with its fill, at 8 jobs, 12:58 to 13:16 UTC::
 
@@ -58,7 +64,7 @@ without ``--record`` was stopped at 13:32, after 21 and 24 checks had
 passed, so that the record runs could start.
 
 Own checks
-==========
+----------
 
 On the base levels and on the ECO top (``make base-checks``, ``make
 eco1-checks``):
@@ -106,7 +112,7 @@ signoff`` reaches through the hand-off but the working build had not run
 since release 1.3. Rebuilt, the flat timing passed.
 
 Outside sign-off
-================
+----------------
 
 - Stricter antenna deck (the kit's deck without its credit for a diode
   joined only by a higher metal) on the ECO top's final GDS (SHA-256
@@ -117,13 +123,222 @@ Outside sign-off
   1.563% on ``VDD`` and 1.499% on ``VSS``, worst at ``u_section1``, against
   the top's 2%. With the partition's own 0.064% this is 1.63% of the 3%.
 
+
+The delivered layouts
+=====================
+
+The partition is rx_section_12, unchanged. The top is rizhao_rx_22: the
+same inputs as rizhao_rx_20 with ``place_setup_repair`` off at the top
+(commit 9e13e12), so that the clock tree stage's repair on propagated
+clocks does the setup work (runs/spare_cells.rst). ECO 1 was applied to it
+by the same script (rizhao_rx_eco1_13). Its sweep of the old cones removes
+42 gates as before, one of them now named ``_18020_`` by synthesis where
+the base of rizhao_rx_20 had renamed it ``rebuffer31687``, so the except
+list of the ECO's [frozen] table follows the new base (commit 6918699);
+its goals are unchanged. The top's placed-cell goal follows its spare
+count, 84 groups of 1,344 cells instead of 87 of 1,392: 22,817 for the
+base top and 23,167 for the ECO top.
+
+Clean ``make signoff`` of commit 6b1a964
+==========================================
+
+From a clean clone with an empty build folder, 17:16 to 18:33 UTC (77
+minutes), alone on the machine but for a CI run of the same commit from 17:23
+to 17:38 and the stricter antenna deck on one core from 17:38. The final DEFs
+equal those of the working build byte for byte: partition ``636ed2ef...``,
+base top ``2c58e200...``, ECO top ``270a3fce...``; the ECO top's final GDS
+is ``519e769b73625785...``::
+
+    PASS  drc          3 of 3 items passed, 716 s       (partition, with fill and the extra rules: 862 rules, 8 databases, no item)
+    PASS  lvs          9 of 9 items passed, 257 s
+    SIGNOFF PASS rx_section: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1912 s      (base top; ECO top 1917 s)
+    PASS  lvs          11 of 11 items passed, 1194 s    (ECO top 1283 s)
+    OPEN  goals        fail placed_cells: 23951 (at most 22817)   (ECO top 24183, at most 23167)
+    FAIL  record       fail cell_area_um2: 3.7692e+05, recorded as 3.9274e+05 (within 7.85e+03)
+                                                        (ECO top 3.7934e+05, recorded as 3.9539e+05)
+    SIGNOFF FAIL rizhao_rx (not signed off): 29 passed; failed: record; open: goals; not applicable: frozen, rebuilt, faults
+    SIGNOFF FAIL rizhao_rx_eco1 (not signed off): 30 passed; failed: record; open: goals; not applicable: rebuilt, faults
+
+All four marker databases of each top (front end, back end, wells and
+density) hold no item; the density deck took 18 minutes 48 seconds of the
+base top's drc check. The record failed on the cell area alone: runs/
+signoff.csv still held the figures of rizhao_rx_20, whose 1,343 more
+cells took 4% more area. Every other recorded figure of both tops stayed
+within its band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - base top
+     - ECO top
+   * - placed cells (goal)
+     - 21,488 (21,489)
+     - 23,951 (22,817)
+     - 24,183 (23,167)
+   * - setup, worst over modes and corners
+     - +0.537 ns
+     - +0.285 ns
+     - +0.298 ns
+   * - hold, worst over modes and corners
+     - +0.104 ns
+     - +0.086 ns
+     - +0.086 ns
+   * - sign-off power, partitions counted (goal 134.0 mW at the top)
+     - 23.323 mW
+     - 132.35 mW
+     - 132.40 mW
+   * - leakage
+     - 0.0062 mW
+     - 0.0102 mW
+     - 0.0102 mW
+   * - static drop
+     - 0.064%
+     - 0.216%
+     - 0.216%
+   * - routed utilization (sign-off)
+     - 61.5%
+     - 52.9%
+     - 52.9%
+
+Leakage is 6.19 uW in the partition and 10.17 uW in the base top's own
+cells and SRAMs, against 6.15 and 10.02 uW in release 1.3 (the class
+tables of runs/q_only_scan_flops.rst), 0.04 and 0.15 uW more.
+
+ECO 1's [frozen] table and goals pass: 274 cells added (at most 350), 42
+removed (50), none moved or resized, 514 nets routed again (700). The
+bench on the patched RTL caught 93.3% of all mutants and 85% of control
+mutants, with 99.45% of lines and 98.47% of branches covered.
+
+Own checks of the clean run
+===========================
+
+.. code-block:: text
+
+   SCAN PASS: 4 chains, 3000 cycles                 (partition)
+   SCAN PASS: 19 chains, 3000 cycles                (top, base and ECO; 84 spare flops off the chains)
+   FLAT TIMING PASS: rx_section rizhao_rx, 2 modes at 2 corners (final layout files)
+   FLAT TIMING PASS: rizhao_rx, 2 modes at 2 corners (ECO top)
+   CLOCK REPORT PASS: 16 lanes at fast, slow         (base and ECO top)
+   EXCEPTIONS PASS: 10 exception lines in 4 level and mode pairs, each matched and covering endpoints
+   UTILIZATION PASS: rx_section 0.615 against the plan's 0.58
+   UTILIZATION PASS: rizhao_rx 0.529 against the plan's 0.52
+   XPROP PASS: RTL; XPROP PASS: synthesized netlists (base and ECO)
+   SPARE PASS: rx_section, 25 groups, 400 cells, farthest register 141.7 um
+   SPARE PASS: rizhao_rx, 84 groups, 1344 cells, farthest register 126.0 um
+   HANDOFF VIEWS PASS: 30 views in build/handoff
+   HANDOFF READ PASS: 2 abstracts and 3 timing views
+   HANDOFF TIMING PASS: 8 sessions within 5 ps of sign-off   (make handoff-timing after the run; every gap 0.0 ps)
+
+The floorplan check, outside ``make signoff``, passed on both placed
+levels of the clean run (0 failed), the top with 529 tie cells.
+
+Flat timing of the ECO top across the hierarchy, worst slack in ns:
+
+.. code-block:: text
+
+   mode   corner  setup   hold
+   func   slow    0.218   0.177
+   func   fast    1.760   0.086
+   shift  slow    2.004   0.177
+   shift  fast    6.743   0.009
+
+The base top reads the same but for setup (+0.202 ns in ``func``, +2.012
+ns in ``shift`` at the slow corner). The shift mode's hold at the fast
+corner is met by only 9 ps, where rizhao_rx_20 had +0.078 ns. Its worst
+endpoints are the pixel outputs, such as ``pix_data[149]``: the shift
+constraints time an output against the clock's arrival at a reference
+flop in ``u_section2``, 1.49 ns after the clock pin, while the output
+flops of the crossbar are clocked at 1.30 ns and their path to the pin is
+0.29 ns long. Sign-off, which times the partition by its Liberty view,
+does not see that reference and gives +0.086 ns.
+
+On the ECO top ``core_clk`` reaches its 17,688 sinks from 2.618 to 3.054
+ns at the slow corner (0.436 ns of skew) and from 1.002 to 1.212 ns at the
+fast one (0.210 ns), against 5.1 ns and 0.7 ns. rizhao_rx_20 had 2.889 ns
+and 0.295 ns at the slow corner: without the placement's setup repair the
+tree is built over a different placement. Every lane's clock skew is at
+most 0.013 ns and its data spread at most 0.237 ns, as before
+(doc/lane_report.rst, this run's).
+
+The fill's timing estimate (``make fill-timing``), with the fill beside,
+over and under every wire taken as grounded:
+
+.. code-block:: text
+
+   level       corner  mode   setup before  after   hold before  after
+   rx_section  slow    func   0.5367        0.3920  0.3230       0.3223
+   rx_section  fast    shift  4.3124        4.2520  0.1041       0.0688
+   base top    slow    func   0.2846        0.2649  0.1755       0.1606
+   base top    fast    func   1.7606        1.7606  0.0864       0.0835
+   ECO top     slow    func   0.2981        0.2915  0.1755       0.1606
+   ECO top     slow    shift  2.0119        1.8977  0.1755       0.1606
+   ECO top     fast    func   1.7606        1.7606  0.0864       0.0835
+   FILL TIMING PASS on all three levels
+
+The fill costs the tops at most 20 ps of setup in ``func`` and 15 ps of
+hold, and the margins above cover it.
+
+Renewed record
+==============
+
+The two tops ran again on the clean run's build with ``--record``, at 7
+jobs each, side by side, from 18:48 UTC, each with its own output folder:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rizhao_rx (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN rizhao_rx_eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+
+Both finished at 19:14 UTC; drc took 1,524 s and 1,563 s, LVS 820 s and
+926 s. Every figure equals the clean run's (setup +0.285 and +0.298 ns,
+hold +0.086 ns, 132.35 and 132.40 mW), and runs/signoff.csv holds them
+now. The record check is not applicable in a ``--record`` run, and no
+clean ``make signoff`` has run since the renewal.
+
+Outside sign-off, on the delivered ECO top
+==========================================
+
+- Stricter antenna deck (rizhao_rx_eco1_14): ``make antenna-strict-eco1``
+  from the project tree at commit 1df4ddf, which adds it, on the clean
+  run's ECO GDS (``519e769b73625785``), one core, 2,265 s. The deck is
+  derived from the kit's at run time by checks/antenna_strict.py. Its
+  probe passed first: the kit's deck found no marker on either probe
+  layout, and the derived deck one marker, in Ant.b_Metal1, on the one
+  whose diode joins only through Metal2::
+
+      ANTENNA PROBE PASS: 1 markers, all in Ant.b_Metal1
+      ANTENNA PASS: 0 markers in 31 categories
+
+- Drop with the supplies fed only at the west and east ends of the 30
+  TopMetal2 straps of each net (rizhao_rx_eco1_15, ``make ir-edge-feed``
+  in the clean clone, after the run): 1.558% on ``VDD`` and 1.494% on
+  ``VSS``, worst at ``u_section1`` (1898.08, 358.02), against the top's
+  2%. With the partition's own 0.064% this is 1.62% of the 3%.
+- The kit's extra DRC rules (``make extra-drc-eco1`` in the clean clone,
+  at commit 8339da0, whose only change to the flow is the copy's patience
+  key) on the clean run's ECO top, 6 jobs, patience 4, started at 19:19
+  UTC on an otherwise idle machine. The first start, at 19:17, stopped at
+  once on the copied configuration, which held two ``patience`` keys
+  (``SIGNOFF ERROR: ... Cannot overwrite a value``); commit 8339da0
+  mends the copy. Its result is not in this record yet.
+
+CI
+==
+
+``.ci/run`` with no ``HOME`` set, in a clean clone of commit b23479c, which
+adds the stricter antenna deck's probe as a CI step, from 18:21 UTC beside
+the clean run's density decks, own checks and fill estimate::
+
+    12 passed, 0 failed in 726 s
+
+A CI run of commit 6b1a964, with an empty home folder, beside the clean
+run's layouts, gave 11 passed and 0 failed in 892 s.
+
 Not run
 =======
 
-- A clean ``make signoff`` of the release commit.
-- The kit's extra DRC rules on the delivered ECO top (``make
-  extra-drc-eco1``), which needs over two hours on an idle machine.
-
-CI (``.ci/run`` with an empty home folder) ran in a clean clone of commit
-a2d3ebb, with a DRC run of four threads beside it: 11 passed and 0
-failed in 901 s.
+- A clean ``make signoff`` after the record's renewal.

@@ -63,3 +63,10 @@ rizhao_rx_21,rizhao_rx,route (scratch folder),0.57,0.00,0.13,28,0,11553344,flow 
 rizhao_rx_22,rizhao_rx,final with fill,0.20,0.00,0.18,28,0,11553344,commit 9e13e12 working build; placement setup repair off at the top; 23951 placed cells with 1344 spares (84 groups); flow estimate at the final stage; routing stage overflow 3 edges (7 after repair)
 rizhao_rx_eco1_13,rizhao_rx,ECO 1 with fill,0.22,0.00,0.09,,0,11553344,ECO 1 on rizhao_rx_22; 42 gates removed (_18020_ in place of rebuffer31687); 274 cells added besides fill; flow estimate; farthest register from a spare cell 126.0 um
 rizhao_rx_23,rizhao_rx,route (stopped; scratch folder),,,,5700,,11553344,flow of 9e13e12 with the placement's -keep_resize_below_overflow 0 at the top; 23796 cells after the tree stage against 22150; stopped in the route stage
+release_1_4_a,rx_section,make signoff from a clean clone,0.537,0.00,0.104,0,0,483899,commit 6b1a964; SIGNOFF PASS 29 checks with record and goals; final DEF equals rx_section_12; 23.323 mW; drc with fill and the extra rules 716 s
+release_1_4_a,rizhao_rx,make signoff from a clean clone,0.285,0.00,0.086,28,0,11553344,commit 6b1a964; final DEF equals rizhao_rx_22; SIGNOFF FAIL on record (cell area 376922 against 392743 recorded for rizhao_rx_20) with placed_cells open (23951 at most 22817); drc with density 0 markers in 1912 s; 132.35 mW; flat shift hold +0.009 ns at fast
+release_1_4_a,rizhao_rx,ECO 1 and make signoff from a clean clone,0.298,0.00,0.086,,0,11553344,commit 6b1a964; ECO top; SIGNOFF FAIL on record (cell area) with placed_cells open (24183 at most 23167); 274 added 42 removed 0 moved 0 resized 514 nets; 132.40 mW; handoff timing within 5 ps
+release_1_4_b,rizhao_rx,sign-off with --record on the clean build,0.285,0.00,0.086,28,0,11553344,build of release_1_4_a; SIGNOFF OPEN 29 passed (goals: placed_cells only); renewed runs/signoff.csv; drc 1524 s at 7 jobs
+release_1_4_b,rizhao_rx,ECO 1 sign-off with --record on the clean build,0.298,0.00,0.086,,0,11553344,build of release_1_4_a; SIGNOFF OPEN 30 passed (goals: placed_cells only); renewed runs/signoff.csv; drc 1563 s at 7 jobs
+rizhao_rx_eco1_14,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO top of release_1_4_a (GDS 519e769b73625785); deck derived at run time by checks/antenna_strict.py; its probe passed; no marker in 31 categories; 2265 s on one core
+rizhao_rx_eco1_15,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO top of release_1_4_a; VDD 1.558% and VSS 1.494% at u_section1 against the top's 2%; make ir-edge-feed at 8 jobs

@@ -1,32 +1,32 @@
 name,figure,value
 rizhao_rx,bench_pixels_per_cycle,8
-rizhao_rx,cell_area_um2,392743
+rizhao_rx,cell_area_um2,376922
 rizhao_rx,core_area_um2,1.13956e+07
 rizhao_rx,die_area_um2,1.15533e+07
 rizhao_rx,excepted_endpoints,54
 rizhao_rx,exceptions,6
-rizhao_rx,hold_slack_ns,0.093343
+rizhao_rx,hold_slack_ns,0.086369
 rizhao_rx,max_delays_ns,6
 rizhao_rx,period_ns,8.333
-rizhao_rx,power_mw,132.985
-rizhao_rx,setup_slack_ns,0.32074
+rizhao_rx,power_mw,132.346
+rizhao_rx,setup_slack_ns,0.284587
 rizhao_rx,synth_cells,11889
 rizhao_rx,timed_endpoints,22703
-rizhao_rx,wire_length_um,5.01752e+06
+rizhao_rx,wire_length_um,4.98287e+06
 rizhao_rx_eco1,bench_pixels_per_cycle,8
-rizhao_rx_eco1,cell_area_um2,395394
+rizhao_rx_eco1,cell_area_um2,379340
 rizhao_rx_eco1,core_area_um2,1.13956e+07
 rizhao_rx_eco1,die_area_um2,1.15533e+07
 rizhao_rx_eco1,excepted_endpoints,54
 rizhao_rx_eco1,exceptions,6
-rizhao_rx_eco1,hold_slack_ns,0.093343
+rizhao_rx_eco1,hold_slack_ns,0.086369
 rizhao_rx_eco1,max_delays_ns,6
 rizhao_rx_eco1,period_ns,8.333
-rizhao_rx_eco1,power_mw,133.04
-rizhao_rx_eco1,setup_slack_ns,0.321354
+rizhao_rx_eco1,power_mw,132.403
+rizhao_rx_eco1,setup_slack_ns,0.298063
 rizhao_rx_eco1,synth_cells,11893
 rizhao_rx_eco1,timed_endpoints,22759
-rizhao_rx_eco1,wire_length_um,5.03637e+06
+rizhao_rx_eco1,wire_length_um,5.00215e+06
 rx_section,bench_pixels_per_cycle,8
 rx_section,cell_area_um2,478960
 rx_section,core_area_um2,786201
