@@ -320,8 +320,9 @@ clocks are asynchronous to each other and to ``core_clk``.
 
 ``scan_clk`` runs only in shift. At the top ``test_mode`` selects it in the
 core clock mux, ahead of the core tree. In each partition the lane clock
-muxes select the partition's ``scan_clk`` pin, which hangs on the same leaf net of the core tree as the partition's ``core_clk``
-pin. In shift every flop of the block is therefore clocked by the one tree.
+muxes select the partition's ``scan_clk`` pin, which hangs on the same leaf
+net of the core tree as the partition's ``core_clk`` pin. In shift every
+flop of the block is therefore clocked by the one tree.
 
 Lane interface
 ==============
@@ -548,9 +549,10 @@ figures.
   fast corner by 9 ps, on the pixel outputs, which the shift constraints
   time against the clock's arrival at a flop inside ``u_section2``. A
   tester that strobes the outputs in shift should allow for it.
-- The kit's extra DRC rules found no marker on the release 1.0 and 1.1
-  tops, and the stricter antenna deck none on the release 1.2 ECO top
-  (runs/rizhao_rx_11_decks.rst). On the release 1.3 ECO top see
-  runs/release_1_3.rst.
+- The kit's extra DRC rules pass on the release 1.4 ECO top, and the
+  stricter antenna deck finds no marker on it (runs/release_1_4.rst). Two
+  Metal2 area markers of the extra rules lie inside ``u_section1``'s
+  outline, on the command's black-box copy of the top alone; in the
+  delivered GDS those pads lie on the partition's own wires.
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.

@@ -318,13 +318,33 @@ Outside sign-off, on the delivered ECO top
   in the clean clone, after the run): 1.558% on ``VDD`` and 1.494% on
   ``VSS``, worst at ``u_section1`` (1898.08, 358.02), against the top's
   2%. With the partition's own 0.064% this is 1.62% of the 3%.
-- The kit's extra DRC rules (``make extra-drc-eco1`` in the clean clone,
-  at commit 8339da0, whose only change to the flow is the copy's patience
-  key) on the clean run's ECO top, 6 jobs, patience 4, started at 19:19
-  UTC on an otherwise idle machine. The first start, at 19:17, stopped at
-  once on the copied configuration, which held two ``patience`` keys
-  (``SIGNOFF ERROR: ... Cannot overwrite a value``); commit 8339da0
-  mends the copy. Its result is not in this record yet.
+- The kit's extra DRC rules (rizhao_rx_eco1_16): ``make extra-drc-eco1``
+  in the clean clone at commit 8339da0, whose only change to the flow is
+  the copy's patience key, on the clean run's ECO top, 6 jobs, patience 4,
+  from 19:19 UTC on an otherwise idle machine. A first start, at 19:17,
+  stopped at once on the copied configuration, which held two
+  ``patience`` keys (``SIGNOFF ERROR: ... Cannot overwrite a value``);
+  8339da0 mends the copy. The main deck's three parts, the density deck
+  and all six extra parts had finished by 20:02 UTC::
+
+      PASS  drc          3 of 3 items passed, 2615 s
+              deck: ran 862 KLayout rules, density
+      Number of DRC errors for maximum rule set: 2        (extra5)
+
+  Nine of the ten marker databases hold no item. extra5 holds two M2.d
+  markers (Metal2 area under 0.144 um2), 0.21 x 0.29 um boxes at
+  (1343.10, 699.58) and (1351.74, 699.58), inside the outline of
+  ``u_section1``, 0.7 um from its north edge. The command checks the top
+  on a copy in which the partitions are black boxes (``checked.gds``),
+  and that copy holds, at each place, a Metal2 box and Metal3 shapes in
+  the top cell with no Metal2 wire under the box. In the delivered GDS
+  both boxes are the Metal2 pads of two Via2 cells of the partition
+  itself, each on a partition Metal2 wire, and the merged Metal2 shape is
+  1.73 um2; the partition's own run of the extra rules on its whole
+  layout found no M2.d marker. The command counts neither marker
+  (``drc_violations`` 0) and notes that it does not check inside the
+  partition. The markers were read in the databases; nothing in the
+  design was changed for them.
 
 CI
 ==

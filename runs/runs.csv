@@ -70,3 +70,4 @@ release_1_4_b,rizhao_rx,sign-off with --record on the clean build,0.285,0.00,0.0
 release_1_4_b,rizhao_rx,ECO 1 sign-off with --record on the clean build,0.298,0.00,0.086,,0,11553344,build of release_1_4_a; SIGNOFF OPEN 30 passed (goals: placed_cells only); renewed runs/signoff.csv; drc 1563 s at 7 jobs
 rizhao_rx_eco1_14,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO top of release_1_4_a (GDS 519e769b73625785); deck derived at run time by checks/antenna_strict.py; its probe passed; no marker in 31 categories; 2265 s on one core
 rizhao_rx_eco1_15,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO top of release_1_4_a; VDD 1.558% and VSS 1.494% at u_section1 against the top's 2%; make ir-edge-feed at 8 jobs
+rizhao_rx_eco1_16,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO top of release_1_4_a; make extra-drc-eco1 at 8339da0 on an idle machine; PASS drc 3 of 3 in 2615 s with density; extra5 holds 2 M2.d markers inside u_section1 on the command's black-box copy (partition Via2 pads; 1.73 um2 merged in the delivered GDS) which the command does not count
