@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 6b1a964d06e4. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 0361d1e66cd8. The layouts are:
 
 .. list-table::
    :header-rows: 1

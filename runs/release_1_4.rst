@@ -7,8 +7,9 @@ kit's density rules to the top's sign-off (runs/spare_cells.rst,
 runs/fill_and_density.rst). The first layout of the top with spares,
 rizhao_rx_20, placed 25,294 cells; the delivered top, rizhao_rx_22, leaves
 setup repair out of its placement and places 23,951. This record gives
-the working build of the first, then the clean ``make signoff`` of the
-second and the runs on its delivered ECO top.
+the working build of the first, then two clean ``make signoff`` runs of
+the second, before and after the record's renewal, and the runs on its
+delivered ECO top.
 
 First top with spares: working build of commit 9ba8b86
 ========================================================
@@ -299,6 +300,30 @@ hold +0.086 ns, 132.35 and 132.40 mW), and runs/signoff.csv holds them
 now. The record check is not applicable in a ``--record`` run, and no
 clean ``make signoff`` has run since the renewal.
 
+Second clean ``make signoff``, commit 0361d1e
+===============================================
+
+With the renewed record, from a clean clone with an empty build folder,
+20:18 to 21:12 UTC (54 minutes), beside a CI run until 20:31. The final
+DEFs and the ECO top's GDS equal those of the first clean run byte for
+byte::
+
+    PASS  drc          3 of 3 items passed, 387 s       (partition, with fill and the extra rules)
+    PASS  lvs          9 of 9 items passed, 372 s
+    SIGNOFF PASS rx_section: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 1288 s      (base top; ECO top 1316 s)
+    PASS  lvs          11 of 11 items passed, 823 s     (ECO top 933 s)
+    PASS  record       16 of 16 items passed            (all three levels)
+    OPEN  goals        fail placed_cells: 23951 (at most 22817)   (ECO top 24183, at most 23167)
+    SIGNOFF OPEN rizhao_rx (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+    SIGNOFF OPEN rizhao_rx_eco1 (not signed off): 31 passed; open: goals; not applicable: rebuilt, faults
+
+Every figure equals the first clean run's, every own check passed again
+with the same figures, and ``make signoff`` exited 0. doc/lane_report.rst
+and doc/images/rizhao_rx_density.txt are this run's (the fill took 196 s
+at four threads).
+
 Outside sign-off, on the delivered ECO top
 ==========================================
 
@@ -356,9 +381,16 @@ the clean run's density decks, own checks and fill estimate::
     12 passed, 0 failed in 726 s
 
 A CI run of commit 6b1a964, with an empty home folder, beside the clean
-run's layouts, gave 11 passed and 0 failed in 892 s.
+run's layouts, gave 11 passed and 0 failed in 892 s, and one of commit
+5c81342, with no ``HOME`` set, beside the layouts of the second clean run
+above, 12 passed and 0 failed in 694 s.
 
-Not run
-=======
+Open
+====
 
-- A clean ``make signoff`` after the record's renewal.
+- The tops' placed-cell goals, in signoff/pending (runs/spare_cells.rst).
+- The top's global route overflow of review R9: 28 gcell edges at
+  placement, 3 at the routing stage (7 after its repair).
+- The shift mode's flat hold of 9 ps on the pixel outputs (above).
+- The top's spare cells are 5.6% of its placed cells, over the 1 to 2%
+  asked for, to keep every register within 150 um of a group.

@@ -71,3 +71,6 @@ release_1_4_b,rizhao_rx,ECO 1 sign-off with --record on the clean build,0.298,0.
 rizhao_rx_eco1_14,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO top of release_1_4_a (GDS 519e769b73625785); deck derived at run time by checks/antenna_strict.py; its probe passed; no marker in 31 categories; 2265 s on one core
 rizhao_rx_eco1_15,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO top of release_1_4_a; VDD 1.558% and VSS 1.494% at u_section1 against the top's 2%; make ir-edge-feed at 8 jobs
 rizhao_rx_eco1_16,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO top of release_1_4_a; make extra-drc-eco1 at 8339da0 on an idle machine; PASS drc 3 of 3 in 2615 s with density; extra5 holds 2 M2.d markers inside u_section1 on the command's black-box copy (partition Via2 pads; 1.73 um2 merged in the delivered GDS) which the command does not count
+release_1_4_c,rx_section,make signoff from a clean clone,0.537,0.00,0.104,0,0,483899,commit 0361d1e; SIGNOFF PASS 29 checks with record and goals; final DEF equals release_1_4_a; drc with fill and the extra rules 387 s
+release_1_4_c,rizhao_rx,make signoff from a clean clone,0.285,0.00,0.086,28,0,11553344,commit 0361d1e with the renewed record; SIGNOFF OPEN 30 passed (goals: placed_cells only; record passes); final DEF equals release_1_4_a; drc with density 1288 s; every own check passes
+release_1_4_c,rizhao_rx,ECO 1 and make signoff from a clean clone,0.298,0.00,0.086,,0,11553344,commit 0361d1e; ECO top SIGNOFF OPEN 31 passed (goals: placed_cells only); 274 added 42 removed 0 moved 0 resized 514 nets; 132.40 mW; make signoff exit 0
