@@ -145,10 +145,11 @@ Clean ``make signoff`` of commit 6b1a964
 
 From a clean clone with an empty build folder, 17:16 to 18:33 UTC (77
 minutes), alone on the machine but for a CI run of the same commit from 17:23
-to 17:38 and the stricter antenna deck on one core from 17:38. The final DEFs
-equal those of the working build byte for byte: partition ``636ed2ef...``,
-base top ``2c58e200...``, ECO top ``270a3fce...``; the ECO top's final GDS
-is ``519e769b73625785...``::
+to 17:38 and the stricter antenna deck on one core from 17:38. The
+partition's and the base top's final DEFs equal those of the working build
+byte for byte (``636ed2ef...`` and ``2c58e200...``), and so does the ECO
+top's final GDS (``519e769b73625785...``); the ECO top's final DEF is
+``270a3fce...``::
 
     PASS  drc          3 of 3 items passed, 716 s       (partition, with fill and the extra rules: 862 rules, 8 databases, no item)
     PASS  lvs          9 of 9 items passed, 257 s
