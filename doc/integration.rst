@@ -373,8 +373,8 @@ arrival after that reference.
      - 0
 
 In the functional mode ``scan_in[N]`` for N = 0 to 15 counts its budget from
-the mean arrival of ``lane_clk_N`` instead, because partition chain N mod 4
-begins in the domain of lane N. The top's own chains, ``scan_in[16:18]``,
+the ``lane_clk_N`` pin instead, because partition chain N mod 4 begins in the
+domain of lane N. The top's own chains, ``scan_in[16:18]``,
 and every ``scan_out`` stay on ``core_clk``.
 
 Inputs are timed with an ``sg13g2_buf_2`` driver (``sg13g2_buf_4`` on the
@@ -407,16 +407,22 @@ clock. The start-up runs as follows:
 - The configuration port accepts its first request once ``cfg_in_ready``
   is high, a few cycles after the release.
 - Write ``WIDTH``, ``LANE_MAP_LO``, ``LANE_MAP_HI`` and ``CTRL`` before the
-  sources start. While no enabled section is locked they take effect at once.
-- Each PHY drives its lane's ``lane_rst_n_N``. A lane reset loses its
+  sources start. While no section enabled in the committed set is in LOCKED
+  or ACTIVE, they take effect at once.
+- Each PHY drives its lane's ``lane_rst_n_N``, and ``lane_clk_N`` may stop
+  only while ``lane_rst_n_N`` is low. A lane reset loses its
   section until the next frame start and disturbs nothing else. With
   ``test_mode`` high the lane resets are ignored.
 - The transmitters train until ``sec_lock`` of their section rises, and
-  train again whenever it falls.
+  train again whenever it falls. A transmitter must start and end each
+  training run within three line periods of the change of ``sec_lock``. A
+  TRAIN word that reaches a section after it is ACTIVE again makes the section
+  lost once more, so a later run costs the section's frames until it rejoins
+  (its region reads zero), never another line.
 
 In the functional mode each reset pin reaches its synchronizers within a
 6.0 ns bound, with no hold check. In test mode the synchronizers pass the
-raw ``rst_n``, so a shifted zero could clear a domain, and every lane domain
+raw ``rst_n``, so a shifted zero never clears a domain, and every lane domain
 ignores its ``lane_rst_n_N``, so the PHYs need no test control. The tester
 must hold ``rst_n`` high while it shifts, and move it and ``scan_en`` only
 while ``scan_clk`` is low. The shift constraints time both so, as inputs

@@ -24,7 +24,8 @@ Top ports
      - 1
      - own
      - south
-     - lane N's forwarded clock, 120 MHz (90 MHz in three-byte mode)
+     - lane N's forwarded clock, 120 MHz within 600 ppm of ``core_clk``
+       either way (90 MHz in three-byte mode)
    * - ``lane_data_N``
      - in
      - 20
@@ -200,7 +201,7 @@ returns the register itself, after any clear.
      - read, write
      - 0x00F0
      - bit 0 byte mode (0 four-byte, 1 three-byte), bits 7 to 4 section
-       enable; other bits read 0
+       enable; other bits are ignored on a write and read 0
    * - 0x02
      - ``WIDTH``
      - read, write
@@ -232,7 +233,8 @@ returns the register itself, after any clear.
      - ``FRAMES``
      - read
      - 0x0000
-     - count of frames started on ``pix_frame``, wrapping at 16 bits
+     - count of frames started on ``pix_frame``, wrapping at 16 bits. It
+       counts at the edge that ends a beat with ``pix_frame`` high
    * - 0x0B
      - ``LOST``
      - read, write
@@ -245,8 +247,9 @@ returns the register itself, after any clear.
      - ``ERRORS0`` to ``ERRORS3``
      - read, write
      - 0x0000
-     - section s's count of written pixels with ``err`` set, saturating at
-       0xFFFF; any write clears it
+     - section s's count of pixels with ``err`` set that are written into the
+       line buffer, saturating at 0xFFFF; any write clears it. The dropped
+       pairs of a blanked or disabled section do not count
 
 Every address not listed reads 0x0000 and refuses writes. ``ID``, ``STATUS``,
 ``JOINED`` and ``FRAMES`` refuse writes. Release 1.1 has no ``LOST``
@@ -318,14 +321,15 @@ Where events meet
   bit set, so no event is lost, and the write is still answered 0x0000. A
   write taken at edge E+3 or later clears it.
 - A loss is judged by the committed enable in the cycle from edge E to edge
-  E+1. While no enabled section is in LOCKED or ACTIVE, a ``CTRL`` write
-  whose data word is taken at edge W reaches the committed set at edge W+1,
-  so a loss at edge W+1 or later is judged by the new enable and a loss at
-  edge W by the old one. A freeze at a line F+2 start follows the same rule
+  E+1. While no section enabled in the committed set is in LOCKED or ACTIVE,
+  a ``CTRL`` write whose data word is taken at edge W reaches the committed
+  set at edge W+1, so a loss at edge W+1 or later is judged by the new enable
+  and a loss at edge W by the old one. A freeze at a line F+2 start follows the same rule
   from the edge at which the committed set changes.
 - A write to ``CTRL``, ``WIDTH`` or ``LANE_MAP_*`` takes effect only through
-  the committed set, at the first or the second frame start after it, as the
-  specification says. Two writes before a freeze leave only the second.
+  the committed set, as the specification says, at the first or the second
+  frame start after it, or later when every joined section of a frame is lost
+  before its line F+2 start. Two writes before a freeze leave only the second.
 - Two sections that offer a frame's first pair in the same cycle are decided
   in section order, 0 first, so section 0 opens the frame and section 1 joins
   it.

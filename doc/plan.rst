@@ -79,6 +79,9 @@ symbol 0.
      - Dx.y
      - pixel bytes, symbol 0 first
 
+A word is a marker when symbol 0 decodes as K28.0 or K28.2, also with a
+disparity error, whatever symbol 1 holds.
+
 In four-byte mode a pixel takes two words on its lane: ``{byte1, byte0}`` and
 then ``{byte3, byte2}``. The 30-bit pixel is ``{byte3[5:0], byte2, byte1,
 byte0}`` and bits 7 and 6 of byte 3 are ignored. In three-byte mode a pixel
@@ -132,8 +135,10 @@ Two decoders per lane follow the 8b/10b code tables. Running disparity is
 carried from symbol 0 to symbol 1 and on to the next word's symbol 0. A
 symbol with the wrong disparity is still decoded and flagged, and the running
 disparity then follows the received symbol. A symbol that is not in the
-tables is flagged as a code error and decodes as 0x00. Each symbol gives a
-byte, a K flag and one error flag (code or disparity error).
+tables is flagged as a code error and decodes as 0x00. After every symbol,
+code errors included, the running disparity is that of its last unbalanced
+sub-block, or is unchanged when both sub-blocks are balanced. Each symbol
+gives a byte, a K flag and one error flag (code or disparity error).
 
 Elastic buffer
 --------------
@@ -459,9 +464,9 @@ The configuration port, the packet format and the registers are given in the
 interface specification. New width, byte mode, lane map and section enable
 values are written into pending registers. They are frozen into the committed
 set when a joined section starts line F+2 of the open frame, or at once while
-no enabled section is in the LOCKED or ACTIVE state. Every section that
-belongs to the open frame has latched its values by line F+2, and a section
-that reaches its frame start later cannot join that frame. A freeze from a
+no section enabled in the committed set is in the LOCKED or ACTIVE state.
+Every section that belongs to the open frame has latched its values by line
+F+2, and a section that reaches its frame start later cannot join that frame. A freeze from a
 section that is not joined could fall between the opener's latch at its
 FRAME marker and its first pair, so only joined sections freeze. Disabled
 sections never join, so with every enabled section out of lock the values
@@ -471,9 +476,12 @@ Each section applies the committed set at its own next frame start. The top
 records the set with the frame that it opens, and each line slot keeps the
 width of its line's frame for the write arbiter and the readout. A leading
 section therefore packs a new frame's first pixels with the new values, and
-every section and the readout switch at the same frame. A value written while
-frames run takes effect at the first or the second frame start after the
-write.
+every section and the readout switch at the same frame. A commit taken at
+once between a section's FRAME marker and its first pair leaves that frame
+packed with the section's latched values, and its region of that frame may
+read zero. A value written while frames run takes effect at the first or the
+second frame start after the write, or later, when every joined section of a
+frame is lost before its line F+2 start.
 
 The ECO of release 1.2 adds the ``LOST`` register (0x0B), with one sticky
 bit a section. For each section the decoder registers "enabled in the
