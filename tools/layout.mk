@@ -17,9 +17,11 @@ SECTION_LAYOUT := build/rx_section/layout
 TOP_LAYOUT := build/rizhao_rx/layout
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-# The top starts from the routed partition's abstract and slow timing view.
+# The top starts from the routed partition's abstract and timing views. The
+# tree stage reads the fast view as well as the slow one.
 LAYOUT_NEEDS_rx_section :=
-LAYOUT_NEEDS_rizhao_rx := $(SECTION_LAYOUT)/rx_section.lef $(SECTION_LAYOUT)/rx_section_slow.lib
+LAYOUT_NEEDS_rizhao_rx := $(SECTION_LAYOUT)/rx_section.lef \
+	$(foreach corner,slow typ fast,$(SECTION_LAYOUT)/rx_section_$(corner).lib)
 
 layout_env = DESIGN=$(1) LAYOUT_DIR=build/$(1)/layout NETLIST=build/$(1)/synth/$(1).v \
 	SDC_FILE=constraints/$(1).func.sdc PARTITION_DIR=$(SECTION_LAYOUT) TREE_HOOK=tools/laypnr_tree.tcl
