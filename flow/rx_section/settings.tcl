@@ -62,6 +62,8 @@ set hold_margin 0.1
 # sized cells down, with no buffer taken out and 21,950 cells placed; at
 # 0.2 ns it took out 574 buffers, for 21,494.
 set recover_setup_margin 0.2
+# An ECO's repair on the routed partition aims at the same margin.
+set eco_setup_margin 0.2
 
 # REPAIR CORNERS
 # From global route on, hold is repaired at the fast corner too, where the

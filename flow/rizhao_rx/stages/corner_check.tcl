@@ -11,7 +11,7 @@ file mkdir $report_dir
 source $flow_dir/extract.tcl
 
 set stage final_$corner
-source $flow_dir/$design/stages/scene_report.tcl
+source $flow_dir/scene_report.tcl
 report_checks -path_delay min -scenes func_$corner -group_path_count 10 -fields {slew cap fanout} \
     > $report_dir/final_${corner}_hold.rpt
 report_checks -path_delay min -scenes func_$corner -to [get_pins -of_objects [get_cells u_bank*.u_sram] -filter "direction == input"] \

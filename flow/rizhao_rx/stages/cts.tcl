@@ -195,7 +195,7 @@ estimate_parasitics -placement
 source $flow_dir/$design/stages/clock_tree.tcl
 
 # REPORTS
-source $flow_dir/$design/stages/scene_report.tcl
+source $flow_dir/scene_report.tcl
 report_design_area
 
 save_stage

@@ -20,7 +20,7 @@ write_def $layout_dir/final.def
 # TIMING ON EXTRACTED PARASITICS
 source $flow_dir/extract.tcl
 source $flow_dir/$design/stages/clock_tree.tcl
-source $flow_dir/$design/stages/scene_report.tcl
+source $flow_dir/scene_report.tcl
 report_checks -path_delay min -scenes func_$corner -to [get_pins -of_objects [get_cells u_bank*.u_sram] -filter "direction == input"] \
     -group_path_count 10 -format end > $report_dir/final_sram_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_limits.rpt

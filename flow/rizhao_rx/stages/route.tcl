@@ -119,7 +119,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 set stage route_global
-source $flow_dir/$design/stages/scene_report.tcl
+source $flow_dir/scene_report.tcl
 set stage route
 
 # DETAILED ROUTE

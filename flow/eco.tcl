@@ -1,11 +1,12 @@
-# Functional ECO 1 on the routed top: the LOST register's cones from the
+# Functional ECO on a routed level: the changed registers' cones from the
 # patched netlist, placed in free sites with every start cell fixed, stitched
-# into the nearest core chain and routed incrementally.
+# into the nearest core chain and routed incrementally. ECO_NAME names the
+# ECO and prefixes its cells and reports.
 set design $::env(DESIGN)
 set layout_dir $::env(LAYOUT_DIR)
-set flow_dir [file dirname [file dirname [file dirname [info script]]]]
+set flow_dir [file dirname [info script]]
 source $flow_dir/$design/settings.tcl
-set stage eco1
+set stage $::env(ECO_NAME)
 set corner slow
 set ::clock_tree_built 1
 set ::all_modes 1
@@ -218,14 +219,14 @@ proc pick_leaf {reference_net x y climb limited} {
 }
 
 # NEW CELLS
-# Gates take the prefix eco1_; registers keep the synthesized names, which
-# the equivalence check pairs. A new flop is the scan twin of its cell.
+# Gates take the ECO's name as prefix; registers keep the synthesized names,
+# which the equivalence check pairs. A new flop is the scan twin of its cell.
 set new_nets [dict create]
 proc new_net {name} {
-    global new_nets
+    global new_nets stage
     if {![dict exists $new_nets $name]} {
         set clean [regsub -all {[^A-Za-z0-9_]} $name _]
-        dict set new_nets $name [odb::dbNet_create [ord::get_db_block] eco1_net$clean]
+        dict set new_nets $name [odb::dbNet_create [ord::get_db_block] ${stage}_net$clean]
     }
     return [dict get $new_nets $name]
 }
@@ -236,7 +237,7 @@ foreach record $eco_records {
     lassign $record kind name master connections
     switch $kind {
         gate {
-            set cell_name eco1_[regsub -all {[^A-Za-z0-9_]} $name _]
+            set cell_name ${stage}_[regsub -all {[^A-Za-z0-9_]} $name _]
             set inst [odb::dbInst_create $block [$db findMaster $master] $cell_name]
             lappend new_cells $inst
         }
@@ -269,14 +270,14 @@ proc cell_centre {inst} {
 }
 set anchor [cell_centre [lindex $changed_registers 0]]
 
-# A register's net whose loads lie far from the decoder gets a buffer
+# A register's net whose loads lie far from the new logic gets a buffer
 # beside its driver for the new loads, so that the new wire does not slow
 # the start paths on that net. Input ports are left without, since their
 # budget has no room for one more stage.
 set isolation_distance [expr {150 * $dbu}]
 set pinned {}
 proc isolated {net} {
-    global isolation isolation_distance anchor new_cells pinned block db
+    global isolation isolation_distance anchor new_cells pinned block db stage
     if {[info exists isolation($net)]} {
         return $isolation($net)
     }
@@ -304,8 +305,8 @@ proc isolated {net} {
         return $net
     }
     set index [llength $pinned]
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco1_isolation_$index]
-    set output [odb::dbNet_create $block eco1_isolation_net_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${stage}_isolation_$index]
+    set output [odb::dbNet_create $block ${stage}_isolation_net_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     $buffer setLocation {*}[cell_centre $driver]
@@ -389,7 +390,7 @@ puts "eco: [llength $new_cells] cells added, [llength $removed] cells of the old
 # Each new cell starts at the mean of the cells that it connects to, a few
 # rounds over, and the legalizer takes it to the nearest free sites. Every
 # start cell is locked meanwhile. Cells that an input port reaches are
-# held twice as hard to the first changed register, beside the decoder.
+# held twice as hard to the first changed register.
 set free_cells {}
 foreach name $eco_free {
     lappend free_cells $inst_of($name)
@@ -617,7 +618,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco1_drc.rpt \
+detailed_route -output_drc $report_dir/${stage}_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
@@ -625,12 +626,12 @@ detailed_route -output_drc $report_dir/eco1_drc.rpt \
 # buffered on the first route's extraction, slow for setup and fast for
 # hold as in the base flow's repair stage, with every start cell left
 # untouched.
-set spef_stem eco1_first
+set spef_stem ${stage}_first
 source $flow_dir/extract.tcl
 set channel [open $spef_file]
 set text [read $channel]
 close $channel
-set fast_spef $layout_dir/eco1_first_fast.spef
+set fast_spef $layout_dir/${stage}_first_fast.spef
 set channel [open $fast_spef w]
 puts -nonewline $channel [regsub {\*C_UNIT \S+ PF} $text "*C_UNIT 0.88 PF"]
 close $channel
@@ -705,20 +706,20 @@ foreach net [dict values $repaired] {
 }
 puts "eco: repair changed [dict size $repaired] nets"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco1_drc.rpt \
+detailed_route -output_drc $report_dir/${stage}_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 # ANTENNAS
 # Rerouted long nets can break the rule again. Each repair round adds
 # diodes in free sites and routes their nets once more.
 for {set round 0} {$round < 3} {incr round} {
-    set violations [check_antennas -report_file $report_dir/eco1_antennas_$round.rpt]
+    set violations [check_antennas -report_file $report_dir/${stage}_antennas_$round.rpt]
     if {$violations == 0} {
         break
     }
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_placement {*}$legalize_options
-    detailed_route -output_drc $report_dir/eco1_drc.rpt \
+    detailed_route -output_drc $report_dir/${stage}_drc.rpt \
         -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 }
 
@@ -738,7 +739,7 @@ foreach inst [$block getInsts] {
         incr resized
     }
 }
-set channel [open $report_dir/eco1_changes.rpt w]
+set channel [open $report_dir/${stage}_changes.rpt w]
 puts $channel "cells added (fill included) $added"
 puts $channel "cells resized $resized"
 puts $channel "cells of old cones removed [llength $removed]"
@@ -766,4 +767,4 @@ foreach scene [sta::scenes] {
         read_spef -corner [$scene name] $layout_dir/final_fast.spef
     }
 }
-source $flow_dir/$design/stages/scene_report.tcl
+source $flow_dir/scene_report.tcl
