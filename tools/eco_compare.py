@@ -1,6 +1,6 @@
-"""Helpers around eqcheck for the ECO: the partition's box, and the changed
-and new registers from eqcheck's report of the base against the patched
-netlist."""
+"""Helpers around eqcheck for the ECOs: the partition's box, the cut of new
+registers, and the changed and new registers from eqcheck's report of the
+base against the patched netlist."""
 
 import json
 import re
@@ -23,7 +23,50 @@ def box(netlist, out):
     Path(out).write_text("(* blackbox *)\n" + match.group(0) + "\n" + "\n".join(ports) + "\nendmodule\n")
 
 
-def registers(report, out):
+def unpaired(report, out):
+    """New registers of the patched netlist: a strict compare leaves the
+    points that read them undecided, so they are cut before the next one."""
+    data = json.loads(Path(report).read_text())
+    if data.get("verdict") != "INCONCLUSIVE":
+        sys.exit(f"the first compare ended {data.get('verdict')}, not undecided on new registers")
+    diagnosis = data.get("diagnosis") or {}
+    names = []
+    for register in diagnosis.get("unmatched", []):
+        if register["design"] != "golden" or register["cause"] != "no partner":
+            sys.exit(f"a register of the base has no partner: {register}")
+        names.append(register["register"])
+    if not names or diagnosis.get("failing") or diagnosis.get("undecided"):
+        sys.exit("the first compare names no new register, or more than new registers")
+    Path(out).write_text("\n".join(names) + "\n")
+
+
+def cut(netlist, names, out, *, drop=True):
+    """Each listed flop's output becomes an input port eco_cut_N. With drop
+    the flop goes (the patched netlist); without it only the ports are added
+    (the base), so that both netlists have the same ports."""
+    text = Path(netlist).read_text()
+    listed = [name for name in Path(names).read_text().split() if name]
+    header = re.search(r"module rx_section\((.*?)\);", text, re.S)
+    if not header:
+        sys.exit(f"no module rx_section in {netlist}")
+    ports = [f"eco_cut_{index}" for index in range(len(listed))]
+    body = text[header.end():]
+    declarations = "".join(f"\n  input {port};" for port in ports)
+    if drop:
+        for index, name in enumerate(listed):
+            pattern = re.compile(r"\n  sg13g2_dfrbpq?_\d+ " + re.escape("\\" + name) + r" +\((.*?)\n  \);", re.S)
+            match = pattern.search(body)
+            if not match:
+                sys.exit(f"no plain flop {name} in {netlist}")
+            pins = dict(re.findall(r"\.(\w+)\((\\\S+ |[^()\s]+)\)", match.group(1)))
+            if set(pins) - {"CLK", "D", "RESET_B", "Q"}:
+                sys.exit(f"{name} drives more than Q")
+            body = body[:match.start()] + f"\n  assign {pins['Q'].strip()} = {ports[index]};" + body[match.end():]
+    text = text[:header.start()] + f"module rx_section({header.group(1)}, {', '.join(ports)});" + declarations + body
+    Path(out).write_text(text)
+
+
+def registers(report, out, new=None):
     data = json.loads(Path(report).read_text())
     if data.get("verdict") != "NOT-EQUIVALENT":
         sys.exit(f"the compare ended {data.get('verdict')}, not with a difference")
@@ -40,6 +83,8 @@ def registers(report, out):
         if register["design"] != "golden" or register["cause"] != "no partner":
             sys.exit(f"a register of the base has no partner: {register}")
         lines.append(f"new {register['register']}")
+    if new:
+        lines += [f"new {name}" for name in Path(new).read_text().split() if name]
     if not lines:
         sys.exit("the compare names no register")
     Path(out).write_text("\n".join(lines) + "\n")
@@ -47,4 +92,7 @@ def registers(report, out):
 
 
 if __name__ == "__main__":
-    {"box": box, "registers": registers}[sys.argv[1]](*sys.argv[2:])
+    if sys.argv[1] == "ports":
+        cut(*sys.argv[2:], drop=False)
+    else:
+        {"box": box, "unpaired": unpaired, "cut": cut, "registers": registers}[sys.argv[1]](*sys.argv[2:])

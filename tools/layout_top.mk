@@ -4,7 +4,7 @@
 # on from 6_place and save NUMBER_STAGE.odb and .def in build/rizhao_rx/layout/.
 
 TOP_STAGE_DIR := flow/rizhao_rx/stages
-TOP_STAGE_COMMON := flow/load.tcl flow/modes.tcl flow/rizhao_rx/settings.tcl $(TOP_STAGE_DIR)/scene_report.tcl
+TOP_STAGE_COMMON := flow/load.tcl flow/modes.tcl flow/rizhao_rx/settings.tcl flow/scene_report.tcl
 SECTION_ROUTED := $(SECTION_LAYOUT)/final.odb $(SECTION_LAYOUT)/final_slow.spef $(SECTION_LAYOUT)/rx_section_slow.lib
 SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 TOP_PICTURE_LEFS := $(SRAM_LEF) $(abspath $(SECTION_LAYOUT)/rx_section.lef)
