@@ -13,8 +13,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "rx_section"
-lef = "build/rx_section/layout/rx_section.lef"
-gds = "build/rx_section/layout/final.gds"
+lef = "$SECTION_LEF"
+gds = "$SECTION_GDS"
+report = "$SECTION_REPORT"
 lib = { slow = "$SECTION_LIB_SLOW", typical = "$SECTION_LIB_TYPICAL", fast = "$SECTION_LIB_FAST" }
 
 # PORTS

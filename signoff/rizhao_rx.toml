@@ -10,6 +10,9 @@ patience = 2
 SECTION_LIB_SLOW = "build/rx_section/layout/rx_section_slow.lib"
 SECTION_LIB_TYPICAL = "build/rx_section/layout/rx_section_typ.lib"
 SECTION_LIB_FAST = "build/rx_section/layout/rx_section_fast.lib"
+SECTION_LEF = "build/rx_section/layout/rx_section.lef"
+SECTION_GDS = "build/rx_section/layout/final.gds"
+SECTION_REPORT = "build/signoff/rx_section/report.json"
 
 [files]
 synth = "build/rizhao_rx/synth/rizhao_rx.v"

@@ -9,6 +9,9 @@ patience = 2
 SECTION_LIB_SLOW = "build/rx_section/layout/rx_section_slow.lib"
 SECTION_LIB_TYPICAL = "build/rx_section/layout/rx_section_typ.lib"
 SECTION_LIB_FAST = "build/rx_section/layout/rx_section_fast.lib"
+SECTION_LEF = "build/rx_section/layout/rx_section.lef"
+SECTION_GDS = "build/rx_section/layout/final.gds"
+SECTION_REPORT = "build/signoff/rx_section/report.json"
 
 # The resynthesized patched RTL, and the ECO's layout on the base top.
 [files]
