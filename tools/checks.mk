@@ -11,8 +11,11 @@ CHECK_THREADS := 4
 
 # LIBRARIES AND MODELS
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# SECTION_CHECK_DIR and SECTION_CHECK_NETLIST can name an ECO's partition.
+SECTION_CHECK_DIR ?= build/rx_section/layout
+SECTION_CHECK_NETLIST ?= build/rx_section/synth/rx_section.v
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef build/rx_section/layout/rx_section.lef
+	$(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SECTION_CHECK_DIR)/rx_section.lef
 # The cells' Liberty is the flow platform's, which the layout and sign-off
 # read too. The kit's own copy is a later revision whose input capacitances
 # put the top's longest paths 0.3 ns behind sign-off's figures.
@@ -35,7 +38,7 @@ RC_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # TOP_CHECK_NETLIST its synthesized netlist.
 TOP_CHECK_DIR ?= build/rizhao_rx/layout
 TOP_CHECK_NETLIST ?= build/rizhao_rx/synth/rizhao_rx.v
-level_layout = $(if $(filter rizhao_rx,$(1)),$(TOP_CHECK_DIR),build/$(1)/layout)
+level_layout = $(if $(filter rizhao_rx,$(1)),$(TOP_CHECK_DIR),$(SECTION_CHECK_DIR))
 PRE_PLACE_STAGES := floorplan macros pins scan_swap pdn
 latest_db = $(or $(wildcard $(call level_layout,$(1))/final.odb),$(firstword $(shell ls -t $(call level_layout,$(1))/[0-9]*_*.odb 2>/dev/null \
 	| grep -v -E '/[0-9]+_($(subst $(eval) ,|,$(PRE_PLACE_STAGES)))\.odb$$')))
@@ -72,7 +75,7 @@ scan-sim-section: $(SCAN_CELLS)
 	$(CHECK_TIMEOUT) poppy sim -f $(SCAN_OUT)/section.f --top scan_shift_tb --threads $(CHECK_THREADS) \
 		+cycles=$(SCAN_CYCLES) +trace=$(SCAN_OUT)/section_trace.txt > $(SCAN_OUT)/section_sim.log 2>&1 || { tail -20 $(SCAN_OUT)/section_sim.log; exit 1; }
 	python3 checks/scan_chains.py $(SCAN_OUT)/section_trace.txt --netlist $(SCAN_OUT)/rx_section.v \
-		--log build/rx_section/layout/*.log --report $(SCAN_OUT)/rx_section.txt
+		--log $(SECTION_CHECK_DIR)/*.log --report $(SCAN_OUT)/rx_section.txt
 
 # At the top the partitions come in as their own netlist.
 scan-sim-top: $(SCAN_CELLS)
@@ -83,7 +86,7 @@ scan-sim-top: $(SCAN_CELLS)
 	$(CHECK_TIMEOUT) poppy sim -f $(SCAN_OUT)/top.f -DTOP -DFUNCTIONAL --top scan_shift_tb --threads $(CHECK_THREADS) \
 		+cycles=$(SCAN_CYCLES) +trace=$(SCAN_OUT)/top_trace.txt > $(SCAN_OUT)/top_sim.log 2>&1 || { tail -20 $(SCAN_OUT)/top_sim.log; exit 1; }
 	python3 checks/scan_chains.py $(SCAN_OUT)/top_trace.txt --netlist $(SCAN_OUT)/rizhao_rx.v \
-		--log $(TOP_CHECK_DIR)/*.log --section-log build/rx_section/layout/*.log --report $(SCAN_OUT)/rizhao_rx.txt
+		--log $(TOP_CHECK_DIR)/*.log --section-log $(SECTION_CHECK_DIR)/*.log --report $(SCAN_OUT)/rizhao_rx.txt
 
 # TIMING VIEWS
 # $(call flat_views,LEVEL,DIR,FROM) writes into DIR the netlist and the SPEF
@@ -132,7 +135,7 @@ flat-timing:
 # can name other final layouts. With all 16 lanes the report also writes
 # the lane report, which names the layouts that it comes from.
 CLOCK_OUT := $(CHECKS_OUT)/clocks
-CLOCK_SECTION_DIR ?= build/rx_section/layout
+CLOCK_SECTION_DIR ?= $(SECTION_CHECK_DIR)
 CLOCK_TOP_DIR ?= $(TOP_CHECK_DIR)
 LANE_REPORT ?= doc/lane_report.rst
 clock_dir = $(if $(filter rx_section,$(1)),$(CLOCK_SECTION_DIR),$(CLOCK_TOP_DIR))
@@ -174,20 +177,21 @@ utilization:
 
 # FOUR-STATE RESET
 # The bench runs on the RTL, and on the synthesized netlists of both levels
-# with the cells from Liberty.
+# with the cells from Liberty. XPROP_RTL can name an ECO's patched copy.
 XPROP_OUT := $(CHECKS_OUT)/xprop
+XPROP_RTL ?= $(wildcard rtl/*.sv)
 
 xprop:
 	mkdir -p $(XPROP_OUT)
-	printf '%s\n' $(wildcard rtl/*.sv) tb/cells/*.sv $(SRAM_MODELS) tests/xprop/rizhao_xprop_tb.sv > $(XPROP_OUT)/rtl.f
+	printf '%s\n' $(XPROP_RTL) tb/cells/*.sv $(SRAM_MODELS) tests/xprop/rizhao_xprop_tb.sv > $(XPROP_OUT)/rtl.f
 	$(CHECK_TIMEOUT) poppy sim -f $(XPROP_OUT)/rtl.f -DFUNCTIONAL --top rizhao_xprop_tb > $(XPROP_OUT)/rtl.log 2>&1 \
 		|| { tail -20 $(XPROP_OUT)/rtl.log; exit 1; }
 	grep -q "XPROP PASS" $(XPROP_OUT)/rtl.log
 	@echo "XPROP PASS: RTL"
 
-xprop-netlist: $(SCAN_CELLS) build/rx_section/synth/rx_section.v $(TOP_CHECK_NETLIST)
+xprop-netlist: $(SCAN_CELLS) $(SECTION_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	mkdir -p $(XPROP_OUT)
-	printf '%s\n' $(SCAN_CELLS) tb/cells/sg13g2_slgcp_1.sv $(SRAM_MODELS) build/rx_section/synth/rx_section.v \
+	printf '%s\n' $(SCAN_CELLS) tb/cells/sg13g2_slgcp_1.sv $(SRAM_MODELS) $(SECTION_CHECK_NETLIST) \
 		$(TOP_CHECK_NETLIST) tests/xprop/rizhao_xprop_tb.sv > $(XPROP_OUT)/netlist.f
 	$(CHECK_TIMEOUT) poppy sim -f $(XPROP_OUT)/netlist.f -DFUNCTIONAL --top rizhao_xprop_tb > $(XPROP_OUT)/netlist.log 2>&1 \
 		|| { tail -20 $(XPROP_OUT)/netlist.log; exit 1; }
