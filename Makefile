@@ -1,10 +1,15 @@
 .DEFAULT_GOAL := synth
 
 SIGNOFF_CORES ?= 8
-# ECO 1 builds in its own folder, and the hand-off takes the top from it.
+# Each ECO builds in its own folder. ECO 2 starts from ECO 1's top, and
+# the hand-off takes the partition and the top from it.
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_LAYOUT := $(ECO2_DIR)/layout
+ECO2_SECTION_LAYOUT := $(ECO2_DIR)/section/layout
 # The spare map of the delivered top gives the README picture its groups.
 SPARE_CENTRES := build/checks/spare_centres.csv
 # Sign-off writes to build/signoff/NAME unless a folder is given here.
@@ -50,8 +55,8 @@ check:
 # builds it, since two makes must never build one file at once.
 CI_OUT := build/ci
 CI_CORES := 4
-CI_STEPS := ci-model ci-check-section ci-check-top ci-check-eco1 ci-place ci-synth \
-	ci-floorplan ci-equivalence ci-early-section ci-early-top ci-early-eco1 ci-antenna-probe
+CI_STEPS := ci-model ci-check-section ci-check-top ci-check-eco1 ci-check-eco2 ci-place ci-synth \
+	ci-floorplan ci-equivalence ci-early-section ci-early-top ci-early-eco1 ci-early-eco2 ci-antenna-probe
 
 .PHONY: ci $(CI_STEPS)
 
@@ -92,7 +97,11 @@ ci-check-top:
 ci-check-eco1: $(ECO1_SRC)/design.json
 	signoff run signoff/rizhao_rx_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rizhao_rx_eco1.check
 
-ci-synth: synth-top eco1-synth
+ci-check-eco2: $(ECO2_SRC)/design.json
+	signoff run signoff/rx_section_eco2.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+		--out $(CI_OUT)/rx_section_eco2.check
+
+ci-synth: synth-top eco1-synth eco2-synth
 
 ci-place: $(SECTION_PLACE_STAGE)
 
@@ -111,23 +120,30 @@ ci-early-eco1: eco1-synth
 	signoff run signoff/rizhao_rx_eco1.toml -j $(SIGNOFF_CORES) --early $(ECO1_DIR)/synth/rizhao_rx.v $(section_as_box) \
 		--out $(CI_OUT)/rizhao_rx_eco1.early
 
+ci-early-eco2: eco2-synth
+	signoff run signoff/rx_section_eco2.toml -j $(SIGNOFF_CORES) --early $(ECO2_DIR)/section/synth/rx_section.v \
+		--out $(CI_OUT)/rx_section_eco2.early
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS and its hand-off views, then the
 # sign-off command on the partition beside the own checks of both base
-# levels, on the base top and the ECO top side by side (both need the
-# partition's whole run first), the own checks on the ECO top, and last the
+# levels, on the base top and ECO 1's top side by side (both need the
+# partition's whole run first), on ECO 2's partition beside the own checks
+# on ECO 1's top, on ECO 2's top beside the own checks on it, and last the
 # fill's timing estimate on each level's sign-off parasitics.
 # Each step runs even after an earlier one fails, and the target fails if
 # any did.
 BASE_CHECKS := scan-sim clock-report-base flat-timing timing-exceptions utilization xprop xprop-netlist spare-maps
 
-.PHONY: signoff signoff-section signoff-top signoff-eco1 base-checks clock-report-base eco1-checks
+.PHONY: signoff signoff-section signoff-top signoff-eco1 signoff-section-eco2 signoff-eco2 base-checks \
+	clock-report-base eco1-checks eco2-checks
 
 signoff: handoff
 	@failed=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-section base-checks || { echo "FAILED partition sign-off or a base check"; failed=1; }; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-eco1 || { echo "FAILED sign-off of a top"; failed=1; }; \
-	$(MAKE) --no-print-directory eco1-checks || { echo "FAILED eco1-checks"; failed=1; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-section-eco2 eco1-checks || { echo "FAILED ECO 2's partition or eco1-checks"; failed=1; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-eco2 eco2-checks || { echo "FAILED ECO 2's top or eco2-checks"; failed=1; }; \
 	$(MAKE) --no-print-directory -k fill-timing density-table || { echo "FAILED fill-timing"; failed=1; }; \
 	test $$failed -eq 0
 
@@ -147,17 +163,33 @@ signoff-top:
 signoff-eco1: $(ECO1_SRC)/design.json
 	signoff run signoff/rizhao_rx_eco1.toml -j 8 --out build/signoff/rizhao_rx_eco1
 
-# The base top's clock report keeps its lane report in build/; the one in
-# doc/ comes from the ECO top, which the hand-off delivers.
+signoff-section-eco2: $(ECO2_SRC)/design.json
+	signoff run signoff/rx_section_eco2.toml -j 8 --out build/signoff/rx_section_eco2
+
+# The top's levels check reads ECO 2's partition run.
+signoff-eco2: $(ECO2_SRC)/design.json
+	signoff run signoff/rizhao_rx_eco2.toml -j 8 --out build/signoff/rizhao_rx_eco2
+
+# The base top's and ECO 1's clock reports keep their lane reports in
+# build/; the one in doc/ comes from ECO 2's levels, which the hand-off
+# delivers.
 clock-report-base:
 	$(MAKE) --no-print-directory clock-report LANE_REPORT=build/checks/base_lane_report.rst
 
-# The own checks again on the ECO top: scan shift, flat timing, the clock
+# The own checks again on ECO 1's top: scan shift, flat timing, the clock
 # and lane report, utilization and the four-state check of its netlist.
 eco1-checks:
 	$(MAKE) --no-print-directory scan-sim-top flat-timing clock-report utilization xprop-netlist \
 		TOP_CHECK_DIR=$(ECO1_LAYOUT) TOP_CHECK_NETLIST=$(ECO1_DIR)/synth/rizhao_rx.v \
-		CHECKS_OUT=build/checks/eco1 FLAT_LEVELS=rizhao_rx
+		CHECKS_OUT=build/checks/eco1 FLAT_LEVELS=rizhao_rx LANE_REPORT=build/checks/eco1_lane_report.rst
+
+# And on ECO 2's levels, its partition too, with the four-state check of
+# the patched RTL.
+eco2-checks: $(ECO2_SRC)/design.json $(ECO2_DIR)/section/synth/rx_section.v
+	$(MAKE) --no-print-directory scan-sim flat-timing clock-report utilization xprop xprop-netlist \
+		SECTION_CHECK_DIR=$(ECO2_SECTION_LAYOUT) SECTION_CHECK_NETLIST=$(ECO2_DIR)/section/synth/rx_section.v \
+		TOP_CHECK_DIR=$(ECO2_LAYOUT) TOP_CHECK_NETLIST=$(ECO1_DIR)/synth/rizhao_rx.v \
+		XPROP_RTL="$(ECO2_RTL)" CHECKS_OUT=build/checks/eco2
 
 # SPARE MAPS
 # Written beside the integration notes from the partition and the delivered
@@ -185,17 +217,18 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32
 FILL_TIMING_LIBS_rx_section = slow_1p08V_125C=$(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	fast_1p32V_m40C=$(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
 FILL_TIMING_LIBS_rizhao_rx = \
-	slow_1p08V_125C=$(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib,$(SRAM_LIB)_slow_1p08V_125C.lib,$(SECTION_LAYOUT)/rx_section_slow.lib \
-	fast_1p32V_m40C=$(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib,$(SRAM_LIB)_fast_1p32V_m55C.lib,$(SECTION_LAYOUT)/rx_section_fast.lib
+	slow_1p08V_125C=$(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib,$(SRAM_LIB)_slow_1p08V_125C.lib,$(or $(4),$(SECTION_LAYOUT))/rx_section_slow.lib \
+	fast_1p32V_m40C=$(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib,$(SRAM_LIB)_fast_1p32V_m55C.lib,$(or $(4),$(SECTION_LAYOUT))/rx_section_fast.lib
 
-# Level, sign-off name, filled GDS
+# Level, sign-off name, filled GDS, and at the top the partition's layout
+# folder when it is not the release's
 fill_timing = python3 checks/fill_timing.py $(1) --def build/signoff/$(2)/layout/final.def \
 	--odb build/signoff/$(2)/layout/final.odb --rules $(FILL_TIMING_RULES) \
 	--spef $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(corner)=build/signoff/$(2)/parasitics/$(corner).spef) \
 	--libs $(FILL_TIMING_LIBS_$(1)) --sdc func=constraints/$(1).func.sdc shift=constraints/$(1).shift.sdc \
 	--gds $(3) --signoff-report build/signoff/$(2)/report.json --out build/checks/fill_timing/$(2)
 
-.PHONY: fill-timing fill-timing-section fill-timing-top fill-timing-eco1
+.PHONY: fill-timing fill-timing-section fill-timing-top fill-timing-eco1 fill-timing-section-eco2 fill-timing-eco2
 
 fill-timing-section:
 	$(call fill_timing,rx_section,rx_section,$(SECTION_LAYOUT)/final.gds)
@@ -206,7 +239,13 @@ fill-timing-top:
 fill-timing-eco1:
 	$(call fill_timing,rizhao_rx,rizhao_rx_eco1,$(ECO1_LAYOUT)/final.gds)
 
-fill-timing: fill-timing-section fill-timing-top fill-timing-eco1
+fill-timing-section-eco2:
+	$(call fill_timing,rx_section,rx_section_eco2,$(ECO2_SECTION_LAYOUT)/final.gds)
+
+fill-timing-eco2:
+	$(call fill_timing,rizhao_rx,rizhao_rx_eco2,$(ECO2_LAYOUT)/final.gds,$(ECO2_SECTION_LAYOUT))
+
+fill-timing: fill-timing-section fill-timing-top fill-timing-eco1 fill-timing-section-eco2 fill-timing-eco2
 
 # DENSITY TABLE
 # The fill stage's report of the delivered top: each layer's density before
@@ -216,9 +255,9 @@ DENSITY_TABLE := doc/images/rizhao_rx_density.txt
 .PHONY: density-table
 density-table: $(DENSITY_TABLE)
 
-$(DENSITY_TABLE): $(ECO1_LAYOUT)/final.gds
+$(DENSITY_TABLE): $(ECO2_LAYOUT)/final.gds
 	{ echo "Fill report of the delivered top, written by flow/fill.py and copied by make density-table."; \
-		echo; sed 's|$(abspath .)/||g' $(ECO1_LAYOUT)/final_fill.rpt; } > $@
+		echo; sed 's|$(abspath .)/||g' $(ECO2_LAYOUT)/final_fill.rpt; } > $@
 
 # DROP WITH THE SUPPLY AT THE EDGES
 # Outside sign-off, an estimate: the same power and drop checks of the top
@@ -319,6 +358,28 @@ $(ECO1_SRC)/design.json $(ECO1_RTL) &: design.json $(wildcard rtl/*.sv) $(shell 
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/design.json
+
+# ECO 2 SOURCES
+# ECO 1's patches, then ECO 2's, on a copy of the RTL, the bench and the
+# cases that its vectors come from. Both design files name the copy.
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
+ECO2_RTL := $(patsubst %,$(ECO2_SRC)/%,$(wildcard rtl/*.sv))
+
+$(ECO2_SRC)/design.json $(ECO2_SRC)/designs/rx_section.json $(ECO2_RTL) &: design.json designs/rx_section.json \
+		$(wildcard rtl/*.sv) $(shell find tb tests/cases -type f) $(ECO2_PATCHES) eco/copy_paths.py
+	rm -rf $(ECO2_DIR)/staged
+	mkdir -p $(ECO2_DIR)/staged/tests $(ECO2_SRC)
+	cp -a rtl tb designs design.json $(ECO2_DIR)/staged/
+	cp -a tests/cases $(ECO2_DIR)/staged/tests/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_DIR)/staged < $$patch || exit 1; done
+	for file in design.json designs/rx_section.json; do \
+		python3 eco/copy_paths.py $(ECO2_DIR)/staged/$$file $(ECO2_DIR)/staged/$$file $(ECO2_SRC) || exit 1; done
+	cd $(ECO2_DIR)/staged && find . -type f | while read file; do \
+		cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; done
+	touch $(ECO2_SRC)/design.json $(ECO2_SRC)/designs/rx_section.json
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_SRC)/design.json
 
 include tools/eco.mk
 

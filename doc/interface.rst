@@ -336,3 +336,11 @@ Where events meet
 - A section that is lost, or that a lane reset hits, during a transfer loses
   its line in progress. Its region of every line that it has not finished
   reads as zero, and the other sections carry on.
+- A line start that an ACTIVE section misses makes it lost, and its region
+  never carries another source line. The section misses a line start when
+  all four lanes carry clean data words after a beat of FILL or TRAIN on all
+  four lanes with no marker between them (a LINE or FRAME marker with a code
+  error in symbol 0 on all four lanes), or when all four lanes carry FILL or
+  TRAIN with TRAIN on at least one (a training run after ``sec_lock`` rose
+  again). The loss then acts as every other loss: ``sec_lock`` falls, the
+  ``LOST`` bit is set, and the section rejoins at a later frame start.

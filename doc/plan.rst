@@ -98,7 +98,8 @@ alignment limits below rely on:
 - the line period H, from marker to marker, is at least W/2 + 16 words;
 - vertical blanking, from the end of a frame's last line to the next FRAME
   marker, lasts at least three line periods;
-- a frame has at least three lines;
+- a frame has at least three lines, and each of them is sent with its
+  marker (a line is never left out in favour of FILL words);
 - the lanes of a section are skewed by at most DESKEW_DEPTH - 8 words (16),
   which leaves the drain eight words for the slips that a re-alignment adds
   before it acts.
@@ -290,6 +291,37 @@ every other exit in the same cycle.
 LOST empties the deskew FIFOs, the packer and the pair FIFO, and a line in
 progress is abandoned. Lines before the first FRAME marker are dropped. The
 section rejoins at the next frame start, as ``Alignment limits`` says.
+
+A section must never put one source line into another line's index, so in
+the ACTIVE state it is also lost when a beat that leaves the deskew shows a
+line start that it did not see:
+
+- every lane carries a clean data word (two data symbols, neither with a
+  code or disparity error), and the last beat before it in which every lane
+  carried FILL or TRAIN came after the last marker beat. This is a LINE or
+  FRAME marker whose symbol 0 was corrupted on all four lanes;
+- every lane carries FILL or TRAIN, and at least one lane carries TRAIN.
+  This is a training run that reaches the section after it is ACTIVE again,
+  which may cover a marker and its whole line.
+
+Without the check the packer drops the line's data once the previous line
+is complete, and the next marker takes the following source line into the
+missed line's index. A marker lost on one to three lanes already overflows
+the deskew. Both conditions need all four lanes, so an error on one lane
+never meets them. The check is off before ACTIVE, where lanes may leave
+training at different times. A source line that is longer or shorter than
+the committed width ends in FILL words before its next marker and meets
+neither. A run of FILL words over a marker and its whole line would read as
+a longer line period, which the source rules exclude.
+
+ECO 2 adds this check to the routed partition. It adds one flop (a blanking
+beat seen since the last marker) and the compare logic to the lock
+controller, and changes the next state of ``state[0]`` and of ``sec_lock``.
+The patched synthesis gives 123 gates in the cones of those three
+registers. Buffers for far sources and the repair of the new cells may
+double that, so the targets are at most 250 cells added, 50 removed, none
+moved or resized, and at most 500 nets routed again. The top keeps ECO 1's
+layout with no cell changed, and takes the new partition's views and GDS.
 
 Top
 ===
