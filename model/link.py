@@ -12,6 +12,10 @@ TRAIN = ((code.K28_5, True), (code.D10_2, False))
 FILL = ((code.K28_5, True), (code.D21_5, False))
 LINE = ((code.K28_0, True), (code.D0_0, False))
 FRAME = ((code.K28_2, True), (code.D0_0, False))
+DATA = ((0x5A, False), (0xC3, False))
+
+# Kinds of a replaced word
+REPLACE_KINDS = {"train": 1, "fill": 2, "data": 3, "code_error": 4}
 
 # Data words that carry a comma in symbol 0 on a comma lane.
 COMMA_FIRST = 4
@@ -132,13 +136,31 @@ class Frame:
         return data_words(mode, self.width)
 
 
-class SectionSource:
-    """Video source of one section: word n of each logical lane, in link words."""
+def replace_word(word, kind):
+    """A word as sent after a replacement; a code error takes symbol 0 only."""
+    if kind == "train":
+        return TRAIN
+    if kind == "fill":
+        return FILL
+    if kind == "data":
+        return DATA
+    if kind == "code_error":
+        return (("error", False), word[1])
+    raise ValueError("unknown replacement " + kind)
 
-    def __init__(self, section, mode, frames):
+
+class SectionSource:
+    """Video source of one section: word n of each logical lane, in link words.
+
+    `replacements` holds (first word, count, logical lanes, kind): the words
+    sent in place of the stream's own at those positions.
+    """
+
+    def __init__(self, section, mode, frames, replacements=()):
         self.section = section
         self.mode = mode
         self.frames = sorted(frames, key=lambda frame: frame.start)
+        self.replacements = list(replacements)
         self.cache = {}
 
     def frame_at(self, word):
@@ -174,6 +196,13 @@ class SectionSource:
 
     def word(self, n, logical):
         """Logical lane word at source word n, as (symbol 0, symbol 1)."""
+        word = self.stream_word(n, logical)
+        for first, count, lanes, kind in self.replacements:
+            if first <= n < first + count and (lanes >> logical) & 1:
+                return replace_word(word, kind)
+        return word
+
+    def stream_word(self, n, logical):
         frame = self.frame_at(n)
         if frame is None:
             return FILL

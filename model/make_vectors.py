@@ -8,6 +8,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import code8b10b as code  # noqa: E402
+from model import link  # noqa: E402
+from model.config import LOST  # noqa: E402
 from model.receiver import region_ident, summary  # noqa: E402
 from model.scenario import CORE_PERIOD, load  # noqa: E402
 
@@ -27,6 +29,9 @@ EVENT_CLOCK_STOP = 3
 EVENT_BURST = 4
 EVENT_CONFIG = 5
 EVENT_ERROR = 6
+EVENT_REPLACE = 7
+
+LOST_CHECKED = 1 << 31
 
 DELAY_VARIANTS = [(4, 0, 0, 0), (0, 4, 0, 0), (0, 0, 4, 0), (0, 0, 0, 4)]
 
@@ -114,6 +119,9 @@ def build(scenario, exact, output, lock_changes=()):
             continue
         events += [EVENT_CONFIG, 0, ps((cycle + 0.5) * CORE_PERIOD), address, value, 0]
     events += errors
+    for section, replacements in enumerate(scenario.replacements):
+        for first, count, mask, kind in replacements:
+            events += [EVENT_REPLACE, section, first, count, mask | (link.REPLACE_KINDS[kind] << 8), 0]
 
     expect = []
     zeros = []
@@ -197,6 +205,8 @@ def main():
             words[16:20] = receiver.registers.errors
             words[20] = receiver.registers.joined
             words[21:25] = receiver.lock_falls
+            if scenario.data.get("check_lost"):
+                words[27] = LOST_CHECKED | receiver.registers.read(LOST)
         write_hex(target / (name + ".hex"), words, "case " + name)
         print("%-14s %6d words, %4d lines" % (name, len(words), len(output)))
     return 1 if failed else 0

@@ -26,6 +26,7 @@ class Faults:
     freeze_any_active: bool = False      # D4
     freeze_disabled_locked: bool = False # D4
     no_train_drop: bool = False          # D5
+    no_unseen_start_loss: bool = False   # ECO 2
 
 
 @dataclass

@@ -50,6 +50,7 @@ class Scenario:
         self.frame_starts = []
         self.section_starts = [[] for _ in range(4)]
         self.expand_frames()
+        self.replacements = self.expand_replacements()
         self.events = self.expand_events()
 
     # PROGRAMS
@@ -122,8 +123,22 @@ class Scenario:
                 else:
                     assert after.first_word() >= before.end_word(), "frames overlap"
 
+    def expand_replacements(self):
+        """Words sent in place of the stream's own, per section as (first word, count, lanes, kind).
+
+        An entry names its first word by its offset from the slot of a line, whose
+        marker is at offset 0 unless the line is cut.
+        """
+        replacements = [[] for _ in range(4)]
+        for section, number, line, offset, count, lanes, kind in self.data.get("replace", []):
+            assert kind in link.REPLACE_KINDS, "%s: unknown replacement %s" % (self.name, kind)
+            period = self.data["frames"][number]["period"]
+            first = self.section_starts[section][number] + line * period + offset
+            replacements[section].append((first, count, lanes, kind))
+        return replacements
+
     def sources(self):
-        return [link.SectionSource(s, self.mode, self.frames[s]) for s in range(4)]
+        return [link.SectionSource(s, self.mode, self.frames[s], self.replacements[s]) for s in range(4)]
 
     # EVENTS
 

@@ -35,6 +35,19 @@ class PackedLine:
     pixels: list = field(default_factory=list)
 
 
+def is_clean_data(word):
+    return not any(k or error for byte, k, error in word)
+
+
+def is_data(word):
+    return not word[0][1]
+
+
+def is_clean_blank(word):
+    # Some tests push link words, which have no error flags.
+    return (is_fill(word) or is_train(word)) and not any(symbol[2:] == (True,) for symbol in word)
+
+
 class Section:
     def __init__(self, index, faults, latency=0):
         self.index = index
@@ -59,6 +72,7 @@ class Section:
         self.latched = None
         self.peak_pairs = 0
         self.loss_reason = None
+        self.after_blank = False
 
     @property
     def sec_lock(self):
@@ -76,6 +90,7 @@ class Section:
         self.aligning = True
         self.line = None
         self.pairs = []
+        self.after_blank = False
 
     # LOCK CONTROLLER
 
@@ -159,6 +174,27 @@ class Section:
             return "data", heads
         return None
 
+    # LINE START CHECK
+
+    def unseen_line_start(self, kind, words):
+        """Reason why a beat out of the deskew shows a line start the section did not see, or None.
+
+        A marker beat clears the blanking flag; a beat of FILL and TRAIN on every lane sets it.
+        After it, a beat with a data symbol 0 on every lane and a clean word on one at least is
+        a missed marker, and TRAIN on every lane is a training run.
+        """
+        if kind != "data":
+            self.after_blank = False
+            return None
+        if all(is_clean_blank(word) for word in words):
+            self.after_blank = True
+            if all(is_train(word) for word in words):
+                return "train in active"
+            return None
+        if self.after_blank and all(is_data(word) for word in words) and any(is_clean_data(word) for word in words):
+            return "unseen line start"
+        return None
+
     def marker_kind(self, heads):
         if any(head is not None and link.is_frame_marker(head) for head in heads):
             return "frame"
@@ -234,6 +270,11 @@ class Section:
             result = None
         else:
             result = self.deskew()
+        if result is not None:
+            reason = self.unseen_line_start(*result)
+            if reason and self.state == ACTIVE and not self.faults.no_unseen_start_loss:
+                self.lose(reason)
+                result = None
         if self.latency:
             self.pipe.append(result)
             result = self.pipe.pop(0) if len(self.pipe) > self.latency else None

@@ -8,9 +8,9 @@ from model.config import CTRL, LOST as LOST_REGISTER, WIDTH, PacketDecoder, Regi
 from model.lane import LaneReceiver
 from model.receiver import Faults, check_pixels, summary
 from model.resets import ResetSynchronizer
-from model.scenario import load_case
-from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, LOCKED, LOST, MAX_LANE_SKEW, TRAINING, PackedLine,
-                           Pair, Section)
+from model.scenario import Scenario, load_case
+from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, LOCKED, LOST, MAX_LANE_SKEW, TRAINING, WORD_LOCK,
+                           PackedLine, Pair, Section)
 from model.top import NONE, PENDING, Top
 
 
@@ -485,6 +485,155 @@ def test_full_lane_skew_fits_deskew(faults):
     # a section at the full skew and +600 ppm, with the drain
     assert load_case("ppm").lanes[1].skew == MAX_LANE_SKEW
     assert run_case("ppm").sections[0].peak_fill < DESKEW_DEPTH
+
+
+# ECO 2
+
+ECO2_FAULT = Faults(no_unseen_start_loss=True)
+UNSEEN_REASONS = ("unseen line start", "train in active")
+
+
+@lru_cache(maxsize=None)
+def run_eco2(replace, faults=None):
+    """Four-byte mode, WIDTH 160, three frames of six lines, default lane maps, words replaced."""
+    frame = {"lines": 6, "period": 100, "width": 160, "offsets": [0, 6, 3, 9]}
+    scenario = Scenario({"name": "eco2", "cycles": 3500, "seed": 5, "phases": 4, "setup": [[WIDTH, 160]],
+                         "frames": [frame] * 3, "replace": [list(entry) for entry in replace]})
+    return scenario.run(faults=faults)
+
+
+def section_lines(receiver, section, frame):
+    return [record[2][section] for record in lines_by_frame(receiver)[frame]]
+
+
+def regions_in_place(receiver):
+    """Every region is blank or holds its own line, never another."""
+    return all(region is None or region == (frame, line)
+               for frame, records in lines_by_frame(receiver).items()
+               for line, record in enumerate(records) for region in record[2])
+
+
+def reasons(receiver, section):
+    return [reason for _, reason in receiver.losses[section]]
+
+
+LINE_MARKER_ERROR = ((1, 1, 2, 0, 1, 0xF, "code_error"),)
+FRAME_MARKER_ERROR = ((1, 1, 0, 0, 1, 0xF, "code_error"),)
+TRAIN_OVER_LINE = ((1, 1, 2, -3, 84, 0xF, "train"),)
+
+
+@pytest.mark.parametrize("replace, reason, kept, shifted", [
+    (LINE_MARKER_ERROR, "unseen line start", 2, [(1, 0), (1, 1), (1, 3), (1, 4), (1, 5), None]),
+    (FRAME_MARKER_ERROR, "unseen line start", 0, [(1, 1), (1, 2), (1, 3), (1, 4), (1, 5), None]),
+    (TRAIN_OVER_LINE, "train in active", 2, [(1, 0), (1, 1), (1, 3), (1, 4), (1, 5), None]),
+])
+def test_unseen_line_start_loses_section(replace, reason, kept, shifted):
+    receiver = run_eco2(replace)
+    assert reasons(receiver, 1) == [reason]
+    assert [reasons(receiver, s) for s in (0, 2, 3)] == [[], [], []]
+    assert section_lines(receiver, 1, 1) == [(1, n) for n in range(kept)] + [None] * (6 - kept)
+    assert all(mask == 0xF for mask in masks(receiver)[12:])
+    assert regions_in_place(receiver)
+    assert check_pixels(receiver.top.output) == []
+    assert receiver.registers.read(LOST_REGISTER) == 0x2
+
+    old_rule = run_eco2(replace, ECO2_FAULT)
+    assert old_rule.losses == [[], [], [], []]
+    assert section_lines(old_rule, 1, 1) == shifted
+    assert not regions_in_place(old_rule)
+
+
+def test_single_lane_alterations_keep_section():
+    replace = (
+        (1, 1, 1, 90, 1, 0x4, "data"),          # FILL to clean data in blanking
+        (1, 1, 2, 20, 1, 0x2, "fill"),          # data word to FILL
+        (1, 1, 4, 30, 1, 0x1, "code_error"),    # data word with a code error
+        (1, 1, 4, 85, 1, 0xE, "data"),          # clean data on three lanes in blanking
+        (1, 1, 5, 85, 1, 0x1, "data"),          # clean data beside TRAIN in blanking
+        (1, 1, 5, 85, 1, 0x2, "train"),
+    )
+    receiver = run_eco2(replace)
+    assert receiver.losses == [[], [], [], []]
+    assert all(mask == 0xF for mask in masks(receiver))
+    assert regions_in_place(receiver)
+    assert check_pixels(receiver.top.output) == []
+    assert receiver.registers.errors[1] > 0
+
+
+def test_train_on_three_lanes_in_blanking_keeps_section():
+    receiver = run_eco2(((1, 1, 2, 90, 1, 0x8, "train"), (1, 1, 3, 90, 2, 0x7, "train")))
+    assert receiver.losses == [[], [], [], []]
+    assert regions_in_place(receiver)
+
+
+def test_missed_marker_with_an_error_in_every_beat():
+    # One lane in turn carries a code error in each data word of the missed
+    # line, so no lane has four in a row and no beat is clean on all lanes.
+    replace = LINE_MARKER_ERROR + tuple((1, 1, 2, 1 + word, 1, 1 << (word % 4), "code_error") for word in range(80))
+    receiver = run_eco2(replace)
+    assert reasons(receiver, 1) == ["unseen line start"]
+    assert section_lines(receiver, 1, 1) == [(1, 0), (1, 1)] + [None] * 4
+    assert regions_in_place(receiver)
+
+    old_rule = run_eco2(replace, ECO2_FAULT)
+    assert old_rule.losses == [[], [], [], []]
+    assert not regions_in_place(old_rule)
+
+
+class BeatBench:
+    """One section, one word a lane each cycle, with every lane in word lock."""
+
+    def __init__(self, state, faults=Faults()):
+        self.section = Section(0, faults)
+        self.section.state = state
+        self.committed = (64, link.FOUR_BYTE, 0xE4E4E4E4)
+
+    def beat(self, *words):
+        if len(words) == 1:
+            words = words * 4
+        self.section.step_state([True] * 4)
+        for lane, word in enumerate(words):
+            self.section.push(lane, tuple((byte, k, False) for byte, k in word))
+        self.section.step_core(self.committed)
+
+    def line(self, marker, data_words, fill=4):
+        self.beat(marker)
+        for n in range(data_words):
+            self.beat(((n, False), (0x80 | n, False)))
+        for _ in range(fill):
+            self.beat(link.FILL)
+
+
+def test_legal_streams_keep_section():
+    train, fill = link.TRAIN, link.FILL
+    bench = BeatBench(WORD_LOCK)
+    # lanes leave training at different times
+    for _ in range(3):
+        bench.beat(train, train, fill, fill)
+    for _ in range(2):
+        bench.beat(train, fill, fill, fill)
+    for _ in range(3):
+        bench.beat(fill)
+    assert bench.section.state == DESKEW
+    bench.line(link.LINE, 32)
+    assert bench.section.state == LOCKED
+    for _ in range(3):
+        bench.beat(train)
+    bench.line(link.LINE, 32)
+    bench.line(link.FRAME, 32)
+    assert bench.section.state == ACTIVE
+    # longer and shorter than the committed width, and cut by the next marker
+    bench.line(link.LINE, 36)
+    bench.line(link.LINE, 28)
+    bench.line(link.LINE, 20, fill=0)
+    bench.line(link.LINE, 32)
+    assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
+
+
+def test_cases_never_meet_unseen_line_start():
+    for name in ("config", "config_frame", "workload", "ppm", "rotation"):
+        receiver = run_case(name)
+        assert not any(reason in UNSEEN_REASONS for losses in receiver.losses for _, reason in losses)
 
 
 # OTHER BEHAVIOUR
