@@ -422,6 +422,92 @@ budget of the clear path from ``cfg_in_data`` (about 4.8 ns).
        edge. Lock controller copies that take word lock one or two cycles
        late fail it.
 
+Review of ECO 2
+===============
+
+ECO 2 makes a section that misses a line start lost. Its rule was read by
+a reader who had only the requirements, the plan, the interface
+specification and the integration notes, with no RTL, bench or model. The
+reader worked beats through the lock controller, the deskew and the packer.
+Rows M1 to M6 are the faults that were shown. M3 and M4 changed the ECO's
+RTL before its layout was signed off. Found sound: single-lane FILL or TRAIN
+drops in blanking, the drain, three-byte gaps, longer, shorter and cut
+lines, FRAME on some lanes, markers with a disparity error, a marker lost
+on one to three lanes, K symbols in data words, a disabled section, and
+TRAIN runs of any length on all four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A data symbol one bit from K28.0 (D7.0 sent at positive disparity)
+       takes that bit error on all four lanes in one beat. The beat leaves
+       as a marker, the line in progress is padded and the rest of it and
+       every later line of the frame go one index ahead.
+     - serious
+     - None in this change. A marker with no blanking beat since the last
+       marker would catch it, but a line cut short by its next marker looks
+       the same and must be padded: with that condition added, bench
+       ``config`` failed, its cut line 2 of frame 1 lost. Listed with the
+       integration notes' open items.
+     - open
+   * - M2
+     - After a loss that keeps word lock, ``sec_lock`` is low for only
+       about 17 cycles and LOCKED can follow within a line period. A
+       transmitter allowed to start its run three line periods late meets
+       the section in LOCKED, or in ACTIVE, and loses it again, over and
+       over.
+     - serious
+     - The integration notes bound the start of a run to the time while
+       ``sec_lock`` is low and allow any end after it rises, and say that a
+       later start can keep the section out, its region at zero. Holding
+       TRAINING until TRAIN is seen on every lane would remove the bound,
+       but changes the relock after every loss, which this change does not
+       ask for.
+     - bench ``frame_end``: a TRAIN run on all four lanes in ACTIVE loses
+       section 3, TRAIN in LOCKED keeps section 1
+   * - M3
+     - A marker corrupted on all four lanes, then one lane in turn errored in
+       each data word of the line: no lane drops word lock and no beat is
+       clean on all four lanes, so the first rule never fired and the next
+       marker shifted the lines.
+     - moderate
+     - The data condition is no K symbol 0 on any lane and a clean word on
+       one lane at least (RTL and plan).
+     - bench ``frame_end`` (section 0, frame 6, line 3) and the model test;
+       the first version of the rule fails the run
+   * - M4
+     - One lane's FILL with symbol 1 inverted reads as a clean TRAIN, and
+       TRAIN on one lane was enough to lose the section, against "an error
+       on one lane never meets them".
+     - minor
+     - TRAIN is needed on all four lanes (RTL and plan).
+     - bench ``frame_end``: section 1 keeps frame 5 through a TRAIN word on
+       lane 3 alone; the first version of the rule fails the run
+   * - M5
+     - The flag's behaviour outside ACTIVE, FILL or TRAIN with an error,
+       K28.5 with another symbol 1, the beat that counts and the edge of the
+       loss were not given, and the loss lists left the new cause out.
+     - moderate
+     - The plan keeps the flag in every state and clears it at every
+       marker beat, counts FILL and TRAIN only without errors, and lists
+       the cause; "Loss events" lists it and "Where events meet" gives edge
+       E and both forms of a corrupted marker.
+     - bench ``frame_end`` and the model tests of the line start check
+   * - M6
+     - The targets rested on a cone count that included the old next-state
+       logic, and the new flop's scan chain was not given.
+     - minor
+     - The plan says that the ECO copies the patched cones whole and sweeps
+       the old ones, and that the flop joins the nearest chain.
+     - sign-off goals and frozen of ``rx_section_eco2``; scan shift check
+
 Surviving mutants
 =================
 

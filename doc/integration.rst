@@ -414,11 +414,12 @@ clock. The start-up runs as follows:
   section until the next frame start and disturbs nothing else. With
   ``test_mode`` high the lane resets are ignored.
 - The transmitters train until ``sec_lock`` of their section rises, and
-  train again whenever it falls. A transmitter must start and end each
-  training run within three line periods of the change of ``sec_lock``. A
-  TRAIN word that reaches a section after it is ACTIVE again makes the section
-  lost once more, so a later run costs the section's frames until it rejoins
-  (its region reads zero), never another line.
+  train again whenever it falls. A transmitter must start its training run
+  while ``sec_lock`` is still low (at least 17 core cycles after a loss), and
+  may end it at any time after ``sec_lock`` rises. A run that
+  starts later can reach the section in LOCKED or ACTIVE and lose it again,
+  and a transmitter that always starts that late keeps the section out. Its
+  region then reads zero, and never carries another line.
 
 In the functional mode each reset pin reaches its synchronizers within a
 6.0 ns bound, with no hold check. In test mode the synchronizers pass the
@@ -560,5 +561,10 @@ figures.
   Metal2 area markers of the extra rules lie inside ``u_section1``'s
   outline, on the command's black-box copy of the top alone; in the
   delivered GDS those pads lie on the partition's own wires.
+- A marker made by bit errors on all four lanes of a section in the same
+  beat is taken as a line start, and the rest of that line goes into the
+  next index until the frame ends. A missed marker makes the section lost
+  (ECO 2), but a made one cannot be told from a line cut short by its next
+  marker, which is padded.
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.

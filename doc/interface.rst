@@ -270,7 +270,7 @@ set between edges E and E+1. A read whose header is taken at edge E+3 or later
 returns the bit set.
 
 - Every cause counts: loss of word lock, an elastic buffer or deskew
-  overflow, and a lane reset.
+  overflow, a lane reset, and a missed line start (below).
 - A section that leaves WORD_LOCK or DESKEW for LOST never reached lock and
   sets nothing.
 - Disabling a section through ``CTRL`` does not change its lock controller,
@@ -337,10 +337,12 @@ Where events meet
   its line in progress. Its region of every line that it has not finished
   reads as zero, and the other sections carry on.
 - A line start that an ACTIVE section misses makes it lost, and its region
-  never carries another source line. The section misses a line start when
-  all four lanes carry clean data words after a beat of FILL or TRAIN on all
-  four lanes with no marker between them (a LINE or FRAME marker with a code
-  error in symbol 0 on all four lanes), or when all four lanes carry FILL or
-  TRAIN with TRAIN on at least one (a training run after ``sec_lock`` rose
-  again). The loss then acts as every other loss: ``sec_lock`` falls, the
-  ``LOST`` bit is set, and the section rejoins at a later frame start.
+  never carries another source line. The section misses a line start when,
+  after a beat of FILL or TRAIN on all four lanes with no marker beat since,
+  a beat comes with no K symbol 0 on any lane and a clean data word on one
+  lane at least (a LINE or FRAME marker corrupted on all four lanes, whether
+  into a code error or a data symbol), or when a beat carries TRAIN on all
+  four lanes (a training run after ``sec_lock`` rose again). The loss then
+  acts as every other loss: edge E is the edge after that beat leaves the
+  deskew, ``sec_lock`` falls, the ``LOST`` bit is set, and the section
+  rejoins at a later frame start.

@@ -285,8 +285,9 @@ Section lock controller
      - after 16 cycles (to TRAINING)
 
 A section is lost when, in any state but TRAINING and LOST, a lane loses word
-lock, a lane is reset or an elastic buffer overflows, and in the LOCKED and
-ACTIVE states also when the deskew overflows. A loss takes priority over
+lock, a lane is reset or an elastic buffer overflows, in the LOCKED and
+ACTIVE states also when the deskew overflows, and in the ACTIVE state on a
+missed line start (below). A loss takes priority over
 every other exit in the same cycle.
 LOST empties the deskew FIFOs, the packer and the pair FIFO, and a line in
 progress is abandoned. Lines before the first FRAME marker are dropped. The
@@ -294,34 +295,45 @@ section rejoins at the next frame start, as ``Alignment limits`` says.
 
 A section must never put one source line into another line's index, so in
 the ACTIVE state it is also lost when a beat that leaves the deskew shows a
-line start that it did not see:
-
-- every lane carries a clean data word (two data symbols, neither with a
-  code or disparity error), and the last beat before it in which every lane
-  carried FILL or TRAIN came after the last marker beat. This is a LINE or
-  FRAME marker whose symbol 0 was corrupted on all four lanes;
-- every lane carries FILL or TRAIN, and at least one lane carries TRAIN.
-  This is a training run that reaches the section after it is ACTIVE again,
-  which may cover a marker and its whole line.
+line start that it did not see. The lock controller keeps a flag, in every
+state, that a beat with FILL or TRAIN on every lane has left since the last
+marker beat. Only words without a symbol error count as FILL or TRAIN, and
+every marker beat clears the flag. The section is lost when, with the flag
+set, a beat leaves in which no lane has a K symbol 0 and at least one lane
+carries a clean data word (two data symbols, neither with a code or
+disparity error). This is a LINE or FRAME marker whose symbol 0 was
+corrupted on all four lanes, followed by its line. It is also lost on a beat
+with TRAIN on every lane, which is a training run that reached the section
+after it was ACTIVE again and may cover a marker and its whole line. The loss
+then acts at the next edge as every other loss.
 
 Without the check the packer drops the line's data once the previous line
 is complete, and the next marker takes the following source line into the
 missed line's index. A marker lost on one to three lanes already overflows
 the deskew. Both conditions need all four lanes, so an error on one lane
-never meets them. The check is off before ACTIVE, where lanes may leave
+never meets them, and a line whose words each carry an error on one lane
+still meets the first. The check is off before ACTIVE, where lanes may leave
 training at different times. A source line that is longer or shorter than
 the committed width ends in FILL words before its next marker and meets
 neither. A run of FILL words over a marker and its whole line would read as
 a longer line period, which the source rules exclude.
 
-ECO 2 adds this check to the routed partition. It adds one flop (a blanking
-beat seen since the last marker) and the compare logic to the lock
-controller, and changes the next state of ``state[0]`` and of ``sec_lock``.
-The patched synthesis gives 123 gates in the cones of those three
-registers. Buffers for far sources and the repair of the new cells may
-double that, so the targets are at most 250 cells added, 50 removed, none
-moved or resized, and at most 500 nets routed again. The top keeps ECO 1's
-layout with no cell changed, and takes the new partition's views and GDS.
+A marker made by errors on all four lanes in the same beat (a data symbol
+one bit away from K28.0 or K28.2 on every lane) is taken as a line start:
+the line in progress is padded and the rest goes to the next index. It
+cannot be told from a line cut short by its next marker, which is padded
+(``pad``) and must not lose the section.
+
+ECO 2 adds this check to the routed partition. It adds one flop (the flag)
+and the compare logic to the lock controller, and changes the next state
+of ``state[0]`` and of ``sec_lock``. The ECO copies the patched cones of
+those three registers whole, 119 gates in the patched synthesis, and sweeps
+the gates of the old cones that nothing else reads. The new flop joins the
+partition's scan chain that passes nearest it. Buffers for far sources and
+the repair of the new cells may double the cells copied, so the targets are
+at most 250 cells added, 50 removed, none moved or resized, and at most 500
+nets routed again. The top keeps ECO 1's layout with no cell changed, and
+takes the new partition's views and GDS.
 
 Top
 ===
