@@ -47,9 +47,10 @@ check:
 
 # CONTINUOUS INTEGRATION
 # One pass of every check that needs no routed layout: the reference model,
-# the bench with coverage and mutants at both levels and on the ECO's
-# patched design, the partition through placement with its floorplan and
-# equivalence checks, and the constraints of every level. Every step runs
+# the bench with coverage and mutants at both levels and on the ECOs'
+# patched designs (ECO 2's at the partition it changes), the partition
+# through placement with its floorplan and equivalence checks, and the
+# constraints of every level and of ECO 2's partition. Every step runs
 # side by side with the others, the sign-off runs at 4 jobs each. A step
 # that reads the placed partition or a netlist waits only for the step that
 # builds it, since two makes must never build one file at once.
@@ -69,11 +70,11 @@ $(CI_OUT)/%.result:
 	echo "$$verdict $* $$(( $$(date +%s) - start )) s" | tee $@
 
 $(addprefix $(CI_OUT)/,ci-floorplan.result ci-equivalence.result ci-early-section.result): $(CI_OUT)/ci-place.result
-$(addprefix $(CI_OUT)/,ci-early-top.result ci-early-eco1.result): $(CI_OUT)/ci-synth.result
+$(addprefix $(CI_OUT)/,ci-early-top.result ci-early-eco1.result ci-early-eco2.result): $(CI_OUT)/ci-synth.result
 
 ci:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco1-src > $(CI_OUT)/eco1-src.log 2>&1 || { tail -15 $(CI_OUT)/eco1-src.log; exit 1; }; \
+	$(MAKE) --no-print-directory eco1-src eco2-src > $(CI_OUT)/eco-src.log 2>&1 || { tail -15 $(CI_OUT)/eco-src.log; exit 1; }; \
 	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_OUT)/%.result); \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
