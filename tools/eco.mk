@@ -138,8 +138,9 @@ $(ECO2_SECTION_LAYOUT)/final.gds: $(ECO2_SECTION_LAYOUT)/routed.gds flow/fill.py
 	$(call fill_gds,$<,$@,rx_section)
 
 # The top's layout folder holds ECO 1's database, parasitics and partition
-# clock files, which the checks and the hand-off read.
-ECO2_TOP_FILES := final.odb final.def final_slow.spef final_fast.spef partition_clock.tcl rx_section_slow_tree.lib
+# clock files, which the checks and the hand-off read, and ECO 1's log,
+# whose chain report the scan check compares.
+ECO2_TOP_FILES := final.odb final.def final_slow.spef final_fast.spef partition_clock.tcl rx_section_slow_tree.lib eco1.log
 
 $(foreach file,$(ECO2_TOP_FILES),$(ECO2_LAYOUT)/$(file)) &: $(foreach file,$(ECO2_TOP_FILES),$(ECO1_LAYOUT)/$(file))
 	mkdir -p $(ECO2_LAYOUT)
