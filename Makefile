@@ -362,7 +362,9 @@ eco1-src: $(ECO1_SRC)/design.json
 
 # ECO 2 SOURCES
 # ECO 1's patches, then ECO 2's, on a copy of the RTL, the bench and the
-# cases that its vectors come from. Both design files name the copy.
+# cases that its vectors come from. Both design files name the copy, and
+# each bench run reads the copy's vectors, since the bench runs from the
+# project's root.
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO2_RTL := $(patsubst %,$(ECO2_SRC)/%,$(wildcard rtl/*.sv))
 
@@ -374,7 +376,8 @@ $(ECO2_SRC)/design.json $(ECO2_SRC)/designs/rx_section.json $(ECO2_RTL) &: desig
 	cp -a tests/cases $(ECO2_DIR)/staged/tests/
 	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_DIR)/staged < $$patch || exit 1; done
 	for file in design.json designs/rx_section.json; do \
-		python3 eco/copy_paths.py $(ECO2_DIR)/staged/$$file $(ECO2_DIR)/staged/$$file $(ECO2_SRC) || exit 1; done
+		python3 eco/copy_paths.py $(ECO2_DIR)/staged/$$file $(ECO2_DIR)/staged/$$file $(ECO2_SRC) \
+			+vectors=$(ECO2_SRC)/tb/vectors || exit 1; done
 	cd $(ECO2_DIR)/staged && find . -type f | while read file; do \
 		cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; done
 	touch $(ECO2_SRC)/design.json $(ECO2_SRC)/designs/rx_section.json

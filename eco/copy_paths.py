@@ -5,6 +5,8 @@ import sys
 from pathlib import Path
 
 source, target, prefix = sys.argv[1], sys.argv[2], sys.argv[3].rstrip("/")
+# A copy whose vectors differ from the frozen ones names them to every run.
+extra = sys.argv[4:]
 design = json.loads(Path(source).read_text())
 
 
@@ -19,5 +21,6 @@ design["inc"] = [moved(path) for path in design["inc"]]
 bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = [moved(path) for path in bench.get(key, [])]
+bench["plusargs"] = [" ".join([run] + extra) for run in bench["plusargs"]]
 
 Path(target).write_text(json.dumps(design, indent=2) + "\n")

@@ -13,7 +13,18 @@
  
  Running
  =======
-@@ -102,8 +106,21 @@
+@@ -28,7 +32,9 @@
+ ``make bench`` builds the bench with Verilator into ``build/bench`` and runs
+ every test; ``make bench-one TEST=skew`` runs one. The build defines
+ ``FUNCTIONAL`` for the kit SRAM model. A run passes when its last line is
+-``BENCH PASS``; each has a watchdog.
++``BENCH PASS``; each has a watchdog. The vectors are read from
++``tb/vectors`` under the folder that the run starts in, or from the folder
++that ``+vectors=DIR`` names.
+ 
+ Runs
+ ====
+@@ -102,8 +108,21 @@
     * - ``+test=frame_end``
       - S2 and case (b): section 1's lane clocks stop mid-line in a frame's last line
         and resume in the next frame. An error burst on lane 0 alone removes
@@ -37,7 +48,7 @@
     * - ``+test=resets +seed=3``
       - ``rst_n`` alone in mid-traffic, with every lane reset, at a line start,
         and between the two words of a write; 50 ns pulses; a request held from
-@@ -214,7 +231,7 @@
+@@ -214,7 +233,7 @@
  Lane clocks share four phases (two per section in ``ppm``), because every
  distinct edge time costs simulation time.
  
@@ -57,6 +68,31 @@
          for (int s = 0; s < 4; s++)
              if (lock_falls[s] != lock_falls_expected[s])
                  mismatch($sformatf("section %0d lost lock %0d times, expected %0d", s, lock_falls[s],
+@@ -1276,6 +1278,7 @@
+     // MAIN
+     initial begin
+         string  vector_file;
++        string  vector_dir;
+         real    end_ns;
+ 
+         // The resets fall just after time zero, ahead of the first clock edge,
+@@ -1312,11 +1315,14 @@
+         #0.01;
+         void'($urandom(seed));
+ 
+-        vector_file = {"tb/vectors/", test_name, ".hex"};
++        // A patched copy of the bench reads its own vectors.
++        if (!$value$plusargs("vectors=%s", vector_dir))
++            vector_dir = "tb/vectors";
++        vector_file = {vector_dir, "/", test_name, ".hex"};
+         foreach (vector_words[n])
+             vector_words[n] = 0;
+         $readmemh(vector_file, vector_words);
+-        $readmemh("tb/vectors/code8b10b.hex", code_words);
++        $readmemh({vector_dir, "/code8b10b.hex"}, code_words);
+         if (vector_words[0] != MAGIC) begin
+             $display("BENCH FAIL: no vectors for test '%s' (%s)", test_name, vector_file);
+             $fatal(1, "no vectors");
 --- a/tb/rizhao_tb_pkg.sv
 +++ b/tb/rizhao_tb_pkg.sv
 @@ -16,6 +16,14 @@
