@@ -446,9 +446,13 @@ chains 0 to 3, and chains 16 to 18 through the top's own flops.
      - ports
      - flops per chain
      - lockup latch
-   * - 4s+k, k = 0 to 2 (s = 0 to 3)
+   * - 4s+k, k = 0 or 2 (s = 0 to 3)
      - ``scan_in[4s+k]`` to ``scan_out[4s+k]``
      - 1,252
+     - one ``sg13g2_dllrq_1`` after the first 325 flops
+   * - 4s+1
+     - ``scan_in[4s+1]`` to ``scan_out[4s+1]``
+     - 1,253 (1,252 before ECO 2)
      - one ``sg13g2_dllrq_1`` after the first 325 flops
    * - 4s+3
      - ``scan_in[4s+3]`` to ``scan_out[4s+3]``
@@ -468,9 +472,10 @@ lockup latch stands where it passes into the core domain. The top's chains
 stay in the core domain. ECO 1 of release 1.2 puts its eight new flops
 (``LOST`` and the locked copies behind it) into chain 16, between two
 ``FRAMES`` flops of the configuration decoder, the chain link nearest
-them. That makes 5,007 flops in each partition, 2,828 at the top and 22,856
-in all, with 16 lockup latches. The scan check counted these lengths on the
-layouts of rx_section_06 and of ECO 1 on rizhao_rx_12.
+them. ECO 2 puts its new flop into partition chain 1, between two lane map
+output flops. That makes 5,008 flops in each partition, 2,828 at the top and
+22,860 in all, with 16 lockup latches. The scan check counted these lengths
+on ECO 2's partition and top.
 
 The shift constraints also cover the capture cycles, with ``test_mode`` high
 and ``scan_en`` low, since only ``scan_clk`` runs in both. ``scan_en`` is

@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 0361d1e66cd8. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit bca31bdb9007, with uncommitted changes. The layouts are:
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +23,10 @@ Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock
      - folder
      - final DEF, SHA-256
    * - ``rx_section``
-     - ``build/rx_section/layout``
-     - ``636ed2ef410c9a2a``
+     - ``build/eco2/section/layout``
+     - ``5554b47a9c18039c``
    * - ``rizhao_rx``
-     - ``build/eco1/layout``
+     - ``build/eco2/layout``
      - ``270a3fce613a7ade``
 
 Lanes
@@ -246,12 +246,12 @@ Core clock
      - skew
      - result
    * - fast
-     - 17688
-     - 1.212
-     - 0.210
+     - 17692
+     - 1.213
+     - 0.211
      - met
    * - slow
-     - 17688
-     - 3.054
-     - 0.436
+     - 17692
+     - 3.057
+     - 0.439
      - met
