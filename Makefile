@@ -264,9 +264,9 @@ $(DENSITY_TABLE): $(ECO2_LAYOUT)/final.gds
 # Outside sign-off, an estimate: the same power and drop checks of the top
 # with VDD and VSS entering only at the west and east ends of its TopMetal2
 # straps, where a chip's straps would abut, instead of along their length.
-# It takes the delivered top, the one with ECO 1, unless told otherwise.
-EDGE_FEED_DEF ?= $(ECO1_LAYOUT)/final.def
-EDGE_FEED_CONFIG ?= signoff/rizhao_rx_eco1.toml
+# It takes the delivered top, ECO 2's, unless told otherwise.
+EDGE_FEED_DEF ?= $(ECO2_LAYOUT)/final.def
+EDGE_FEED_CONFIG ?= signoff/rizhao_rx_eco2.toml
 
 .PHONY: ir-edge-feed
 
@@ -276,24 +276,27 @@ ir-edge-feed: $(EDGE_FEED_DEF)
 	signoff run build/signoff/rizhao_rx_edge_feed.toml -j 8 --only power,ir --out build/signoff/rizhao_rx_edge_feed
 
 # EXTRA DRC RULES ON THE DELIVERED TOP
-# Outside sign-off: the kit's extra rules on the ECO top, which the top's
-# own runs leave out. Two of their six parts ran for over two hours each on
-# one core, so the copied configuration raises the patience to 4 in place
-# of its own (a limit of 240 minutes), and nothing else should run beside it.
-EXTRA_DRC_DIR := build/extra_drc_eco1
+# Outside sign-off: the kit's extra rules on the delivered top (ECO 2's,
+# unless EXTRA_DRC_CONFIG names another top's configuration), which the
+# top's own runs leave out. Two of their six parts ran for over two hours
+# each on one core, so the copied configuration raises the patience to 4 in
+# place of its own (a limit of 240 minutes), and nothing else should run
+# beside it.
+EXTRA_DRC_DIR := build/extra_drc_top
+EXTRA_DRC_CONFIG ?= rizhao_rx_eco2
 
-.PHONY: extra-drc-eco1
+.PHONY: extra-drc-top
 
-extra-drc-eco1: $(ECO1_SRC)/design.json
+extra-drc-top: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json
 	rm -rf $(EXTRA_DRC_DIR)
 	mkdir -p $(EXTRA_DRC_DIR)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rizhao_rx.common.toml > $(EXTRA_DRC_DIR)/rizhao_rx.common.toml
 	grep -qx 'extra_rules = true' $(EXTRA_DRC_DIR)/rizhao_rx.common.toml
 	{ echo 'patience = 4'; sed -e 's|"signoff/rizhao_rx.common.toml"|"$(EXTRA_DRC_DIR)/rizhao_rx.common.toml"|' \
-		-e '/^patience = /d' signoff/rizhao_rx_eco1.toml; } > $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml
-	grep -q '$(EXTRA_DRC_DIR)/rizhao_rx.common.toml' $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml
-	test "$$(grep -c '^patience = ' $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml)" -eq 1
-	signoff run $(EXTRA_DRC_DIR)/rizhao_rx_eco1.toml -j 6 --only drc --out $(EXTRA_DRC_DIR)/signoff
+		-e '/^patience = /d' signoff/$(EXTRA_DRC_CONFIG).toml; } > $(EXTRA_DRC_DIR)/$(EXTRA_DRC_CONFIG).toml
+	grep -q '$(EXTRA_DRC_DIR)/rizhao_rx.common.toml' $(EXTRA_DRC_DIR)/$(EXTRA_DRC_CONFIG).toml
+	test "$$(grep -c '^patience = ' $(EXTRA_DRC_DIR)/$(EXTRA_DRC_CONFIG).toml)" -eq 1
+	signoff run $(EXTRA_DRC_DIR)/$(EXTRA_DRC_CONFIG).toml -j 6 --only drc --out $(EXTRA_DRC_DIR)/signoff
 
 # STRICTER ANTENNA CHECK ON THE DELIVERED TOP
 # Outside sign-off: the kit's antenna deck credits a gate with a diode that
@@ -302,11 +305,11 @@ extra-drc-eco1: $(ECO1_SRC)/design.json
 # the diode of each layer's own connection, and reads its report. The probe
 # draws two one-gate layouts, with the diode joined on Metal1 and only
 # through Metal2: the kit's deck must pass both, the derived deck the first
-# only, with its single marker in Ant.b_Metal1. The ECO top's run takes
-# about 35 minutes on one core.
+# only, with its single marker in Ant.b_Metal1. The delivered top's run
+# takes about 35 minutes on one core.
 ANTENNA_DIR := build/antenna_strict
 ANTENNA_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-ANTENNA_GDS ?= $(ECO1_LAYOUT)/final.gds
+ANTENNA_GDS ?= $(ECO2_LAYOUT)/final.gds
 ANTENNA_TOP ?= rizhao_rx
 
 # $(call antenna_run,DECK,GDS,TOPCELL,NAME) writes $(ANTENNA_DIR)/NAME.lyrdb and .log.
@@ -316,7 +319,7 @@ antenna_run = timeout 4h klayout -b -r $(1) \
 	-rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(ANTENNA_DIR)/$(4).lyrdb) -rd threads=1 \
 	> $(ANTENNA_DIR)/$(4).log 2>&1 || { tail -20 $(ANTENNA_DIR)/$(4).log; exit 1; }
 
-.PHONY: antenna-strict-deck antenna-strict-probe antenna-strict-eco1
+.PHONY: antenna-strict-deck antenna-strict-probe antenna-strict-top
 
 antenna-strict-deck:
 	rm -rf $(ANTENNA_DIR)
@@ -333,7 +336,7 @@ antenna-strict-probe: antenna-strict-deck
 	python3 checks/antenna_strict.py report $(ANTENNA_DIR)/probe_early_strict.lyrdb
 	python3 checks/antenna_strict.py report $(ANTENNA_DIR)/probe_late_strict.lyrdb --expect Ant.b_Metal1
 
-antenna-strict-eco1: antenna-strict-probe $(ANTENNA_GDS)
+antenna-strict-top: antenna-strict-probe $(ANTENNA_GDS)
 	sha256sum $(ANTENNA_GDS) | cut -c1-16
 	start=$$(date +%s); $(call antenna_run,$(ANTENNA_DIR)/strict.drc,$(ANTENNA_GDS),$(ANTENNA_TOP),top); \
 		echo "$$(( $$(date +%s) - start )) s"
