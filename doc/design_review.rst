@@ -680,6 +680,16 @@ Results
      - stated in the specification; in release 1.3 the ECO top's sign-off
        passes the bench on the patched RTL and on both netlists, with its
        coverage and mutant bars, and the copies named above fail the bench
+   * - M2 to M5
+     - stated in the specification; bench ``frame_end`` passes on ECO 2's
+       patched RTL and netlists in ECO 2's partition sign-off, with its
+       coverage and mutant bars, and fails on the frozen RTL and on the
+       first version of the rule
+   * - M1
+     - open, listed in the integration notes
+   * - M6
+     - ECO 2's partition sign-off passes frozen and its goals: 150 cells
+       added, 9 removed, none moved or resized, 372 nets routed again
    * - surviving mutants
      - arguments above for partition 91 and 96 and top 26, 27, 94, 96 and
        107; tests catch top 8, 100 and 109 and partition 8 and 92

@@ -74,3 +74,6 @@ rizhao_rx_eco1_16,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO top
 release_1_4_c,rx_section,make signoff from a clean clone,0.537,0.00,0.104,0,0,483899,commit 0361d1e; SIGNOFF PASS 29 checks with record and goals; final DEF equals release_1_4_a; drc with fill and the extra rules 387 s
 release_1_4_c,rizhao_rx,make signoff from a clean clone,0.285,0.00,0.086,28,0,11553344,commit 0361d1e with the renewed record; SIGNOFF OPEN 30 passed (goals: placed_cells only; record passes); final DEF equals release_1_4_a; drc with density 1288 s; every own check passes
 release_1_4_c,rizhao_rx,ECO 1 and make signoff from a clean clone,0.298,0.00,0.086,,0,11553344,commit 0361d1e; ECO top SIGNOFF OPEN 31 passed (goals: placed_cells only); 274 added 42 removed 0 moved 0 resized 514 nets; 132.40 mW; make signoff exit 0
+eco2_section_00,rx_section,ECO 2 sign-off with the frozen vectors,0.534,0.00,0.104,0,0,485221,commit 1f8c776; SIGNOFF PASS but frame_end read tb/vectors of the root (31 us) and mutant 5 survived; not counted
+eco2_section_01,rx_section,ECO 2 on the routed partition and sign-off with --record,0.534,0.00,0.104,0,0,485221,commit 6114fa3 (bench on the copy's vectors); SIGNOFF PASS 29; 150 added 9 removed 0 moved 0 resized 372 nets; 21629 placed; mutants 100% and 90%
+eco2_top_01,rizhao_rx,ECO 2 top sign-off with --record,0.298,0.00,0.086,,0,11553344,commit 6114fa3; SIGNOFF FAIL 29 passed: frozen (start equal to the DEF) and goals (no change figures; placed_cells open); drc with density 1967 s; 132.65 mW

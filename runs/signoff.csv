@@ -27,6 +27,20 @@ rizhao_rx_eco1,setup_slack_ns,0.298063
 rizhao_rx_eco1,synth_cells,11893
 rizhao_rx_eco1,timed_endpoints,22759
 rizhao_rx_eco1,wire_length_um,5.00215e+06
+rizhao_rx_eco2,bench_pixels_per_cycle,8
+rizhao_rx_eco2,cell_area_um2,379340
+rizhao_rx_eco2,core_area_um2,1.13956e+07
+rizhao_rx_eco2,die_area_um2,1.15533e+07
+rizhao_rx_eco2,excepted_endpoints,54
+rizhao_rx_eco2,exceptions,6
+rizhao_rx_eco2,hold_slack_ns,0.086369
+rizhao_rx_eco2,max_delays_ns,6
+rizhao_rx_eco2,period_ns,8.333
+rizhao_rx_eco2,power_mw,132.65
+rizhao_rx_eco2,setup_slack_ns,0.298063
+rizhao_rx_eco2,synth_cells,11893
+rizhao_rx_eco2,timed_endpoints,22759
+rizhao_rx_eco2,wire_length_um,5.00215e+06
 rx_section,bench_pixels_per_cycle,8
 rx_section,cell_area_um2,478960
 rx_section,core_area_um2,786201
@@ -41,3 +55,17 @@ rx_section,setup_slack_ns,0.562492
 rx_section,synth_cells,16820
 rx_section,timed_endpoints,35566
 rx_section,wire_length_um,1.00694e+06
+rx_section_eco2,bench_pixels_per_cycle,8
+rx_section_eco2,cell_area_um2,485221
+rx_section_eco2,core_area_um2,786201
+rx_section_eco2,die_area_um2,810601
+rx_section_eco2,excepted_endpoints,286
+rx_section_eco2,exceptions,11
+rx_section_eco2,hold_slack_ns,0.104095
+rx_section_eco2,max_delays_ns,10
+rx_section_eco2,period_ns,8.333
+rx_section_eco2,power_mw,23.3849
+rx_section_eco2,setup_slack_ns,0.533591
+rx_section_eco2,synth_cells,16869
+rx_section_eco2,timed_endpoints,35573
+rx_section_eco2,wire_length_um,1.02217e+06
