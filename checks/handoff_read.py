@@ -16,6 +16,12 @@ INPUT_RULES = [
     (["scan_en", "test_mode"], set(), "held by case analysis"),
 ]
 TOLERANCE = 1e-5
+# The top's tree stays frozen through an ECO of the partition, whose new
+# sinks move their mean latency a little. The mean may differ from the one
+# that the top's tree was built against by this much, the bound that the
+# hand-off timing keeps to sign-off; the flat clock report measures the
+# skew that results.
+TREE_DRIFT_NS = 0.005
 
 parser = argparse.ArgumentParser()
 parser.add_argument("tables", nargs="+", help="TSV of each reading session")
@@ -121,10 +127,11 @@ for corner in args.corners:
     lines.append(f"{library}: mean core_clk sink latency {mean:.5f} ns, for core_clk{' and scan_clk' if tree_scan else ''}")
     if corner == "slow" and "partition_latency_mean" in built:
         target = float(built["partition_latency_mean"])
-        if abs(mean - target) > 1e-4:
+        drift = mean - target
+        if abs(drift) > TREE_DRIFT_NS:
             fail(f"{library}: mean {mean:.5f} ns, but the top's tree was built against {target:.4f} ns")
         else:
-            lines.append(f"{library}: the top's tree was built against {target:.4f} ns")
+            lines.append(f"{library}: the top's tree was built against {target:.4f} ns ({drift * 1000:+.1f} ps)")
 
 Path(args.out).write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
