@@ -77,3 +77,6 @@ release_1_4_c,rizhao_rx,ECO 1 and make signoff from a clean clone,0.298,0.00,0.0
 eco2_section_00,rx_section,ECO 2 sign-off with the frozen vectors,0.534,0.00,0.104,0,0,485221,commit 1f8c776; SIGNOFF PASS but frame_end read tb/vectors of the root (31 us) and mutant 5 survived; not counted
 eco2_section_01,rx_section,ECO 2 on the routed partition and sign-off with --record,0.534,0.00,0.104,0,0,485221,commit 6114fa3 (bench on the copy's vectors); SIGNOFF PASS 29; 150 added 9 removed 0 moved 0 resized 372 nets; 21629 placed; mutants 100% and 90%
 eco2_top_01,rizhao_rx,ECO 2 top sign-off with --record,0.298,0.00,0.086,,0,11553344,commit 6114fa3; SIGNOFF FAIL 29 passed: frozen (start equal to the DEF) and goals (no change figures; placed_cells open); drc with density 1967 s; 132.65 mW
+eco2_top_02,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO 2 top of the working build at 8c66e3b; VDD 1.561% and VSS 1.497% at u_section1 against the top's 2%; make ir-edge-feed at 8 jobs
+eco2_top_03,rizhao_rx,fill timing estimate on the sign-off parasitics,0.2915,0.00,0.0835,,,11553344,ECO 2 top; planes case; setup slow func and hold fast func as ECO 1's top of release 1.4; partition of ECO 2 +0.387 setup and +0.071 hold (shift fast)
+eco2_top_04,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO 2 top of the working build (GDS 2f7a2a2855b43d5a); probe passed; no marker in 31 categories; 1748 s on one core beside other runs
