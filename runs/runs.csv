@@ -80,3 +80,7 @@ eco2_top_01,rizhao_rx,ECO 2 top sign-off with --record,0.298,0.00,0.086,,0,11553
 eco2_top_02,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO 2 top of the working build at 8c66e3b; VDD 1.561% and VSS 1.497% at u_section1 against the top's 2%; make ir-edge-feed at 8 jobs
 eco2_top_03,rizhao_rx,fill timing estimate on the sign-off parasitics,0.2915,0.00,0.0835,,,11553344,ECO 2 top; planes case; setup slow func and hold fast func as ECO 1's top of release 1.4; partition of ECO 2 +0.387 setup and +0.071 hold (shift fast)
 eco2_top_04,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO 2 top of the working build (GDS 2f7a2a2855b43d5a); probe passed; no marker in 31 categories; 1748 s on one core beside other runs
+release_1_5_a,rx_section,make signoff from a clean clone,0.537,0.00,0.104,0,0,483899,clone of 8c66e3b brought to b7dd18a after the hand-off check stopped it; SIGNOFF PASS 28 (lock not applicable outside /work); final DEF equals release 1.4
+release_1_5_a,rizhao_rx,make signoff from a clean clone,0.285,0.00,0.086,28,0,11553344,same run; base top SIGNOFF OPEN 29 passed (goals: placed_cells only); ECO 1 top SIGNOFF OPEN 30 passed
+release_1_5_a,rx_section,ECO 2 partition in make signoff from a clean clone,0.534,0.00,0.104,0,0,485221,same run; SIGNOFF PASS 29 with record and goals; DEF 5554b47a and GDS 84a00c2c equal the working build
+release_1_5_a,rizhao_rx,ECO 2 top in make signoff from a clean clone,0.298,0.00,0.086,,0,11553344,same run; SIGNOFF OPEN 30 passed (goals: placed_cells only; frozen and record pass); GDS 2f7a2a28; every own check passes; make handoff-timing 8 sessions within 5 ps
