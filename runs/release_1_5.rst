@@ -83,7 +83,15 @@ lane report and the density table that it wrote are committed.
 Outside sign-off, on ECO 2's top of the working build (the same GDS): the
 stricter antenna deck finds no marker in 31 categories, and the edge-fed
 drop is 1.561% on ``VDD`` and 1.497% on ``VSS`` (runs.csv eco2_top_02 and
-eco2_top_04). The kit's extra DRC rules were not run on ECO 2's top.
+eco2_top_04). The kit's extra DRC rules pass on it (``make extra-drc-top``
+at 482c23c, 2,549 s at 6 jobs on an otherwise idle machine)::
+
+    PASS  drc          3 of 3 items passed, 2549 s
+            note: black boxes, not checked inside: rx_section (passed in build/signoff/rx_section_eco2/report.json)
+
+Part extra5's database again holds the two Metal2 area markers of the
+command's black-box copy inside ``u_section1``, which the command does not
+count, as on ECO 1's top (runs/release_1_4.rst).
 
 Open
 ====

@@ -84,3 +84,4 @@ release_1_5_a,rx_section,make signoff from a clean clone,0.537,0.00,0.104,0,0,48
 release_1_5_a,rizhao_rx,make signoff from a clean clone,0.285,0.00,0.086,28,0,11553344,same run; base top SIGNOFF OPEN 29 passed (goals: placed_cells only); ECO 1 top SIGNOFF OPEN 30 passed
 release_1_5_a,rx_section,ECO 2 partition in make signoff from a clean clone,0.534,0.00,0.104,0,0,485221,same run; SIGNOFF PASS 29 with record and goals; DEF 5554b47a and GDS 84a00c2c equal the working build
 release_1_5_a,rizhao_rx,ECO 2 top in make signoff from a clean clone,0.298,0.00,0.086,,0,11553344,same run; SIGNOFF OPEN 30 passed (goals: placed_cells only; frozen and record pass); GDS 2f7a2a28; every own check passes; make handoff-timing 8 sessions within 5 ps
+eco2_top_05,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 2 top of the working build; make extra-drc-top at 482c23c on an otherwise idle machine; PASS drc 3 of 3 in 2549 s with density; extra5 again holds 2 markers that the command does not count, as on ECO 1's top
