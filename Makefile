@@ -1,8 +1,9 @@
 .DEFAULT_GOAL := synth
 
 SIGNOFF_CORES ?= 8
-# Each ECO builds in its own folder. ECO 2 starts from ECO 1's top, and
-# the hand-off takes the partition and the top from it.
+# Each ECO builds in its own folder. ECO 2 starts from ECO 1's top, ECO 3
+# from ECO 2's partition, and the hand-off takes the partition and the top
+# from ECO 2.
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_LAYOUT := $(ECO1_DIR)/layout
@@ -10,6 +11,10 @@ ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
 ECO2_LAYOUT := $(ECO2_DIR)/layout
 ECO2_SECTION_LAYOUT := $(ECO2_DIR)/section/layout
+ECO3_DIR := build/eco3
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_LAYOUT := $(ECO3_DIR)/layout
+ECO3_SECTION_LAYOUT := $(ECO3_DIR)/section/layout
 # The spare map of the delivered top gives the README picture its groups.
 SPARE_CENTRES := build/checks/spare_centres.csv
 # Sign-off writes to build/signoff/NAME unless a folder is given here.
@@ -363,30 +368,26 @@ $(ECO1_SRC)/design.json $(ECO1_RTL) &: design.json $(wildcard rtl/*.sv) $(shell 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/design.json
 
-# ECO 2 SOURCES
-# ECO 1's patches, then ECO 2's, on a copy of the RTL, the bench and the
-# cases that its vectors come from. Both design files name the copy, and
-# each bench run reads the copy's vectors, since the bench runs from the
-# project's root.
+# ECO 2 AND ECO 3 SOURCES
+# Each ECO's patches go after those of the ECOs before it, on a copy of the
+# RTL, the bench and the cases that its vectors come from. The bench runs
+# from the project's root and reads the copy's vectors.
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO2_RTL := $(patsubst %,$(ECO2_SRC)/%,$(wildcard rtl/*.sv))
+ECO3_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/eco3_*.patch))
+ECO3_RTL := $(patsubst %,$(ECO3_SRC)/%,$(wildcard rtl/*.sv))
+ECO_SOURCES := design.json designs/rx_section.json $(wildcard rtl/*.sv) $(shell find tb tests/cases -type f) \
+	eco/copy_paths.py eco/stage.sh
 
-$(ECO2_SRC)/design.json $(ECO2_SRC)/designs/rx_section.json $(ECO2_RTL) &: design.json designs/rx_section.json \
-		$(wildcard rtl/*.sv) $(shell find tb tests/cases -type f) $(ECO2_PATCHES) eco/copy_paths.py
-	rm -rf $(ECO2_DIR)/staged
-	mkdir -p $(ECO2_DIR)/staged/tests $(ECO2_SRC)
-	cp -a rtl tb designs design.json $(ECO2_DIR)/staged/
-	cp -a tests/cases $(ECO2_DIR)/staged/tests/
-	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_DIR)/staged < $$patch || exit 1; done
-	for file in design.json designs/rx_section.json; do \
-		python3 eco/copy_paths.py $(ECO2_DIR)/staged/$$file $(ECO2_DIR)/staged/$$file $(ECO2_SRC) \
-			+vectors=$(ECO2_SRC)/tb/vectors || exit 1; done
-	cd $(ECO2_DIR)/staged && find . -type f | while read file; do \
-		cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; done
-	touch $(ECO2_SRC)/design.json $(ECO2_SRC)/designs/rx_section.json
+$(ECO2_SRC)/design.json $(ECO2_SRC)/designs/rx_section.json $(ECO2_RTL) &: $(ECO_SOURCES) $(ECO2_PATCHES)
+	eco/stage.sh $(ECO2_DIR) $(ECO2_PATCHES)
 
-.PHONY: eco2-src
+$(ECO3_SRC)/design.json $(ECO3_SRC)/designs/rx_section.json $(ECO3_RTL) &: $(ECO_SOURCES) $(ECO3_PATCHES)
+	eco/stage.sh $(ECO3_DIR) $(ECO3_PATCHES)
+
+.PHONY: eco2-src eco3-src
 eco2-src: $(ECO2_SRC)/design.json
+eco3-src: $(ECO3_SRC)/design.json
 
 include tools/eco.mk
 
