@@ -15,7 +15,7 @@ FRAME = ((code.K28_2, True), (code.D0_0, False))
 DATA = ((0x5A, False), (0xC3, False))
 
 # Kinds of a replaced word
-REPLACE_KINDS = {"train": 1, "fill": 2, "data": 3, "code_error": 4}
+REPLACE_KINDS = {"train": 1, "fill": 2, "data": 3, "code_error": 4, "k28_0": 5, "k28_2": 6}
 
 # Data words that carry a comma in symbol 0 on a comma lane.
 COMMA_FIRST = 4
@@ -137,7 +137,7 @@ class Frame:
 
 
 def replace_word(word, kind):
-    """A word as sent after a replacement; a code error takes symbol 0 only."""
+    """A word as sent after a replacement; a code error or K symbol takes symbol 0 only."""
     if kind == "train":
         return TRAIN
     if kind == "fill":
@@ -146,6 +146,10 @@ def replace_word(word, kind):
         return DATA
     if kind == "code_error":
         return (("error", False), word[1])
+    if kind == "k28_0":
+        return ((code.K28_0, True), word[1])
+    if kind == "k28_2":
+        return ((code.K28_2, True), word[1])
     raise ValueError("unknown replacement " + kind)
 
 

@@ -27,6 +27,7 @@ class Faults:
     freeze_disabled_locked: bool = False # D4
     no_train_drop: bool = False          # D5
     no_unseen_start_loss: bool = False   # ECO 2
+    no_marker_checks: bool = False       # ECO 3
 
 
 @dataclass

@@ -15,6 +15,10 @@ DRAIN_WAIT = 7                 # cycles between two skips
 DRAIN_ABOVE = 2
 PREFILL_PAIRS = 4
 LOST_CYCLES = 16
+GAP_LIMIT = 4095
+
+# Losses of the line start check of ECO 2; the others are ECO 3's
+UNSEEN_START_REASONS = ("unseen line start", "train in active")
 
 
 @dataclass
@@ -72,7 +76,11 @@ class Section:
         self.latched = None
         self.peak_pairs = 0
         self.loss_reason = None
-        self.after_blank = False
+        self.after_blank = False        # FILL or TRAIN on every lane since the last marker beat
+        self.any_blank = False          # FILL or TRAIN on one lane at least since then
+        self.after_marker = False
+        self.gap = 0                    # beats since the last marker beat
+        self.last_gap = 0               # the last marker beat's gap
 
     @property
     def sec_lock(self):
@@ -90,7 +98,6 @@ class Section:
         self.aligning = True
         self.line = None
         self.pairs = []
-        self.after_blank = False
 
     # LOCK CONTROLLER
 
@@ -174,25 +181,50 @@ class Section:
             return "data", heads
         return None
 
-    # LINE START CHECK
+    # LINE STRUCTURE CHECKS
 
-    def unseen_line_start(self, kind, words):
-        """Reason why a beat out of the deskew shows a line start the section did not see, or None.
+    def line_structure(self, kind, words):
+        """Reasons why a beat out of the deskew breaks the line structure.
 
-        A marker beat clears the blanking flag; a beat of FILL and TRAIN on every lane sets it.
-        After it, a beat with a data symbol 0 on every lane and a clean word on one at least is
-        a missed marker, and TRAIN on every lane is a training run.
+        The flags and gaps follow every beat in every state; the caller acts on the
+        reasons only in ACTIVE.
         """
         if kind != "data":
+            reasons = []
+            if not self.any_blank:
+                reasons.append("marker without blanking")
+            if kind == "line" and self.gap >= 2 * self.last_gap:
+                reasons.append("line after long gap")
+            if kind == "frame" and self.gap < 2 * self.last_gap and self.gap < GAP_LIMIT:
+                reasons.append("frame inside frame")
             self.after_blank = False
-            return None
-        if all(is_clean_blank(word) for word in words):
-            self.after_blank = True
-            if all(is_train(word) for word in words):
-                return "train in active"
-            return None
+            self.any_blank = False
+            self.after_marker = True
+            self.last_gap, self.gap = self.gap, 0
+            return reasons
+
+        blank = [is_clean_blank(word) for word in words]
+        reasons = []
+        if all(blank) and all(is_train(word) for word in words):
+            reasons.append("train in active")
         if self.after_blank and all(is_data(word) for word in words) and any(is_clean_data(word) for word in words):
-            return "unseen line start"
+            reasons.append("unseen line start")
+        if self.after_marker and all(blank):
+            reasons.append("blanking after marker")
+        self.after_blank = self.after_blank or all(blank)
+        self.any_blank = self.any_blank or any(blank)
+        self.after_marker = False
+        self.gap = min(self.gap + 1, GAP_LIMIT)
+        return reasons
+
+    def structure_loss(self, kind, words):
+        """The first reason that the faults leave switched on, or None."""
+        for reason in self.line_structure(kind, words):
+            if reason in UNSEEN_START_REASONS:
+                if not self.faults.no_unseen_start_loss:
+                    return reason
+            elif not self.faults.no_marker_checks:
+                return reason
         return None
 
     def marker_kind(self, heads):
@@ -271,8 +303,8 @@ class Section:
         else:
             result = self.deskew()
         if result is not None:
-            reason = self.unseen_line_start(*result)
-            if reason and self.state == ACTIVE and not self.faults.no_unseen_start_loss:
+            reason = self.structure_loss(*result)
+            if reason and self.state == ACTIVE:
                 self.lose(reason)
                 result = None
         if self.latency:

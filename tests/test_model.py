@@ -9,8 +9,8 @@ from model.lane import LaneReceiver
 from model.receiver import Faults, check_pixels, summary
 from model.resets import ResetSynchronizer
 from model.scenario import Scenario, load_case
-from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, LOCKED, LOST, MAX_LANE_SKEW, TRAINING, WORD_LOCK,
-                           PackedLine, Pair, Section)
+from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, GAP_LIMIT, LOCKED, LOST, MAX_LANE_SKEW, TRAINING,
+                           WORD_LOCK, PackedLine, Pair, Section)
 from model.top import NONE, PENDING, Top
 
 
@@ -206,7 +206,11 @@ def test_deskew_every_marker():
     assert sum(buffer.dropped for buffer in receiver.buffers) > 10
     assert check_pixels(receiver.top.output) == []
     assert all(mask == 0xF for mask in masks(receiver))
-    assert check_pixels(run_case("r2_drift", Faults(align_once=True)).top.output)
+    # The line structure checks of ECO 3 catch the drift as losses, so they
+    # are off where the wrong pixels must show.
+    assert check_pixels(run_case("r2_drift", Faults(align_once=True, no_marker_checks=True)).top.output)
+    caught = run_case("r2_drift", Faults(align_once=True))
+    assert {reason for losses in caught.losses for _, reason in losses} == {"marker without blanking"}
 
 
 # R3
@@ -489,7 +493,8 @@ def test_full_lane_skew_fits_deskew(faults):
 
 # ECO 2
 
-ECO2_FAULT = Faults(no_unseen_start_loss=True)
+# Before ECO 2 neither check existed, and ECO 3's gap check alone would catch a missed LINE marker.
+ECO2_FAULT = Faults(no_unseen_start_loss=True, no_marker_checks=True)
 UNSEEN_REASONS = ("unseen line start", "train in active")
 
 
@@ -593,11 +598,12 @@ class BeatBench:
             words = words * 4
         self.section.step_state([True] * 4)
         for lane, word in enumerate(words):
-            self.section.push(lane, tuple((byte, k, False) for byte, k in word))
+            self.section.push(lane, tuple(symbol if len(symbol) == 3 else (*symbol, False) for symbol in word))
         self.section.step_core(self.committed)
 
     def line(self, marker, data_words, fill=4):
-        self.beat(marker)
+        """A line; `marker` is one word for every lane or a word per lane."""
+        self.beat(*(marker if len(marker) == 4 else (marker,)))
         for n in range(data_words):
             self.beat(((n, False), (0x80 | n, False)))
         for _ in range(fill):
@@ -622,10 +628,9 @@ def test_legal_streams_keep_section():
     bench.line(link.LINE, 32)
     bench.line(link.FRAME, 32)
     assert bench.section.state == ACTIVE
-    # longer and shorter than the committed width, and cut by the next marker
+    # longer and shorter than the committed width
     bench.line(link.LINE, 36)
     bench.line(link.LINE, 28)
-    bench.line(link.LINE, 20, fill=0)
     bench.line(link.LINE, 32)
     assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
 
@@ -636,17 +641,236 @@ def test_cases_never_meet_unseen_line_start():
         assert not any(reason in UNSEEN_REASONS for losses in receiver.losses for _, reason in losses)
 
 
+# ECO 3
+
+MARKER_FAULT = Faults(no_marker_checks=True)
+STRUCTURE_REASONS = UNSEEN_REASONS + ("marker without blanking", "blanking after marker",
+                                      "line after long gap", "frame inside frame")
+LINE_ON_FILL = ((code.K28_0, True), (code.D21_5, False))
+FILL_WITH_ERROR = (("error", False, True), (code.D21_5, False, False))
+
+
+def active_bench(faults=Faults(), period=48):
+    """A section just past a line in ACTIVE, entered at a FRAME marker after vertical blanking.
+
+    Lines have 32 data words, and every gap inside a frame is period - 1.
+    """
+    bench = BeatBench(DESKEW, faults)
+    fill = period - 33
+    for _ in range(3):
+        bench.line(link.LINE, 32, fill=fill)
+    bench.line(link.LINE, 32, fill=fill + 3 * period)
+    for marker in (link.FRAME, link.LINE):
+        bench.line(marker, 32, fill=fill)
+    assert bench.section.state == ACTIVE
+    assert bench.section.gap == bench.section.last_gap == min(period - 1, GAP_LIMIT)
+    return bench
+
+
+def made_inside_data(bench):
+    bench.line(link.LINE, 20, fill=0)
+    bench.beat(link.LINE)
+
+
+def cut_by_next_marker(bench):
+    bench.line(link.LINE, 32, fill=0)
+    bench.beat(link.LINE)
+
+
+def made_inside_blanking(bench):
+    bench.line(link.LINE, 32, fill=6)
+    bench.beat(LINE_ON_FILL)
+    bench.beat(link.FILL)
+
+
+def fill_and_train_after_marker(bench):
+    bench.beat(link.LINE)
+    bench.beat(link.FILL, link.TRAIN, link.FILL, link.FILL)
+
+
+def frame_arriving_as_line(bench):
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.beat(link.LINE)
+
+
+def line_arriving_as_frame(bench):
+    bench.beat(link.FRAME)
+
+
+def line_arriving_as_frame_on_one_lane(bench):
+    bench.beat(link.LINE, link.LINE, link.FRAME, link.LINE)
+
+
+@pytest.mark.parametrize("fault, reason", [
+    (made_inside_data, "marker without blanking"),
+    (cut_by_next_marker, "marker without blanking"),
+    (made_inside_blanking, "blanking after marker"),
+    (fill_and_train_after_marker, "blanking after marker"),
+    (frame_arriving_as_line, "line after long gap"),
+    (line_arriving_as_frame, "frame inside frame"),
+    (line_arriving_as_frame_on_one_lane, "frame inside frame"),
+])
+def test_line_structure_checks(fault, reason):
+    bench = active_bench()
+    fault(bench)
+    assert (bench.section.state, bench.section.loss_reason) == (LOST, reason)
+
+    old_rule = active_bench(MARKER_FAULT)
+    fault(old_rule)
+    assert old_rule.section.state == ACTIVE
+
+
+@pytest.mark.parametrize("marker, fill, lost", [
+    (link.LINE, 61, False),
+    (link.LINE, 62, True),
+    (link.FRAME, 61, True),
+    (link.FRAME, 62, False),
+])
+def test_gap_against_twice_the_last_gap(marker, fill, lost):
+    bench = active_bench()
+    bench.line(link.LINE, 32, fill=fill)
+    bench.beat(marker)
+    assert bench.section.last_gap == 32 + fill
+    assert (bench.section.state == LOST) == lost
+
+
+def test_saturated_gap_passes_frame_and_line():
+    # At a line period of 2,100 beats twice the last gap exceeds the count's limit.
+    bench = active_bench(period=2100)
+    bench.line(link.LINE, 32, fill=2067 + 3 * 2100)
+    assert bench.section.gap == GAP_LIMIT
+    bench.line(link.FRAME, 32, fill=2067 + 3 * 2100)
+    assert bench.section.last_gap == GAP_LIMIT
+    # a FRAME marker arriving as LINE is passed as well
+    bench.line(link.LINE, 32, fill=2067)
+    assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
+    bench.beat(link.FRAME)
+    assert (bench.section.state, bench.section.loss_reason) == (LOST, "frame inside frame")
+
+
+def test_marker_checks_wait_for_active():
+    bench = BeatBench(DESKEW)
+    bench.line(link.LINE, 32, fill=0)
+    bench.line(link.LINE, 20, fill=0)
+    bench.beat(link.LINE)
+    bench.beat(link.FILL)
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.line(link.LINE, 32, fill=15)
+    assert (bench.section.state, bench.section.loss_reason) == (LOCKED, None)
+    bench.beat(link.FRAME)
+    assert bench.section.state == ACTIVE
+
+
+def test_legal_blanking_keeps_section():
+    bench = active_bench()
+    # FILL words with an error on one lane in turn, the last before a marker included
+    bench.line(link.LINE, 32, fill=0)
+    for n in range(15):
+        words = [link.FILL] * 4
+        words[n % 4] = FILL_WITH_ERROR
+        bench.beat(*words)
+    bench.line(link.LINE, 32, fill=15)
+    # vertical blanking longer than the gap count, then FRAME on one to three lanes
+    bench.line(link.LINE, 32, fill=GAP_LIMIT + 200)
+    bench.line((link.FRAME, link.LINE, link.LINE, link.LINE), 32, fill=15)
+    assert bench.section.line.frame
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.line((link.FRAME, link.FRAME, link.FRAME, link.LINE), 32, fill=15)
+    bench.line(link.LINE, 32, fill=15)
+    assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
+
+
+def frames_by_flag(receiver):
+    """Output lines as records, split where pix_frame is set."""
+    frames = []
+    for record in summary(receiver.top.output):
+        if record[0] or not frames:
+            frames.append([])
+        frames[-1].append(record[2])
+    return frames
+
+
+def sources_in_place(receiver, lines):
+    """No output frame holds more lines than sent, and every region is blank or holds its own line."""
+    for regions in frames_by_flag(receiver):
+        tags = {region[0] for line in regions for region in line if region is not None}
+        if len(regions) > lines or len(tags) > 1:
+            return False
+        if any(region is not None and region[1] != number
+               for number, line in enumerate(regions) for region in line):
+            return False
+    return True
+
+
+@lru_cache(maxsize=None)
+def run_eco3(shape, replace, faults=None):
+    """Four frames with default lane maps; shape is (mode, width, period, lines, blank, offsets)."""
+    mode, width, period, lines, blank, offsets = shape
+    frame = {"lines": lines, "period": period, "width": width, "offsets": list(offsets), "blank": blank}
+    setup = ([[CTRL, 0xF1]] if mode == link.THREE_BYTE else []) + [[WIDTH, width]]
+    words = (2 + 4 * (lines + blank)) * period
+    cycles = words * 4 // 3 if mode == link.THREE_BYTE else words
+    scenario = Scenario({"name": "eco3", "mode": mode, "cycles": cycles + 300, "seed": 7, "phases": 4,
+                         "setup": setup, "frames": [frame] * 4, "replace": [list(replace)]})
+    return scenario.run(faults=faults)
+
+
+MADE_FOUR_BYTE = (link.FOUR_BYTE, 64, 66, 6, 3, (0, 5, 2, 7))
+MADE_THREE_BYTE = (link.THREE_BYTE, 88, 76, 6, 3, (0, 5, 2, 7))
+FRAME_AS_LINE = (link.FOUR_BYTE, 112, 96, 5, 4, (0, 5, 2, 7))
+FRAME_AS_LINE_NARROW = (link.FOUR_BYTE, 72, 64, 5, 4, (24, 0, 20, 28))
+
+
+@pytest.mark.parametrize("shape, replace, reason", [
+    (MADE_FOUR_BYTE, (1, 1, 3, 32, 1, 0xF, "k28_0"), "marker without blanking"),
+    (MADE_THREE_BYTE, (3, 1, 3, 33, 1, 0xF, "k28_0"), "marker without blanking"),
+    (FRAME_AS_LINE, (0, 2, 0, 0, 1, 0xF, "k28_0"), "line after long gap"),
+    (FRAME_AS_LINE_NARROW, (1, 2, 0, 0, 1, 0xF, "k28_0"), "line after long gap"),
+])
+def test_made_or_changed_marker_loses_section(shape, replace, reason):
+    section, lines = replace[0], shape[3]
+    receiver = run_eco3(shape, replace)
+    assert [reasons(receiver, s) for s in range(4)] == [[reason] if s == section else [] for s in range(4)]
+    assert receiver.registers.read(LOST_REGISTER) == 1 << section
+    assert sources_in_place(receiver, lines)
+    assert check_pixels(receiver.top.output) == []
+    assert all(line[section] is not None for line in frames_by_flag(receiver)[-1])
+
+    old_rule = run_eco3(shape, replace, MARKER_FAULT)
+    assert old_rule.losses == [[], [], [], []]
+    assert not sources_in_place(old_rule, lines)
+
+
+def test_made_marker_shifts_lines_before_eco3():
+    frame = frames_by_flag(run_eco3(MADE_FOUR_BYTE, (1, 1, 3, 32, 1, 0xF, "k28_0"), MARKER_FAULT))[1]
+    assert len(frame) == 7
+    assert (frame[4][1], frame[5][1]) == (None, (1, 4))
+
+
+def test_cases_keep_line_structure():
+    for name in ("config_frame", "workload", "ppm", "rotation", "skew", "three_byte", "rejoin"):
+        receiver = run_case(name)
+        assert not any(reason in STRUCTURE_REASONS for losses in receiver.losses for _, reason in losses)
+
+
 # OTHER BEHAVIOUR
 
-def test_errored_and_cut_pixels_read_zero_and_are_counted():
+def test_errored_pixels_read_zero_and_are_counted():
     receiver = run_case("config")
-    assert receiver.registers.errors == [4, 3, 0, 2]
-    assert receiver.lock_falls == [0, 0, 0, 0]
+    assert receiver.registers.errors == [2, 3, 0, 2]
     assert check_pixels(receiver.top.output) == []
-    cut = [line for line in receiver.top.output
-           if line.regions[0] is not None and any(pad for _, _, pad in line.regions[0].pixels)]
-    assert len(cut) == 1
-    assert [pad for _, _, pad in cut[0].regions[0].pixels].index(True) == 120
+
+
+def test_cut_lines_lose_their_sections():
+    # A line cut short by its next marker breaks the line period rule, and
+    # since ECO 3 the marker loses the section. It rejoins at a later frame.
+    receiver = run_case("config")
+    assert [reasons(receiver, s) for s in range(4)] == [["marker without blanking"]] * 3 + [[]]
+    assert receiver.lock_falls == [1, 1, 1, 0]
+    assert not any(pad for line in receiver.top.output for region in line.regions if region is not None
+                   for _, _, pad in region.pixels)
+    assert masks(receiver)[-4:] == [0xF] * 4
+    assert all(section.state == ACTIVE for section in receiver.sections)
 
 
 def test_disabled_section_never_joins():
@@ -658,7 +882,7 @@ def test_disabled_section_never_joins():
 def test_lost_bits_of_the_cases():
     assert run_case("all_lost").registers.read(LOST_REGISTER) == 0xF
     assert run_case("rejoin").registers.read(LOST_REGISTER) == 0x8
-    assert run_case("config").registers.read(LOST_REGISTER) == 0
+    assert run_case("config").registers.read(LOST_REGISTER) == 0x7
 
 
 def test_workload_keeps_every_section():
