@@ -61,104 +61,112 @@ $(ECO1_LAYOUT)/routed.gds: $(ECO1_LAYOUT)/final.def $(SECTION_LAYOUT)/final.gds 
 eco1-synth: $(ECO1_SYNTH)/rizhao_rx.v
 eco1-layout: $(ECO1_OUTPUTS) $(ECO1_LAYOUT)/final.gds
 
-# ECO 2
-# The partition's patched RTL is synthesized as the partition is, compared
-# with the partition's netlist, and the cones of its changed registers go
-# into the routed partition by the same script as ECO 1's. Its views are
-# written as the partition's are. The top keeps ECO 1's layout, and its GDS
-# takes the new partition.
-ECO2_SECTION_SYNTH := $(ECO2_DIR)/section/synth
-ECO2_SECTION_DESIGN := $(ECO2_SRC)/designs/rx_section.json
-ECO2_SECTION_CLOCKS := core_clk scan_clk lane_clk_0 lane_clk_1 lane_clk_2 lane_clk_3
-ECO2_SECTION_SOURCES := $(patsubst %,$(ECO2_SRC)/%,$(SECTION_FILES))
-
-$(filter-out $(ECO2_RTL),$(ECO2_SECTION_SOURCES)): $(ECO2_SRC)/design.json
-	@test -f $@
-
-$(ECO2_SECTION_SYNTH)/rx_section.v: $(ECO2_SECTION_SOURCES) tools/synth.tcl constraints/rx_section.func.sdc | $(ECO2_SRC)/design.json
-	mkdir -p $(@D)
-	gatesyn tools/synth.tcl rx_section $(@D) constraints/rx_section.func.sdc $(ECO2_SECTION_SOURCES) > $(@D)/synth.log 2>&1 \
-		|| { tail -20 $(@D)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+# PARTITION ECOS
+# ECO 2 and ECO 3 change the partition alone. Its patched RTL is
+# synthesized as the partition is, compared with the netlist of the level
+# that it starts from, and the cones of its changed and new registers go
+# into that level's routed partition by the same script as ECO 1's. Its
+# views are written as the partition's are, one corner a session. The top
+# keeps ECO 1's layout, and its GDS takes the new partition.
+ECO_SECTION_CLOCKS := core_clk scan_clk lane_clk_0 lane_clk_1 lane_clk_2 lane_clk_3
 
 # A new register leaves the points that read it undecided (exit 2), so a
 # first compare names the new registers, which are then cut into inputs of
 # both netlists. The second compare must end in a difference (exit 1).
-eco2_compare = (cd $(1) && { eqcheck in/patched.v in/base.v --top rx_section --lib $(STDCELL_LIB) --paired \
-	$(foreach clock,$(ECO2_SECTION_CLOCKS),--clock $(clock)) --const scan_en=0 --const test_mode=0 \
+section_compare = (cd $(1) && { eqcheck in/patched.v in/base.v --top rx_section --lib $(STDCELL_LIB) --paired \
+	$(foreach clock,$(ECO_SECTION_CLOCKS),--clock $(clock)) --const scan_en=0 --const test_mode=0 \
 	--report report.json --log compare.log --threads $(SYNTH_THREADS) --wall 1200 > compare.out 2>&1 \
 	&& status=0 || status=$$?; test $$status -eq $(2) || { tail -20 compare.out; exit 1; }; })
-
-$(ECO2_DIR)/registers.txt: $(ECO2_SECTION_SYNTH)/rx_section.v $(SECTION_SYNTH)/rx_section.v tools/eco_compare.py
-	set -e; work=$$(realpath $(ECO2_DIR))/compare; rm -rf $$work; mkdir -p $$work/new/in $$work/cut/in; \
-	cp $(ECO2_SECTION_SYNTH)/rx_section.v $$work/new/in/patched.v; \
-	cp $(SECTION_SYNTH)/rx_section.v $$work/new/in/base.v; \
-	$(call eco2_compare,$$work/new,2); \
-	python3 tools/eco_compare.py unpaired $$work/new/report.json $$work/new_registers.txt; \
-	python3 tools/eco_compare.py cut $(ECO2_SECTION_SYNTH)/rx_section.v $$work/new_registers.txt $$work/cut/in/patched.v; \
-	python3 tools/eco_compare.py ports $(SECTION_SYNTH)/rx_section.v $$work/new_registers.txt $$work/cut/in/base.v; \
-	$(call eco2_compare,$$work/cut,1)
-	python3 tools/eco_compare.py registers $(ECO2_DIR)/compare/cut/report.json $@ $(ECO2_DIR)/compare/new_registers.txt
-
-$(ECO2_DIR)/cones.tcl: $(ECO2_SECTION_SYNTH)/rx_section.v $(ECO2_DIR)/registers.txt flow/eco_cones.py
-	python3 flow/eco_cones.py $(ECO2_SECTION_SYNTH)/rx_section.v $(ECO2_DIR)/registers.txt $@
-
-# The view sessions start from the final stage's database, by its number.
-ECO2_SECTION_OUTPUTS := $(foreach file,final.odb final.def final_slow.spef final_fast.spef,$(ECO2_SECTION_LAYOUT)/$(file))
-
-$(ECO2_SECTION_OUTPUTS) &: $(SECTION_LAYOUT)/final.odb $(ECO2_DIR)/cones.tcl flow/eco.tcl flow/extract.tcl \
-		flow/scene_report.tcl flow/load.tcl flow/modes.tcl flow/rx_section/settings.tcl tools/laypnr_eco.tcl
-	mkdir -p $(ECO2_SECTION_LAYOUT)
-	$(call layout_env,rx_section) LAYOUT_DIR=$(ECO2_SECTION_LAYOUT) START_DB=$(SECTION_LAYOUT)/final.odb \
-		ECO_CONES=$(ECO2_DIR)/cones.tcl ECO_NAME=eco2 ECO_HOOK=tools/laypnr_eco.tcl \
-		$(LAYPNR) -exit flow/eco.tcl > $(ECO2_SECTION_LAYOUT)/eco2.log 2>&1 \
-		|| { tail -30 $(ECO2_SECTION_LAYOUT)/eco2.log; exit 1; }
-	ln -sf final.odb $(ECO2_SECTION_LAYOUT)/$(notdir $(SECTION_FINAL))
-
-ECO2_SECTION_VIEWS := $(foreach corner,slow typ fast,$(ECO2_SECTION_LAYOUT)/rx_section_$(corner).lib)
-
-$(ECO2_SECTION_LAYOUT)/rx_section_%.lib: $(ECO2_SECTION_LAYOUT)/final.odb $(SECTION_VIEW_SDC) flow/abstract.tcl flow/extract.tcl
-	$(call layout_env,rx_section) LAYOUT_DIR=$(ECO2_SECTION_LAYOUT) SDC_FILE=$(SECTION_VIEW_SDC) CORNER=$* \
-		$(LAYPNR) -exit flow/abstract.tcl > $(ECO2_SECTION_LAYOUT)/abstract_$*.log 2>&1 \
-		|| { tail -30 $(ECO2_SECTION_LAYOUT)/abstract_$*.log; exit 1; }
-
-$(ECO2_SECTION_LAYOUT)/rx_section_typ.lib: | $(ECO2_SECTION_LAYOUT)/rx_section_slow.lib
-$(ECO2_SECTION_LAYOUT)/rx_section_fast.lib: | $(ECO2_SECTION_LAYOUT)/rx_section_typ.lib
-
-$(ECO2_SECTION_LAYOUT)/rx_section.lef: $(ECO2_SECTION_LAYOUT)/rx_section_slow.lib
-	@test -f $@
-
-$(ECO2_SECTION_LAYOUT)/routed.gds: $(ECO2_SECTION_LAYOUT)/final.def flow/gds.py
-	klayout -b -r flow/gds.py -rd def_file=$< -rd gds_file=$@ \
-		-rd layer_map=$(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map -rd lef_files="$(PLATFORM_LEFS)" \
-		-rd cell_gds=$(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds > $(basename $@)_gds.log 2>&1 \
-		|| { tail -20 $(basename $@)_gds.log; exit 1; }
-
-$(ECO2_SECTION_LAYOUT)/final.gds: $(ECO2_SECTION_LAYOUT)/routed.gds flow/fill.py
-	$(call fill_gds,$<,$@,rx_section)
 
 # The top's layout folder holds ECO 1's database, parasitics and partition
 # clock files, which the checks and the hand-off read, and ECO 1's log,
 # whose chain report the scan check compares.
-ECO2_TOP_FILES := final.odb final.def final_slow.spef final_fast.spef partition_clock.tcl rx_section_slow_tree.lib eco1.log
+ECO_TOP_FILES := final.odb final.def final_slow.spef final_fast.spef partition_clock.tcl rx_section_slow_tree.lib eco1.log
 
-$(foreach file,$(ECO2_TOP_FILES),$(ECO2_LAYOUT)/$(file)) &: $(foreach file,$(ECO2_TOP_FILES),$(ECO1_LAYOUT)/$(file))
-	mkdir -p $(ECO2_LAYOUT)
-	cp $^ $(ECO2_LAYOUT)/
+# Arguments: the ECO's name, its folder, the netlist and the layout folder
+# of the partition that it starts from.
+define section_eco
+$(2)/section/synth/rx_section.v: $(patsubst %,$(2)/src/%,$(SECTION_FILES)) tools/synth.tcl constraints/rx_section.func.sdc \
+		| $(2)/src/design.json
+	mkdir -p $$(@D)
+	gatesyn tools/synth.tcl rx_section $$(@D) constraints/rx_section.func.sdc $(patsubst %,$(2)/src/%,$(SECTION_FILES)) \
+		> $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $$(@D)/synth.log
 
-$(ECO2_LAYOUT)/routed.gds: $(ECO2_LAYOUT)/final.def $(ECO2_SECTION_LAYOUT)/rx_section.lef $(ECO2_SECTION_LAYOUT)/final.gds \
+$(2)/registers.txt: $(2)/section/synth/rx_section.v $(3) tools/eco_compare.py
+	set -e; work=$$$$(realpath $(2))/compare; rm -rf $$$$work; mkdir -p $$$$work/new/in $$$$work/cut/in; \
+	cp $(2)/section/synth/rx_section.v $$$$work/new/in/patched.v; \
+	cp $(3) $$$$work/new/in/base.v; \
+	$$(call section_compare,$$$$work/new,2); \
+	python3 tools/eco_compare.py unpaired $$$$work/new/report.json $$$$work/new_registers.txt; \
+	python3 tools/eco_compare.py cut $(2)/section/synth/rx_section.v $$$$work/new_registers.txt $$$$work/cut/in/patched.v; \
+	python3 tools/eco_compare.py ports $(3) $$$$work/new_registers.txt $$$$work/cut/in/base.v; \
+	$$(call section_compare,$$$$work/cut,1)
+	python3 tools/eco_compare.py registers $(2)/compare/cut/report.json $$@ $(2)/compare/new_registers.txt
+
+$(2)/cones.tcl: $(2)/section/synth/rx_section.v $(2)/registers.txt flow/eco_cones.py
+	python3 flow/eco_cones.py $(2)/section/synth/rx_section.v $(2)/registers.txt $$@
+
+# The view sessions start from the final stage's database, by its number.
+$(foreach file,final.odb final.def final_slow.spef final_fast.spef,$(2)/section/layout/$(file)) &: \
+		$(4)/final.odb $(2)/cones.tcl flow/eco.tcl flow/extract.tcl \
+		flow/scene_report.tcl flow/load.tcl flow/modes.tcl flow/rx_section/settings.tcl tools/laypnr_eco.tcl
+	mkdir -p $(2)/section/layout
+	$$(call layout_env,rx_section) LAYOUT_DIR=$(2)/section/layout START_DB=$(4)/final.odb \
+		ECO_CONES=$(2)/cones.tcl ECO_NAME=$(1) ECO_HOOK=tools/laypnr_eco.tcl \
+		$$(LAYPNR) -exit flow/eco.tcl > $(2)/section/layout/$(1).log 2>&1 \
+		|| { tail -30 $(2)/section/layout/$(1).log; exit 1; }
+	ln -sf final.odb $(2)/section/layout/$(notdir $(SECTION_FINAL))
+
+$(2)/section/layout/rx_section_%.lib: $(2)/section/layout/final.odb $(SECTION_VIEW_SDC) flow/abstract.tcl flow/extract.tcl
+	$$(call layout_env,rx_section) LAYOUT_DIR=$(2)/section/layout SDC_FILE=$(SECTION_VIEW_SDC) CORNER=$$* \
+		$$(LAYPNR) -exit flow/abstract.tcl > $(2)/section/layout/abstract_$$*.log 2>&1 \
+		|| { tail -30 $(2)/section/layout/abstract_$$*.log; exit 1; }
+
+$(2)/section/layout/rx_section_typ.lib: | $(2)/section/layout/rx_section_slow.lib
+$(2)/section/layout/rx_section_fast.lib: | $(2)/section/layout/rx_section_typ.lib
+
+$(2)/section/layout/rx_section.lef: $(2)/section/layout/rx_section_slow.lib
+	@test -f $$@
+
+$(2)/section/layout/routed.gds: $(2)/section/layout/final.def flow/gds.py
+	klayout -b -r flow/gds.py -rd def_file=$$< -rd gds_file=$$@ \
+		-rd layer_map=$(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map -rd lef_files="$(PLATFORM_LEFS)" \
+		-rd cell_gds=$(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds > $$(basename $$@)_gds.log 2>&1 \
+		|| { tail -20 $$(basename $$@)_gds.log; exit 1; }
+
+$(2)/section/layout/final.gds: $(2)/section/layout/routed.gds flow/fill.py
+	$$(call fill_gds,$$<,$$@,rx_section)
+
+$(foreach file,$(ECO_TOP_FILES),$(2)/layout/$(file)) &: $(foreach file,$(ECO_TOP_FILES),$(ECO1_LAYOUT)/$(file))
+	mkdir -p $(2)/layout
+	cp $$^ $(2)/layout/
+
+$(2)/layout/routed.gds: $(2)/layout/final.def $(2)/section/layout/rx_section.lef $(2)/section/layout/final.gds \
 		$(TOP_STAGE_DIR)/gds.py
-	klayout -b -r $(TOP_STAGE_DIR)/gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
+	klayout -b -r $(TOP_STAGE_DIR)/gds.py -rd def_file=$$(abspath $$<) -rd gds_file=$$(abspath $$@) \
 		-rd layer_map=$(KIT_DIR)/libs.tech/klayout/tech/sg13g2.map \
-		-rd lef_files="$(PLATFORM_LEFS) $(SRAM_LEF) $(abspath $(ECO2_SECTION_LAYOUT)/rx_section.lef)" \
-		-rd cell_gds="$(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(abspath $(ECO2_SECTION_LAYOUT)/final.gds)" \
-		> $(basename $@)_gds.log 2>&1 || { tail -20 $(basename $@)_gds.log; exit 1; }
+		-rd lef_files="$(PLATFORM_LEFS) $(SRAM_LEF) $(abspath $(2)/section/layout/rx_section.lef)" \
+		-rd cell_gds="$(KIT_DIR)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(abspath $(2)/section/layout/final.gds)" \
+		> $$(basename $$@)_gds.log 2>&1 || { tail -20 $$(basename $$@)_gds.log; exit 1; }
 
-$(ECO2_LAYOUT)/final.gds: $(ECO2_LAYOUT)/routed.gds flow/fill.py
-	$(call fill_gds,$<,$@,rizhao_rx)
+$(2)/layout/final.gds: $(2)/layout/routed.gds flow/fill.py
+	$$(call fill_gds,$$<,$$@,rizhao_rx)
 
-.PHONY: eco2-synth eco2-section-layout eco2-layout
-eco2-synth: $(ECO2_SECTION_SYNTH)/rx_section.v
-eco2-section-layout: $(ECO2_SECTION_OUTPUTS) $(ECO2_SECTION_VIEWS) $(ECO2_SECTION_LAYOUT)/rx_section.lef \
-	$(ECO2_SECTION_LAYOUT)/final.gds
-eco2-layout: eco2-section-layout $(foreach file,$(ECO2_TOP_FILES),$(ECO2_LAYOUT)/$(file)) $(ECO2_LAYOUT)/final.gds
+.PHONY: $(1)-synth $(1)-section-layout $(1)-layout
+$(1)-synth: $(2)/section/synth/rx_section.v
+$(1)-section-layout: $(foreach file,final.odb final.def final_slow.spef final_fast.spef,$(2)/section/layout/$(file)) \
+	$(foreach corner,slow typ fast,$(2)/section/layout/rx_section_$(corner).lib) $(2)/section/layout/rx_section.lef \
+	$(2)/section/layout/final.gds
+$(1)-layout: $(1)-section-layout $(foreach file,$(ECO_TOP_FILES),$(2)/layout/$(file)) $(2)/layout/final.gds
+endef
+
+# A source that the patches leave alone is still copied by the staging.
+$(filter-out $(ECO2_RTL),$(patsubst %,$(ECO2_SRC)/%,$(SECTION_FILES))): $(ECO2_SRC)/design.json
+	@test -f $@
+$(filter-out $(ECO3_RTL),$(patsubst %,$(ECO3_SRC)/%,$(SECTION_FILES))): $(ECO3_SRC)/design.json
+	@test -f $@
+
+# ECO 2 starts from the partition of release 1.4, ECO 3 from ECO 2's.
+$(eval $(call section_eco,eco2,$(ECO2_DIR),$(SECTION_SYNTH)/rx_section.v,$(SECTION_LAYOUT)))
+$(eval $(call section_eco,eco3,$(ECO3_DIR),$(ECO2_DIR)/section/synth/rx_section.v,$(ECO2_SECTION_LAYOUT)))
