@@ -1,7 +1,7 @@
 # FROZEN
-# Both ECO tops start from the base top's final layout and keep its ports,
-# pin shapes and order, outline, placement and clock tree. ECO 2 changes the
-# partition alone, so its top is ECO 1's, cell for cell.
+# Every ECO top starts from the base top's final layout and keeps its ports,
+# pin shapes and order, outline, placement and clock tree. ECO 2 and ECO 3
+# change the partition alone, so their tops are ECO 1's, cell for cell.
 [frozen]
 start = "build/rizhao_rx/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
