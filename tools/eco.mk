@@ -68,15 +68,13 @@ eco1-layout: $(ECO1_OUTPUTS) $(ECO1_LAYOUT)/final.gds
 # into that level's routed partition by the same script as ECO 1's. Its
 # views are written as the partition's are, one corner a session. The top
 # keeps ECO 1's layout, and its GDS takes the new partition.
-ECO_SECTION_CLOCKS := core_clk scan_clk lane_clk_0 lane_clk_1 lane_clk_2 lane_clk_3
-
 # A new register leaves the points that read it undecided (exit 2), so a
 # first compare names the new registers, which are then cut into inputs of
-# both netlists. The second compare must end in a difference (exit 1).
-section_compare = (cd $(1) && { eqcheck in/patched.v in/base.v --top rx_section --lib $(STDCELL_LIB) --paired \
-	$(foreach clock,$(ECO_SECTION_CLOCKS),--clock $(clock)) --const scan_en=0 --const test_mode=0 \
-	--report report.json --log compare.log --threads $(SYNTH_THREADS) --wall 1200 > compare.out 2>&1 \
-	&& status=0 || status=$$?; test $$status -eq $(2) || { tail -20 compare.out; exit 1; }; })
+# both netlists. The second compare must end in a difference (exit 1). The
+# job file lifts the report's limit of 16 differing points.
+section_compare = (sed 's|@LIB@|$(STDCELL_LIB)|' tools/eqcheck_eco_section.yaml > $(1)/job.yaml && cd $(1) \
+	&& { eqcheck --config job.yaml > compare.out 2>&1 && status=0 || status=$$?; \
+	test $$status -eq $(2) || { tail -20 compare.out; exit 1; }; })
 
 # The top's layout folder holds ECO 1's database, parasitics and partition
 # clock files, which the checks and the hand-off read, and ECO 1's log,
@@ -93,7 +91,7 @@ $(2)/section/synth/rx_section.v: $(patsubst %,$(2)/src/%,$(SECTION_FILES)) tools
 		> $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $$(@D)/synth.log
 
-$(2)/registers.txt: $(2)/section/synth/rx_section.v $(3) tools/eco_compare.py
+$(2)/registers.txt: $(2)/section/synth/rx_section.v $(3) tools/eco_compare.py tools/eqcheck_eco_section.yaml
 	set -e; work=$$$$(realpath $(2))/compare; rm -rf $$$$work; mkdir -p $$$$work/new/in $$$$work/cut/in; \
 	cp $(2)/section/synth/rx_section.v $$$$work/new/in/patched.v; \
 	cp $(3) $$$$work/new/in/base.v; \

@@ -73,6 +73,11 @@ def registers(report, out, new=None):
     diagnosis = data.get("diagnosis") or {}
     if diagnosis.get("undecided") or diagnosis.get("open"):
         sys.exit("the compare left points undecided")
+    # The report lists a bounded number of points; a cut list would leave
+    # changed registers out of the ECO.
+    listed = len(diagnosis.get("failing", []))
+    if diagnosis.get("failing_found") != listed:
+        sys.exit(f"the compare found {diagnosis.get('failing_found')} differing points and listed {listed}")
     lines = []
     for point in diagnosis.get("failing", []):
         name, _, pin = point["golden"].rpartition(":")
@@ -87,7 +92,10 @@ def registers(report, out, new=None):
         lines += [f"new {name}" for name in Path(new).read_text().split() if name]
     if not lines:
         sys.exit("the compare names no register")
-    Path(out).write_text("\n".join(lines) + "\n")
+    # An unchanged list keeps its date, so the layout ECO is not run again.
+    text = "\n".join(lines) + "\n"
+    if not Path(out).exists() or Path(out).read_text() != text:
+        Path(out).write_text(text)
     print(f"{len(lines)} registers: " + ", ".join(lines))
 
 
