@@ -270,7 +270,8 @@ set between edges E and E+1. A read whose header is taken at edge E+3 or later
 returns the bit set.
 
 - Every cause counts: loss of word lock, an elastic buffer or deskew
-  overflow, a lane reset, and a missed line start (below).
+  overflow, a lane reset, and a beat that breaks the line structure
+  (below).
 - A section that leaves WORD_LOCK or DESKEW for LOST never reached lock and
   sets nothing.
 - Disabling a section through ``CTRL`` does not change its lock controller,
@@ -336,13 +337,40 @@ Where events meet
 - A section that is lost, or that a lane reset hits, during a transfer loses
   its line in progress. Its region of every line that it has not finished
   reads as zero, and the other sections carry on.
-- A line start that an ACTIVE section misses makes it lost, and its region
-  never carries another source line. The section misses a line start when,
-  after a beat of FILL or TRAIN on all four lanes with no marker beat since,
-  a beat comes with no K symbol 0 on any lane and a clean data word on one
-  lane at least (a LINE or FRAME marker corrupted on all four lanes, whether
-  into a code error or a data symbol), or when a beat carries TRAIN on all
-  four lanes (a training run after ``sec_lock`` rose again). The loss then
-  acts as every other loss: edge E is the edge after that beat leaves the
-  deskew, ``sec_lock`` falls, the ``LOST`` bit is set, and the section
-  rejoins at a later frame start.
+- A marker that an ACTIVE section misses, or that errors make or change on
+  all four of its lanes in the same beat, makes the section lost, so its
+  region never carries another source line and no frame gets a line that
+  its source did not send. The section is lost on a beat that leaves its
+  deskew when:
+
+  - no lane has a K symbol 0, one lane at least carries a clean data word,
+    and a beat with FILL or TRAIN on every lane has left since the last
+    marker beat (a LINE or FRAME marker corrupted on all four lanes, into a
+    code error or a data symbol);
+  - every lane carries TRAIN (a training run after ``sec_lock`` rose again);
+  - it is a marker beat and no beat with FILL or TRAIN on at least one lane
+    has left since the last marker beat (a marker made inside a line's data,
+    or a line cut short by its next marker);
+  - it is the first beat after a marker beat and has a K symbol 0 on two
+    lanes or more, with or without a symbol error (a marker made inside
+    blanking);
+  - it is a marker beat with LINE on every lane, the marker beat before it
+    had LINE on every lane, and its gap is at least twice the last gap (a
+    FRAME marker that arrived as LINE);
+  - it is a marker beat with FRAME on at least one lane, and the marker beat
+    before it had FRAME too, or its gap is less than twice the last gap and
+    below 4,095 (a LINE marker that arrived as FRAME, also on one lane
+    only).
+
+  FILL and TRAIN count only without a symbol error. The gap of a marker beat
+  is the number of beats that left the deskew since the last marker beat, up
+  to 4,095, and the last gap is that of the marker beat before it. The
+  checks run in ACTIVE only. The loss then acts as every other loss: edge E
+  is the edge after that beat leaves the deskew, ``sec_lock`` falls, the
+  ``LOST`` bit is set, and the section rejoins at a later frame start.
+- A section in LOCKED joins at a FRAME beat only when a marker beat has left
+  its deskew since the one it aligned on, and the FRAME beat would pass the
+  checks above: a beat with FILL or TRAIN on one lane since the last marker
+  beat, a LINE beat before it, and a gap of at least twice the last gap or
+  of 4,095. Otherwise it stays in LOCKED with ``sec_lock`` high, and joins a
+  later frame.

@@ -95,7 +95,9 @@ in four-byte mode, 3W/8 in three-byte mode, for a section width of W pixels),
 then FILL words until the next marker. The source keeps these rules, which the
 alignment limits below rely on:
 
-- the line period H, from marker to marker, is at least W/2 + 16 words;
+- the line period H, from marker to marker, is the same for every line of
+  a frame and at least W/2 + 16 words, where W is the larger of the old
+  and the new width while a width change takes effect;
 - vertical blanking, from the end of a frame's last line to the next FRAME
   marker, lasts at least three line periods;
 - a frame has at least three lines, and each of them is sent with its
@@ -286,54 +288,146 @@ Section lock controller
 
 A section is lost when, in any state but TRAINING and LOST, a lane loses word
 lock, a lane is reset or an elastic buffer overflows, in the LOCKED and
-ACTIVE states also when the deskew overflows, and in the ACTIVE state on a
-missed line start (below). A loss takes priority over
-every other exit in the same cycle.
-LOST empties the deskew FIFOs, the packer and the pair FIFO, and a line in
-progress is abandoned. Lines before the first FRAME marker are dropped. The
-section rejoins at the next frame start, as ``Alignment limits`` says.
+ACTIVE states also when the deskew overflows, and in the ACTIVE state when a
+beat breaks the line structure (below). A loss takes priority over every
+other exit in the same cycle. LOST empties the deskew FIFOs, the packer and
+the pair FIFO, and a line in progress is abandoned. Lines before the first
+FRAME marker are dropped. The section rejoins at the next frame start, as
+``Alignment limits`` says.
 
-A section must never put one source line into another line's index, so in
-the ACTIVE state it is also lost when a beat that leaves the deskew shows a
-line start that it did not see. The lock controller keeps a flag, in every
-state, that a beat with FILL or TRAIN on every lane has left since the last
-marker beat. Only words without a symbol error count as FILL or TRAIN, and
-every marker beat clears the flag. The section is lost when, with the flag
-set, a beat leaves in which no lane has a K symbol 0 and at least one lane
-carries a clean data word (two data symbols, neither with a code or
-disparity error). This is a LINE or FRAME marker whose symbol 0 was
-corrupted on all four lanes, followed by its line. It is also lost on a beat
-with TRAIN on every lane, which is a training run that reached the section
-after it was ACTIVE again and may cover a marker and its whole line. The loss
-then acts at the next edge as every other loss.
+Line structure checks
+~~~~~~~~~~~~~~~~~~~~~
 
-Without the check the packer drops the line's data once the previous line
-is complete, and the next marker takes the following source line into the
-missed line's index. A marker lost on one to three lanes already overflows
-the deskew. Both conditions need all four lanes, so an error on one lane
-never meets them, and a line whose words each carry an error on one lane
-still meets the first. The check is off before ACTIVE, where lanes may leave
+A section must never put one source line into another line's index, and
+no frame may get a line that its source did not send. On a lane, a legal
+line is its marker, data words, and FILL words up to the next marker, and
+only a frame's first marker follows vertical blanking. A marker lost, made
+or changed by errors on all four lanes in the same beat passes the deskew
+as a normal beat, so the lock controller checks the beats that leave the
+deskew against this structure. In the ACTIVE state the section is lost on
+any of these beats:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - beat
+     - condition
+     - source fault
+   * - data after blanking
+     - no lane has a K symbol 0, at least one lane carries a clean data word
+       (two data symbols, neither with a code or disparity error), and a
+       beat with FILL or TRAIN on every lane has left since the last marker
+       beat
+     - a LINE or FRAME marker corrupted on all four lanes, into a code error
+       or a data symbol, followed by its line
+   * - TRAIN on every lane
+     - every lane carries TRAIN
+     - a training run that reached the section after it was ACTIVE again,
+       which may cover a marker and its whole line
+   * - marker without blanking
+     - a marker beat, and no beat with FILL or TRAIN on at least one lane has
+       left since the last marker beat
+     - a marker made inside a line's data, or a line cut short by its next
+       marker, which the line period rule excludes
+   * - K symbols after a marker
+     - the first beat after a marker beat has a K symbol 0 on two lanes or
+       more, with or without a symbol error
+     - a marker made inside blanking
+   * - LINE after a long gap
+     - a marker beat with LINE on every lane, after a LINE beat, whose gap
+       is at least twice the last gap
+     - a FRAME marker changed into LINE on all four lanes
+   * - FRAME inside a frame
+     - a marker beat with FRAME on at least one lane, right after a FRAME
+       beat, or whose gap is less than twice the last gap and below 4,095
+     - a LINE marker changed into FRAME
+
+Only words without a symbol error count as FILL or TRAIN in the first and
+third rows. A beat counts when it leaves the deskew, once however long the
+packer holds it, and the beats of lines that the section drops count as
+well. The gap of a marker beat is the number of beats that left after the
+last marker beat, counted up to 4,095, and the last gap is the previous
+marker beat's gap. The flags and both gaps are kept in every state, and
+every marker beat clears the flags and moves the gap to the last gap. A
+loss acts at the next edge as every other loss.
+
+The LOCKED state takes a FRAME beat for its frame start only when a marker
+beat has left since the alignment and the beat passes the third and the
+last row. Otherwise the section stays in LOCKED, latches nothing and packs
+nothing, and waits for the next frame. The alignment marker's own gap was
+counted from before the search, so the first marker after it gives the
+first gap that can be trusted. A section that aligns on a frame's last
+line therefore joins one frame later.
+
+The checks follow from the source rules. A line period H of at least
+W/2 + 16 words leaves at least 15 FILL words before every marker, the
+first word after a marker is data, and a marker made inside blanking is
+followed by FILL (a K symbol), which a disparity error from the made
+symbol does not hide. Every line of a frame has the same period, so after
+a LINE beat the last gap is H - 1. Vertical blanking of three line periods
+makes the gap of a FRAME marker at least W/2 + 3H, more than twice that,
+and a frame of at least three lines puts a LINE beat before every FRAME
+beat. The gap after a FRAME beat spans vertical blanking and may differ
+from the next frame's period, so the LINE that follows a FRAME is never
+judged by its gap. Clock compensation and realignment move a gap by a few
+beats, far less than the factor of two. The LINE check decides for line
+periods up to 2,048 words and the FRAME check up to 4,095. A longer period
+saturates the gap, and then a LINE beat is never lost for its gap and a
+FRAME beat is passed.
+
+Every condition needs the same fault on at least two lanes, except a FRAME
+beat inside a frame, which one lane's error can make. So a LINE word that
+one lane's error turns into FRAME loses the section inside a frame, and a
+FRAME marker that arrives as LINE on one to three lanes still starts the
+frame. A line whose words each carry an error on one lane still meets the
+first row. The checks are off before ACTIVE, where lanes may leave
 training at different times. A source line that is longer or shorter than
-the committed width ends in FILL words before its next marker and meets
-neither. A run of FILL words over a marker and its whole line would read as
-a longer line period, which the source rules exclude.
+the committed width still ends in FILL words before its next marker and
+meets none of them. Without the checks, the packer pads the line in
+progress at a made marker and the next lines go one index ahead, a missed
+marker drops a line and the next marker takes the following source line
+into its index, a missed frame start adds lines to the old frame, and a
+false one in LOCKED starts a frame at the wrong line.
 
-A marker made by errors on all four lanes in the same beat (a data symbol
-one bit away from K28.0 or K28.2 on every lane) is taken as a line start:
-the line in progress is padded and the rest goes to the next index. It
-cannot be told from a line cut short by its next marker, which is padded
-(``pad``) and must not lose the section.
+ECO 2 added the first two checks to the routed partition, with one flop
+(the flag of a beat with FILL or TRAIN on every lane), and changed the next
+state of ``state[0]`` and of ``sec_lock``. ECO 3 adds the other four and
+the LOCKED state's frame check to ECO 2's routed partition, with 28 flops:
+the flag of a beat with FILL or TRAIN on one lane, the flag of the first
+beat after a marker, the type of the last marker, the flag of a marker
+since the alignment, and the two 12-bit gaps. It changes the next state
+of the lock controller's state and ``sec_lock``, and the enable of the
+lane map's configuration latch and of its line start flag. Each ECO copies the patched cones of the changed and new
+registers whole from the patched synthesis, and sweeps the gates of the
+old cones that nothing else reads. The new flops join the partition's
+scan chain that passes nearest them. The top keeps ECO 1's layout with no
+cell changed, and takes the new partition's views and GDS.
 
-ECO 2 adds this check to the routed partition. It adds one flop (the flag)
-and the compare logic to the lock controller, and changes the next state
-of ``state[0]`` and of ``sec_lock``. The ECO copies the patched cones of
-those three registers whole, 119 gates in the patched synthesis, and sweeps
-the gates of the old cones that nothing else reads. The new flop joins the
-partition's scan chain that passes nearest it. Buffers for far sources and
-the repair of the new cells may double the cells copied, so the targets are
-at most 250 cells added, 50 removed, none moved or resized, and at most 500
-nets routed again. The top keeps ECO 1's layout with no cell changed, and
-takes the new partition's views and GDS.
+Buffers for far sources and the repair of the new cells may double the
+cells copied, which sets each ECO's targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 2
+     - ECO 3
+   * - cells copied (gates and flops of the patched cones)
+     - 120
+     - 337
+   * - cells added, at most
+     - 250
+     - 700
+   * - cells removed, at most
+     - 50
+     - 250 (ECO 2's copied cones, the latch enables and their buffers)
+   * - cells moved or resized
+     - 0
+     - 0
+   * - nets routed again, at most
+     - 500
+     - 2,100 (three a cell added)
 
 Top
 ===

@@ -17,10 +17,59 @@ gds = "build/eco3/section/layout/final.gds"
 [frozen]
 start = "build/eco2/section/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The old cones of the two changed lock controller registers lose the gates
-# that nothing else reads, and the new flops join the core clock tree's
-# leaves; every other start cell stays where it was.
+# The old cones of the changed lock controller and lane map registers lose
+# the gates that nothing else reads, and the new flops join the core clock
+# tree's leaves; every other start cell stays where it was.
 except = [
+    "_13641_",
+    "_16390_",
+    "_16391_",
+    "_16392_",
+    "_16393_",
+    "_16394_",
+    "_16397_",
+    "_16398_",
+    "_16399_",
+    "_16400_",
+    "_16402_",
+    "_16403_",
+    "_16404_",
+    "_16405_",
+    "_16406_",
+    "_16407_",
+    "_16408_",
+    "_16409_",
+    "_22628_",
+    "_22629_",
+    "_22630_",
+    "_22633_",
+    "_22641_",
+    "_22642_",
+    "_22644_",
+    "_22645_",
+    "_22646_",
+    "_22647_",
+    "_22648_",
+    "_22649_",
+    "_22650_",
+    "_22666_",
+    "_22667_",
+    "_22668_",
+    "_22669_",
+    "_22670_",
+    "_22671_",
+    "_22672_",
+    "_22673_",
+    "_22674_",
+    "_22675_",
+    "_22677_",
+    "_22678_",
+    "_22679_",
+    "_22681_",
+    "_23223_",
+    "_23224_",
+    "_23317_",
+    "_23318_",
     "eco2__12796_",
     "eco2__12797_",
     "eco2__12798_",
@@ -43,6 +92,8 @@ except = [
     "eco2__22675_",
     "eco2__22676_",
     "eco2__22677_",
+    "eco2__22678_",
+    "eco2__22679_",
     "eco2__22680_",
     "eco2__22681_",
     "eco2__22682_",
@@ -68,6 +119,15 @@ except = [
     "eco2__23507_",
     "eco2__23508_",
     "fanout6447",
+    "hold6187",
+    "hold6188",
+    "hold6189",
+    "hold6191",
+    "hold6192",
+    "rebuffer2320",
+    "rebuffer2321",
+    "rebuffer2322",
+    "rebuffer2323",
     "u_lock_ctrl.last_gap[0]$_DFFE_PP0P_",
     "u_lock_ctrl.last_gap[1]$_DFFE_PP0P_",
     "u_lock_ctrl.last_gap[2]$_DFFE_PP0P_",
@@ -92,25 +152,27 @@ except = [
     "u_lock_ctrl.gap[9]$_DFFE_PP0P_",
     "u_lock_ctrl.gap[10]$_DFFE_PP0P_",
     "u_lock_ctrl.gap[11]$_DFFE_PP0P_",
+    "u_lock_ctrl.last_frame$_DFFE_PP0P_",
     "u_lock_ctrl.blank_seen$_DFFE_PP0P_",
+    "u_lock_ctrl.gap_known$_DFFE_PP0P_",
     "u_lock_ctrl.after_marker$_DFFE_PP0P_",
 ]
-reason = "ECO 3 adds the marker checks to the lock controller of ECO 2's routed partition: the listed gates are the swept parts of the old cones of state[0] and sec_lock, with a fanout buffer that only they read, and the listed flops are its new registers, on leaves of the core clock tree"
+reason = "ECO 3 adds the line structure checks to the lock controller of ECO 2's routed partition: the listed gates are the swept parts of the old cones of the changed lock controller and lane map registers, with buffers that only they read, and the listed flops are its new registers, on leaves of the core clock tree"
 
 # ECO TARGETS
 # From the estimate in the specification's section lock controller section.
 [[goal]]
 figure = "cells_added"
-max = 550
+max = 700
 
 # ECO 2's goal, and what this ECO may add.
 [[goal]]
 figure = "placed_cells"
-max = 22289
+max = 22439
 
 [[goal]]
 figure = "cells_removed"
-max = 150
+max = 250
 
 [[goal]]
 figure = "cells_moved"
@@ -122,7 +184,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1100
+max = 2100
 
 [[goal]]
 figure = "setup_slack_ns"
