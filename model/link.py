@@ -15,7 +15,13 @@ FRAME = ((code.K28_2, True), (code.D0_0, False))
 DATA = ((0x5A, False), (0xC3, False))
 
 # Kinds of a replaced word
-REPLACE_KINDS = {"train": 1, "fill": 2, "data": 3, "code_error": 4, "k28_0": 5, "k28_2": 6}
+REPLACE_KINDS = {"train": 1, "fill": 2, "data": 3, "code_error": 4, "k28_0": 5, "k28_2": 6, "flip_fgh": 7}
+
+# Bits f, g and h of a symbol. Flipped on K28.5 they give K28.0 of the same column.
+FGH_BITS = 0x1C0
+
+# Line periods of FILL between the lead lines and line 0 of a frame
+LEAD_BLANK = 3
 
 # Data words that carry a comma in symbol 0 on a comma lane.
 COMMA_FIRST = 4
@@ -111,15 +117,18 @@ class Frame:
     width: int
     tag: int
     lane_map: int = 0xE4    # logical lane i on physical lane map[2i+1:2i]
-    lead: int = 0           # LINE-marked lines sent ahead of line 0
+    lead: int = 0           # LINE-marked lines sent ahead of line 0, then LEAD_BLANK periods of FILL
     frame_marker: bool = True
     frame_lanes: int = 0xF  # logical lanes that carry FRAME, the others LINE
     comma_lanes: int = 0    # logical lanes with K28.5 as symbol 0 of data words 4 mod 8
     cuts: dict = field(default_factory=dict)     # line -> data words sent
     errors: list = field(default_factory=list)   # (line, logical lane, word, symbol, K byte or None)
 
+    def lead_periods(self):
+        return self.lead + LEAD_BLANK if self.lead else 0
+
     def first_word(self):
-        return self.start - self.lead * self.period
+        return self.start - self.lead_periods() * self.period
 
     def end_word(self):
         return self.start + self.lines * self.period
@@ -137,7 +146,10 @@ class Frame:
 
 
 def replace_word(word, kind):
-    """A word as sent after a replacement; a code error or K symbol takes symbol 0 only."""
+    """A word as sent after a replacement; a code error, K symbol or flip takes symbol 0 only.
+
+    A flip changes the encoded symbol and leaves the transmitter's running disparity as sent.
+    """
     if kind == "train":
         return TRAIN
     if kind == "fill":
@@ -150,6 +162,8 @@ def replace_word(word, kind):
         return ((code.K28_0, True), word[1])
     if kind == "k28_2":
         return ((code.K28_2, True), word[1])
+    if kind == "flip_fgh":
+        return (("flip", word[0]), word[1])
     raise ValueError("unknown replacement " + kind)
 
 
@@ -211,8 +225,10 @@ class SectionSource:
         if frame is None:
             return FILL
         relative = n - frame.first_word()
-        line = relative // frame.period - frame.lead
+        line = relative // frame.period - frame.lead_periods()
         offset = relative % frame.period
+        if line < 0 and line >= frame.lead - frame.lead_periods():
+            return FILL
         marker = frame.marker_offset(line, self.mode)
         if offset == marker:
             if line == 0 and frame.frame_marker and (frame.frame_lanes >> logical) & 1:
@@ -240,6 +256,8 @@ class LaneTransmitter:
         byte, k = symbol
         if byte == "error":
             return code.error_code(self.rd)
+        if byte == "flip":
+            return self.encode_symbol(k) ^ FGH_BITS
         value, self.rd = code.encode(byte, k, self.rd)
         return value
 

@@ -28,6 +28,7 @@ class Faults:
     no_train_drop: bool = False          # D5
     no_unseen_start_loss: bool = False   # ECO 2
     no_marker_checks: bool = False       # ECO 3
+    first_marker_rule: bool = False      # ECO 3 as first written
 
 
 @dataclass

@@ -63,8 +63,8 @@ class Scenario:
         for number, entry in enumerate(data["frames"]):
             period = entry["period"]
             lead = entry.get("lead", 2 if number == 0 else 0)
-            if number == 0:
-                base += lead * period
+            if number == 0 and lead:
+                base += (lead + link.LEAD_BLANK) * period
             self.frame_starts.append(base)
             offsets = entry.get("offsets", [0, 0, 0, 0])
             maps = entry.get("maps", [0xE4] * 4)
@@ -112,16 +112,20 @@ class Scenario:
             group = [setup.skew for setup in self.lanes[4 * section:4 * section + 4]]
             assert max(group) - min(group) <= MAX_LANE_SKEW, "%s: lane skew over the limit" % self.name
             frames = self.frames[section]
-            for frame in frames:
-                assert frame.period >= frame.width // 2 + 16, "line period too short"
+            for number, frame in enumerate(frames):
+                width = max([frame.width] + [before.width for before in frames[number - 1:number]])
+                assert frame.period >= width // 2 + 16, "%s: line period too short" % self.name
+                if frame.lead:
+                    last_end = frame.start - (link.LEAD_BLANK + 1) * frame.period + 1 \
+                        + link.data_words(self.mode, frame.width)
+                    assert frame.start - last_end >= 3 * frame.period
             for before, after in zip(frames, frames[1:]):
                 last_end = (before.start + (before.lines - 1) * before.period + 1
                             + link.data_words(self.mode, before.width))
+                assert after.first_word() >= before.end_word(), "%s: frames overlap" % self.name
                 if after.lead == 0:
                     assert after.start - last_end >= 3 * before.period, \
                         "%s: vertical blanking too short in section %d" % (self.name, section)
-                else:
-                    assert after.first_word() >= before.end_word(), "frames overlap"
 
     def expand_replacements(self):
         """Words sent in place of the stream's own, per section as (first word, count, lanes, kind).

@@ -79,6 +79,8 @@ class Section:
         self.after_blank = False        # FILL or TRAIN on every lane since the last marker beat
         self.any_blank = False          # FILL or TRAIN on one lane at least since then
         self.after_marker = False
+        self.last_frame = False         # the last marker beat had FRAME on a lane
+        self.since_alignment = False    # a marker beat has left since the alignment
         self.gap = 0                    # beats since the last marker beat
         self.last_gap = 0               # the last marker beat's gap
 
@@ -189,17 +191,26 @@ class Section:
         The flags and gaps follow every beat in every state; the caller acts on the
         reasons only in ACTIVE.
         """
+        first_rule = self.faults.first_marker_rule
         if kind != "data":
             reasons = []
             if not self.any_blank:
                 reasons.append("marker without blanking")
-            if kind == "line" and self.gap >= 2 * self.last_gap:
-                reasons.append("line after long gap")
-            if kind == "frame" and self.gap < 2 * self.last_gap and self.gap < GAP_LIMIT:
-                reasons.append("frame inside frame")
+            if first_rule:
+                if kind == "line" and self.gap >= 2 * self.last_gap:
+                    reasons.append("line after long gap")
+                if kind == "frame" and self.gap < 2 * self.last_gap and self.gap < GAP_LIMIT:
+                    reasons.append("frame inside frame")
+            else:
+                if kind == "line" and not self.last_frame and self.gap >= 2 * self.last_gap:
+                    reasons.append("line after long gap")
+                if kind == "frame" and (self.last_frame
+                                        or (self.gap < 2 * self.last_gap and self.gap < GAP_LIMIT)):
+                    reasons.append("frame inside frame")
             self.after_blank = False
             self.any_blank = False
             self.after_marker = True
+            self.last_frame = kind == "frame"
             self.last_gap, self.gap = self.gap, 0
             return reasons
 
@@ -209,17 +220,31 @@ class Section:
             reasons.append("train in active")
         if self.after_blank and all(is_data(word) for word in words) and any(is_clean_data(word) for word in words):
             reasons.append("unseen line start")
-        if self.after_marker and all(blank):
-            reasons.append("blanking after marker")
+        if self.after_marker:
+            if first_rule and all(blank):
+                reasons.append("blanking after marker")
+            if not first_rule and sum(1 for word in words if not is_data(word)) >= 2:
+                reasons.append("k symbols after marker")
         self.after_blank = self.after_blank or all(blank)
         self.any_blank = self.any_blank or any(blank)
         self.after_marker = False
         self.gap = min(self.gap + 1, GAP_LIMIT)
         return reasons
 
-    def structure_loss(self, kind, words):
+    def may_start_frame(self, kind, reasons):
+        """Whether a FRAME beat can start a frame in LOCKED; follows every marker beat."""
+        if kind == "data":
+            return False
+        allowed = self.since_alignment and not any(
+            reason in ("marker without blanking", "frame inside frame") for reason in reasons)
+        self.since_alignment = self.state in (LOCKED, ACTIVE)
+        if self.faults.no_marker_checks or self.faults.first_marker_rule:
+            return True
+        return allowed
+
+    def structure_loss(self, reasons):
         """The first reason that the faults leave switched on, or None."""
-        for reason in self.line_structure(kind, words):
+        for reason in reasons:
             if reason in UNSEEN_START_REASONS:
                 if not self.faults.no_unseen_start_loss:
                     return reason
@@ -269,7 +294,7 @@ class Section:
             line.pairs_in += 1
         line.complete = True
 
-    def pack(self, kind, words, committed):
+    def pack(self, kind, words, may_start, committed):
         if kind in ("line", "frame"):
             if self.line is not None and not self.line.complete:
                 self.finish_pixels(pad=True)
@@ -277,7 +302,7 @@ class Section:
             if self.state == DESKEW:
                 self.state = LOCKED
                 return
-            if self.state == LOCKED and kind == "frame":
+            if self.state == LOCKED and kind == "frame" and may_start:
                 self.state = ACTIVE
             if self.state == ACTIVE:
                 self.start_line(kind == "frame", committed)
@@ -302,8 +327,13 @@ class Section:
             result = None
         else:
             result = self.deskew()
+        if self.state not in (LOCKED, ACTIVE):
+            self.since_alignment = False
         if result is not None:
-            reason = self.structure_loss(*result)
+            kind, words = result
+            reasons = self.line_structure(kind, words)
+            result = (kind, words, self.may_start_frame(kind, reasons))
+            reason = self.structure_loss(reasons)
             if reason and self.state == ACTIVE:
                 self.lose(reason)
                 result = None
@@ -311,8 +341,7 @@ class Section:
             self.pipe.append(result)
             result = self.pipe.pop(0) if len(self.pipe) > self.latency else None
         if result is not None:
-            kind, words = result
-            self.pack(kind, words, committed)
+            self.pack(*result, committed)
         self.peak_pairs = max(self.peak_pairs, len(self.pairs))
 
     def offered(self):

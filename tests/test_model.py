@@ -1,3 +1,4 @@
+import math
 from functools import lru_cache
 
 import pytest
@@ -8,7 +9,7 @@ from model.config import CTRL, LOST as LOST_REGISTER, WIDTH, PacketDecoder, Regi
 from model.lane import LaneReceiver
 from model.receiver import Faults, check_pixels, summary
 from model.resets import ResetSynchronizer
-from model.scenario import Scenario, load_case
+from model.scenario import CORE_PERIOD, Scenario, load_case
 from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, GAP_LIMIT, LOCKED, LOST, MAX_LANE_SKEW, TRAINING,
                            WORD_LOCK, PackedLine, Pair, Section)
 from model.top import NONE, PENDING, Top
@@ -16,7 +17,12 @@ from model.top import NONE, PENDING, Top
 
 @lru_cache(maxsize=None)
 def run_case(name, faults=None):
-    return load_case(name).run(faults=faults)
+    # The cases here predate the blanking after the lead lines, so every run
+    # is lengthened by that blanking.
+    scenario = load_case(name)
+    lead_words = link.LEAD_BLANK * scenario.data["frames"][0]["period"]
+    scenario.cycles += math.ceil(lead_words * scenario.section_period[0] / CORE_PERIOD)
+    return scenario.run(faults=faults)
 
 
 def masks(receiver):
@@ -333,9 +339,11 @@ def test_rejoin_leading():
 
 # S2 and case (b)
 def test_unfinished_line_at_frame_end():
+    # Section 0, lost in line 2 of frame 0, aligns on that frame's last line
+    # and joins frame 2.
     records = summary(run_case("frame_end").top.output)
     assert [(record[0], frame_of(record), masks_of(record)) for record in records[9:16]] == [
-        (False, 1, 0xD), (True, 2, 0xD), (False, 2, 0xD), (False, 2, 0xD), (False, 2, 0xD),
+        (False, 1, 0xC), (True, 2, 0xD), (False, 2, 0xD), (False, 2, 0xD), (False, 2, 0xD),
         (False, 2, 0xD), (True, 3, 0xF)]
 
 
@@ -621,17 +629,17 @@ def test_legal_streams_keep_section():
     for _ in range(3):
         bench.beat(fill)
     assert bench.section.state == DESKEW
-    bench.line(link.LINE, 32)
+    bench.line(link.LINE, 32, fill=12)
     assert bench.section.state == LOCKED
     for _ in range(3):
         bench.beat(train)
-    bench.line(link.LINE, 32)
-    bench.line(link.FRAME, 32)
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.line(link.FRAME, 32, fill=15)
     assert bench.section.state == ACTIVE
     # longer and shorter than the committed width
-    bench.line(link.LINE, 36)
-    bench.line(link.LINE, 28)
-    bench.line(link.LINE, 32)
+    bench.line(link.LINE, 36, fill=11)
+    bench.line(link.LINE, 28, fill=19)
+    bench.line(link.LINE, 32, fill=15)
     assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
 
 
@@ -644,10 +652,13 @@ def test_cases_never_meet_unseen_line_start():
 # ECO 3
 
 MARKER_FAULT = Faults(no_marker_checks=True)
-STRUCTURE_REASONS = UNSEEN_REASONS + ("marker without blanking", "blanking after marker",
+FIRST_RULE = Faults(first_marker_rule=True)
+STRUCTURE_REASONS = UNSEEN_REASONS + ("marker without blanking", "k symbols after marker", "blanking after marker",
                                       "line after long gap", "frame inside frame")
 LINE_ON_FILL = ((code.K28_0, True), (code.D21_5, False))
-FILL_WITH_ERROR = (("error", False, True), (code.D21_5, False, False))
+FILL_WITH_ERROR = ((code.K28_5, True, True), (code.D21_5, False, False))
+CODE_ERROR_ON_FILL = ((0, False, True), (code.D21_5, False, False))
+DATA_WORD = ((0x11, False), (0x22, False))
 
 
 def active_bench(faults=Faults(), period=48):
@@ -688,6 +699,26 @@ def fill_and_train_after_marker(bench):
     bench.beat(link.FILL, link.TRAIN, link.FILL, link.FILL)
 
 
+def made_with_disparity_errors(bench):
+    # The made marker leaves the receiver's running disparity apart from the
+    # transmitter's, so the next K28.5 arrives with an error on every lane.
+    bench.line(link.LINE, 32, fill=6)
+    bench.beat(LINE_ON_FILL)
+    bench.beat(FILL_WITH_ERROR)
+
+
+def k_symbols_on_two_lanes(bench):
+    bench.beat(link.LINE)
+    bench.beat(link.FILL, FILL_WITH_ERROR, DATA_WORD, DATA_WORD)
+
+
+def frame_after_frame(bench):
+    # The second gap is twice the first, which the first version of the rule passes.
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.line(link.FRAME, 32, fill=15 + 9 * 48)
+    bench.beat(link.FRAME)
+
+
 def frame_arriving_as_line(bench):
     bench.line(link.LINE, 32, fill=15 + 3 * 48)
     bench.beat(link.LINE)
@@ -701,16 +732,19 @@ def line_arriving_as_frame_on_one_lane(bench):
     bench.beat(link.LINE, link.LINE, link.FRAME, link.LINE)
 
 
-@pytest.mark.parametrize("fault, reason", [
-    (made_inside_data, "marker without blanking"),
-    (cut_by_next_marker, "marker without blanking"),
-    (made_inside_blanking, "blanking after marker"),
-    (fill_and_train_after_marker, "blanking after marker"),
-    (frame_arriving_as_line, "line after long gap"),
-    (line_arriving_as_frame, "frame inside frame"),
-    (line_arriving_as_frame_on_one_lane, "frame inside frame"),
+@pytest.mark.parametrize("fault, reason, first_reason", [
+    (made_inside_data, "marker without blanking", "marker without blanking"),
+    (cut_by_next_marker, "marker without blanking", "marker without blanking"),
+    (made_inside_blanking, "k symbols after marker", "blanking after marker"),
+    (fill_and_train_after_marker, "k symbols after marker", "blanking after marker"),
+    (made_with_disparity_errors, "k symbols after marker", None),
+    (k_symbols_on_two_lanes, "k symbols after marker", None),
+    (frame_arriving_as_line, "line after long gap", "line after long gap"),
+    (line_arriving_as_frame, "frame inside frame", "frame inside frame"),
+    (line_arriving_as_frame_on_one_lane, "frame inside frame", "frame inside frame"),
+    (frame_after_frame, "frame inside frame", None),
 ])
-def test_line_structure_checks(fault, reason):
+def test_line_structure_checks(fault, reason, first_reason):
     bench = active_bench()
     fault(bench)
     assert (bench.section.state, bench.section.loss_reason) == (LOST, reason)
@@ -718,6 +752,35 @@ def test_line_structure_checks(fault, reason):
     old_rule = active_bench(MARKER_FAULT)
     fault(old_rule)
     assert old_rule.section.state == ACTIVE
+
+    first = active_bench(FIRST_RULE)
+    fault(first)
+    assert (first.section.state, first.section.loss_reason) == ((LOST, first_reason) if first_reason else (ACTIVE, None))
+
+
+def test_one_k_symbol_after_marker_keeps_section():
+    bench = active_bench()
+    bench.beat(link.LINE)
+    bench.beat(FILL_WITH_ERROR, DATA_WORD, DATA_WORD, CODE_ERROR_ON_FILL)
+    for n in range(31):
+        bench.beat(((n, False), (0x80 | n, False)))
+    for _ in range(15):
+        bench.beat(link.FILL)
+    bench.line(link.LINE, 32, fill=15)
+    assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
+
+
+@pytest.mark.parametrize("faults, lost", [(Faults(), False), (FIRST_RULE, True)])
+def test_long_period_after_frame_start(faults, lost):
+    # From a line period of 48 to one of 400 at a frame start: the first LINE
+    # after FRAME has a gap of more than twice the FRAME marker's.
+    bench = active_bench(faults)
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.line(link.FRAME, 32, fill=367)
+    assert bench.section.gap == 399 > 2 * bench.section.last_gap
+    for _ in range(3):
+        bench.line(link.LINE, 32, fill=367)
+    assert bench.section.loss_reason == ("line after long gap" if lost else None)
 
 
 @pytest.mark.parametrize("marker, fill, lost", [
@@ -754,11 +817,68 @@ def test_marker_checks_wait_for_active():
     bench.line(link.LINE, 20, fill=0)
     bench.beat(link.LINE)
     bench.beat(link.FILL)
-    bench.line(link.LINE, 32, fill=15 + 3 * 48)
     bench.line(link.LINE, 32, fill=15)
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
     assert (bench.section.state, bench.section.loss_reason) == (LOCKED, None)
     bench.beat(link.FRAME)
     assert bench.section.state == ACTIVE
+
+
+def locked_bench(faults=Faults()):
+    """A section aligned on a line with 32 data words and a period of 48."""
+    bench = BeatBench(DESKEW, faults)
+    bench.line(link.LINE, 32, fill=15)
+    assert bench.section.state == LOCKED
+    return bench
+
+
+@pytest.mark.parametrize("faults, started", [(Faults(), False), (FIRST_RULE, True), (MARKER_FAULT, True)])
+def test_locked_frame_start_after_alignment_marker(faults, started):
+    # A FRAME beat right after the alignment marker can follow a gap counted
+    # from before the search, so it never starts a frame.
+    bench = locked_bench(faults)
+    bench.line(link.FRAME, 32, fill=15 + 3 * 48)
+    assert (bench.section.state == ACTIVE) == started
+    bench.line(link.LINE, 32, fill=15)
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.line(link.FRAME, 32, fill=15)
+    assert bench.section.state == ACTIVE
+    assert bench.section.line.frame
+
+
+@pytest.mark.parametrize("faults, started", [(Faults(), False), (FIRST_RULE, True)])
+def test_locked_false_frame_start_on_one_lane(faults, started):
+    bench = locked_bench(faults)
+    bench.line(link.LINE, 32, fill=15)
+    bench.line(link.LINE, 32, fill=15)
+    bench.line((link.LINE, link.FRAME, link.LINE, link.LINE), 32, fill=15)
+    assert (bench.section.state == ACTIVE) == started
+    if started:
+        return
+    assert bench.section.latched is None and bench.section.line is None
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.line(link.FRAME, 32, fill=15)
+    assert bench.section.state == ACTIVE
+
+
+def test_locked_frame_start_without_blanking():
+    bench = locked_bench()
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.line(link.LINE, 20, fill=0)
+    bench.beat(link.FRAME)
+    assert bench.section.state == LOCKED
+
+
+def test_alignment_flag_cleared_by_loss():
+    bench = locked_bench()
+    bench.line(link.LINE, 32, fill=15)
+    assert bench.section.since_alignment
+    bench.section.lose("lane reset")
+    bench.section.state = DESKEW
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    assert bench.section.state == LOCKED and not bench.section.since_alignment
+    bench.line(link.FRAME, 32, fill=15)
+    assert bench.section.state == LOCKED
 
 
 def test_legal_blanking_keeps_section():
@@ -808,10 +928,11 @@ def run_eco3(shape, replace, faults=None):
     mode, width, period, lines, blank, offsets = shape
     frame = {"lines": lines, "period": period, "width": width, "offsets": list(offsets), "blank": blank}
     setup = ([[CTRL, 0xF1]] if mode == link.THREE_BYTE else []) + [[WIDTH, width]]
-    words = (2 + 4 * (lines + blank)) * period
+    words = (2 + link.LEAD_BLANK + 4 * (lines + blank)) * period
     cycles = words * 4 // 3 if mode == link.THREE_BYTE else words
     scenario = Scenario({"name": "eco3", "mode": mode, "cycles": cycles + 300, "seed": 7, "phases": 4,
-                         "setup": setup, "frames": [frame] * 4, "replace": [list(replace)]})
+                         "setup": setup, "frames": [frame] * 4,
+                         "replace": [list(entry) for entry in (replace if isinstance(replace[0], tuple) else (replace,))]})
     return scenario.run(faults=faults)
 
 
@@ -845,6 +966,70 @@ def test_made_marker_shifts_lines_before_eco3():
     frame = frames_by_flag(run_eco3(MADE_FOUR_BYTE, (1, 1, 3, 32, 1, 0xF, "k28_0"), MARKER_FAULT))[1]
     assert len(frame) == 7
     assert (frame[4][1], frame[5][1]) == (None, (1, 4))
+
+
+# A LINE made in blanking by flipping bits f, g and h of a FILL word's K28.5
+# on every lane, 42 beats after line 1's marker. The first version of the
+# rule misses it: the next beat's K28.5 has a disparity error on every lane,
+# and the gaps around it stay below twice the last gap.
+MADE_IN_BLANKING = (link.FOUR_BYTE, 64, 100, 5, 3, (0, 5, 2, 7))
+FLIPPED_FILL = (2, 1, 1, 42, 1, 0xF, "flip_fgh")
+
+
+def test_flipped_fill_arrives_as_line():
+    transmitter = link.LaneTransmitter()
+    receiver = LaneReceiver()
+    receiver.locked = True
+    received = []
+    for word in (link.FILL, link.replace_word(link.FILL, "flip_fgh"), link.FILL, link.FILL, link.FILL):
+        received.append(receiver.capture(transmitter.capture(word) or 0))
+    # one word in the transmitter and one in the receiver's window
+    assert [symbols[0] for symbols in received[3:]] == [(code.K28_0, True, False), (code.K28_5, True, True)]
+
+
+@pytest.mark.parametrize("faults, reason", [(Faults(), "k symbols after marker"), (FIRST_RULE, None),
+                                            (MARKER_FAULT, None)])
+def test_marker_made_in_blanking(faults, reason):
+    receiver = run_eco3(MADE_IN_BLANKING, FLIPPED_FILL, faults)
+    if reason:
+        assert [reasons(receiver, s) for s in range(4)] == [[], [], [reason], []]
+        assert receiver.registers.read(LOST_REGISTER) == 0x4
+        assert sources_in_place(receiver, 5)
+        assert check_pixels(receiver.top.output) == []
+        assert all(line[2] is not None for line in frames_by_flag(receiver)[2])
+        return
+    assert receiver.losses == [[], [], [], []]
+    assert not sources_in_place(receiver, 5)
+
+
+@pytest.mark.parametrize("faults, refused", [(Faults(), 0), (FIRST_RULE, 1)])
+def test_locked_section_ignores_frame_on_one_lane(faults, refused):
+    # Section 1 is lost at a marker made in line 1's last data word, aligns on
+    # line 2, and line 4's marker arrives as FRAME on one lane.
+    replace = ((1, 1, 1, 32, 1, 0xF, "k28_0"), (1, 1, 4, 0, 1, 0x2, "k28_2"))
+    receiver = run_eco3(MADE_FOUR_BYTE, replace, faults)
+    assert reasons(receiver, 1) == ["marker without blanking"]
+    decisions = [what for cycle, who, what, margin in receiver.top.decisions if who == 1]
+    assert decisions.count("refused") == refused
+    assert sources_in_place(receiver, 6)
+    assert all(line[1] is not None for line in frames_by_flag(receiver)[2])
+
+
+@pytest.mark.parametrize("faults, lost", [(Faults(), False), (FIRST_RULE, True)])
+def test_line_period_raised_at_frame_start(faults, lost):
+    short = {"lines": 4, "period": 48, "width": 64, "offsets": [0, 5, 2, 7]}
+    long = {"lines": 3, "period": 400, "width": 128, "offsets": [0, 5, 2, 7]}
+    events = [{"kind": "config", "at": {"frame": 1, "line": 0, "word": 20}, "address": WIDTH, "data": 128}]
+    scenario = Scenario({"name": "period", "cycles": 4000, "seed": 9, "phases": 4, "setup": [[WIDTH, 64]],
+                         "frames": [short, short, long], "events": events})
+    receiver = scenario.run(faults=faults)
+    if lost:
+        assert all(reasons(receiver, s) == ["line after long gap"] for s in range(4))
+        return
+    assert receiver.losses == [[], [], [], []]
+    assert masks(receiver) == [0xF] * 11
+    assert [line.width for line in receiver.top.output[8:]] == [128] * 3
+    assert check_pixels(receiver.top.output) == []
 
 
 def test_cases_keep_line_structure():
