@@ -861,6 +861,21 @@ def test_locked_false_frame_start_on_one_lane(faults, started):
     assert bench.section.state == ACTIVE
 
 
+def test_locked_false_frame_start_on_last_line():
+    # The refused FRAME beat is still the last marker beat, so the frame start
+    # after vertical blanking comes right after a FRAME beat, and the section
+    # joins the frame after it.
+    bench = locked_bench()
+    bench.line(link.LINE, 32, fill=15)
+    bench.line((link.LINE, link.FRAME, link.LINE, link.LINE), 32, fill=15 + 3 * 48)
+    bench.line(link.FRAME, 32, fill=15)
+    assert bench.section.state == LOCKED
+    bench.line(link.LINE, 32, fill=15)
+    bench.line(link.LINE, 32, fill=15 + 3 * 48)
+    bench.line(link.FRAME, 32, fill=15)
+    assert bench.section.state == ACTIVE
+
+
 def test_locked_frame_start_without_blanking():
     bench = locked_bench()
     bench.line(link.LINE, 32, fill=15 + 3 * 48)
