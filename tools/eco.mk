@@ -82,10 +82,12 @@ section_compare = (sed 's|@LIB@|$(STDCELL_LIB)|' tools/eqcheck_eco_section.yaml 
 ECO_TOP_FILES := final.odb final.def final_slow.spef final_fast.spef partition_clock.tcl rx_section_slow_tree.lib eco1.log
 
 # Arguments: the ECO's name, its folder, the netlist and the layout folder
-# of the partition that it starts from.
+# of the partition that it starts from. The bench files in the synthesis
+# list are only ordered before it, so that a bench patch alone does not lay
+# the ECO out again.
 define section_eco
-$(2)/section/synth/rx_section.v: $(patsubst %,$(2)/src/%,$(SECTION_FILES)) tools/synth.tcl constraints/rx_section.func.sdc \
-		| $(2)/src/design.json
+$(2)/section/synth/rx_section.v: $(patsubst %,$(2)/src/%,$(filter rtl/%,$(SECTION_FILES))) tools/synth.tcl \
+		constraints/rx_section.func.sdc | $(patsubst %,$(2)/src/%,$(filter-out rtl/%,$(SECTION_FILES))) $(2)/src/design.json
 	mkdir -p $$(@D)
 	gatesyn tools/synth.tcl rx_section $$(@D) constraints/rx_section.func.sdc $(patsubst %,$(2)/src/%,$(SECTION_FILES)) \
 		> $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
