@@ -121,7 +121,7 @@ class Frame:
     frame_marker: bool = True
     frame_lanes: int = 0xF  # logical lanes that carry FRAME, the others LINE
     comma_lanes: int = 0    # logical lanes with K28.5 as symbol 0 of data words 4 mod 8
-    cuts: dict = field(default_factory=dict)     # line -> data words sent
+    cuts: dict = field(default_factory=dict)     # line -> (data words sent, FILL words after them)
     errors: list = field(default_factory=list)   # (line, logical lane, word, symbol, K byte or None)
 
     def lead_periods(self):
@@ -136,12 +136,13 @@ class Frame:
     def marker_offset(self, line, mode):
         """Offset of a line's marker from its slot; a cut line ends at the next marker."""
         if line in self.cuts:
-            return self.period - 1 - self.cuts[line]
+            words, fill = self.cuts[line]
+            return self.period - 1 - words - fill
         return 0
 
     def line_data_words(self, line, mode):
         if line in self.cuts:
-            return self.cuts[line]
+            return self.cuts[line][0]
         return data_words(mode, self.width)
 
 

@@ -16,7 +16,7 @@ from model.scenario import CORE_PERIOD, load  # noqa: E402
 MAGIC = 0x52585442
 HEADER_WORDS = 32
 LANE_WORDS = 4
-FRAME_WORDS = 12
+FRAME_WORDS = 13
 EVENT_WORDS = 6
 LINE_WORDS = 2
 ZERO_WORDS = 4
@@ -90,12 +90,12 @@ def build(scenario, exact, output, lock_changes=()):
     errors = []
     for section in range(4):
         for number, frame in enumerate(scenario.frames[section]):
-            cut_line, cut_words = NO_CUT, 0
+            cut_line, cut_words, cut_fill = NO_CUT, 0, 0
             if frame.cuts:
-                (cut_line, cut_words), = frame.cuts.items()
+                (cut_line, (cut_words, cut_fill)), = frame.cuts.items()
             frames += [section, frame.start, frame.lines, frame.period, frame.width, frame.tag,
                        frame.lane_map, frame.lead, cut_line, cut_words, frame.frame_lanes,
-                       frame.comma_lanes]
+                       frame.comma_lanes, cut_fill]
             for line, logical, word, symbol, k_byte in frame.errors:
                 k_field = 0 if k_byte is None else K_SYMBOL | k_byte
                 errors += [EVENT_ERROR, section, number, line, logical,

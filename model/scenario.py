@@ -100,8 +100,10 @@ class Scenario:
             section, number, line, logical, word, symbol = entry[:6]
             k_byte = entry[6] if len(entry) > 6 else None
             self.frames[section][number].errors.append((line, logical, word, symbol, k_byte))
-        for section, number, line, words in data.get("cuts", []):
-            self.frames[section][number].cuts[line] = words
+        for entry in data.get("cuts", []):
+            section, number, line, words = entry[:4]
+            fill = entry[4] if len(entry) > 4 else 0
+            self.frames[section][number].cuts[line] = (words, fill)
 
         for section in range(4):
             self.frames[section].sort(key=lambda frame: frame.start)

@@ -1073,6 +1073,23 @@ def test_cut_lines_lose_their_sections():
     assert all(section.state == ACTIVE for section in receiver.sections)
 
 
+def test_cut_line_ending_in_fill_is_padded():
+    # Two FILL words before the early marker satisfy every line structure
+    # check, so section 0 is kept. They are packed as error pixels, and the
+    # packer pads the last pixel of each lane.
+    scenario = load_case("config")
+    scenario.data["cuts"][0] = [0, 1, 1, 60, 2]
+    receiver = Scenario(scenario.data).run()
+    assert reasons(receiver, 0) == []
+    cut = [line.regions[0] for line in receiver.top.output if line.regions[0] is not None
+           and any(pad for _, _, pad in line.regions[0].pixels)]
+    assert len(cut) == 1
+    flags = [(err, pad) for _, err, pad in cut[0].pixels]
+    assert flags[120:] == [(True, False)] * 4 + [(False, True)] * 4
+    assert all(value == 0 for value, _, pad in cut[0].pixels if pad)
+    assert check_pixels(receiver.top.output) == []
+
+
 def test_disabled_section_never_joins():
     frames = lines_by_frame(run_case("config"))
     assert all(record[2][2] is None for frame in (4, 5) for record in frames[frame])
