@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit b7dd18a04b3a. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 23e653c7fc9e. The layouts are:
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +23,10 @@ Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock
      - folder
      - final DEF, SHA-256
    * - ``rx_section``
-     - ``build/eco2/section/layout``
-     - ``5554b47a9c18039c``
+     - ``build/eco3/section/layout``
+     - ``83fcb2271350992c``
    * - ``rizhao_rx``
-     - ``build/eco2/layout``
+     - ``build/eco3/layout``
      - ``270a3fce613a7ade``
 
 Lanes
@@ -246,12 +246,12 @@ Core clock
      - skew
      - result
    * - fast
-     - 17692
-     - 1.213
-     - 0.211
+     - 17804
+     - 1.214
+     - 0.212
      - met
    * - slow
-     - 17692
-     - 3.057
-     - 0.439
+     - 17804
+     - 3.066
+     - 0.447
      - met

@@ -69,3 +69,17 @@ rx_section_eco2,setup_slack_ns,0.533591
 rx_section_eco2,synth_cells,16869
 rx_section_eco2,timed_endpoints,35573
 rx_section_eco2,wire_length_um,1.02217e+06
+rx_section_eco3,bench_pixels_per_cycle,8
+rx_section_eco3,cell_area_um2,489126
+rx_section_eco3,core_area_um2,786201
+rx_section_eco3,die_area_um2,810601
+rx_section_eco3,excepted_endpoints,286
+rx_section_eco3,exceptions,11
+rx_section_eco3,hold_slack_ns,0.103464
+rx_section_eco3,max_delays_ns,10
+rx_section_eco3,period_ns,8.333
+rx_section_eco3,power_mw,22.9924
+rx_section_eco3,setup_slack_ns,0.344385
+rx_section_eco3,synth_cells,17099
+rx_section_eco3,timed_endpoints,35769
+rx_section_eco3,wire_length_um,1.05918e+06
