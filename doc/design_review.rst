@@ -451,12 +451,14 @@ TRAIN runs of any length on all four lanes.
        as a marker, the line in progress is padded and the rest of it and
        every later line of the frame go one index ahead.
      - serious
-     - None in this change. A marker with no blanking beat since the last
-       marker would catch it, but a line cut short by its next marker looks
-       the same and must be padded: with that condition added, bench
-       ``config`` failed, its cut line 2 of frame 1 lost. Listed with the
-       integration notes' open items.
-     - open
+     - None in ECO 2, which took a line cut short by its next marker as
+       legal. ECO 3 makes a marker with no FILL or TRAIN beat since the last
+       marker a loss (L1 to L3 below): by the line period rule every legal
+       marker follows FILL words, so a cut line with none breaks the source
+       rules and loses the section too.
+     - bench ``frame_end`` (a data word made into K28.0 on all four lanes,
+       frames 9 to 12) and ``three_byte`` (the same in three-byte mode);
+       ECO 2's RTL fails both
    * - M2
      - After a loss that keeps word lock, ``sec_lock`` is low for only
        about 17 cycles and LOCKED can follow within a line period. A
@@ -508,6 +510,98 @@ TRAIN runs of any length on all four lanes.
        the old ones, and that the flop joins the nearest chain.
      - sign-off goals and frozen of ``rx_section_eco2``; scan shift check
 
+Review of ECO 3
+===============
+
+ECO 3 extends the line structure checks to markers that errors make or
+change on all four lanes of a section. Its first rule was read by a reader
+who had only the requirements, the plan and the interface specification,
+and who worked beats through the lock controller, the deskew and the
+packer at the plan's widths and periods. Rows L1 to L6 are the faults that
+were shown. L1 to L3 changed the ECO's RTL before its layout was signed
+off. Found sound: a marker lost on all four lanes into a code error, a data
+symbol, FILL or TRAIN, in a line or before a FRAME; markers made at the
+first and last data word and the first FILL word; a LINE made at the last
+FILL word; a FRAME made anywhere inside a frame; FRAME changed to LINE on
+all lanes with three-line frames and blanking of exactly three periods;
+the gap limit at 2,048 words; a FILL word dropped on one lane before a
+marker; drain skips; held beats and three-byte idle cycles; lines longer
+or shorter than the committed width; and lanes that leave training at
+different times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A LINE made from a FILL word by three bit errors a lane (K28.5 to
+       K28.0) leaves the receiver's running disparity opposite to the
+       transmitter's, so the next FILL word arrives with a disparity error
+       on every lane. The check for FILL or TRAIN on every lane after a
+       marker took only words without errors and never fired. At W = 64 and
+       H = 400 a LINE made 150 beats after the marker passed every check,
+       and the pad line took an index.
+     - serious
+     - The first beat after a marker is a loss when it has a K symbol 0 on
+       two lanes or more, with or without a symbol error (RTL, plan,
+       interface).
+     - bench ``frame_end``: a LINE made 42 beats after section 1's line 1
+       marker by the three-bit flip, at W = 64 and H = 100; the first
+       version of the rule fails the run
+   * - L2
+     - In LOCKED, a LINE marker that one bit error on one lane turns into
+       FRAME started a frame at the wrong line: the section joined and put
+       every line of that frame into the wrong index. The checks ran in
+       ACTIVE only.
+     - serious
+     - LOCKED takes a FRAME only after a marker beat since the alignment
+       and when it passes the marker and gap checks; otherwise it waits for
+       the next frame (RTL, plan, interface, integration notes).
+     - bench ``all_lost`` (section 0 back in LOCKED gets FRAME on one lane
+       at line 4) and ``config`` (section 3, on a lead line before the
+       first frame); the first version of the rule fails both
+   * - L3
+     - A source that raises its line period at a frame start (W = 64 at
+       H = 48, then W = 640 at H = 400) lost every section at the next
+       frame's first LINE, whose gap of 399 beats was more than twice the
+       FRAME gap of 176.
+     - moderate
+     - A LINE is judged by its gap only after a LINE beat, and a FRAME right
+       after a FRAME beat is a loss. The source rules state that every line
+       of a frame has the same period (RTL, plan).
+     - bench ``ppm``: the line period rises from 48 to 400 words at W = 128
+       in frame 3 and every section keeps its lock; the first version of
+       the rule loses all four
+   * - L4
+     - A rejoin can end LOST within about 17 cycles, and a transmitter that
+       answers the short ``sec_lock`` pulse late sends TRAIN into an ACTIVE
+       section, which is lost again.
+     - moderate
+     - As M2: the integration notes bound the start of a training run to
+       the time while ``sec_lock`` is low.
+     - as M2
+   * - L5
+     - With a line period above 2,048 words a FRAME changed into LINE on all
+       four lanes saturates its gap below twice the last gap and is not
+       seen.
+     - minor
+     - None. The plan gives the limits of both gap checks (2,048 and 4,095
+       words), and the integration notes list them.
+     - open, listed
+   * - L6
+     - Outside the checks: with the committed width at 640 while the
+       source already sends W = 64 at H = 48, each line needs 320 pairs in
+       48 beats, and the deskew overflows within the first line.
+     - moderate
+     - The source rules state the line period rule for the larger of the
+       old and the new width while a width change takes effect (plan).
+     - none; a rule for the source
+
 Surviving mutants
 =================
 
@@ -515,9 +609,10 @@ Sign-off's mutants check passes at both levels, but some mutants survive
 the bench. Each got a better test where one could show it (rows 18, 20, 24,
 27 and 98 of the partition and 2, 8, 100 and 105 of the top are now caught,
 and so are partition 8 and top 109, which the test-mode reset change
-brought). For the rows below, the argument shows that no output can change.
-The design was not changed for any of them. Numbers are those of the
-current draw.
+brought), and so are ECO 3's first survivors: partition 29, 99 and 101
+and top 101. For the rows below, the argument shows that no output can
+change. The design was not changed for any of them. Numbers are those of
+the draws of ECO 3's levels (top 107 of an earlier draw).
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +638,15 @@ current draw.
        cycles after the pin and writes nothing until four commas have given
        word lock, so the read side finds the buffer empty in every cycle that
        the change adds. In test mode the synchronizer is bypassed.
-   * - ``rizhao_rx`` 26
+   * - ``rizhao_rx`` 24
+     - ``last_gap`` of section 2's lock controller never reset
+     - The last gap is read only by the marker checks, which act in ACTIVE
+       and in LOCKED's frame check. LOCKED begins at a marker beat, which
+       loads ``last_gap``, and its frame check needs one more marker beat
+       since then, which loads it again, now from a gap counted after the
+       reset. ACTIVE follows only from that check, so no check reads the
+       value that a reset would have set.
+   * - ``rizhao_rx`` 27
      - decoder of symbol 1 on lane 1 of section 0 gives 0x04 instead of 0x00
        for a symbol outside the code tables
      - No disparity table matches such a symbol, so its error flag is set in
@@ -551,14 +654,14 @@ current draw.
        zero at ``pix_data`` and is counted in ``ERRORS`` alike, and the
        byte's other readers (the FILL, TRAIN and marker compares) match
        neither 0x00 nor 0x04 with the error flag set.
-   * - ``rizhao_rx`` 27
+   * - ``rizhao_rx`` 28
      - deskew entry 6 of lane 0 in section 0 never reset
      - An entry is read only while the FIFO count covers it, and the count
        covers only entries written since the last reset or flush, because
        both pointers restart at 0. The head word of an empty FIFO reaches
        the deskew output register, but every reader of that register (lane
        map, packer, lock controller, drain) is gated by a valid that is 0.
-   * - ``rizhao_rx`` 94
+   * - ``rizhao_rx`` 96
      - ``in_line_q`` of section 0's write path set instead of cleared
      - ``in_line_q`` stops pairs only after a line's last pair or after a
        line start that was not written. In the second case ``joined`` falls
@@ -571,7 +674,18 @@ current draw.
        (which makes the late section stay blank) or no enabled section in
        LOCKED or ACTIVE (the joining section is one). The guard is kept as a
        defence.
-   * - ``rizhao_rx`` 96
+   * - ``rizhao_rx`` 97
+     - ``in_line_q`` of section 2's write path cleared by a held line start
+       flag without a valid pair
+     - ``a_line_q`` keeps its value between accepted pairs, so the change
+       acts only in a cycle with no accepted pair right after a line's first
+       pair. That cycle never comes while the section writes the line: an
+       accepted pair keeps ``ready`` high, and the pair FIFO offers a line
+       only once it holds four of its pairs or the whole line, of at least
+       32 pairs, so the second pair is accepted in the next cycle. A
+       section that is lost stops offering pairs, and ``joined`` falls and
+       clears ``in_line_q`` either way; its next line start sets it again.
+   * - ``rizhao_rx`` 98
      - first stage of section 0's core reset synchronizer never reset
      - Section 0's core domain then leaves reset one core cycle earlier after
        its first reset. It stays in TRAINING with the deskew, packer and
@@ -617,6 +731,20 @@ The tests that catch the later rows:
 - ``rizhao_rx`` 109 (section 0, lane 0 obeys its lane reset in test mode):
   ``lane_resets`` ends with every section trained in test mode on
   ``scan_clk`` and pulses each lane reset, and ``sec_lock`` must stay high.
+- ECO 3's ``rx_section`` 29 and ``rizhao_rx`` 101 (the flag of a marker
+  since the alignment never cleared): in ``config`` section 2, and in
+  ``frame_end`` section 0, is lost, realigns on a frame's last line with a
+  short gap from before the loss, and must refuse the next FRAME. The
+  mutant joins that frame.
+- ECO 3's ``rx_section`` 101 (the packer pads only while the pair FIFO is
+  almost full): ``config`` cuts a line of section 0 to 60 data words and 2
+  FILL words before an early marker. The section keeps its lock, and the
+  packer must pad two pairs that read zero; the mutant holds the marker
+  until the deskew overflows.
+- ECO 3's ``rx_section`` 99 (bit 0 of the error count inverted): the three
+  errored words on lane 0 of ``config`` fell while section 0 was lost at
+  its cut line. With the cut line kept they fall in ACTIVE again, and the
+  mutant drops word lock.
 
 Results
 =======
@@ -685,11 +813,26 @@ Results
        patched RTL and netlists in ECO 2's partition sign-off, with its
        coverage and mutant bars, and fails on the frozen RTL and on the
        first version of the rule
-   * - M1
+   * - M1, L1 to L3
+     - stated in the specification; the bench runs named above pass on ECO
+       3's patched RTL and netlists in ECO 3's partition sign-off, with its
+       coverage and mutant bars; M1's cases fail on ECO 2's RTL, and those
+       of L1 to L3 on the first version of ECO 3's rule
+   * - L4
+     - as M2
+   * - L5
      - open, listed in the integration notes
+   * - L6
+     - stated in the source rules of the specification; no test, since the
+       case lies outside them
    * - M6
      - ECO 2's partition sign-off passes frozen and its goals: 150 cells
        added, 9 removed, none moved or resized, 372 nets routed again
+   * - ECO 3's targets
+     - ECO 3's partition sign-off passes frozen and its goals: 387 cells
+       added, 107 removed, none moved or resized, 1,094 nets routed again
    * - surviving mutants
-     - arguments above for partition 91 and 96 and top 26, 27, 94, 96 and
-       107; tests catch top 8, 100 and 109 and partition 8 and 92
+     - arguments above for partition 91 and 96 and top 24, 27, 28, 96, 97
+       and 98 (and 107 of an earlier draw); tests catch top 8, 100 and 109
+       and partition 8 and 92, and ECO 3's partition 29, 99 and 101 and top
+       101

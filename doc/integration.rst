@@ -10,11 +10,12 @@ nothing but ``core_clk``, ``rst_n`` and the test pins. The ports and
 registers are given in the interface specification, and the design in the
 Rizhao-RX specification and plan.
 
-Every figure below names the run it comes from. The delivered top is the
+Every figure below names the run it comes from. The delivered partition is
+that of ECO 3 (run eco3_section_02), laid out on ECO 2's partition, which
+was laid out on release 1.4's (run rx_section_12). The delivered top is the
 top with ECO 1 (run rizhao_rx_eco1_13) on the base top of run rizhao_rx_22,
-and the partition is that of run rx_section_12, all of release 1.4 with
-their fill, as the clean ``make signoff`` of commit 6b1a964 rebuilt them
-(runs/release_1_4.rst).
+with ECO 3's partition merged into its GDS (run eco3_top_01). Both are
+filled (runs/rx_section_eco3_01.rst).
 
 Views
 =====
@@ -242,9 +243,12 @@ rizhao_rx_eco1_15), the ECO top of release 1.4 drops 1.56% on ``VDD`` and
 1.49% on ``VSS``, worst at the pins of ``u_section1``. With the partition's
 own 0.064% this is 1.62% of the 3%.
 
-Sign-off gives 23.3 mW for one partition and 132.40 mW for the ECO top
-(release 1.4), at the typical corner on the bench's workload run. The
-top's figure counts each partition at the 23.3 mW of its own run.
+Sign-off gives 22.99 mW for one partition and 127.40 mW for the top
+(runs eco3_section_04 and eco3_top_01), at the typical corner on the
+bench's workload run. The top's figure counts each partition at the
+figure of its own run. The workload run of ECO 3's bench starts with three
+line periods of blanking, so its average is lower than the 23.3 and 132.40
+mW that release 1.4's bench gave for the same activity in lines.
 
 Fill and spare cells
 ====================
@@ -420,6 +424,13 @@ clock. The start-up runs as follows:
   starts later can reach the section in LOCKED or ACTIVE and lose it again,
   and a transmitter that always starts that late keeps the section out. Its
   region then reads zero, and never carries another line.
+- After training, a transmitter keeps the source rules of the
+  specification from its first marker on: vertical blanking of three line
+  periods before every FRAME marker, the first one included, and one line
+  period for every line of a frame. A section takes a frame start only
+  after a FRAME marker that follows such blanking and at least one more
+  marker after the one that it aligned on, so it joins one frame later
+  when it aligns on a frame's last line.
 
 In the functional mode each reset pin reaches its synchronizers within a
 6.0 ns bound, with no hold check. In test mode the synchronizers pass the
@@ -452,7 +463,7 @@ chains 0 to 3, and chains 16 to 18 through the top's own flops.
      - one ``sg13g2_dllrq_1`` after the first 325 flops
    * - 4s+1
      - ``scan_in[4s+1]`` to ``scan_out[4s+1]``
-     - 1,253 (1,252 before ECO 2)
+     - 1,281 (1,253 before ECO 3, 1,252 before ECO 2)
      - one ``sg13g2_dllrq_1`` after the first 325 flops
    * - 4s+3
      - ``scan_in[4s+3]`` to ``scan_out[4s+3]``
@@ -473,9 +484,10 @@ stay in the core domain. ECO 1 of release 1.2 puts its eight new flops
 (``LOST`` and the locked copies behind it) into chain 16, between two
 ``FRAMES`` flops of the configuration decoder, the chain link nearest
 them. ECO 2 puts its new flop into partition chain 1, between two lane map
-output flops. That makes 5,008 flops in each partition, 2,828 at the top and
-22,860 in all, with 16 lockup latches. The scan check counted these lengths
-on ECO 2's partition and top.
+output flops, and ECO 3 its 28 new flops into the same chain, between two
+packer flops. That makes 5,036 flops in each partition, 2,828 at the top and
+22,972 in all, with 16 lockup latches. The scan check counted these lengths
+on ECO 3's partition and top.
 
 The shift constraints also cover the capture cycles, with ``test_mode`` high
 and ``scan_en`` low, since only ``scan_clk`` runs in both. ``scan_en`` is
@@ -558,18 +570,18 @@ figures.
   aimed at (release 1.3's count and the spare cells), nearly all of the
   excess in repair buffers and hold delay cells.
 - Flat timing across the hierarchy meets hold in the shift mode at the
-  fast corner by 9 ps, on the pixel outputs, which the shift constraints
-  time against the clock's arrival at a flop inside ``u_section2``. A
-  tester that strobes the outputs in shift should allow for it.
+  fast corner by 6 ps on ECO 3's levels, on the pixel outputs, which the
+  shift constraints time against the clock's arrival at a flop inside
+  ``u_section2``. A tester that strobes the outputs in shift should allow
+  for it.
 - The kit's extra DRC rules pass on the release 1.4 ECO top, and the
   stricter antenna deck finds no marker on it (runs/release_1_4.rst). Two
   Metal2 area markers of the extra rules lie inside ``u_section1``'s
   outline, on the command's black-box copy of the top alone; in the
   delivered GDS those pads lie on the partition's own wires.
-- A marker made by bit errors on all four lanes of a section in the same
-  beat is taken as a line start, and the rest of that line goes into the
-  next index until the frame ends. A missed marker makes the section lost
-  (ECO 2), but a made one cannot be told from a line cut short by its next
-  marker, which is padded.
+- The line structure checks judge a LINE marker by its gap for line
+  periods up to 2,048 words, and a FRAME marker up to 4,095. With a longer
+  period a FRAME marker that arrives as LINE on all four lanes is not
+  seen, and the frame's lines run on into the old frame.
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.
