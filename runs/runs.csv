@@ -85,3 +85,15 @@ release_1_5_a,rizhao_rx,make signoff from a clean clone,0.285,0.00,0.086,28,0,11
 release_1_5_a,rx_section,ECO 2 partition in make signoff from a clean clone,0.534,0.00,0.104,0,0,485221,same run; SIGNOFF PASS 29 with record and goals; DEF 5554b47a and GDS 84a00c2c equal the working build
 release_1_5_a,rizhao_rx,ECO 2 top in make signoff from a clean clone,0.298,0.00,0.086,,0,11553344,same run; SIGNOFF OPEN 30 passed (goals: placed_cells only; frozen and record pass); GDS 2f7a2a28; every own check passes; make handoff-timing 8 sessions within 5 ps
 eco2_top_05,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 2 top of the working build; make extra-drc-top at 482c23c on an otherwise idle machine; PASS drc 3 of 3 in 2549 s with density; extra5 again holds 2 markers that the command does not count, as on ECO 1's top
+eco3_section_00,rx_section,ECO 3 first rule on ECO 2's partition; sign-off without the bench,0.181,0.00,0.103,0,0,490090,commit 82c497e rule; 247 gates and 26 flops copied; SIGNOFF FAIL on goals: nets_rerouted 1159 against 1100; replaced by the reviewed rule before any full run
+eco3_section_01,rx_section,ECO 3 reviewed rule; sign-off without the bench,0.344,0.00,0.103,0,0,489126,commit 23e653c rule; 309 gates and 28 flops copied after the compare listed all 22 changed registers; goals pass (387 added 107 removed 0 moved 0 resized 1094 nets); ir failed on ECO 2's vectors
+eco3_section_02,rx_section,ECO 3 partition sign-off,0.344,0.00,0.103,0,0,489126,bench of 21c4ea9; SIGNOFF FAIL on record only (no row yet); mutants 96.7% and 80% with survivors 29 91 96 99 101; two hold branches uncovered
+eco3_section_03,rx_section,ECO 3 partition sign-off with --record,0.344,0.00,0.103,0,0,489126,bench of 0ba84b1; SIGNOFF PASS 29; mutants 100% and 90% (survivors 91 96); coverage 99.16% and 98.86%; 22.99 mW; drop 0.064%; DEF 83fcb227 GDS a5fd5c1e
+eco3_top_01,rizhao_rx,ECO 3 top sign-off with --record,0.298,0.00,0.086,,0,11553344,bench of 0ba84b1; SIGNOFF OPEN 30 passed (goals: placed_cells only); 127.40 mW on the longer workload; drop 0.213%; drc with density 1613 s; mutants 90% and 80% with survivor 101 in u_section0
+eco3_top_02,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO 3 top of the working build (GDS 36dce00f70923bde); probe passed; no marker in 31 categories; 1460 s on one core beside other runs
+eco3_top_03,rizhao_rx,fill timing estimate on the sign-off parasitics,0.2915,0.00,0.0835,,,11553344,ECO 3 top; planes case; partition +0.134 setup (slow func) and +0.072 hold (fast shift)
+eco3_clean_a,rizhao_rx,eco3-layout from a clean clone,,,,,,11553344,clone of f772398 with an empty build; every layout rebuilt; ECO 3 DEF 83fcb227 and GDS a5fd5c1e of the partition and GDS 36dce00f of the top equal the working build; views and abstract equal too
+eco3_section_04,rx_section,ECO 3 partition sign-off with the bench of c7f7942,0.344,0.00,0.103,0,0,489126,SIGNOFF PASS 30 with record; mutants 100% and 90% (survivors 91 96); coverage 99.16% and 98.86%; 22.99 mW; bench runs 24.4 s of simulation
+eco3_top_04,rizhao_rx,ECO 3 top sign-off with the bench of c7f7942,0.298,0.00,0.086,,0,11553344,SIGNOFF OPEN 31 passed (goals: placed_cells only; record passes); mutants 90% and 85% (survivors 24 27 28 96 97 98 with arguments); coverage 99.47% and 98.53%; 127.40 mW; drop 0.213%; drc with density 1498 s
+eco3_top_05,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 3 top of the working build; make extra-drc-top beside the top's sign-off; PASS drc 3 of 3 in 2865 s with density; extra5 again holds 2 markers that the command does not count, as on ECO 1's top
+eco3_top_06,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO 3 top of the working build; VDD 1.511% and VSS 1.448% at u_section1 against the top's 2%; 127.40 mW on ECO 3's workload run; make ir-edge-feed at 8 jobs
