@@ -97,3 +97,4 @@ eco3_section_04,rx_section,ECO 3 partition sign-off with the bench of c7f7942,0.
 eco3_top_04,rizhao_rx,ECO 3 top sign-off with the bench of c7f7942,0.298,0.00,0.086,,0,11553344,SIGNOFF OPEN 31 passed (goals: placed_cells only; record passes); mutants 90% and 85% (survivors 24 27 28 96 97 98 with arguments); coverage 99.47% and 98.53%; 127.40 mW; drop 0.213%; drc with density 1498 s
 eco3_top_05,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 3 top of the working build; make extra-drc-top beside the top's sign-off; PASS drc 3 of 3 in 2865 s with density; extra5 again holds 2 markers that the command does not count, as on ECO 1's top
 eco3_top_06,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO 3 top of the working build; VDD 1.511% and VSS 1.448% at u_section1 against the top's 2%; 127.40 mW on ECO 3's workload run; make ir-edge-feed at 8 jobs
+ci_17,rx_section,CI in a clean clone,,,,,,,commit adce9ec; .ci/run with no HOME; 16 passed 0 failed in 782 s (ci-check-eco3 and ci-early-eco3 included)
