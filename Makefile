@@ -15,6 +15,10 @@ ECO3_DIR := build/eco3
 ECO3_SRC := $(ECO3_DIR)/src
 ECO3_LAYOUT := $(ECO3_DIR)/layout
 ECO3_SECTION_LAYOUT := $(ECO3_DIR)/section/layout
+ECO4_DIR := build/eco4
+ECO4_SRC := $(ECO4_DIR)/src
+ECO4_LAYOUT := $(ECO4_DIR)/layout
+ECO4_SECTION_LAYOUT := $(ECO4_DIR)/section/layout
 # The spare map of the delivered top gives the README picture its groups.
 SPARE_CENTRES := build/checks/spare_centres.csv
 # Sign-off writes to build/signoff/NAME unless a folder is given here.
@@ -400,7 +404,7 @@ $(ECO1_SRC)/design.json $(ECO1_RTL) &: design.json $(wildcard rtl/*.sv) $(shell 
 .PHONY: eco1-src
 eco1-src: $(ECO1_SRC)/design.json
 
-# ECO 2 AND ECO 3 SOURCES
+# PARTITION ECO SOURCES
 # Each ECO's patches go after those of the ECOs before it, on a copy of the
 # RTL, the bench and the cases that its vectors come from. The bench runs
 # from the project's root and reads the copy's vectors.
@@ -408,6 +412,8 @@ ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco2_*.patch))
 ECO2_RTL := $(patsubst %,$(ECO2_SRC)/%,$(wildcard rtl/*.sv))
 ECO3_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/eco3_*.patch))
 ECO3_RTL := $(patsubst %,$(ECO3_SRC)/%,$(wildcard rtl/*.sv))
+ECO4_PATCHES := $(ECO3_PATCHES) $(sort $(wildcard eco/eco4_*.patch))
+ECO4_RTL := $(patsubst %,$(ECO4_SRC)/%,$(wildcard rtl/*.sv))
 ECO_SOURCES := design.json designs/rx_section.json $(wildcard rtl/*.sv) $(shell find tb tests/cases -type f) \
 	eco/copy_paths.py eco/stage.sh
 
@@ -417,9 +423,13 @@ $(ECO2_SRC)/design.json $(ECO2_SRC)/designs/rx_section.json $(ECO2_RTL) &: $(ECO
 $(ECO3_SRC)/design.json $(ECO3_SRC)/designs/rx_section.json $(ECO3_RTL) &: $(ECO_SOURCES) $(ECO3_PATCHES)
 	eco/stage.sh $(ECO3_DIR) $(ECO3_PATCHES)
 
-.PHONY: eco2-src eco3-src
+$(ECO4_SRC)/design.json $(ECO4_SRC)/designs/rx_section.json $(ECO4_RTL) &: $(ECO_SOURCES) $(ECO4_PATCHES)
+	eco/stage.sh $(ECO4_DIR) $(ECO4_PATCHES)
+
+.PHONY: eco2-src eco3-src eco4-src
 eco2-src: $(ECO2_SRC)/design.json
 eco3-src: $(ECO3_SRC)/design.json
+eco4-src: $(ECO4_SRC)/design.json
 
 include tools/eco.mk
 

@@ -1,0 +1,58 @@
+--- a/rtl/sec_lock_ctrl.sv
++++ b/rtl/sec_lock_ctrl.sv
+@@ -81,33 +81,33 @@
+     // only a frame's first marker follows vertical blanking of three line
+     // periods or more. A marker made or changed by errors on all four lanes
+     // breaks one of these, so in ACTIVE the section is lost on a marker with
+-    // no FILL or TRAIN beat since the last marker, on K symbols on two lanes
+-    // right after a marker, on a LINE beat at least twice the last line's
+-    // gap after a LINE beat, and on a FRAME beat less than that or right
+-    // after a FRAME beat. LOCKED takes only a FRAME beat that passes the
+-    // same checks against a gap measured after the alignment. Gaps count
+-    // the beats that leave, up to 4095, and a saturated gap passes a FRAME.
++    // no FILL or TRAIN beat since the last marker, on K symbols on all four
++    // lanes right after a marker, on a LINE beat at least twice the last
++    // line's gap after a LINE beat, and on a FRAME beat less than that or
++    // right after a FRAME beat. LOCKED takes only a FRAME beat that passes
++    // the same checks against a gap measured after the alignment. Gaps count
++    // the leaving beats in 18 bits: twice the gap of the longest legal line
++    // period, 65,536 words, stays below the saturated count, and a saturated
++    // gap passes a FRAME.
+     logic        blank_seen;
+     logic        after_marker;
+     logic        last_frame;   // the last marker beat carried FRAME
+     logic        gap_known;    // a marker has left since the alignment
+-    logic [11:0] gap;
+-    logic [11:0] last_gap;
++    logic [17:0] gap;
++    logic [17:0] last_gap;
+     logic        long_gap;
+-    logic        two_k;
++    logic        four_k;
+     logic        frame_bad;
+     logic        marker_bad;
+     logic        frame_ok;
+     logic        bad_marker;
+ 
+-    assign two_k      = (beat_word[0][8] && beat_word[1][8]) || (beat_word[0][8] && beat_word[2][8])
+-                     || (beat_word[0][8] && beat_word[3][8]) || (beat_word[1][8] && beat_word[2][8])
+-                     || (beat_word[1][8] && beat_word[3][8]) || (beat_word[2][8] && beat_word[3][8]);
++    assign four_k     = beat_word[0][8] && beat_word[1][8] && beat_word[2][8] && beat_word[3][8];
+     assign long_gap   = {1'b0, gap} >= {last_gap, 1'b0};
+     assign frame_bad  = last_frame || (!long_gap && !(&gap));
+     assign marker_bad = !blank_seen || (marker_frame ? frame_bad : !last_frame && long_gap);
+     assign frame_ok   = gap_known && !marker_bad;
+-    assign bad_marker = (marker_leaves && marker_bad) || (beat_valid && after_marker && two_k);
++    assign bad_marker = (marker_leaves && marker_bad) || (beat_valid && after_marker && four_k);
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+@@ -125,7 +125,7 @@
+         end else begin
+             if (beat_valid && |blank) blank_seen <= 1'b1;
+             if (beat_leaves) after_marker <= 1'b0;
+-            if (beat_leaves && !(&gap)) gap <= gap + 12'd1;
++            if (beat_leaves && !(&gap)) gap <= gap + 18'd1;
+         end
+     end
+ 
