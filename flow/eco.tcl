@@ -152,6 +152,10 @@ proc tree_leaves {root {parity 0}} {
                 lappend pending [list [[$inst findITerm X] getNet] $level]
             } elseif {[is_cell $inst sg13g2_inv_*]} {
                 lappend pending [list [[$inst findITerm Y] getNet] [expr {1 - $level}]]
+            } elseif {[is_cell $inst sg13g2_antenna*]} {
+                # A diode makes no leaf: on an input port's own net it would
+                # leave the port's buffer without a load.
+                continue
             } else {
                 set sinks 1
             }
