@@ -1,6 +1,6 @@
 --- a/rtl/sec_lock_ctrl.sv
 +++ b/rtl/sec_lock_ctrl.sv
-@@ -81,33 +81,33 @@
+@@ -81,33 +81,34 @@
      // only a frame's first marker follows vertical blanking of three line
      // periods or more. A marker made or changed by errors on all four lanes
      // breaks one of these, so in ACTIVE the section is lost on a marker with
@@ -24,10 +24,12 @@
      logic        gap_known;    // a marker has left since the alignment
 -    logic [11:0] gap;
 -    logic [11:0] last_gap;
+-    logic        long_gap;
+-    logic        two_k;
 +    logic [17:0] gap;
 +    logic [17:0] last_gap;
-     logic        long_gap;
--    logic        two_k;
++    logic [17:0] gap_next;
++    logic        long_gap;     // gap >= 2 * last_gap
 +    logic        four_k;
      logic        frame_bad;
      logic        marker_bad;
@@ -37,8 +39,9 @@
 -    assign two_k      = (beat_word[0][8] && beat_word[1][8]) || (beat_word[0][8] && beat_word[2][8])
 -                     || (beat_word[0][8] && beat_word[3][8]) || (beat_word[1][8] && beat_word[2][8])
 -                     || (beat_word[1][8] && beat_word[3][8]) || (beat_word[2][8] && beat_word[3][8]);
+-    assign long_gap   = {1'b0, gap} >= {last_gap, 1'b0};
 +    assign four_k     = beat_word[0][8] && beat_word[1][8] && beat_word[2][8] && beat_word[3][8];
-     assign long_gap   = {1'b0, gap} >= {last_gap, 1'b0};
++    assign gap_next   = gap + 18'd1;
      assign frame_bad  = last_frame || (!long_gap && !(&gap));
      assign marker_bad = !blank_seen || (marker_frame ? frame_bad : !last_frame && long_gap);
      assign frame_ok   = gap_known && !marker_bad;
@@ -47,12 +50,25 @@
  
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -125,7 +125,7 @@
+@@ -125,10 +126,20 @@
          end else begin
              if (beat_valid && |blank) blank_seen <= 1'b1;
              if (beat_leaves) after_marker <= 1'b0;
 -            if (beat_leaves && !(&gap)) gap <= gap + 12'd1;
-+            if (beat_leaves && !(&gap)) gap <= gap + 18'd1;
++            if (beat_leaves && !(&gap)) gap <= gap_next;
          end
      end
  
++    // A 19-bit compare behind the counter leaves no time for the state
++    // logic, so the compare is a flag that follows the counts. Between
++    // markers the gap only grows, one at a time, so it passes twice the
++    // last gap at most once.
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n)                      long_gap <= 1'b1;
++        else if (marker_leaves)          long_gap <= gap == '0;
++        else if (beat_leaves && !(&gap)) long_gap <= long_gap || {1'b0, gap_next} == {last_gap, 1'b0};
++    end
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n)                                 gap_known <= 1'b0;
+         else if (state != LOCKED && state != ACTIVE) gap_known <= 1'b0;
