@@ -427,7 +427,7 @@ clock. The start-up runs as follows:
 - After training, a transmitter keeps the source rules of the
   specification from its first marker on: vertical blanking of three line
   periods before every FRAME marker, the first one included, and one line
-  period for every line of a frame. A section takes a frame start only
+  period for every line of a frame, of at most 65,536 words. A section takes a frame start only
   after a FRAME marker that follows such blanking and at least one more
   marker after the one that it aligned on, so it joins one frame later
   when it aligns on a frame's last line.
@@ -579,9 +579,5 @@ figures.
   Metal2 area markers of the extra rules lie inside ``u_section1``'s
   outline, on the command's black-box copy of the top alone; in the
   delivered GDS those pads lie on the partition's own wires.
-- The line structure checks judge a LINE marker by its gap for line
-  periods up to 2,048 words, and a FRAME marker up to 4,095. With a longer
-  period a FRAME marker that arrives as LINE on all four lanes is not
-  seen, and the frame's lines run on into the old frame.
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.

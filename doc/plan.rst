@@ -96,8 +96,9 @@ then FILL words until the next marker. The source keeps these rules, which the
 alignment limits below rely on:
 
 - the line period H, from marker to marker, is the same for every line of
-  a frame and at least W/2 + 16 words, where W is the larger of the old
-  and the new width while a width change takes effect;
+  a frame, at least W/2 + 16 words, where W is the larger of the old and
+  the new width while a width change takes effect, and at most 65,536
+  words;
 - vertical blanking, from the end of a frame's last line to the next FRAME
   marker, lasts at least three line periods;
 - a frame has at least three lines, and each of them is sent with its
@@ -105,6 +106,10 @@ alignment limits below rely on:
 - the lanes of a section are skewed by at most DESKEW_DEPTH - 8 words (16),
   which leaves the drain eight words for the slips that a re-alignment adds
   before it acts.
+
+The longest line period, 65,536 words or 546 us at 120 MHz, is about 170
+times that of a section's line in 8K video at 60 Hz (375 words), and it
+sets the width of the lock controller's gap counters.
 
 Lane path
 =========
@@ -331,8 +336,8 @@ any of these beats:
      - a marker made inside a line's data, or a line cut short by its next
        marker, which the line period rule excludes
    * - K symbols after a marker
-     - the first beat after a marker beat has a K symbol 0 on two lanes or
-       more, with or without a symbol error
+     - the first beat after a marker beat has a K symbol 0 on every lane,
+       with or without a symbol error
      - a marker made inside blanking
    * - LINE after a long gap
      - a marker beat with LINE on every lane, after a LINE beat, whose gap
@@ -340,14 +345,14 @@ any of these beats:
      - a FRAME marker changed into LINE on all four lanes
    * - FRAME inside a frame
      - a marker beat with FRAME on at least one lane, right after a FRAME
-       beat, or whose gap is less than twice the last gap and below 4,095
+       beat, or whose gap is less than twice the last gap and below 262,143
      - a LINE marker changed into FRAME
 
 Only words without a symbol error count as FILL or TRAIN in the first and
 third rows. A beat counts when it leaves the deskew, once however long the
 packer holds it, and the beats of lines that the section drops count as
 well. The gap of a marker beat is the number of beats that left after the
-last marker beat, counted up to 4,095, and the last gap is the previous
+last marker beat, counted up to 262,143, and the last gap is the previous
 marker beat's gap. The flags and both gaps are kept in every state, and
 every marker beat clears the flags and moves the gap to the last gap. A
 loss acts at the next edge as every other loss.
@@ -361,23 +366,26 @@ first gap that can be trusted. A section that aligns on a frame's last
 line therefore joins one frame later.
 
 The checks follow from the source rules. A line period H of at least
-W/2 + 16 words leaves at least 15 FILL words before every marker, the
-first word after a marker is data, and a marker made inside blanking is
-followed by FILL (a K symbol), which a disparity error from the made
-symbol does not hide. Every line of a frame has the same period, so after
-a LINE beat the last gap is H - 1. Vertical blanking of three line periods
+W/2 + 16 words leaves at least 15 FILL words before every marker, and the
+first word after a marker is data. A marker made inside blanking is
+followed by FILL (a K symbol in either column) on all four lanes, which a
+disparity error from the made symbol does not hide, while errors on fewer
+lanes leave at least one lane with data. Every line of a frame has the
+same period, so after a LINE beat the last gap is H - 1. Vertical
+blanking of three line periods
 makes the gap of a FRAME marker at least W/2 + 3H, more than twice that,
 and a frame of at least three lines puts a LINE beat before every FRAME
 beat. The gap after a FRAME beat spans vertical blanking and may differ
 from the next frame's period, so the LINE that follows a FRAME is never
 judged by its gap. Clock compensation and realignment move a gap by a few
-beats, far less than the factor of two. The LINE check decides for line
-periods up to 2,048 words and the FRAME check up to 4,095. A longer period
-saturates the gap, and then a LINE beat is never lost for its gap and a
-FRAME beat is passed.
+beats, far less than the factor of two. With H at most 65,536 words twice
+the last gap of a LINE beat stays below 262,143, the saturated count, so
+both checks decide for every legal line period. A gap that spans vertical
+blanking can saturate, which a FRAME beat passes and a LINE beat after a
+LINE beat does not.
 
-Every condition needs the same fault on at least two lanes, except a FRAME
-beat inside a frame, which one lane's error can make. So a LINE word that
+Every condition needs the fault on all four lanes, except a FRAME beat
+inside a frame, which one lane's error can make. So a LINE word that
 one lane's error turns into FRAME loses the section inside a frame, and a
 FRAME marker that arrives as LINE on one to three lanes still starts the
 frame. A line whose words each carry an error on one lane still meets the
@@ -396,9 +404,15 @@ state of ``state[0]`` and of ``sec_lock``. ECO 3 adds the other four and
 the LOCKED state's frame check to ECO 2's routed partition, with 28 flops:
 the flag of a beat with FILL or TRAIN on one lane, the flag of the first
 beat after a marker, the type of the last marker, the flag of a marker
-since the alignment, and the two 12-bit gaps. It changes the next state
+since the alignment, and the two gaps, then of 12 bits. ECO 4 widens
+both gaps to 18 bits and makes the check on K symbols after a marker ask
+for every lane, with 13 flops: six more bits of each gap, and a flag that
+holds the compare of the gap with twice the last gap, since a 19-bit
+compare behind the counter left too little of the cycle for the state
+logic. ECO 3 and ECO 4 change the next state
 of the lock controller's state and ``sec_lock``, and the enable of the
-lane map's configuration latch and of its line start flag. Each ECO copies the patched cones of the changed and new
+lane map's configuration latch and of its line start flag, and ECO 4 that
+of the gap as well. Each ECO copies the patched cones of the changed and new
 registers whole from the patched synthesis, and sweeps the gates of the
 old cones that nothing else reads. The new flops join the partition's
 scan chain that passes nearest them. The top keeps ECO 1's layout with no
@@ -413,21 +427,27 @@ cells copied, which sets each ECO's targets:
    * - figure
      - ECO 2
      - ECO 3
+     - ECO 4
    * - cells copied (gates and flops of the patched cones)
      - 120
      - 337
+     - 333
    * - cells added, at most
      - 250
+     - 700
      - 700
    * - cells removed, at most
      - 50
      - 250 (ECO 2's copied cones, the latch enables and their buffers)
+     - 450 (ECO 3's 387 added cells and the gates of the old gap cones)
    * - cells moved or resized
+     - 0
      - 0
      - 0
    * - nets routed again, at most
      - 500
      - 2,100 (three a cell added)
+     - 2,100
 
 Top
 ===
