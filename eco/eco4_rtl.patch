@@ -15,9 +15,9 @@
 +    // line's gap after a LINE beat, and on a FRAME beat less than that or
 +    // right after a FRAME beat. LOCKED takes only a FRAME beat that passes
 +    // the same checks against a gap measured after the alignment. Gaps count
-+    // the leaving beats in 18 bits: twice the gap of the longest legal line
-+    // period, 65,536 words, stays below the saturated count, and a saturated
-+    // gap passes a FRAME.
++    // the leaving beats in 16 bits: twice the gap of the longest legal line
++    // period, 12,000 words, stays far below the saturated count, and a
++    // saturated gap passes a FRAME.
      logic        blank_seen;
      logic        after_marker;
      logic        last_frame;   // the last marker beat carried FRAME
@@ -26,9 +26,9 @@
 -    logic [11:0] last_gap;
 -    logic        long_gap;
 -    logic        two_k;
-+    logic [17:0] gap;
-+    logic [17:0] last_gap;
-+    logic [17:0] gap_next;
++    logic [15:0] gap;
++    logic [15:0] last_gap;
++    logic [15:0] gap_next;
 +    logic        long_gap;     // gap >= 2 * last_gap
 +    logic        four_k;
      logic        frame_bad;
@@ -41,7 +41,7 @@
 -                     || (beat_word[1][8] && beat_word[3][8]) || (beat_word[2][8] && beat_word[3][8]);
 -    assign long_gap   = {1'b0, gap} >= {last_gap, 1'b0};
 +    assign four_k     = beat_word[0][8] && beat_word[1][8] && beat_word[2][8] && beat_word[3][8];
-+    assign gap_next   = gap + 18'd1;
++    assign gap_next   = gap + 16'd1;
      assign frame_bad  = last_frame || (!long_gap && !(&gap));
      assign marker_bad = !blank_seen || (marker_frame ? frame_bad : !last_frame && long_gap);
      assign frame_ok   = gap_known && !marker_bad;
@@ -59,7 +59,7 @@
          end
      end
  
-+    // A 19-bit compare behind the counter leaves no time for the state
++    // A 17-bit compare behind the counter leaves no time for the state
 +    // logic, so the compare is a flag that follows the counts. Between
 +    // markers the gap only grows, one at a time, so it passes twice the
 +    // last gap at most once.

@@ -2,8 +2,8 @@
 module gap_flag_check (
     input logic        clk,
     input logic        rst_n,
-    input logic [17:0] gap,
-    input logic [17:0] last_gap,
+    input logic [15:0] gap,
+    input logic [15:0] last_gap,
     input logic        long_gap
 );
 
