@@ -426,8 +426,9 @@ clock. The start-up runs as follows:
   region then reads zero, and never carries another line.
 - After training, a transmitter keeps the source rules of the
   specification from its first marker on: vertical blanking of three line
-  periods before every FRAME marker, the first one included, and one line
-  period for every line of a frame, of at most 65,536 words. A section takes a frame start only
+  periods of the ending frame before every FRAME marker, the first one
+  included, and one line period for every line of a frame, of at most
+  12,000 words. A section takes a frame start only
   after a FRAME marker that follows such blanking and at least one more
   marker after the one that it aligned on, so it joins one frame later
   when it aligns on a frame's last line.

@@ -358,12 +358,12 @@ Where events meet
     FRAME marker that arrived as LINE);
   - it is a marker beat with FRAME on at least one lane, and the marker beat
     before it had FRAME too, or its gap is less than twice the last gap and
-    below 262,143 (a LINE marker that arrived as FRAME, also on one lane
+    below 65,535 (a LINE marker that arrived as FRAME, also on one lane
     only).
 
   FILL and TRAIN count only without a symbol error. The gap of a marker beat
   is the number of beats that left the deskew since the last marker beat, up
-  to 262,143, and the last gap is that of the marker beat before it. The
+  to 65,535, and the last gap is that of the marker beat before it. The
   checks run in ACTIVE only. The loss then acts as every other loss: edge E
   is the edge after that beat leaves the deskew, ``sec_lock`` falls, the
   ``LOST`` bit is set, and the section rejoins at a later frame start.
@@ -371,5 +371,5 @@ Where events meet
   its deskew since the one it aligned on, and the FRAME beat would pass the
   checks above: a beat with FILL or TRAIN on one lane since the last marker
   beat, a LINE beat before it, and a gap of at least twice the last gap or
-  of 262,143. Otherwise it stays in LOCKED with ``sec_lock`` high, and joins a
+  of 65,535. Otherwise it stays in LOCKED with ``sec_lock`` high, and joins a
   later frame.

@@ -97,19 +97,20 @@ alignment limits below rely on:
 
 - the line period H, from marker to marker, is the same for every line of
   a frame, at least W/2 + 16 words, where W is the larger of the old and
-  the new width while a width change takes effect, and at most 65,536
+  the new width while a width change takes effect, and at most 12,000
   words;
 - vertical blanking, from the end of a frame's last line to the next FRAME
-  marker, lasts at least three line periods;
+  marker, lasts at least three line periods of the frame that it ends;
 - a frame has at least three lines, and each of them is sent with its
   marker (a line is never left out in favour of FILL words);
 - the lanes of a section are skewed by at most DESKEW_DEPTH - 8 words (16),
   which leaves the drain eight words for the slips that a re-alignment adds
   before it acts.
 
-The longest line period, 65,536 words or 546 us at 120 MHz, is about 170
-times that of a section's line in 8K video at 60 Hz (375 words), and it
-sets the width of the lock controller's gap counters.
+The longest line period, 12,000 words, takes 16,000 core cycles in
+three-byte mode, inside the top's line period measure of 16,383 cycles
+(line numbering, rule 2). It is 32 times a section's line in 8K video at
+60 Hz (375 words).
 
 Lane path
 =========
@@ -143,7 +144,8 @@ Two decoders per lane follow the 8b/10b code tables. Running disparity is
 carried from symbol 0 to symbol 1 and on to the next word's symbol 0. A
 symbol with the wrong disparity is still decoded and flagged, and the running
 disparity then follows the received symbol. A symbol that is not in the
-tables is flagged as a code error and decodes as 0x00. After every symbol,
+tables is flagged as a code error, decodes as 0x00 and has its K flag
+clear. After every symbol,
 code errors included, the running disparity is that of its last unbalanced
 sub-block, or is unchanged when both sub-blocks are balanced. Each symbol
 gives a byte, a K flag and one error flag (code or disparity error).
@@ -345,14 +347,14 @@ any of these beats:
      - a FRAME marker changed into LINE on all four lanes
    * - FRAME inside a frame
      - a marker beat with FRAME on at least one lane, right after a FRAME
-       beat, or whose gap is less than twice the last gap and below 262,143
+       beat, or whose gap is less than twice the last gap and below 65,535
      - a LINE marker changed into FRAME
 
 Only words without a symbol error count as FILL or TRAIN in the first and
 third rows. A beat counts when it leaves the deskew, once however long the
 packer holds it, and the beats of lines that the section drops count as
 well. The gap of a marker beat is the number of beats that left after the
-last marker beat, counted up to 262,143, and the last gap is the previous
+last marker beat, counted up to 65,535, and the last gap is the previous
 marker beat's gap. The flags and both gaps are kept in every state, and
 every marker beat clears the flags and moves the gap to the last gap. A
 loss acts at the next edge as every other loss.
@@ -372,15 +374,16 @@ followed by FILL (a K symbol in either column) on all four lanes, which a
 disparity error from the made symbol does not hide, while errors on fewer
 lanes leave at least one lane with data. Every line of a frame has the
 same period, so after a LINE beat the last gap is H - 1. Vertical
-blanking of three line periods
-makes the gap of a FRAME marker at least W/2 + 3H, more than twice that,
+blanking of three of the frame's line periods makes the gap of a FRAME
+marker at least 3H plus the line's data words, more than twice that,
 and a frame of at least three lines puts a LINE beat before every FRAME
 beat. The gap after a FRAME beat spans vertical blanking and may differ
 from the next frame's period, so the LINE that follows a FRAME is never
 judged by its gap. Clock compensation and realignment move a gap by a few
-beats, far less than the factor of two. With H at most 65,536 words twice
-the last gap of a LINE beat stays below 262,143, the saturated count, so
-both checks decide for every legal line period. A gap that spans vertical
+beats (about 7 in a 12,000-word line at 600 ppm), far less than the factor
+of two. With H at most 12,000 words twice the last gap of a LINE beat is
+at most 23,998, far below 65,535, the saturated count, so both checks
+decide for every legal line period. A gap that spans vertical
 blanking can saturate, which a FRAME beat passes and a LINE beat after a
 LINE beat does not.
 
@@ -405,9 +408,9 @@ the LOCKED state's frame check to ECO 2's routed partition, with 28 flops:
 the flag of a beat with FILL or TRAIN on one lane, the flag of the first
 beat after a marker, the type of the last marker, the flag of a marker
 since the alignment, and the two gaps, then of 12 bits. ECO 4 widens
-both gaps to 18 bits and makes the check on K symbols after a marker ask
-for every lane, with 13 flops: six more bits of each gap, and a flag that
-holds the compare of the gap with twice the last gap, since a 19-bit
+both gaps to 16 bits and makes the check on K symbols after a marker ask
+for every lane, with 9 flops: four more bits of each gap, and a flag that
+holds the compare of the gap with twice the last gap, since a 17-bit
 compare behind the counter left too little of the cycle for the state
 logic. ECO 3 and ECO 4 change the next state
 of the lock controller's state and ``sec_lock``, and the enable of the
@@ -502,7 +505,8 @@ When a section offers a frame's first pair, the top decides:
    blanking, the section opens a new frame at the next index and joins it.
    The joined sections are in vertical blanking when none of them has started
    a line for more than H + A cycles, where H is the last measured line
-   period (the interval between the last two new line indices) and A = W/2.
+   period (the interval between the last two new line indices, counted up
+   to 16,383 cycles) and A = W/2.
    Mid-frame, line starts are at most H apart. At a leader's frame start the
    last line start of a section lagging by the full 2H - A lies at least
    H + 2A back, since vertical blanking lasts 3H after the last line's data.
