@@ -434,7 +434,7 @@ cells copied, which sets each ECO's targets:
    * - cells copied (gates and flops of the patched cones)
      - 120
      - 337
-     - 333
+     - 296
    * - cells added, at most
      - 250
      - 700

@@ -215,17 +215,13 @@ except = [
     "u_lock_ctrl.gap[13]$_DFFE_PP0P_",
     "u_lock_ctrl.gap[14]$_DFFE_PP0P_",
     "u_lock_ctrl.gap[15]$_DFFE_PP0P_",
-    "u_lock_ctrl.gap[16]$_DFFE_PP0P_",
-    "u_lock_ctrl.gap[17]$_DFFE_PP0P_",
     "u_lock_ctrl.last_gap[12]$_DFFE_PP0P_",
     "u_lock_ctrl.last_gap[13]$_DFFE_PP0P_",
     "u_lock_ctrl.last_gap[14]$_DFFE_PP0P_",
     "u_lock_ctrl.last_gap[15]$_DFFE_PP0P_",
-    "u_lock_ctrl.last_gap[16]$_DFFE_PP0P_",
-    "u_lock_ctrl.last_gap[17]$_DFFE_PP0P_",
     "u_lock_ctrl.long_gap$_DFFE_PP1P_",
 ]
-reason = "ECO 4 widens the lock controller's marker gaps to 18 bits and makes its check on K symbols after a marker need all four lanes, in ECO 3's routed partition: the listed gates are the swept parts of the old cones of the changed lock controller and lane map registers, with buffers that only they read, and the listed flops are its new gap bits and gap compare flag, on leaves of the core clock tree"
+reason = "ECO 4 widens the lock controller's marker gaps to 16 bits and makes its check on K symbols after a marker need all four lanes, in ECO 3's routed partition: the listed gates are the swept parts of the old cones of the changed lock controller and lane map registers, with buffers that only they read, and the listed flops are its new gap bits and gap compare flag, on leaves of the core clock tree"
 
 # ECO TARGETS
 # From the estimate in the specification's section lock controller section.
