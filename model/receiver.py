@@ -29,6 +29,7 @@ class Faults:
     no_unseen_start_loss: bool = False   # ECO 2
     no_marker_checks: bool = False       # ECO 3
     first_marker_rule: bool = False      # ECO 3 as first written
+    eco3_marker_rule: bool = False       # ECO 4: 12-bit gaps and K symbols on two lanes
 
 
 @dataclass

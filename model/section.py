@@ -15,7 +15,8 @@ DRAIN_WAIT = 7                 # cycles between two skips
 DRAIN_ABOVE = 2
 PREFILL_PAIRS = 4
 LOST_CYCLES = 16
-GAP_LIMIT = 4095
+GAP_LIMIT = 262143            # 18-bit gap count
+ECO3_GAP_LIMIT = 4095
 
 # Losses of the line start check of ECO 2; the others are ECO 3's
 UNSEEN_START_REASONS = ("unseen line start", "train in active")
@@ -58,6 +59,9 @@ class Section:
         self.faults = faults
         self.latency = latency      # extra cycles from deskew to packer
         self.depth = OLD_DESKEW_DEPTH if faults.deskew_16 else DESKEW_DEPTH
+        twelve_bits = faults.eco3_marker_rule or faults.first_marker_rule
+        self.gap_limit = ECO3_GAP_LIMIT if twelve_bits else GAP_LIMIT
+        self.k_lanes_lost = 2 if faults.eco3_marker_rule else 4
         self.reset()
 
     def reset(self):
@@ -199,13 +203,13 @@ class Section:
             if first_rule:
                 if kind == "line" and self.gap >= 2 * self.last_gap:
                     reasons.append("line after long gap")
-                if kind == "frame" and self.gap < 2 * self.last_gap and self.gap < GAP_LIMIT:
+                if kind == "frame" and self.gap < 2 * self.last_gap and self.gap < self.gap_limit:
                     reasons.append("frame inside frame")
             else:
                 if kind == "line" and not self.last_frame and self.gap >= 2 * self.last_gap:
                     reasons.append("line after long gap")
                 if kind == "frame" and (self.last_frame
-                                        or (self.gap < 2 * self.last_gap and self.gap < GAP_LIMIT)):
+                                        or (self.gap < 2 * self.last_gap and self.gap < self.gap_limit)):
                     reasons.append("frame inside frame")
             self.after_blank = False
             self.any_blank = False
@@ -223,12 +227,12 @@ class Section:
         if self.after_marker:
             if first_rule and all(blank):
                 reasons.append("blanking after marker")
-            if not first_rule and sum(1 for word in words if not is_data(word)) >= 2:
+            if not first_rule and sum(1 for word in words if not is_data(word)) >= self.k_lanes_lost:
                 reasons.append("k symbols after marker")
         self.after_blank = self.after_blank or all(blank)
         self.any_blank = self.any_blank or any(blank)
         self.after_marker = False
-        self.gap = min(self.gap + 1, GAP_LIMIT)
+        self.gap = min(self.gap + 1, self.gap_limit)
         return reasons
 
     def may_start_frame(self, kind, reasons):

@@ -10,8 +10,8 @@ from model.lane import LaneReceiver
 from model.receiver import Faults, check_pixels, summary
 from model.resets import ResetSynchronizer
 from model.scenario import CORE_PERIOD, Scenario, load_case
-from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, GAP_LIMIT, LOCKED, LOST, MAX_LANE_SKEW, TRAINING,
-                           WORD_LOCK, PackedLine, Pair, Section)
+from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, ECO3_GAP_LIMIT, GAP_LIMIT, LOCKED, LOST, MAX_LANE_SKEW,
+                           TRAINING, WORD_LOCK, PackedLine, Pair, Section)
 from model.top import NONE, PENDING, Top
 
 
@@ -653,6 +653,7 @@ def test_cases_never_meet_unseen_line_start():
 
 MARKER_FAULT = Faults(no_marker_checks=True)
 FIRST_RULE = Faults(first_marker_rule=True)
+ECO3_RULE = Faults(eco3_marker_rule=True)
 STRUCTURE_REASONS = UNSEEN_REASONS + ("marker without blanking", "k symbols after marker", "blanking after marker",
                                       "line after long gap", "frame inside frame")
 LINE_ON_FILL = ((code.K28_0, True), (code.D21_5, False))
@@ -674,7 +675,7 @@ def active_bench(faults=Faults(), period=48):
     for marker in (link.FRAME, link.LINE):
         bench.line(marker, 32, fill=fill)
     assert bench.section.state == ACTIVE
-    assert bench.section.gap == bench.section.last_gap == min(period - 1, GAP_LIMIT)
+    assert bench.section.gap == bench.section.last_gap == min(period - 1, bench.section.gap_limit)
     return bench
 
 
@@ -738,7 +739,6 @@ def line_arriving_as_frame_on_one_lane(bench):
     (made_inside_blanking, "k symbols after marker", "blanking after marker"),
     (fill_and_train_after_marker, "k symbols after marker", "blanking after marker"),
     (made_with_disparity_errors, "k symbols after marker", None),
-    (k_symbols_on_two_lanes, "k symbols after marker", None),
     (frame_arriving_as_line, "line after long gap", "line after long gap"),
     (line_arriving_as_frame, "frame inside frame", "frame inside frame"),
     (line_arriving_as_frame_on_one_lane, "frame inside frame", "frame inside frame"),
@@ -756,6 +756,25 @@ def test_line_structure_checks(fault, reason, first_reason):
     first = active_bench(FIRST_RULE)
     fault(first)
     assert (first.section.state, first.section.loss_reason) == ((LOST, first_reason) if first_reason else (ACTIVE, None))
+
+    eco3 = active_bench(ECO3_RULE)
+    fault(eco3)
+    assert (eco3.section.state, eco3.section.loss_reason) == (LOST, reason)
+
+
+@pytest.mark.parametrize("faults, reason", [(Faults(), None), (ECO3_RULE, "k symbols after marker")])
+def test_k_symbols_on_two_lanes_after_marker(faults, reason):
+    bench = active_bench(faults)
+    k_symbols_on_two_lanes(bench)
+    assert bench.section.loss_reason == reason
+
+
+def test_k_symbols_on_three_lanes_after_marker_keep_section():
+    bench = active_bench()
+    bench.beat(link.LINE)
+    bench.beat(link.FILL, FILL_WITH_ERROR, DATA_WORD, link.TRAIN)
+    bench.line(link.LINE, 32, fill=15)
+    assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
 
 
 def test_one_k_symbol_after_marker_keeps_section():
@@ -797,18 +816,34 @@ def test_gap_against_twice_the_last_gap(marker, fill, lost):
     assert (bench.section.state == LOST) == lost
 
 
-def test_saturated_gap_passes_frame_and_line():
-    # At a line period of 2,100 beats twice the last gap exceeds the count's limit.
-    bench = active_bench(period=2100)
+@pytest.mark.parametrize("faults, reason", [(Faults(), "line after long gap"), (ECO3_RULE, None)])
+def test_frame_as_line_at_long_period(faults, reason):
+    # At a line period of 2,100 beats twice the last gap exceeds the 12-bit
+    # count, which saturates at 4,095 over vertical blanking.
+    bench = active_bench(faults, period=2100)
     bench.line(link.LINE, 32, fill=2067 + 3 * 2100)
+    assert bench.section.gap == min(2099 + 3 * 2100, bench.section.gap_limit)
+    bench.beat(link.LINE)
+    assert bench.section.loss_reason == reason
+
+
+@pytest.mark.parametrize("marker, reason", [(link.FRAME, None), (link.LINE, "line after long gap")])
+def test_saturated_gap(marker, reason):
+    # Vertical blanking longer than the 18-bit count passes a FRAME marker,
+    # and never a LINE marker after a LINE beat.
+    bench = active_bench()
+    bench.line(link.LINE, 32, fill=GAP_LIMIT)
     assert bench.section.gap == GAP_LIMIT
-    bench.line(link.FRAME, 32, fill=2067 + 3 * 2100)
+    bench.beat(marker)
     assert bench.section.last_gap == GAP_LIMIT
-    # a FRAME marker arriving as LINE is passed as well
-    bench.line(link.LINE, 32, fill=2067)
-    assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
-    bench.beat(link.FRAME)
-    assert (bench.section.state, bench.section.loss_reason) == (LOST, "frame inside frame")
+    assert bench.section.loss_reason == reason
+
+
+def test_gap_limits():
+    assert (Section(0, Faults()).gap_limit, GAP_LIMIT) == (GAP_LIMIT, 2 ** 18 - 1)
+    assert 2 * (65536 - 1) < GAP_LIMIT
+    for faults in (ECO3_RULE, FIRST_RULE):
+        assert Section(0, faults).gap_limit == ECO3_GAP_LIMIT == 2 ** 12 - 1
 
 
 def test_marker_checks_wait_for_active():
@@ -1051,6 +1086,70 @@ def test_cases_keep_line_structure():
     for name in ("config_frame", "workload", "ppm", "rotation", "skew", "three_byte", "rejoin"):
         receiver = run_case(name)
         assert not any(reason in STRUCTURE_REASONS for losses in receiver.losses for _, reason in losses)
+
+
+# ECO 4
+
+@lru_cache(maxsize=None)
+def run_eco4(frames, errors=(), replace=(), faults=None):
+    """Three-byte mode, section 1 reaching the block 36 to 56 words ahead of the others.
+
+    Each frame is (width, period, lines); WIDTH follows the first frame only.
+    """
+    offsets = [34, 0, 40, 52]
+    entries = [{"lines": lines, "period": period, "width": width, "offsets": offsets}
+               for width, period, lines in frames]
+    words = sum((lines + 3) * period for width, period, lines in frames) + (2 + link.LEAD_BLANK) * frames[0][1]
+    scenario = Scenario({"name": "eco4", "mode": link.THREE_BYTE, "cycles": words * 4 // 3 + 400, "seed": 14,
+                         "phases": 4, "setup": [[CTRL, 0xF1], [WIDTH, frames[0][0]]], "frames": entries,
+                         "errors": [list(entry) for entry in errors],
+                         "replace": [list(entry) for entry in replace]})
+    return scenario.run(faults=faults)
+
+
+# The first data word after section 3's line 4 marker carries K28.4 on
+# logical lane 1 and K28.1 on lane 3, both valid codes without a symbol error.
+K_AFTER_MARKER_FRAMES = ((112, 93, 5),) * 3
+K_AFTER_MARKER = ((3, 1, 4, 1, 0, 0, code.K28_4), (3, 1, 4, 3, 0, 0, code.K28_1))
+
+
+@pytest.mark.parametrize("faults, lost", [(Faults(), False), (ECO3_RULE, True)])
+def test_k_symbols_on_two_lanes_in_first_data_word(faults, lost):
+    receiver = run_eco4(K_AFTER_MARKER_FRAMES, errors=K_AFTER_MARKER, faults=faults)
+    if lost:
+        assert [reasons(receiver, s) for s in range(4)] == [[], [], [], ["k symbols after marker"]]
+        return
+    assert receiver.losses == [[], [], [], []]
+    assert masks(receiver) == [0xF] * 15
+    assert receiver.registers.errors == [0, 0, 0, 2]
+    zeros = [n for n, (value, err, pad) in enumerate(receiver.top.output[9].regions[3].pixels) if err]
+    assert zeros == [1, 3]
+    assert check_pixels(receiver.top.output) == []
+
+
+# Frame 1 runs at H = 2,851 with three lines, and section 1's FRAME marker of
+# frame 2 arrives as LINE on all four lanes: a gap of 4H - 1 after a last gap
+# of H - 1, which the 12-bit count saturates at 4,095.
+LONG_PERIOD_FRAMES = ((120, 76, 3), (120, 2851, 3), (120, 76, 3), (120, 76, 3))
+FRAME_AS_LINE_LONG = ((1, 2, 0, 0, 1, 0xF, "k28_0"),)
+
+
+@pytest.mark.parametrize("faults, lost", [(Faults(), True), (ECO3_RULE, False)])
+def test_frame_as_line_after_long_line_period(faults, lost):
+    receiver = run_eco4(LONG_PERIOD_FRAMES, replace=FRAME_AS_LINE_LONG, faults=faults)
+    frames = frames_by_flag(receiver)
+    if not lost:
+        assert receiver.losses == [[], [], [], []]
+        assert not sources_in_place(receiver, 3)
+        assert frames[1][3] == (None, (2, 0), None, None)
+        return
+    assert [reasons(receiver, s) for s in range(4)] == [[], ["line after long gap"], [], []]
+    assert receiver.registers.read(LOST_REGISTER) == 0x2
+    assert sources_in_place(receiver, 3)
+    assert [len(frame) for frame in frames] == [3] * 4
+    assert [line[1] for line in frames[2]] == [None] * 3
+    assert all(None not in line for line in frames[3])
+    assert check_pixels(receiver.top.output) == []
 
 
 # OTHER BEHAVIOUR
