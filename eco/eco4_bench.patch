@@ -35,15 +35,126 @@
         42 words after section 1's line 1 marker arrives as K28.0 on all
         four lanes (bits f, g and h flipped), so the next FILL word has a
         disparity error on every lane. Section 1 must be lost and rejoin at
-@@ -305,6 +318,8 @@
+@@ -290,6 +303,13 @@
+   write pointer, and a read after the relock counts as a word other than
+   TRAIN. The TRAIN run grows by one word per trial, so the pointers stand at
+   every value when the reset comes.
++- that a LINE marker after more FILL words than the lock controller's gap
++  count holds (262,143) leaves a saturated last gap. In LOCKED the FRAME
++  marker 400 words later must then be refused, since its gap is short of
++  twice the last gap. A count that wrapped instead of saturating would
++  leave a last gap of about 100 and take that frame. All four lanes are
++  forced to the same words for the training, the alignment and both
++  markers.
+ 
+ ``make bench-section`` builds and runs it (part of ``make bench``). The
+ sign-off configuration of the partition lists it as an extra bench, which
+@@ -298,13 +318,16 @@
+ Lane clocks share four phases (two per section in ``ppm``), because every
+ distinct edge time costs simulation time.
+ 
+-The 12 runs take about 31 s together on one core, ``ppm`` 5.8 s of it. The
+-partition bench takes 0.3 s.
++The 12 runs take about 29 s together on one core, ``three_byte`` 5.3 s and
++``ppm`` 3.4 s of it. The partition bench takes about 8 s, nearly all of it
++in the 2.2 ms of the long marker gap.
+ 
+ What the bench does not cover
  =============================
  
  - A lane map that is not a permutation, and byte mode changed while running.
-+- Line periods above 2,851 words, and a marker gap that saturates the
-+  lock controller's 18-bit count (262,143 beats, 2.2 ms at 120 MHz).
++- Line periods above 2,851 words. Only the partition bench reaches a
++  saturated marker gap (262,143 beats, 2.2 ms at 120 MHz).
  - An ``ERRORS`` clear in the same cycle as an error pixel.
  - Scan shift, which has its own simulation. ``scan_out`` is not judged in
    functional mode, where the stitched netlist shows the last flop of each
+--- a/tb/section/rx_section_tb.sv
++++ b/tb/section/rx_section_tb.sv
+@@ -23,9 +23,13 @@
+     localparam int  LONE_STOP    = 4;          // lane 1 stops this many words later
+     localparam int  LONE_RESUME  = 6;          // and resumes this many words after WORD_LOCK
+     localparam int  TEST_LOCK_CYCLES = 40;     // scan cycles
++    localparam int  GAP_SATURATED = 262143;    // the lock controller's gap count, saturated
++    localparam int  LONG_GAP_OVER = 100;       // FILL words past saturation before the LINE word
++    localparam int  BLANK_WORDS   = 400;       // FILL words from that LINE word to the FRAME word
+ 
+     localparam logic [2:0] TRAINING  = 3'd0;
+     localparam logic [2:0] WORD_LOCK = 3'd1;
++    localparam logic [2:0] DESKEW    = 3'd2;
+     localparam logic [2:0] LOCKED    = 3'd3;
+     localparam logic [2:0] ACTIVE    = 3'd4;
+     localparam logic [2:0] LOST      = 3'd5;
+@@ -402,6 +406,17 @@
+         end
+     end
+ 
++    // Every lane sends count words of one kind. Call it just after a falling
++    // edge of lane 3, the latest phase, so that all four lanes change at the
++    // same word.
++    task automatic send_all(logic [19:0] word, int count);
++        for (int lane = 0; lane < 4; lane++) begin
++            forced_word[lane] = word;
++            lane_forced[lane] = 1'b1;
++        end
++        repeat (count) @(negedge lane_clk[3]);
++    endtask
++
+     // TEST MODE SWITCH
+     // rst_n is held low while test_mode changes, and moves only while
+     // scan_clk is low.
+@@ -468,7 +483,8 @@
+                  + (STALL_LAST - STALL_FIRST + 1) * FRAME_LINES * STALL_CYCLES * core_period + 2000.0;
+         fork
+             begin
+-                #(end_ns + 3000.0 + (RELOCK_TRIALS * 200 + 3 * FRAME_SLOTS * PERIOD_WORDS) * LANE_PERIOD);
++                #(end_ns + 3000.0 + (RELOCK_TRIALS * 200 + 3 * FRAME_SLOTS * PERIOD_WORDS
++                                     + GAP_SATURATED + LONG_GAP_OVER + BLANK_WORDS + 1000) * LANE_PERIOD);
+                 $display("BENCH FAIL: watchdog at %0t ns", $realtime);
+                 $fatal(1, "watchdog");
+             end
+@@ -666,6 +682,42 @@
+                                    first_frame, first_line, (frame_number + 1) % 16));
+         end
+ 
++        // LONG MARKER GAP
++        // A LINE marker after more FILL words than the gap count holds leaves
++        // a saturated last gap, so in LOCKED the FRAME marker 400 words later
++        // fails the FRAME check and must be refused. A count that wrapped
++        // instead of saturating would leave a last gap of about 100 and take
++        // that frame. The lanes are forced through the training, the
++        // alignment and both markers.
++        begin
++            logic [2:0] after_frame;
++            wait (sec_lock);
++            @(negedge lane_clk[3]);
++            send_all(WORD_ERROR, 8);
++            wait (stat_state == LOST);
++            @(negedge lane_clk[3]);
++            while (stat_state != DESKEW)
++                send_all(WORD_FILL, 1);
++            send_all(WORD_LINE, 1);
++            send_all(WORD_FILL, GAP_SATURATED + LONG_GAP_OVER);
++            if (stat_state != LOCKED)
++                mismatch($sformatf("long gap: state %0d before the LINE word, expected LOCKED", stat_state));
++            send_all(WORD_LINE, 1);
++            send_all(WORD_FILL, BLANK_WORDS);
++            send_all(WORD_FRAME, 1);
++            after_frame = LOCKED;
++            repeat (64) begin
++                send_all(WORD_FILL, 1);
++                if (stat_state != LOCKED && after_frame == LOCKED)
++                    after_frame = stat_state;
++            end
++            if (after_frame != LOCKED)
++                mismatch($sformatf("long gap: state %0d after a FRAME word that follows a saturated gap, expected LOCKED",
++                                   after_frame));
++            for (int lane = 0; lane < 4; lane++)
++                lane_forced[lane] = 1'b0;
++        end
++
+         $display("lines %0d, mismatches %0d", lines_full, mismatches);
+         if (mismatches != 0) begin
+             $display("first mismatch: %s", first_mismatch);
 --- a/tb/vectors/three_byte.hex
 +++ b/tb/vectors/three_byte.hex
 @@ -1,32 +1,32 @@
