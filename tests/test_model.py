@@ -1152,6 +1152,23 @@ def test_frame_as_line_after_long_line_period(faults, lost):
     assert check_pixels(receiver.top.output) == []
 
 
+# A LINE made in blanking on all four lanes, 42 beats after section 2's
+# line 1 marker, followed by a FILL word with a code error on one lane. The
+# error clears one lane's K flag, so the K check of ECO 4 passes the beat,
+# the gaps stay within the factor of two, and the frame gets an extra line.
+MADE_BESIDE_CODE_ERROR = ((2, 1, 1, 42, 1, 0xF, "k28_0"), (2, 1, 1, 43, 1, 0x1, "code_error"))
+
+
+@pytest.mark.xfail(strict=True, reason="ECO 4's K check needs all four lanes, and a code error hides one")
+def test_made_marker_in_blanking_beside_a_code_error():
+    old_rule = run_eco3(MADE_IN_BLANKING, MADE_BESIDE_CODE_ERROR, ECO3_RULE)
+    assert reasons(old_rule, 2) == ["k symbols after marker"]
+    assert sources_in_place(old_rule, 5)
+
+    receiver = run_eco3(MADE_IN_BLANKING, MADE_BESIDE_CODE_ERROR)
+    assert sources_in_place(receiver, 5)
+
+
 # OTHER BEHAVIOUR
 
 def test_errored_pixels_read_zero_and_are_counted():
