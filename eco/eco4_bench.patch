@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -83,8 +83,21 @@
+@@ -83,8 +83,26 @@
         (H = 336, three lines), and frames 3 and 4 run at H = 76 with six
         lines. In frame 3 data word 32, the last, of section 3's line 3 has
         K28.0 as symbol 0 on all four lanes. Section 3 must be lost, with its
@@ -8,6 +8,11 @@
 -     - 13,250
 +       LOST bit set, and rejoin at frame 4.
 +
++       In frame 4 the first data word after the line 1, 2 and 3 markers of
++       section 0 and the line 1 marker of section 2 has K28.3, K28.6, K23.7,
++       K29.7 or K30.7 as symbol 0 on three lanes, each time with another
++       lane left out. Both sections must stay ACTIVE, with
++       those pixels zero and counted in ERRORS0 and ERRORS2.
 +       WIDTH 112 then takes effect in frame 5 (H = 93, five lines). The
 +       first data word after section 3's line 4 marker arrives with K28.4 as
 +       symbol 0 on lane 13 and K28.1 on lane 15, valid codes without a
@@ -24,7 +29,7 @@
     * - ``+test=skew``
       - R5 and D1: W = 256, H = 375, vertical blanking exactly 3H after the
         last line's data, section 1 lagging by 550 cycles in frames 0 to 2;
-@@ -179,8 +192,8 @@
+@@ -179,8 +197,8 @@
         first after a line's data and the last before its next marker), one
         FILL word errored on all four lanes and clean data on one lane in
         blanking. Frame 12 follows 63 line periods of vertical blanking
@@ -35,7 +40,7 @@
         42 words after section 1's line 1 marker arrives as K28.0 on all
         four lanes (bits f, g and h flipped), so the next FILL word has a
         disparity error on every lane. Section 1 must be lost and rejoin at
-@@ -290,6 +303,13 @@
+@@ -290,6 +308,13 @@
    write pointer, and a read after the relock counts as a word other than
    TRAIN. The TRAIN run grows by one word per trial, so the pointers stand at
    every value when the reset comes.
@@ -49,15 +54,15 @@
  
  ``make bench-section`` builds and runs it (part of ``make bench``). The
  sign-off configuration of the partition lists it as an extra bench, which
-@@ -298,13 +318,16 @@
+@@ -298,13 +323,16 @@
  Lane clocks share four phases (two per section in ``ppm``), because every
  distinct edge time costs simulation time.
  
 -The 12 runs take about 31 s together on one core, ``ppm`` 5.8 s of it. The
 -partition bench takes 0.3 s.
-+The 12 runs take about 29 s together on one core, ``three_byte`` 5.3 s and
-+``ppm`` 3.4 s of it. The partition bench takes about 8 s, nearly all of it
-+in the 2.2 ms of the long marker gap.
++The 12 runs take 21 to 29 s together on one core, with the machine shared
++by other jobs, ``three_byte`` 4.0 to 5.3 s of it. The partition bench takes
++6 to 11 s, nearly all of it in the 2.2 ms of the long marker gap.
  
  What the bench does not cover
  =============================
@@ -161,7 +166,7 @@
  // case three_byte
  52585442
 -00000268
-+0000037e
++000003de
  00000001
 -000033c2
 +00009600
@@ -177,18 +182,20 @@
 -0000025a
 +00000024
 +00000234
-+00000021
-+000002fa
++0000002d
++00000342
 +00000025
-+00000344
-+0000000a
-+0000036c
++0000038c
++00000010
++000003cc
  00000001
  00000020
- 00000018
- 00000001
- 00000000
+-00000018
 -00000001
+-00000000
++00000021
+ 00000001
++00000003
 +00000003
  0000000f
  00000000
@@ -199,7 +206,7 @@
 -0000025c
 -00000006
 -80000008
-+0000036e
++000003ce
 +00000008
 +8000000a
  00000000
@@ -459,7 +466,90 @@
  00000006
  00000000
  00000000
-@@ -517,6 +737,24 @@
+@@ -506,17 +726,107 @@
+ 00000003
+ 00000095
+ 00000006
++00000000
++00000004
++00000001
++00000001
++17c00000
++00000006
++00000000
++00000004
++00000001
++00000002
++1dc00000
++00000006
++00000000
++00000004
++00000001
++00000003
++1f700000
++00000006
++00000000
++00000004
++00000002
++00000000
++1fd00000
++00000006
++00000000
++00000004
++00000002
++00000002
++1fe00000
++00000006
++00000000
++00000004
++00000002
++00000003
++17c00000
++00000006
++00000000
++00000004
++00000003
++00000000
++1dc00000
++00000006
++00000000
++00000004
++00000003
++00000001
++1f700000
++00000006
++00000000
++00000004
++00000003
++00000003
++1fd00000
++00000006
+ 00000001
+ 00000000
+ 00000001
+ 00000002
+ 00000014
+ 00000006
++00000002
++00000004
++00000001
++00000000
++1fe00000
++00000006
++00000002
++00000004
++00000001
++00000001
++17c00000
++00000006
++00000002
++00000004
++00000001
++00000002
++1dc00000
++00000006
+ 00000003
+ 00000001
  00000002
  00000000
  000000c9
@@ -484,7 +574,7 @@
  00000007
  00000003
  00002245
-@@ -569,6 +807,34 @@
+@@ -569,6 +879,34 @@
  00000404
  0f000058
  00000405
@@ -519,7 +609,39 @@
  00000000
  00000001
  00000020
-@@ -601,6 +867,14 @@
+@@ -593,14 +931,46 @@
+ 00000001
+ 000000c4
+ 000000c7
++00000000
++00000401
++00000001
++00000003
++00000000
++00000402
++00000000
++00000000
++00000000
++00000402
++00000002
++00000003
++00000000
++00000403
++00000000
++00000001
++00000000
++00000403
++00000003
++00000003
+ 00000001
+ 00000001
+ 0000001a
+ 0000001a
++00000002
++00000401
++00000000
++00000002
+ 00000003
  00000102
  0000010c
  0000010c
@@ -534,7 +656,7 @@
  00000001
  000000f1
  00000001
-@@ -615,3 +889,7 @@
+@@ -615,3 +985,7 @@
  00002df0
  00000007
  00002e01
@@ -604,10 +726,118 @@
      }
    ],
    "errors": [
-@@ -275,6 +319,24 @@
+@@ -275,6 +319,132 @@
        3,
        74,
        1
++    ],
++    [
++      0,
++      4,
++      1,
++      1,
++      0,
++      0,
++      124
++    ],
++    [
++      0,
++      4,
++      1,
++      2,
++      0,
++      0,
++      220
++    ],
++    [
++      0,
++      4,
++      1,
++      3,
++      0,
++      0,
++      247
++    ],
++    [
++      0,
++      4,
++      2,
++      0,
++      0,
++      0,
++      253
++    ],
++    [
++      0,
++      4,
++      2,
++      2,
++      0,
++      0,
++      254
++    ],
++    [
++      0,
++      4,
++      2,
++      3,
++      0,
++      0,
++      124
++    ],
++    [
++      0,
++      4,
++      3,
++      0,
++      0,
++      0,
++      220
++    ],
++    [
++      0,
++      4,
++      3,
++      1,
++      0,
++      0,
++      247
++    ],
++    [
++      0,
++      4,
++      3,
++      3,
++      0,
++      0,
++      253
++    ],
++    [
++      2,
++      4,
++      1,
++      0,
++      0,
++      0,
++      254
++    ],
++    [
++      2,
++      4,
++      1,
++      1,
++      0,
++      0,
++      124
++    ],
++    [
++      2,
++      4,
++      1,
++      2,
++      0,
++      0,
++      220
 +    ],
 +    [
 +      3,
@@ -629,7 +859,7 @@
      ]
    ],
    "phases": 4,
-@@ -289,6 +351,28 @@
+@@ -289,6 +459,28 @@
        },
        "address": 2,
        "data": 88
@@ -658,7 +888,7 @@
      }
    ],
    "replace": [
-@@ -300,6 +384,15 @@
+@@ -300,6 +492,15 @@
        1,
        15,
        "k28_0"
