@@ -6,7 +6,7 @@ from pathlib import Path
 
 from model import link
 from model.receiver import Events, Faults, LaneSetup, Receiver, check_pixels, summary
-from model.section import MAX_LANE_SKEW
+from model.section import MAX_LANE_SKEW, MAX_LINE_PERIOD
 
 CORE_PERIOD = 8.333
 LANE_PERIOD = {link.FOUR_BYTE: 8.333, link.THREE_BYTE: 11.111}
@@ -117,6 +117,7 @@ class Scenario:
             for number, frame in enumerate(frames):
                 width = max([frame.width] + [before.width for before in frames[number - 1:number]])
                 assert frame.period >= width // 2 + 16, "%s: line period too short" % self.name
+                assert frame.period <= MAX_LINE_PERIOD, "%s: line period too long" % self.name
                 if frame.lead:
                     last_end = frame.start - (link.LEAD_BLANK + 1) * frame.period + 1 \
                         + link.data_words(self.mode, frame.width)

@@ -11,11 +11,12 @@ STATE_NAMES = ["TRAINING", "WORD_LOCK", "DESKEW", "LOCKED", "ACTIVE", "LOST"]
 DESKEW_DEPTH = 24
 OLD_DESKEW_DEPTH = 16
 MAX_LANE_SKEW = DESKEW_DEPTH - 8
+MAX_LINE_PERIOD = 12000        # words, from the source rules
 DRAIN_WAIT = 7                 # cycles between two skips
 DRAIN_ABOVE = 2
 PREFILL_PAIRS = 4
 LOST_CYCLES = 16
-GAP_LIMIT = 262143            # 18-bit gap count
+GAP_LIMIT = 65535             # 16-bit gap count
 ECO3_GAP_LIMIT = 4095
 
 # Losses of the line start check of ECO 2; the others are ECO 3's

@@ -11,7 +11,7 @@ from model.receiver import Faults, check_pixels, summary
 from model.resets import ResetSynchronizer
 from model.scenario import CORE_PERIOD, Scenario, load_case
 from model.section import (ACTIVE, DESKEW, DESKEW_DEPTH, ECO3_GAP_LIMIT, GAP_LIMIT, LOCKED, LOST, MAX_LANE_SKEW,
-                           TRAINING, WORD_LOCK, PackedLine, Pair, Section)
+                           MAX_LINE_PERIOD, TRAINING, WORD_LOCK, PackedLine, Pair, Section)
 from model.top import NONE, PENDING, Top
 
 
@@ -829,7 +829,7 @@ def test_frame_as_line_at_long_period(faults, reason):
 
 @pytest.mark.parametrize("marker, reason", [(link.FRAME, None), (link.LINE, "line after long gap")])
 def test_saturated_gap(marker, reason):
-    # Vertical blanking longer than the 18-bit count passes a FRAME marker,
+    # Vertical blanking longer than the 16-bit count passes a FRAME marker,
     # and never a LINE marker after a LINE beat.
     bench = active_bench()
     bench.line(link.LINE, 32, fill=GAP_LIMIT)
@@ -840,8 +840,8 @@ def test_saturated_gap(marker, reason):
 
 
 def test_gap_limits():
-    assert (Section(0, Faults()).gap_limit, GAP_LIMIT) == (GAP_LIMIT, 2 ** 18 - 1)
-    assert 2 * (65536 - 1) < GAP_LIMIT
+    assert (Section(0, Faults()).gap_limit, GAP_LIMIT) == (GAP_LIMIT, 2 ** 16 - 1)
+    assert 2 * (MAX_LINE_PERIOD - 1) < GAP_LIMIT
     for faults in (ECO3_RULE, FIRST_RULE):
         assert Section(0, faults).gap_limit == ECO3_GAP_LIMIT == 2 ** 12 - 1
 
