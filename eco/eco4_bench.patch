@@ -45,7 +45,7 @@
    TRAIN. The TRAIN run grows by one word per trial, so the pointers stand at
    every value when the reset comes.
 +- that a LINE marker after more FILL words than the lock controller's gap
-+  count holds (262,143) leaves a saturated last gap. In LOCKED the FRAME
++  count holds (65,535) leaves a saturated last gap. In LOCKED the FRAME
 +  marker 400 words later must then be refused, since its gap is short of
 +  twice the last gap. A count that wrapped instead of saturating would
 +  leave a last gap of about 100 and take that frame. All four lanes are
@@ -69,7 +69,7 @@
  
  - A lane map that is not a permutation, and byte mode changed while running.
 +- Line periods above 2,851 words. Only the partition bench reaches a
-+  saturated marker gap (262,143 beats, 2.2 ms at 120 MHz).
++  saturated marker gap (65,535 beats, 546 us at 120 MHz).
  - An ``ERRORS`` clear in the same cycle as an error pixel.
  - Scan shift, which has its own simulation. ``scan_out`` is not judged in
    functional mode, where the stitched netlist shows the last flop of each
@@ -79,7 +79,7 @@
      localparam int  LONE_STOP    = 4;          // lane 1 stops this many words later
      localparam int  LONE_RESUME  = 6;          // and resumes this many words after WORD_LOCK
      localparam int  TEST_LOCK_CYCLES = 40;     // scan cycles
-+    localparam int  GAP_SATURATED = 262143;    // the lock controller's gap count, saturated
++    localparam int  GAP_SATURATED = 65535;     // the lock controller's gap count, saturated
 +    localparam int  LONG_GAP_OVER = 100;       // FILL words past saturation before the LINE word
 +    localparam int  BLANK_WORDS   = 400;       // FILL words from that LINE word to the FRAME word
  
