@@ -589,10 +589,12 @@ different times.
      - With a line period above 2,048 words a FRAME changed into LINE on all
        four lanes saturates its gap below twice the last gap and is not
        seen.
-     - minor
-     - None. The plan gives the limits of both gap checks (2,048 and 4,095
-       words), and the integration notes list them.
-     - open, listed
+     - serious
+     - ECO 4: the gaps count in 16 bits, and the source rules bound the
+       line period at 12,000 words (RTL, plan, interface, integration
+       notes).
+     - bench ``three_byte``: section 1's FRAME arrives as LINE on lanes 4
+       to 7 at W = 120 and H = 2,851; fails on ECO 3's RTL
    * - L6
      - Outside the checks: with the committed width at 640 while the
        source already sends W = 64 at H = 48, each line needs 320 pairs in
@@ -601,6 +603,84 @@ different times.
      - The source rules state the line period rule for the larger of the
        old and the new width while a width change takes effect (plan).
      - none; a rule for the source
+
+Review of ECO 4
+===============
+
+ECO 4 mends L5 and N1. Its rule was read by a reader who had only the
+requirements, the plan and the interface specification, and who worked
+beats through the checks at line periods from W/2 + 16 to the new bound,
+with clock compensation at 600 ppm, realignment, drain skips, width
+changes and errors on one to four lanes. Rows N2 to N5 are the faults
+that were shown. N2, N4 and N5 changed the documents before the ECO's
+layout was signed off, and N4 also the RTL. Found sound: the margin of the
+16-bit gaps for every legal line period, LINE changed into FRAME on one
+lane at every line of a frame and in LOCKED, FRAME changed into LINE on one
+to three lanes, the minimum line period with a realignment of one or two
+words, a marker made in blanking with the disparity error that it leaves,
+markers lost on four lanes into a code error, a data symbol, another K
+symbol or FILL, and markers made or lost on one to three lanes, which the
+deskew loses through its overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Three-byte mode, W = 112, H = 93: the first data word after section
+       3's line 4 marker arrives with K28.4 on lane 13 and K28.1 on lane 15
+       as symbol 0, both without a symbol error. The check on K symbols
+       after a marker took two lanes and lost the section, where two error
+       pixels were due. The made marker that the check guards leaves FILL
+       on all four lanes.
+     - serious
+     - The check needs a K symbol 0 on every lane (RTL, plan, interface).
+     - bench ``three_byte``: the case at frame 5; fails on ECO 3's RTL
+   * - N2
+     - Vertical blanking counted in the next frame's line periods: after a
+       frame at H = 1,000 (last gap 999), a frame at H = 200 with 600
+       words of blanking gives its FRAME a gap of 632, under twice 999, and
+       a legal frame start loses the section.
+     - moderate
+     - The source rules count vertical blanking in line periods of the
+       frame that it ends (plan, integration notes).
+     - none; a rule for the source
+   * - N3
+     - A LINE made from FILL on all four lanes, whose next word also has a
+       code error in symbol 0 on one lane, passes the check on K symbols
+       after a marker. At H = 1,000 and W = 640 no gap check fires either
+       when the made marker lies 334 to 499 words after the line's marker,
+       and in vertical blanking the window is wider. The frame gets a pad
+       line and the next lines go one index ahead.
+     - minor
+     - None. A check that also took symbol errors would lose a section on
+       independent errors on all four lanes of a line's first data word,
+       which the interface counts as error pixels. The case needs a marker
+       made on four lanes and a fifth error in the next word.
+     - open, listed in the integration notes
+   * - N4
+     - The first bound of the line period, 65,536 words, is 87,381 core
+       cycles in three-byte mode, beyond the top's line period measure of
+       16,383 cycles, whose count then wraps. The top's vertical blanking
+       test for rule 2 of the line numbering would run on a wrong period.
+     - moderate
+     - The bound is 12,000 words (16,000 cycles in three-byte mode), and
+       the gaps count in 16 bits (RTL, plan, integration notes).
+     - ``make gap-proof``; the bench case at H = 2,851
+   * - N5
+     - The plan's figures on the bound (546 us, about 170 times an 8K
+       line), the FRAME gap bound of W/2 + 3H, which is 3W/8 + 3H in
+       three-byte mode, and an unstated gap drift under clock compensation.
+       A code error's K flag was not defined.
+     - minor
+     - Figures restated, drift given as about 7 beats a line at 600 ppm,
+       and a code error has its K flag clear (plan).
+     - none; text
 
 Surviving mutants
 =================
@@ -613,6 +693,15 @@ brought), and so are ECO 3's first survivors: partition 29, 99 and 101
 and top 101. For the rows below, the argument shows that no output can
 change. The design was not changed for any of them. Numbers are those of
 the draws of ECO 3's levels (top 107 of an earlier draw).
+
+ECO 4's partition draw first left one more survivor, 105, which lets the
+marker gap wrap from 65,535 to 0 instead of saturating. The top's bench
+has no room for the 65,536 beats without a marker that it needs, so the
+partition bench now sends 65,635 FILL words before a LINE and refuses the
+FRAME that follows, which catches it. ``make gap-proof`` fails on it too,
+since it proves from any state that the gap never falls between markers.
+The partition bench counts for the mutants check but not at a release, so
+by the top's bench alone 105 still survives.
 
 .. list-table::
    :header-rows: 1
@@ -820,8 +909,18 @@ Results
        of L1 to L3 on the first version of ECO 3's rule
    * - L4
      - as M2
-   * - L5
+   * - L5, N1
+     - stated in the specification; bench ``three_byte`` passes on ECO 4's
+       patched RTL and netlists in ECO 4's partition sign-off, with its
+       coverage and mutant bars, and fails on ECO 3's RTL
+   * - N2
+     - stated in the source rules of the specification; no test, since the
+       case lies outside them
+   * - N3
      - open, listed in the integration notes
+   * - N4
+     - the source rules and ``make gap-proof``, which proves the 16-bit
+       gap flag equal to the compare that it replaces
    * - L6
      - stated in the source rules of the specification; no test, since the
        case lies outside them
@@ -831,8 +930,12 @@ Results
    * - ECO 3's targets
      - ECO 3's partition sign-off passes frozen and its goals: 387 cells
        added, 107 removed, none moved or resized, 1,094 nets routed again
+   * - ECO 4's targets
+     - ECO 4's partition sign-off passes frozen and its goals: 372 cells
+       added, 190 removed, none moved or resized, 1,196 nets routed again
    * - surviving mutants
      - arguments above for partition 91 and 96 and top 24, 27, 28, 96, 97
        and 98 (and 107 of an earlier draw); tests catch top 8, 100 and 109
-       and partition 8 and 92, and ECO 3's partition 29, 99 and 101 and top
-       101
+       and partition 8 and 92, ECO 3's partition 29, 99 and 101 and top
+       101, and ECO 4's partition 105 (partition bench and ``make
+       gap-proof``)

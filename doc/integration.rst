@@ -580,5 +580,13 @@ figures.
   Metal2 area markers of the extra rules lie inside ``u_section1``'s
   outline, on the command's black-box copy of the top alone; in the
   delivered GDS those pads lie on the partition's own wires.
+- A LINE marker made from FILL by errors on all four lanes passes the
+  check on K symbols after a marker when the next word also carries a code
+  error in symbol 0 on one lane. Where the made marker also meets the gap
+  checks (at H = 1,000 and W = 640, 334 to 499 words after the line's
+  marker), the frame gets a pad line and the next lines go one index
+  ahead. A check that took
+  symbol errors as well would lose a section on independent errors on all
+  four lanes of a line's first data word.
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.

@@ -62,7 +62,7 @@
 -partition bench takes 0.3 s.
 +The 12 runs take 21 to 29 s together on one core, with the machine shared
 +by other jobs, ``three_byte`` 4.0 to 5.3 s of it. The partition bench takes
-+6 to 11 s, nearly all of it in the 2.2 ms of the long marker gap.
++about 3 s, most of it in the 546 us of the long marker gap.
  
  What the bench does not cover
  =============================
