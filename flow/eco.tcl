@@ -156,6 +156,10 @@ proc tree_leaves {root {parity 0}} {
                 # A diode makes no leaf: on an input port's own net it would
                 # leave the port's buffer without a load.
                 continue
+            } elseif {[is_cell $inst sg13g2_slgcp*] && [[$iterm getMTerm] getName] eq "CLK"} {
+                # Nor does a clock gate: a flop on the net that feeds gates
+                # sees the clock some 0.4 ns before the flops behind them.
+                continue
             } else {
                 set sinks 1
             }
@@ -672,6 +676,28 @@ global_route -start_incremental
 if {[info exists ::env(ECO_HOOK)]} {
     source $::env(ECO_HOOK)
 }
+# An ECO's own slew limit holds on the nets that reach its cells alone;
+# the start design keeps its nets as routed.
+set untouched_nets {}
+if {[info exists ${stage}_max_transition]} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch]} {
+            continue
+        }
+        set reaches_new 0
+        foreach iterm [$net getITerms] {
+            if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+                set reaches_new 1
+                break
+            }
+        }
+        if {!$reaches_new} {
+            $net setDoNotTouch 1
+            lappend untouched_nets $net
+        }
+    }
+    set_max_transition [set ${stage}_max_transition] [current_design]
+}
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 # Hold is repaired only where it fails: every start path met it at
@@ -681,6 +707,9 @@ if {[sta::worst_slack_cmd min] < 0} {
 }
 foreach inst $untouched {
     $inst setDoNotTouch 0
+}
+foreach net $untouched_nets {
+    $net setDoNotTouch 0
 }
 
 detailed_placement {*}$legalize_options
