@@ -98,16 +98,16 @@ rx_section_eco3,synth_cells,17099
 rx_section_eco3,timed_endpoints,35769
 rx_section_eco3,wire_length_um,1.05918e+06
 rx_section_eco4,bench_pixels_per_cycle,8
-rx_section_eco4,cell_area_um2,491287
+rx_section_eco4,cell_area_um2,491497
 rx_section_eco4,core_area_um2,786201
 rx_section_eco4,die_area_um2,810601
 rx_section_eco4,excepted_endpoints,286
 rx_section_eco4,exceptions,11
-rx_section_eco4,hold_slack_ns,0.093861
+rx_section_eco4,hold_slack_ns,0.100173
 rx_section_eco4,max_delays_ns,10
 rx_section_eco4,period_ns,8.333
-rx_section_eco4,power_mw,23.1554
-rx_section_eco4,setup_slack_ns,0.310465
+rx_section_eco4,power_mw,23.1497
+rx_section_eco4,setup_slack_ns,0.34793
 rx_section_eco4,synth_cells,17314
 rx_section_eco4,timed_endpoints,35832
-rx_section_eco4,wire_length_um,1.07414e+06
+rx_section_eco4,wire_length_um,1.07433e+06
