@@ -98,3 +98,11 @@ eco3_top_04,rizhao_rx,ECO 3 top sign-off with the bench of c7f7942,0.298,0.00,0.
 eco3_top_05,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 3 top of the working build; make extra-drc-top beside the top's sign-off; PASS drc 3 of 3 in 2865 s with density; extra5 again holds 2 markers that the command does not count, as on ECO 1's top
 eco3_top_06,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO 3 top of the working build; VDD 1.511% and VSS 1.448% at u_section1 against the top's 2%; 127.40 mW on ECO 3's workload run; make ir-edge-feed at 8 jobs
 ci_17,rx_section,CI in a clean clone,,,,,,,commit adce9ec; .ci/run with no HOME; 16 passed 0 failed in 782 s (ci-check-eco3 and ci-early-eco3 included)
+eco4_section_00,rx_section,ECO 4 first patch (18-bit gaps); layout ECO stopped in the sweep,,,,,,,commit 7a1be1a; ODB-0362 on input5: a new gate took port cfg_lane_map[3]'s own net as its leaf through the port's antenna diode; flow/eco.tcl mended in 58fb534
+eco4_section_01,rx_section,ECO 4 18-bit gaps with the ripple compare; layout ECO,0.18,0.00,0.03,0,0,,flow figures; 321 gates and 12 flops copied; worst path gap[2] through a 19-stage compare into sec_lock; replaced by the gap flag
+eco4_section_02,rx_section,ECO 4 18-bit gaps with the gap flag; layout ECO,0.23,0.00,0.03,0,0,,flow figures; sign-off started and stopped when the review put the bound at 12000 words (top's line period measure)
+eco4_section_03,rx_section,ECO 4 16-bit gaps; partition sign-off with ECO 3's bench,0.310,0.00,0.094,0,0,491290,commit 769cfda rule; SIGNOFF FAIL on record only; mutants 100% and 75% by the design's bench (survivors 91 96 105)
+eco4_top_01,rizhao_rx,ECO 4 top sign-off on eco4_section_03,0.298,0.00,0.086,,0,11553344,29 passed; failed levels and record; open goals (placed_cells); 128.05 mW; drc with density 1704 s
+eco4_section_04,rx_section,ECO 4 partition sign-off with --record on eco4_section_03 with ECO 4's bench,0.310,0.00,0.094,0,0,491290,SIGNOFF PASS 29; mutants 100% and 90% (survivors 91 96); coverage 99.17% and 98.88%; then core_clk skew 0.860 ns over both levels in the own clock report (gap[12] on a clock gate leaf) and fill estimate -0.359 ns setup (planes); superseded
+eco4_section_05,rx_section,ECO 4 layout tries against the fill's estimate,,,,,,,setup margin 0.6 ns: 401 buffers and -0.39 ns; slew 0.3 ns on the whole design: 1810 buffers and -1.17 ns; slew 0.3 ns on the ECO's nets: 185 buffers and 0.00 ns; sizing alone: one cell and +0.26 ns (flow figures)
+eco4_section_06,rx_section,ECO 4 partition sign-off with --record; clock leaf fix and 0.5 ns slew on the ECO's nets,0.348,0.00,0.100,0,0,491497,commit 3575b72 flow; SIGNOFF PASS 29; 399 added 190 removed 0 moved 0 resized 1260 nets; mutants 100% and 90% (survivors 91 96); coverage 99.17% and 98.88%; 23.15 mW; fill estimate +0.245 setup and +0.071 hold
