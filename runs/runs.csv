@@ -106,3 +106,7 @@ eco4_top_01,rizhao_rx,ECO 4 top sign-off on eco4_section_03,0.298,0.00,0.086,,0,
 eco4_section_04,rx_section,ECO 4 partition sign-off with --record on eco4_section_03 with ECO 4's bench,0.310,0.00,0.094,0,0,491290,SIGNOFF PASS 29; mutants 100% and 90% (survivors 91 96); coverage 99.17% and 98.88%; then core_clk skew 0.860 ns over both levels in the own clock report (gap[12] on a clock gate leaf) and fill estimate -0.359 ns setup (planes); superseded
 eco4_section_05,rx_section,ECO 4 layout tries against the fill's estimate,,,,,,,setup margin 0.6 ns: 401 buffers and -0.39 ns; slew 0.3 ns on the whole design: 1810 buffers and -1.17 ns; slew 0.3 ns on the ECO's nets: 185 buffers and 0.00 ns; sizing alone: one cell and +0.26 ns (flow figures)
 eco4_section_06,rx_section,ECO 4 partition sign-off with --record; clock leaf fix and 0.5 ns slew on the ECO's nets,0.348,0.00,0.100,0,0,491497,commit 3575b72 flow; SIGNOFF PASS 29; 399 added 190 removed 0 moved 0 resized 1260 nets; mutants 100% and 90% (survivors 91 96); coverage 99.17% and 98.88%; 23.15 mW; fill estimate +0.245 setup and +0.071 hold
+eco4_top_02,rizhao_rx,ECO 4 top sign-off with --record on eco4_section_06,0.298,0.00,0.086,,0,11553344,SIGNOFF OPEN 30 passed (goals: placed_cells only); 128.03 mW; drop 0.215%; mutants 93.3% and 90% (survivors 27 28 96 98 with arguments); coverage 99.47% and 98.54%; drc with density 1814 s
+eco4_top_03,rizhao_rx,fill timing estimate on the sign-off parasitics,0.2915,0.00,0.0835,,,11553344,ECO 4 top; planes case; partition +0.245 setup (slow func) and +0.071 hold
+eco4_clean_a,rizhao_rx,eco4-layout from a clean clone,,,,,,11553344,clone of d592703 with an empty build; every layout rebuilt; final DEFs of the base partition and top and of ECO 1 to ECO 4 equal the working build; ECO 4's partition GDS LEF and three views and top GDS equal too
+ci_18,rx_section,CI in a clean clone,,,,,,,commit 09ec350; .ci/run with no HOME; 19 passed 0 failed in 1049 s (ci-check-eco4 ci-early-eco4 and ci-gap-proof included)
