@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 23e653c7fc9e. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit c5e55e1d0a93. The layouts are:
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +23,10 @@ Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock
      - folder
      - final DEF, SHA-256
    * - ``rx_section``
-     - ``build/eco3/section/layout``
-     - ``83fcb2271350992c``
+     - ``build/eco4/section/layout``
+     - ``346fe3c86bf103ca``
    * - ``rizhao_rx``
-     - ``build/eco3/layout``
+     - ``build/eco4/layout``
      - ``270a3fce613a7ade``
 
 Lanes
@@ -246,12 +246,12 @@ Core clock
      - skew
      - result
    * - fast
-     - 17804
+     - 17840
      - 1.214
-     - 0.212
+     - 0.213
      - met
    * - slow
-     - 17804
-     - 3.066
-     - 0.447
+     - 17840
+     - 3.067
+     - 0.449
      - met
