@@ -701,7 +701,8 @@ partition bench now sends 65,635 FILL words before a LINE and refuses the
 FRAME that follows, which catches it. ``make gap-proof`` fails on it too,
 since it proves from any state that the gap never falls between markers.
 The partition bench counts for the mutants check but not at a release, so
-by the top's bench alone 105 still survives.
+by the top's bench alone 105 still survives. ECO 4's top draw leaves 27,
+28, 96 and 98 of the rows below, and ECO 4's partition draw 91 and 96.
 
 .. list-table::
    :header-rows: 1
@@ -931,8 +932,8 @@ Results
      - ECO 3's partition sign-off passes frozen and its goals: 387 cells
        added, 107 removed, none moved or resized, 1,094 nets routed again
    * - ECO 4's targets
-     - ECO 4's partition sign-off passes frozen and its goals: 372 cells
-       added, 190 removed, none moved or resized, 1,196 nets routed again
+     - ECO 4's partition sign-off passes frozen and its goals: 399 cells
+       added, 190 removed, none moved or resized, 1,260 nets routed again
    * - surviving mutants
      - arguments above for partition 91 and 96 and top 24, 27, 28, 96, 97
        and 98 (and 107 of an earlier draw); tests catch top 8, 100 and 109
