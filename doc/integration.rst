@@ -11,11 +11,11 @@ registers are given in the interface specification, and the design in the
 Rizhao-RX specification and plan.
 
 Every figure below names the run it comes from. The delivered partition is
-that of ECO 3 (run eco3_section_02), laid out on ECO 2's partition, which
-was laid out on release 1.4's (run rx_section_12). The delivered top is the
-top with ECO 1 (run rizhao_rx_eco1_13) on the base top of run rizhao_rx_22,
-with ECO 3's partition merged into its GDS (run eco3_top_01). Both are
-filled (runs/rx_section_eco3_01.rst).
+that of ECO 4 (run eco4_section_06), laid out on ECO 3's partition, which
+was laid out on ECO 2's and that on release 1.4's (run rx_section_12). The
+delivered top is the top with ECO 1 (run rizhao_rx_eco1_13) on the base
+top of run rizhao_rx_22, with ECO 4's partition merged into its GDS (run
+eco4_top_02). Both are filled (runs/rx_section_eco4_01.rst).
 
 Views
 =====
@@ -243,10 +243,10 @@ rizhao_rx_eco1_15), the ECO top of release 1.4 drops 1.56% on ``VDD`` and
 1.49% on ``VSS``, worst at the pins of ``u_section1``. With the partition's
 own 0.064% this is 1.62% of the 3%.
 
-Sign-off gives 22.99 mW for one partition and 127.40 mW for the top
-(runs eco3_section_04 and eco3_top_01), at the typical corner on the
+Sign-off gives 23.15 mW for one partition and 128.03 mW for the top
+(runs eco4_section_06 and eco4_top_02), at the typical corner on the
 bench's workload run. The top's figure counts each partition at the
-figure of its own run. The workload run of ECO 3's bench starts with three
+figure of its own run. Since ECO 3 the bench's workload run starts with three
 line periods of blanking, so its average is lower than the 23.3 and 132.40
 mW that release 1.4's bench gave for the same activity in lines.
 
@@ -464,7 +464,7 @@ chains 0 to 3, and chains 16 to 18 through the top's own flops.
      - one ``sg13g2_dllrq_1`` after the first 325 flops
    * - 4s+1
      - ``scan_in[4s+1]`` to ``scan_out[4s+1]``
-     - 1,281 (1,253 before ECO 3, 1,252 before ECO 2)
+     - 1,290 (1,281 before ECO 4, 1,253 before ECO 3, 1,252 before ECO 2)
      - one ``sg13g2_dllrq_1`` after the first 325 flops
    * - 4s+3
      - ``scan_in[4s+3]`` to ``scan_out[4s+3]``
@@ -485,10 +485,11 @@ stay in the core domain. ECO 1 of release 1.2 puts its eight new flops
 (``LOST`` and the locked copies behind it) into chain 16, between two
 ``FRAMES`` flops of the configuration decoder, the chain link nearest
 them. ECO 2 puts its new flop into partition chain 1, between two lane map
-output flops, and ECO 3 its 28 new flops into the same chain, between two
-packer flops. That makes 5,036 flops in each partition, 2,828 at the top and
-22,972 in all, with 16 lockup latches. The scan check counted these lengths
-on ECO 3's partition and top.
+output flops, ECO 3 its 28 new flops into the same chain, between two
+packer flops, and ECO 4 its 9 new flops into it too, between two gap
+flops of the lock controller. That makes 5,045 flops in each partition,
+2,828 at the top and 23,008 in all, with 16 lockup latches. The scan check
+counted these lengths on ECO 4's partition and top.
 
 The shift constraints also cover the capture cycles, with ``test_mode`` high
 and ``scan_en`` low, since only ``scan_clk`` runs in both. ``scan_en`` is
@@ -571,7 +572,7 @@ figures.
   aimed at (release 1.3's count and the spare cells), nearly all of the
   excess in repair buffers and hold delay cells.
 - Flat timing across the hierarchy meets hold in the shift mode at the
-  fast corner by 6 ps on ECO 3's levels, on the pixel outputs, which the
+  fast corner by 5 ps on ECO 4's levels, on the pixel outputs, which the
   shift constraints time against the clock's arrival at a flop inside
   ``u_section2``. A tester that strobes the outputs in shift should allow
   for it.
