@@ -410,13 +410,13 @@ beat after a marker, the type of the last marker, the flag of a marker
 since the alignment, and the two gaps, then of 12 bits. ECO 4 widens
 both gaps to 16 bits and makes the check on K symbols after a marker ask
 for every lane, with 9 flops: four more bits of each gap, and a flag that
-holds the compare of the gap with twice the last gap, since a 17-bit
-compare behind the counter left too little of the cycle for the state
-logic. ECO 3 and ECO 4 change the next state
-of the lock controller's state and ``sec_lock``, and the enable of the
-lane map's configuration latch and of its line start flag, and ECO 4 that
-of the gap as well. Each ECO copies the patched cones of the changed and new
-registers whole from the patched synthesis, and sweeps the gates of the
+holds the compare of the gap with twice the last gap, since a compare
+behind the counter leaves too little of the cycle for the state logic.
+ECO 3 and ECO 4 change the next state of the lock controller's state and
+``sec_lock``, and the enable of the lane map's configuration latch and of
+its line start flag, and ECO 4 that of the gap as well. Each ECO copies
+the patched cones of the changed and new registers whole from the
+patched synthesis, and sweeps the gates of the
 old cones that nothing else reads. The new flops join the partition's
 scan chain that passes nearest them. The top keeps ECO 1's layout with no
 cell changed, and takes the new partition's views and GDS.
