@@ -671,7 +671,8 @@ deskew loses through its overflow.
      - moderate
      - The bound is 12,000 words (16,000 cycles in three-byte mode), and
        the gaps count in 16 bits (RTL, plan, integration notes).
-     - ``make gap-proof``; the bench case at H = 2,851
+     - none for the bound, a rule for the source; ``make gap-proof`` for
+       the 16-bit gap flag
    * - N5
      - The plan's figures on the bound (546 us, about 170 times an 8K
        line), the FRAME gap bound of W/2 + 3H, which is 3W/8 + 3H in
