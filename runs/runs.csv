@@ -110,3 +110,5 @@ eco4_top_02,rizhao_rx,ECO 4 top sign-off with --record on eco4_section_06,0.298,
 eco4_top_03,rizhao_rx,fill timing estimate on the sign-off parasitics,0.2915,0.00,0.0835,,,11553344,ECO 4 top; planes case; partition +0.245 setup (slow func) and +0.071 hold
 eco4_clean_a,rizhao_rx,eco4-layout from a clean clone,,,,,,11553344,clone of d592703 with an empty build; every layout rebuilt; final DEFs of the base partition and top and of ECO 1 to ECO 4 equal the working build; ECO 4's partition GDS LEF and three views and top GDS equal too
 ci_18,rx_section,CI in a clean clone,,,,,,,commit 09ec350; .ci/run with no HOME; 19 passed 0 failed in 1049 s (ci-check-eco4 ci-early-eco4 and ci-gap-proof included)
+eco4_top_04,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO 4 top of the working build (GDS 85bb620a7af02323); probe passed; no marker in 31 categories; 1894 s on one core beside other runs
+eco4_top_05,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO 4 top of the working build; VDD 1.519% and VSS 1.456% at u_section1 against the top's 2%; 128.03 mW on ECO 4's workload run; make ir-edge-feed at 8 jobs
