@@ -112,3 +112,4 @@ eco4_clean_a,rizhao_rx,eco4-layout from a clean clone,,,,,,11553344,clone of d59
 ci_18,rx_section,CI in a clean clone,,,,,,,commit 09ec350; .ci/run with no HOME; 19 passed 0 failed in 1049 s (ci-check-eco4 ci-early-eco4 and ci-gap-proof included)
 eco4_top_04,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO 4 top of the working build (GDS 85bb620a7af02323); probe passed; no marker in 31 categories; 1894 s on one core beside other runs
 eco4_top_05,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO 4 top of the working build; VDD 1.519% and VSS 1.456% at u_section1 against the top's 2%; 128.03 mW on ECO 4's workload run; make ir-edge-feed at 8 jobs
+eco4_top_06,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 4 top of the working build; make extra-drc-top beside the antenna run; PASS drc 3 of 3 in 3162 s with density; extra5 again holds 2 markers that the command does not count, as on ECO 1's and ECO 3's tops

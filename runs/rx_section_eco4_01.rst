@@ -190,4 +190,16 @@ shift through the partition's 4 chains (chain 1 now 1,290 flops) and the
 top's 19, flat timing of both levels in both modes at both corners
 (shift hold +0.005 ns at the top's pixel outputs), the clock and lane
 report, utilization (62.5% and 52.9%), the four-state checks and the gap
-proof.
+proof. The top's sign-off with ``--record`` gave::
+
+    SIGNOFF OPEN rizhao_rx_eco4 (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+
+with setup +0.298 ns, hold +0.086 ns, 128.03 mW and mutants 93.3% and 90%
+(survivors 27, 28, 96 and 98, each argued in the design review). Outside
+sign-off on ECO 4's top: the fill's estimate gives +0.292 ns of setup and
++0.084 ns of hold, the hand-off read is 12.4 ps off the frozen top tree's
+target, handoff-timing puts 8 sessions within 5 ps, the edge-fed drop is
+1.519% and 1.456%, the stricter antenna deck finds no marker, and the
+kit's extra DRC rules pass with the two uncounted extra5 markers. Not run:
+a whole clean ``make signoff``, and a top sign-off that compares the new
+record.
