@@ -268,7 +268,13 @@ The fill keeps 1.0 um from the top's wires on Metal2 to Metal5 and stays
 0.5 um clear of the wires on the routing layers next to it, since fill at
 the kit's 0.42 um beside and over the top's long wires took the slow
 corner's setup under the target in an estimate. Inside the partition the
-fill keeps 0.42 um to 1.0 um, as its density needs. The sign-off
+fill keeps 0.42 um to 1.0 um, as its density needs. It stays out of
+Metal2 to Metal5 in the strips between the north and south pin edges and
+the partition's Metal5 grid, 20.14 um and 15.46 um deep, because the
+abstract leaves them open and the top's router reaches the pins there and
+runs Metal4 and Metal5 along the north edge. Elsewhere over the partition
+a top's wires must keep the kit's 0.42 um from the partition's fill, and
+the top's fill stage fails where one comes closer. The sign-off
 extraction reads the DEF, which holds no fill, so the fill's capacitance
 was estimated apart (the release record).
 

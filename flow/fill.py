@@ -17,6 +17,8 @@ FILL = 22
 NOFILL = 23
 SLIT = 24
 NO_METAL_FILL = (160, 0)
+PIN = 2
+GRID_LAYER = 67
 TRANS = (26, 0)
 GRID = 5
 TILE = 200.0
@@ -105,6 +107,7 @@ class Plan:
         self.cap = cap
         self.obstacles = []
         self.blocks = pya.Region()
+        self.reserved = pya.Region()
         self.block_margin = None
         self.skipped = []
         self.notes = []
@@ -193,6 +196,31 @@ def placements():
 def holds(cell_index, number):
     cell = layout.cell(cell_index)
     return any(not cell.bbox_per_layer(index).empty() for index in layers_of(number))
+
+
+def pin_strips():
+    # Strips between each pin edge and the partition's Metal5 grid
+    grid = pya.Box()
+    for index in layers_of(GRID_LAYER, [0]):
+        grid += top.bbox_per_layer(index)
+    if grid.empty():
+        fail("%s has no Metal5 grid" % level)
+    edges = set()
+    for index in [index for number in (8,) + SIGNAL_LAYERS for index in layers_of(number, [PIN])]:
+        for shape in top.shapes(index).each():
+            box = shape.bbox()
+            edges.update(side for side, touches in (("north", box.top >= die.top), ("south", box.bottom <= die.bottom),
+                                                    ("west", box.left <= die.left), ("east", box.right >= die.right))
+                         if touches)
+    strips = {"north": pya.Box(die.left, grid.top, die.right, die.top),
+              "south": pya.Box(die.left, die.bottom, die.right, grid.bottom),
+              "west": pya.Box(die.left, die.bottom, grid.left, die.top),
+              "east": pya.Box(grid.right, die.bottom, die.right, die.top)}
+    region = pya.Region()
+    for side in sorted(edges):
+        if not strips[side].empty() and strips[side].area() > 0:
+            region.insert(strips[side])
+    return region, sorted(edges)
 
 
 def tiling(frame=None, workers=None):
@@ -459,7 +487,7 @@ class TileFill:
             return
         if not self.room and not frees[self.keepaways[-1]].sized(-(self.least // 2)).is_empty():
             self.room = True
-        ground = (tile & die).area()
+        ground = (tile & die).area() - (plan.reserved & pya.Region(tile)).area()
         drawn = self.tile_before.get(tile_key(tile), 0)
 
         # Trial fills per step
@@ -688,6 +716,10 @@ log("read %s: top %s, die %s um, %d partitions, %d macros, %d cells"
     % (in_gds, level, die.to_dtype(layout.dbu), outlines["partition"].count(),
        outlines["macro"].count(), outlines["cell"].count()))
 
+if level == "rx_section":
+    strips, strip_edges = pin_strips()
+    log("pin strips on the %s edges, %.1f um2" % (" and ".join(strip_edges), strips.area() * layout.dbu ** 2))
+
 # PLANS PER LEVEL
 plans = [metal_plan("Metal1", 8, RAIL_STEPS)]
 signal_steps = TOP_SIGNAL_STEPS if level == "rizhao_rx" else SIGNAL_STEPS
@@ -740,6 +772,16 @@ for plan in plans:
                 plan.notes.append("not within %.1f um of the top's wires on %s" % (
                     WIRE_SHADOW, ", ".join(layer_names[layer] for layer in neighbours)))
 
+    if level == "rx_section" and plan.layer in SIGNAL_LAYERS:
+        # The abstract leaves the space between the pins and the grid open,
+        # and the top's router reaches the pins there and runs Metal4 and
+        # Metal5 along the edge. Fill drawn there would meet its wires.
+        # Tiles are judged on the ground outside the strips, so the fill
+        # beside the partition's own wires stays as light as without them.
+        plan.blocks += strips
+        plan.reserved = strips
+        plan.notes.append("not in the pin strips between the %s edges and the Metal5 grid" % " and ".join(strip_edges))
+
     if plan.layer == 8:
         # Metal1 only between filler rails
         plan.blocks += outlines["logic"]
@@ -769,6 +811,35 @@ for plan in plans:
     else:
         fill_skipped = partition_cells + [index for index in macros if index in plan.skipped]
         plan.obstacles.append(("fill", shapes_of(layers_of(plan.layer, [FILL]), fill_skipped), plan.space))
+
+# SEAM TO THE PARTITIONS
+# The partitions' fill was drawn before the top was routed, so the top's
+# wires over a partition are held to the kit's fill space from it here.
+if level == "rizhao_rx":
+    partition_index = layout.cell(partition).cell_index()
+    placed = [instance.cplx_trans for instance in top.each_inst() if instance.cell_index == partition_index]
+    for plan in plans:
+        if plan.kind != "metal":
+            continue
+        inner = pya.Region()
+        for index in layers_of(plan.layer, [FILL]):
+            inner += pya.Region(layout.cell(partition_index).begin_shapes_rec(index))
+        partition_fill = pya.Region()
+        for trans in placed:
+            partition_fill += inner.transformed(trans)
+        seam = outlines["partition"].sized(dbu_of(plan.space))
+        iterator = shapes_of(layers_of(plan.layer, [0, PIN]), partition_cells)
+        iterator.region = seam
+        wires = pya.Region(iterator) & seam
+        touching = wires & partition_fill
+        near = wires.separation_check(partition_fill, dbu_of(plan.space))
+        if not touching.is_empty() or not near.is_empty():
+            first = next(iter(touching.each() if not touching.is_empty() else near.each())).bbox().to_dtype(layout.dbu)
+            fail("%d of the top's %s shapes overlap and %d come within %.2f um of the partition's fill, "
+                 "first within %s um" % (touching.count(), plan.name, near.count(), plan.space, first))
+        plan.notes.append("%d partition fill boxes checked against %d of the top's shapes over the partitions"
+                          % (partition_fill.count(), wires.count()))
+    log("seam to the partitions checked")
 
 windows = density_windows()
 cells = Cells(windows)
