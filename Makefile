@@ -163,8 +163,8 @@ ci-early-eco4: eco4-synth
 # on ECO 1's top, on ECO 2's top beside ECO 3's partition, on ECO 3's top
 # beside the own checks on ECO 2's levels, on ECO 4's partition beside the
 # own checks on ECO 3's levels, on ECO 4's top, the own checks on ECO 4's
-# levels, and last the fill's timing estimate on each level's sign-off
-# parasitics.
+# levels, then the fill's timing estimate on each level's sign-off
+# parasitics, and last the kit's fill tables on each top.
 # Each step runs even after an earlier one fails, and the target fails if
 # any did.
 BASE_CHECKS := scan-sim clock-report-base flat-timing timing-exceptions utilization xprop xprop-netlist spare-maps
@@ -185,6 +185,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory signoff-eco4 || { echo "FAILED ECO 4's top"; failed=1; }; \
 	$(MAKE) --no-print-directory eco4-checks || { echo "FAILED eco4-checks"; failed=1; }; \
 	$(MAKE) --no-print-directory -k fill-timing density-table || { echo "FAILED fill-timing"; failed=1; }; \
+	$(MAKE) --no-print-directory -k fill-rules || { echo "FAILED fill-rules"; failed=1; }; \
 	test $$failed -eq 0
 
 base-checks:
@@ -426,6 +427,62 @@ antenna-strict-top: antenna-strict-probe $(ANTENNA_GDS)
 	start=$$(date +%s); $(call antenna_run,$(ANTENNA_DIR)/strict.drc,$(ANTENNA_GDS),$(ANTENNA_TOP),top); \
 		echo "$$(( $$(date +%s) - start )) s"
 	python3 checks/antenna_strict.py report $(ANTENNA_DIR)/top.lyrdb
+
+# KIT'S FILL TABLES ON EVERY TOP
+# Outside sign-off: the kit's five fill tables on each top's whole GDS.
+# Sign-off's drc passed on tops whose partitions' fill lay within 0.42 um of
+# the top's wires, so these runs stand in for that part of it. A top takes
+# about three minutes in five parts and 8 GB.
+FILL_RULES_DIR := build/fill_rules
+FILL_RULES_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+FILL_RULES_TABLES := metalnfiller topmetal1filler topmetal2filler activfiller gatpolyfiller
+FILL_RULES_TOPS := rizhao_rx rizhao_rx_eco1 rizhao_rx_eco2 rizhao_rx_eco3 rizhao_rx_eco4
+FILL_RULES_GDS_rizhao_rx := $(TOP_LAYOUT)/final.gds
+FILL_RULES_GDS_rizhao_rx_eco1 := $(ECO1_LAYOUT)/final.gds
+FILL_RULES_GDS_rizhao_rx_eco2 := $(ECO2_LAYOUT)/final.gds
+FILL_RULES_GDS_rizhao_rx_eco3 := $(ECO3_LAYOUT)/final.gds
+FILL_RULES_GDS_rizhao_rx_eco4 := $(ECO4_LAYOUT)/final.gds
+
+define fill_rules_top
+.PHONY: fill-rules-$(1)
+fill-rules-$(1): $(FILL_RULES_GDS_$(1))
+	rm -rf $(FILL_RULES_DIR)/$(1)
+	mkdir -p $(FILL_RULES_DIR)/$(1)
+	sha256sum $$< | cut -c1-16
+	python3 $(FILL_RULES_KIT)/run_drc.py --path=$$(abspath $$<) --topcell=rizhao_rx --run_dir=$(FILL_RULES_DIR)/$(1) \
+		--mp=5 $(foreach table,$(FILL_RULES_TABLES),--table=$(table)) > $(FILL_RULES_DIR)/$(1)/run.log 2>&1; \
+		echo "kit's run exit $$$$?"
+	python3 checks/fill_rules.py $(FILL_RULES_DIR)/$(1) --tables $(FILL_RULES_TABLES)
+endef
+$(foreach top,$(FILL_RULES_TOPS),$(eval $(call fill_rules_top,$(top))))
+
+.PHONY: fill-rules
+fill-rules: $(foreach top,$(FILL_RULES_TOPS),fill-rules-$(top))
+
+# KIT'S DECKS ON WINDOWS OF A TOP
+# Outside sign-off: the kit's main and extra decks, density aside, on
+# 60 um windows cut flat out of a top's GDS. Markers within 5 um of the
+# cut come from the cut and are listed apart. The default windows are
+# centred where release 1.7's fill broke M4Fil.c and M5Fil.c at the first
+# partition's north edge. A window takes about four minutes.
+CLIP_GDS ?= $(ECO4_LAYOUT)/final.gds
+CLIP_BOXES ?= 589.36,670.26,649.36,730.26 1032.75,665.42,1092.75,725.42
+CLIP_DIR := build/clip_drc
+
+.PHONY: clip-drc
+
+clip-drc: $(CLIP_GDS)
+	rm -rf $(CLIP_DIR)
+	mkdir -p $(CLIP_DIR)
+	sha256sum $(CLIP_GDS) | cut -c1-16
+	@failed=0; for box in $(CLIP_BOXES); do \
+		name=$$(echo $$box | cut -d, -f1,2 | tr ,. __); \
+		python3 checks/clip_gds.py $(CLIP_GDS) $(CLIP_DIR)/$$name.gds --box $$box --top rizhao_rx || exit 1; \
+		mkdir -p $(CLIP_DIR)/$$name; \
+		python3 $(FILL_RULES_KIT)/run_drc.py --path=$(abspath $(CLIP_DIR))/$$name.gds --topcell=rizhao_rx \
+			--run_dir=$(CLIP_DIR)/$$name --no_density > $(CLIP_DIR)/$$name/run.log 2>&1; \
+		python3 checks/clip_drc.py $(CLIP_DIR)/$$name --box $$box || failed=1; \
+	done; test $$failed -eq 0
 
 # ECO 1 SOURCES
 # The frozen RTL and bench stay as they are. The ECO's patches apply to a
