@@ -430,8 +430,9 @@ antenna-strict-top: antenna-strict-probe $(ANTENNA_GDS)
 
 # KIT'S FILL TABLES ON EVERY TOP
 # Outside sign-off: the kit's five fill tables on each top's whole GDS.
-# Sign-off's drc passed on tops whose partitions' fill lay within 0.42 um of
-# the top's wires, so these runs stand in for that part of it. A top takes
+# Sign-off's drc takes each partition at the top as a black box from the
+# partition's own run, so it does not see a partition's fill beside the
+# top's wires, and these runs stand in for that part of it. A top takes
 # about three minutes in five parts and 8 GB.
 FILL_RULES_DIR := build/fill_rules
 FILL_RULES_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
@@ -462,9 +463,9 @@ fill-rules: $(foreach top,$(FILL_RULES_TOPS),fill-rules-$(top))
 # KIT'S DECKS ON WINDOWS OF A TOP
 # Outside sign-off: the kit's main and extra decks, density aside, on
 # 60 um windows cut flat out of a top's GDS. Markers within 5 um of the
-# cut come from the cut and are listed apart. The default windows are
-# centred where release 1.7's fill broke M4Fil.c and M5Fil.c at the first
-# partition's north edge. A window takes about four minutes.
+# cut come from the cut and are listed apart. The default windows lie on
+# the first partition's north edge, where the top's Metal4 and Metal5 wires
+# pass nearest to the partition's fill. A window takes about four minutes.
 CLIP_GDS ?= $(ECO4_LAYOUT)/final.gds
 CLIP_BOXES ?= 589.36,670.26,649.36,730.26 1032.75,665.42,1092.75,725.42
 CLIP_DIR := build/clip_drc
