@@ -776,8 +776,8 @@ for plan in plans:
         # The abstract leaves the space between the pins and the grid open,
         # and the top's router reaches the pins there and runs Metal4 and
         # Metal5 along the edge. Fill drawn there would meet its wires.
-        # Tiles are judged on the ground outside the strips, so the fill
-        # beside the partition's own wires stays as light as without them.
+        # Tiles are judged on the ground outside the strips; on the whole
+        # ground the edge tiles took 0.42 um beside most wires.
         plan.blocks += strips
         plan.reserved = strips
         plan.notes.append("not in the pin strips between the %s edges and the Metal5 grid" % " and ".join(strip_edges))
