@@ -113,3 +113,21 @@ ci_18,rx_section,CI in a clean clone,,,,,,,commit 09ec350; .ci/run with no HOME;
 eco4_top_04,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO 4 top of the working build (GDS 85bb620a7af02323); probe passed; no marker in 31 categories; 1894 s on one core beside other runs
 eco4_top_05,rizhao_rx,drop with the supplies at the strap ends,,,,,,11553344,ECO 4 top of the working build; VDD 1.519% and VSS 1.456% at u_section1 against the top's 2%; 128.03 mW on ECO 4's workload run; make ir-edge-feed at 8 jobs
 eco4_top_06,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 4 top of the working build; make extra-drc-top beside the antenna run; PASS drc 3 of 3 in 3162 s with density; extra5 again holds 2 markers that the command does not count, as on ECO 1's and ECO 3's tops
+fill_edge_00,rizhao_rx,kit's fill tables on release 1.7's tops,,,,,602,11553344,commit 24ba4c4 rebuilt on a new machine; base top 595 markers (M2Fil.c 84 M3Fil.c 165 M4Fil.c 14 M5Fil.c 332) and ECO 4 top 602 (M4Fil.c 21); every marker within 6.9 um of a partition edge; sign-off's drc had passed with the partitions as black boxes
+fill_edge_01,rizhao_rx,fill stage seam check on release 1.7's ECO 4 top,,,,,,11553344,flow/fill.py of 09c61c4 on 24ba4c4's routed GDS; fails: 152 of the top's Metal2 shapes overlap the partitions' fill and 84 come within 0.42 um
+fill_edge_02,rx_section,partition fill out of the pin strips,,,,,,,commit 09c61c4; strips 20.14 um north and 15.46 um south on Metal2 to Metal5; base partition Metal2 to Metal5 global 36.6/37.5/42.1/41.2% (release 1.7 39.0/39.7/44.4/43.8%); all five tops pass the seam check
+fill_edge_03,rx_section,rx_section sign-off on release 1.8's GDS,0.537,0.00,0.104,,0,483899,flow of 09c61c4 from an empty build; SIGNOFF PASS 29 passed; record passes; drc 605 s; mutants 100% and 90%
+fill_edge_04,rx_section,rx_section_eco2 sign-off on release 1.8's GDS,0.534,0.00,0.104,,0,485221,flow of 09c61c4 from an empty build; SIGNOFF PASS 30 passed; record passes; drc 1025 s; mutants 100% and 90%
+fill_edge_05,rx_section,rx_section_eco3 sign-off on release 1.8's GDS,0.344,0.00,0.103,,0,489126,flow of 09c61c4 from an empty build; SIGNOFF PASS 30 passed; record passes; drc 731 s; mutants 100% and 90%
+fill_edge_06,rx_section,rx_section_eco4 sign-off on release 1.8's GDS,0.348,0.00,0.100,,0,491497,flow of 09c61c4 from an empty build; SIGNOFF PASS 30 passed; record passes; drc 844 s; mutants 100% and 90%
+fill_edge_07,rizhao_rx,rizhao_rx sign-off on release 1.8's GDS,0.285,0.00,0.086,,0,11553344,flow of 09c61c4 from an empty build; SIGNOFF OPEN 30 passed (goals: placed_cells only); record passes; drc 2331 s; mutants 93.3% and 85%
+fill_edge_08,rizhao_rx,rizhao_rx_eco1 sign-off on release 1.8's GDS,0.298,0.00,0.086,,0,11553344,flow of 09c61c4 from an empty build; SIGNOFF OPEN 31 passed (goals: placed_cells only); record passes; drc 1839 s; mutants 93.3% and 85%
+fill_edge_09,rizhao_rx,rizhao_rx_eco2 sign-off on release 1.8's GDS,0.298,0.00,0.086,,0,11553344,flow of 09c61c4 from an empty build; SIGNOFF OPEN 31 passed (goals: placed_cells only); record passes; drc 2356 s; mutants 93.3% and 85%
+fill_edge_10,rizhao_rx,rizhao_rx_eco3 sign-off on release 1.8's GDS,0.298,0.00,0.086,,0,11553344,flow of 09c61c4 from an empty build; SIGNOFF OPEN 31 passed (goals: placed_cells only); record passes; drc 2286 s; mutants 90% and 85%
+fill_edge_11,rizhao_rx,rizhao_rx_eco4 sign-off on release 1.8's GDS,0.298,0.00,0.086,,0,11553344,flow of 09c61c4 from an empty build; SIGNOFF OPEN 31 passed (goals: placed_cells only); record passes; drc 1882 s; mutants 93.3% and 85%
+fill_edge_12,rizhao_rx,kit's fill tables on release 1.8's tops,,,,,0,11553344,make fill-rules at 39b663c; 0 markers in 22 rules of 5 tables on each of the five tops (GDS 70f8330e fe6b0013 1cacb294 a33fcf41 28e82e5c); about 150 s a top
+fill_edge_13,rizhao_rx,kit's main and extra decks on two windows,,,,,0,11553344,make clip-drc; release 1.7's ECO 4 top: M4Fil.c and M2Fil.c in the first window and M5Fil.c in the second (3 markers each inside); all five release 1.8 tops: no marker inside either window
+fill_edge_14,rx_section,fill timing estimate on release 1.8's GDS,0.132,0.00,0.079,,,,planes case; partitions base ECO 2 ECO 3 ECO 4 setup +0.393 +0.388 +0.132 +0.246 hold +0.079 +0.079 +0.080 +0.080; tops base +0.265 ECO 1 to ECO 4 +0.292 hold +0.084; all nine pass
+fill_edge_15,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO 4 top of release 1.8 (GDS 28e82e5c591afcea); probe passed; no marker in 31 categories; 2440 s on one core beside other runs
+fill_edge_16,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 4 top of release 1.8; make extra-drc-top beside two top sign-offs; PASS drc 3 of 3 in 4308 s with density; extra5 again holds 2 M2.d markers that the command does not count
+ci_19,rx_section,CI in a clean clone,,,,,,,commit 61df542; .ci/run with no HOME; 19 passed 0 failed in 1220 s beside two sign-off runs
