@@ -62,7 +62,7 @@ eco1-synth: $(ECO1_SYNTH)/rizhao_rx.v
 eco1-layout: $(ECO1_OUTPUTS) $(ECO1_LAYOUT)/final.gds
 
 # PARTITION ECOS
-# ECO 2, ECO 3 and ECO 4 change the partition alone. Its patched RTL is
+# ECO 2 to ECO 5 change the partition alone. Its patched RTL is
 # synthesized as the partition is, compared with the netlist of the level
 # that it starts from, and the cones of its changed and new registers go
 # into that level's routed partition by the same script as ECO 1's. Its
@@ -168,9 +168,12 @@ $(filter-out $(ECO3_RTL),$(patsubst %,$(ECO3_SRC)/%,$(SECTION_FILES))): $(ECO3_S
 	@test -f $@
 $(filter-out $(ECO4_RTL),$(patsubst %,$(ECO4_SRC)/%,$(SECTION_FILES))): $(ECO4_SRC)/design.json
 	@test -f $@
+$(filter-out $(ECO5_RTL),$(patsubst %,$(ECO5_SRC)/%,$(SECTION_FILES))): $(ECO5_SRC)/design.json
+	@test -f $@
 
-# ECO 2 starts from the partition of release 1.4, ECO 3 from ECO 2's and
-# ECO 4 from ECO 3's.
+# ECO 2 starts from the partition of release 1.4, ECO 3 from ECO 2's,
+# ECO 4 from ECO 3's and ECO 5 from ECO 4's.
 $(eval $(call section_eco,eco2,$(ECO2_DIR),$(SECTION_SYNTH)/rx_section.v,$(SECTION_LAYOUT)))
 $(eval $(call section_eco,eco3,$(ECO3_DIR),$(ECO2_DIR)/section/synth/rx_section.v,$(ECO2_SECTION_LAYOUT)))
 $(eval $(call section_eco,eco4,$(ECO4_DIR),$(ECO3_DIR)/section/synth/rx_section.v,$(ECO3_SECTION_LAYOUT)))
+$(eval $(call section_eco,eco5,$(ECO5_DIR),$(ECO4_DIR)/section/synth/rx_section.v,$(ECO4_SECTION_LAYOUT)))

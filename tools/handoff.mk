@@ -2,17 +2,17 @@
 # GDS, abstracts, netlists, parasitics, the partition's timing views,
 # stand-alone constraints, pin orders and the lane report of both levels,
 # collected in one folder. HANDOFF_SECTION and HANDOFF_TOP name the final
-# layouts, both those of ECO 4. Left at the flow's own folders, those are brought up to date
+# layouts, both those of ECO 5. Left at the flow's own folders, those are brought up to date
 # first; other folders are taken as they are, for example
 #   make handoff HANDOFF_SECTION=DIR HANDOFF_TOP=DIR HANDOFF=OUT
 # Logs and figures of the sessions go to HANDOFF_WORK beside the folder.
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF)_work
-HANDOFF_SECTION ?= $(ECO4_SECTION_LAYOUT)
-HANDOFF_TOP ?= $(ECO4_LAYOUT)
+HANDOFF_SECTION ?= $(ECO5_SECTION_LAYOUT)
+HANDOFF_TOP ?= $(ECO5_LAYOUT)
 HANDOFF_SDC ?= constraints
-HANDOFF_SIGNOFF_SECTION ?= build/signoff/rx_section_eco4
-HANDOFF_SIGNOFF_TOP ?= build/signoff/rizhao_rx_eco4
+HANDOFF_SIGNOFF_SECTION ?= build/signoff/rx_section_eco5
+HANDOFF_SIGNOFF_TOP ?= build/signoff/rizhao_rx_eco5
 CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := rx_section rizhao_rx
@@ -40,8 +40,8 @@ handoff_signoff = $(if $(filter rx_section,$(1)),$(HANDOFF_SIGNOFF_SECTION),$(HA
 # its log when it fails.
 handoff_session = $(HANDOFF_TIMEOUT) $(2) > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 
-HANDOFF_BUILD := $(if $(filter $(ECO4_SECTION_LAYOUT)/$(ECO4_LAYOUT),$(HANDOFF_SECTION)/$(HANDOFF_TOP)),\
-	layout-section section-views layout-top-final layout-top-corners eco1-layout eco2-layout eco3-layout eco4-layout)
+HANDOFF_BUILD := $(if $(filter $(ECO5_SECTION_LAYOUT)/$(ECO5_LAYOUT),$(HANDOFF_SECTION)/$(HANDOFF_TOP)),\
+	layout-section section-views layout-top-final layout-top-corners eco1-layout eco2-layout eco3-layout eco4-layout eco5-layout)
 
 .PHONY: handoff handoff-check handoff-timing
 
@@ -125,9 +125,9 @@ handoff-timing:
 		$(call handoff_session,timing/$(level)_$(mode)_$(corner),$(OPENROAD) -no_splash -no_init -threads 4 -exit checks/handoff_timing.tcl);)))
 	python3 checks/handoff_timing.py $(HANDOFF_TIMING_OUT)/*.csv \
 		--signoff rx_section=$(HANDOFF_SIGNOFF_SECTION) rizhao_rx=$(HANDOFF_SIGNOFF_TOP) \
-		--expect rx_section:$(ECO4_SECTION_LAYOUT)/final.def=$(HANDOFF_SECTION)/final.def \
-			rizhao_rx:$(ECO4_LAYOUT)/final.def=$(HANDOFF_TOP)/final.def \
+		--expect rx_section:$(ECO5_SECTION_LAYOUT)/final.def=$(HANDOFF_SECTION)/final.def \
+			rizhao_rx:$(ECO5_LAYOUT)/final.def=$(HANDOFF_TOP)/final.def \
 			$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 				$(level):constraints/$(level).$(mode).sdc=$(HANDOFF_SDC)/$(level).$(mode).sdc)) \
-			$(foreach corner,$(CORNERS),rizhao_rx:$(ECO4_SECTION_LAYOUT)/rx_section_$(corner).lib=$(HANDOFF_SECTION)/rx_section_$(corner).lib) \
+			$(foreach corner,$(CORNERS),rizhao_rx:$(ECO5_SECTION_LAYOUT)/rx_section_$(corner).lib=$(HANDOFF_SECTION)/rx_section_$(corner).lib) \
 		--out $(HANDOFF_TIMING_OUT)/comparison.csv

@@ -68,7 +68,7 @@ $(TOP_LAYOUT)/layout.png $(TOP_LAYOUT)/congestion.png &: $(TOP_LAYOUT)/7_groute.
 # The README's picture: the floorplan of the delivered top's GDS, its partitions,
 # SRAMs, standard cells by kind and spare groups, without wires or the power grid, for
 # example make readme-picture README_PICTURE_TOP=DIR README_PICTURE=FILE.
-README_PICTURE_TOP ?= $(ECO4_LAYOUT)
+README_PICTURE_TOP ?= $(ECO5_LAYOUT)
 README_PICTURE ?= doc/images/rizhao_rx.png
 $(README_PICTURE): $(README_PICTURE_TOP)/final.gds flow/gds_picture.py $(SPARE_CENTRES)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_picture.py -rd gds=$(abspath $<) -rd png=$(abspath $@) \
