@@ -226,6 +226,25 @@ proc pick_leaf {reference_net x y climb limited} {
     return $best
 }
 
+# RENAMED REGISTERS
+# A register that takes the place of one that the patch removed keeps the
+# old flop, its place and its scan connections, and takes the new name and
+# cone. Its output net takes the new name too where it bore the old one.
+foreach pair $eco_renamed {
+    lassign $pair new_name old_name
+    set inst [start_inst $old_name]
+    set net [[$inst findITerm Q] getNet]
+    regsub {\$_.*$} $old_name {} old_stem
+    regsub {\$_.*$} $new_name {} new_stem
+    if {$net ne "NULL" && [$net getName] eq $old_stem} {
+        $net rename $new_stem
+    }
+    if {![$inst rename $new_name]} {
+        error "eco: $old_name cannot take the name $new_name"
+    }
+    puts "eco: $old_name renamed $new_name"
+}
+
 # NEW CELLS
 # Gates take the ECO's name as prefix; registers keep the synthesized names,
 # which the equivalence check pairs. A new flop is the scan twin of its cell.
@@ -479,80 +498,86 @@ foreach inst $new_cells {
         lappend new_flops $inst
     }
 }
-lassign [list 0 0] sum_x sum_y
-foreach flop $new_flops {
-    lassign [cell_centre $flop] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set centre_x [expr {$sum_x / [llength $new_flops]}]
-set centre_y [expr {$sum_y / [llength $new_flops]}]
-set core_root [tree_root [[[lindex $changed_registers 0] findITerm CLK] getNet]]
-set core_leaves [tree_leaves $core_root]
+set chain_cells {}
+if {$new_flops eq {}} {
+    puts "eco: no new flop joins a chain"
+} else {
+    lassign [list 0 0] sum_x sum_y
+    foreach flop $new_flops {
+        lassign [cell_centre $flop] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $new_flops]}]
+    set centre_y [expr {$sum_y / [llength $new_flops]}]
+    set core_root [tree_root [[[lindex $changed_registers 0] findITerm CLK] getNet]]
+    set core_leaves [tree_leaves $core_root]
 
-set link_net NULL
-set best_distance 0
-foreach leaf $core_leaves {
-    foreach iterm [$leaf getITerms] {
-        set flop [$iterm getInst]
-        if {![string match sg13g2_sdfrbp* [[$flop getMaster] getName]] || [lsearch -exact $new_flops $flop] >= 0} {
-            continue
-        }
-        set q_net [[$flop findITerm Q] getNet]
-        set next NULL
-        foreach load [$q_net getITerms] {
-            if {[[$load getMTerm] getName] eq "SCD"} {
-                set next $load
+    set link_net NULL
+    set best_distance 0
+    foreach leaf $core_leaves {
+        foreach iterm [$leaf getITerms] {
+            set flop [$iterm getInst]
+            if {![string match sg13g2_sdfrbp* [[$flop getMaster] getName]] || [lsearch -exact $new_flops $flop] >= 0} {
+                continue
+            }
+            set q_net [[$flop findITerm Q] getNet]
+            set next NULL
+            foreach load [$q_net getITerms] {
+                if {[[$load getMTerm] getName] eq "SCD"} {
+                    set next $load
+                }
+            }
+            if {$next eq "NULL" || [$q_net getBTerms] ne {}} {
+                continue
+            }
+            set next_flop [$next getInst]
+            if {![string match sg13g2_sdfrbp* [[$next_flop getMaster] getName]]
+                || [tree_root [[$next_flop findITerm CLK] getNet]] ne $core_root} {
+                continue
+            }
+            lassign [cell_centre $flop] x y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$link_net eq "NULL" || $distance < $best_distance} {
+                set link_net $q_net
+                set link_from $flop
+                set link_to $next
+                set best_distance $distance
             }
         }
-        if {$next eq "NULL" || [$q_net getBTerms] ne {}} {
-            continue
-        }
-        set next_flop [$next getInst]
-        if {![string match sg13g2_sdfrbp* [[$next_flop getMaster] getName]]
-            || [tree_root [[$next_flop findITerm CLK] getNet]] ne $core_root} {
-            continue
-        }
-        lassign [cell_centre $flop] x y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$link_net eq "NULL" || $distance < $best_distance} {
-            set link_net $q_net
-            set link_from $flop
-            set link_to $next
-            set best_distance $distance
-        }
     }
-}
-if {$link_net eq "NULL"} {
-    error "eco: no core chain link found"
-}
-
-set order {}
-set remaining $new_flops
-set here [cell_centre $link_from]
-while {$remaining ne {}} {
-    set best {}
-    foreach flop $remaining {
-        lassign [cell_centre $flop] x y
-        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
-        if {$best eq {} || $distance < [lindex $best 1]} {
-            set best [list $flop $distance]
-        }
+    if {$link_net eq "NULL"} {
+        error "eco: no core chain link found"
     }
-    set flop [lindex $best 0]
-    lappend order $flop
-    set remaining [lsearch -all -inline -not -exact $remaining $flop]
-    set here [cell_centre $flop]
-}
 
-set previous_net $link_net
-foreach flop $order {
-    [$flop findITerm SCD] connect $previous_net
-    set previous_net [[$flop findITerm Q] getNet]
+    set order {}
+    set remaining $new_flops
+    set here [cell_centre $link_from]
+    while {$remaining ne {}} {
+        set best {}
+        foreach flop $remaining {
+            lassign [cell_centre $flop] x y
+            set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$best eq {} || $distance < [lindex $best 1]} {
+                set best [list $flop $distance]
+            }
+        }
+        set flop [lindex $best 0]
+        lappend order $flop
+        set remaining [lsearch -all -inline -not -exact $remaining $flop]
+        set here [cell_centre $flop]
+    }
+
+    set previous_net $link_net
+    foreach flop $order {
+        [$flop findITerm SCD] connect $previous_net
+        set previous_net [[$flop findITerm Q] getNet]
+    }
+    $link_to disconnect
+    $link_to connect $previous_net
+    puts "eco: [llength $order] flops join the chain after [$link_from getName], before [[$link_to getInst] getName]"
+    set chain_cells [list $link_from [$link_to getInst]]
 }
-$link_to disconnect
-$link_to connect $previous_net
-puts "eco: [llength $order] flops join the chain after [$link_from getName], before [[$link_to getInst] getName]"
 
 # Each of the top's chains is walked back from its output port through
 # flops, lockup latches and buffers, and reported as the stitching stage
@@ -611,7 +636,7 @@ foreach ports $scan_chain_ports {
 # The nets of new cells and of changed pins lose their wires and are
 # routed again; every other wire stays.
 set touched [dict create]
-foreach inst [concat $new_cells $changed_registers [list $link_from [$link_to getInst]]] {
+foreach inst [concat $new_cells $changed_registers $chain_cells] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -777,7 +802,11 @@ puts $channel "cells added (fill included) $added"
 puts $channel "cells resized $resized"
 puts $channel "cells of old cones removed [llength $removed]"
 puts $channel "nets routed again [dict size $touched]"
-puts $channel "chain link [$link_from getName] -> [join [lmap flop $order {$flop getName}] { -> }] -> [[$link_to getInst] getName]"
+if {$chain_cells eq {}} {
+    puts $channel "chain link none"
+} else {
+    puts $channel "chain link [$link_from getName] -> [join [lmap flop $order {$flop getName}] { -> }] -> [[$link_to getInst] getName]"
+}
 puts $channel "removed [join $removed { }]"
 close $channel
 

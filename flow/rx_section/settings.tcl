@@ -67,8 +67,10 @@ set eco_setup_margin 0.2
 # ECO 4's new gates read deskew words from across the partition on long
 # wires, and the fill's estimate took 0.67 ns of setup from the weakest of
 # their drivers, whose slew reached 1.2 ns. Its repair holds the slew on
-# the nets that reach its cells.
+# the nets that reach its cells, and so does ECO 5's, whose gates read the
+# same words.
 set eco4_max_transition 0.5
+set eco5_max_transition 0.5
 
 # REPAIR CORNERS
 # From global route on, hold is repaired at the fast corner too, where the
