@@ -2,8 +2,8 @@
 
 SIGNOFF_CORES ?= 8
 # Each ECO builds in its own folder. ECO 2 starts from ECO 1's top, ECO 3
-# from ECO 2's partition, ECO 4 from ECO 3's, and the hand-off takes the
-# partition and the top from ECO 4.
+# from ECO 2's partition, ECO 4 from ECO 3's, ECO 5 from ECO 4's, and the
+# hand-off takes the partition and the top from ECO 5.
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_LAYOUT := $(ECO1_DIR)/layout
@@ -19,6 +19,10 @@ ECO4_DIR := build/eco4
 ECO4_SRC := $(ECO4_DIR)/src
 ECO4_LAYOUT := $(ECO4_DIR)/layout
 ECO4_SECTION_LAYOUT := $(ECO4_DIR)/section/layout
+ECO5_DIR := build/eco5
+ECO5_SRC := $(ECO5_DIR)/src
+ECO5_LAYOUT := $(ECO5_DIR)/layout
+ECO5_SECTION_LAYOUT := $(ECO5_DIR)/section/layout
 # The spare map of the delivered top gives the README picture its groups.
 SPARE_CENTRES := build/checks/spare_centres.csv
 # Sign-off writes to build/signoff/NAME unless a folder is given here.
@@ -57,7 +61,7 @@ check:
 # CONTINUOUS INTEGRATION
 # One pass of every check that needs no routed layout: the reference model,
 # the bench with coverage and mutants at both levels and on the ECOs'
-# patched designs (ECO 2's to ECO 4's at the partition they change), the
+# patched designs (ECO 2's to ECO 5's at the partition they change), the
 # partition through placement with its floorplan and equivalence checks, and
 # the constraints of every level and of the ECO partitions. Every step runs
 # side by side with the others, the sign-off runs at 4 jobs each. A step
@@ -66,8 +70,8 @@ check:
 CI_OUT := build/ci
 CI_CORES := 4
 CI_STEPS := ci-model ci-check-section ci-check-top ci-check-eco1 ci-check-eco2 ci-check-eco3 ci-check-eco4 \
-	ci-place ci-synth ci-floorplan ci-equivalence ci-early-section ci-early-top ci-early-eco1 ci-early-eco2 \
-	ci-early-eco3 ci-early-eco4 ci-antenna-probe ci-gap-proof
+	ci-check-eco5 ci-place ci-synth ci-floorplan ci-equivalence ci-early-section ci-early-top ci-early-eco1 \
+	ci-early-eco2 ci-early-eco3 ci-early-eco4 ci-early-eco5 ci-antenna-probe ci-gap-proof
 
 .PHONY: ci $(CI_STEPS)
 
@@ -81,12 +85,12 @@ $(CI_OUT)/%.result:
 
 $(addprefix $(CI_OUT)/,ci-floorplan.result ci-equivalence.result ci-early-section.result): $(CI_OUT)/ci-place.result
 $(addprefix $(CI_OUT)/,ci-early-top.result ci-early-eco1.result ci-early-eco2.result ci-early-eco3.result \
-	ci-early-eco4.result): \
+	ci-early-eco4.result ci-early-eco5.result): \
 	$(CI_OUT)/ci-synth.result
 
 ci:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT); start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco1-src eco2-src eco3-src eco4-src > $(CI_OUT)/eco-src.log 2>&1 || { tail -15 $(CI_OUT)/eco-src.log; exit 1; }; \
+	$(MAKE) --no-print-directory eco1-src eco2-src eco3-src eco4-src eco5-src > $(CI_OUT)/eco-src.log 2>&1 || { tail -15 $(CI_OUT)/eco-src.log; exit 1; }; \
 	$(MAKE) --no-print-directory -j $(words $(CI_STEPS)) $(CI_STEPS:%=$(CI_OUT)/%.result); \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -124,7 +128,11 @@ ci-check-eco4: $(ECO4_SRC)/design.json
 	signoff run signoff/rx_section_eco4.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 		--out $(CI_OUT)/rx_section_eco4.check
 
-ci-synth: synth-top eco1-synth eco2-synth eco3-synth eco4-synth
+ci-check-eco5: $(ECO5_SRC)/design.json
+	signoff run signoff/rx_section_eco5.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+		--out $(CI_OUT)/rx_section_eco5.check
+
+ci-synth: synth-top eco1-synth eco2-synth eco3-synth eco4-synth eco5-synth
 
 ci-place: $(SECTION_PLACE_STAGE)
 
@@ -155,6 +163,10 @@ ci-early-eco4: eco4-synth
 	signoff run signoff/rx_section_eco4.toml -j $(SIGNOFF_CORES) --early $(ECO4_DIR)/section/synth/rx_section.v \
 		--out $(CI_OUT)/rx_section_eco4.early
 
+ci-early-eco5: eco5-synth
+	signoff run signoff/rx_section_eco5.toml -j $(SIGNOFF_CORES) --early $(ECO5_DIR)/section/synth/rx_section.v \
+		--out $(CI_OUT)/rx_section_eco5.early
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS and its hand-off views, then the
 # sign-off command on the partition beside the own checks of both base
@@ -162,16 +174,17 @@ ci-early-eco4: eco4-synth
 # partition's whole run first), on ECO 2's partition beside the own checks
 # on ECO 1's top, on ECO 2's top beside ECO 3's partition, on ECO 3's top
 # beside the own checks on ECO 2's levels, on ECO 4's partition beside the
-# own checks on ECO 3's levels, on ECO 4's top, the own checks on ECO 4's
-# levels, then the fill's timing estimate on each level's sign-off
+# own checks on ECO 3's levels, on ECO 4's top beside ECO 5's partition,
+# on ECO 5's top beside the own checks on ECO 4's levels, the own checks on
+# ECO 5's levels, then the fill's timing estimate on each level's sign-off
 # parasitics, and last the kit's fill tables on each top.
 # Each step runs even after an earlier one fails, and the target fails if
 # any did.
 BASE_CHECKS := scan-sim clock-report-base flat-timing timing-exceptions utilization xprop xprop-netlist spare-maps
 
 .PHONY: signoff signoff-section signoff-top signoff-eco1 signoff-section-eco2 signoff-eco2 signoff-section-eco3 \
-	signoff-eco3 signoff-section-eco4 signoff-eco4 base-checks clock-report-base eco1-checks eco2-checks eco3-checks \
-	eco4-checks gap-proof
+	signoff-eco3 signoff-section-eco4 signoff-eco4 signoff-section-eco5 signoff-eco5 base-checks clock-report-base \
+	eco1-checks eco2-checks eco3-checks eco4-checks eco5-checks gap-proof
 
 signoff: handoff
 	@failed=0; \
@@ -182,8 +195,10 @@ signoff: handoff
 	$(MAKE) --no-print-directory -k -j 2 signoff-eco3 eco2-checks || { echo "FAILED ECO 3's top or eco2-checks"; failed=1; }; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-section-eco4 eco3-checks \
 		|| { echo "FAILED ECO 4's partition or eco3-checks"; failed=1; }; \
-	$(MAKE) --no-print-directory signoff-eco4 || { echo "FAILED ECO 4's top"; failed=1; }; \
-	$(MAKE) --no-print-directory eco4-checks || { echo "FAILED eco4-checks"; failed=1; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-eco4 signoff-section-eco5 \
+		|| { echo "FAILED ECO 4's top or ECO 5's partition"; failed=1; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-eco5 eco4-checks || { echo "FAILED ECO 5's top or eco4-checks"; failed=1; }; \
+	$(MAKE) --no-print-directory eco5-checks || { echo "FAILED eco5-checks"; failed=1; }; \
 	$(MAKE) --no-print-directory -k fill-timing density-table || { echo "FAILED fill-timing"; failed=1; }; \
 	$(MAKE) --no-print-directory -k fill-rules || { echo "FAILED fill-rules"; failed=1; }; \
 	test $$failed -eq 0
@@ -223,8 +238,14 @@ signoff-section-eco4: $(ECO4_SRC)/design.json
 signoff-eco4: $(ECO4_SRC)/design.json
 	signoff run signoff/rizhao_rx_eco4.toml -j 8 --out build/signoff/rizhao_rx_eco4
 
-# The clock reports of the base top and of ECO 1's to ECO 3's levels keep
-# their lane reports in build/; the one in doc/ comes from ECO 4's levels,
+signoff-section-eco5: $(ECO5_SRC)/design.json
+	signoff run signoff/rx_section_eco5.toml -j 8 --out build/signoff/rx_section_eco5
+
+signoff-eco5: $(ECO5_SRC)/design.json
+	signoff run signoff/rizhao_rx_eco5.toml -j 8 --out build/signoff/rizhao_rx_eco5
+
+# The clock reports of the base top and of ECO 1's to ECO 4's levels keep
+# their lane reports in build/; the one in doc/ comes from ECO 5's levels,
 # which the hand-off delivers.
 clock-report-base:
 	$(MAKE) --no-print-directory clock-report LANE_REPORT=build/checks/base_lane_report.rst
@@ -236,7 +257,7 @@ eco1-checks:
 		TOP_CHECK_DIR=$(ECO1_LAYOUT) TOP_CHECK_NETLIST=$(ECO1_DIR)/synth/rizhao_rx.v \
 		CHECKS_OUT=build/checks/eco1 FLAT_LEVELS=rizhao_rx LANE_REPORT=build/checks/eco1_lane_report.rst
 
-# And on the levels of ECO 2 to ECO 4, their partitions too, with the
+# And on the levels of ECO 2 to ECO 5, their partitions too, with the
 # four-state check of the patched RTL.
 eco_checks = $(MAKE) --no-print-directory scan-sim flat-timing clock-report utilization xprop xprop-netlist \
 	SECTION_CHECK_DIR=$(1)/section/layout SECTION_CHECK_NETLIST=$(1)/section/synth/rx_section.v \
@@ -250,14 +271,18 @@ eco3-checks: $(ECO3_SRC)/design.json $(ECO3_DIR)/section/synth/rx_section.v
 	$(call eco_checks,$(ECO3_DIR),$(ECO3_RTL),LANE_REPORT=build/checks/eco3_lane_report.rst)
 
 eco4-checks: $(ECO4_SRC)/design.json $(ECO4_DIR)/section/synth/rx_section.v
-	$(call eco_checks,$(ECO4_DIR),$(ECO4_RTL))
+	$(call eco_checks,$(ECO4_DIR),$(ECO4_RTL),LANE_REPORT=build/checks/eco4_lane_report.rst)
+
+eco5-checks: $(ECO5_SRC)/design.json $(ECO5_DIR)/section/synth/rx_section.v
+	$(call eco_checks,$(ECO5_DIR),$(ECO5_RTL))
 	$(MAKE) --no-print-directory gap-proof
 
 # GAP FLAG PROOF
-# ECO 4's lock controller keeps the compare of the marker gap with twice the
-# last gap in a flag. k-induction proves that the flag equals the compare in
-# every state reached from reset; an undecided proof fails as a false one.
-gap-proof: $(ECO4_SRC)/design.json
+# Since ECO 4 the lock controller keeps the compare of the marker gap with
+# twice the last gap in a flag. k-induction proves that the flag equals the
+# compare in every state reached from reset, on the delivered RTL, ECO 5's;
+# an undecided proof fails as a false one.
+gap-proof: $(ECO5_SRC)/design.json
 	rm -rf build/formal/gap_flag
 	mkdir -p build/formal
 	sby -f tests/formal/gap_flag.sby -d build/formal/gap_flag > build/formal/gap_flag.log 2>&1 \
@@ -302,7 +327,8 @@ fill_timing = python3 checks/fill_timing.py $(1) --def build/signoff/$(2)/layout
 	--gds $(3) --signoff-report build/signoff/$(2)/report.json --out build/checks/fill_timing/$(2)
 
 .PHONY: fill-timing fill-timing-section fill-timing-top fill-timing-eco1 fill-timing-section-eco2 fill-timing-eco2 \
-	fill-timing-section-eco3 fill-timing-eco3 fill-timing-section-eco4 fill-timing-eco4
+	fill-timing-section-eco3 fill-timing-eco3 fill-timing-section-eco4 fill-timing-eco4 fill-timing-section-eco5 \
+	fill-timing-eco5
 
 fill-timing-section:
 	$(call fill_timing,rx_section,rx_section,$(SECTION_LAYOUT)/final.gds)
@@ -331,8 +357,15 @@ fill-timing-section-eco4:
 fill-timing-eco4:
 	$(call fill_timing,rizhao_rx,rizhao_rx_eco4,$(ECO4_LAYOUT)/final.gds,$(ECO4_SECTION_LAYOUT))
 
+fill-timing-section-eco5:
+	$(call fill_timing,rx_section,rx_section_eco5,$(ECO5_SECTION_LAYOUT)/final.gds)
+
+fill-timing-eco5:
+	$(call fill_timing,rizhao_rx,rizhao_rx_eco5,$(ECO5_LAYOUT)/final.gds,$(ECO5_SECTION_LAYOUT))
+
 fill-timing: fill-timing-section fill-timing-top fill-timing-eco1 fill-timing-section-eco2 fill-timing-eco2 \
-	fill-timing-section-eco3 fill-timing-eco3 fill-timing-section-eco4 fill-timing-eco4
+	fill-timing-section-eco3 fill-timing-eco3 fill-timing-section-eco4 fill-timing-eco4 fill-timing-section-eco5 \
+	fill-timing-eco5
 
 # DENSITY TABLE
 # The fill stage's report of the delivered top: each layer's density before
@@ -342,17 +375,17 @@ DENSITY_TABLE := doc/images/rizhao_rx_density.txt
 .PHONY: density-table
 density-table: $(DENSITY_TABLE)
 
-$(DENSITY_TABLE): $(ECO4_LAYOUT)/final.gds
+$(DENSITY_TABLE): $(ECO5_LAYOUT)/final.gds
 	{ echo "Fill report of the delivered top, written by flow/fill.py and copied by make density-table."; \
-		echo; sed 's|$(abspath .)/||g' $(ECO4_LAYOUT)/final_fill.rpt; } > $@
+		echo; sed 's|$(abspath .)/||g' $(ECO5_LAYOUT)/final_fill.rpt; } > $@
 
 # DROP WITH THE SUPPLY AT THE EDGES
 # Outside sign-off, an estimate: the same power and drop checks of the top
 # with VDD and VSS entering only at the west and east ends of its TopMetal2
 # straps, where a chip's straps would abut, instead of along their length.
-# It takes the delivered top, ECO 4's, unless told otherwise.
-EDGE_FEED_DEF ?= $(ECO4_LAYOUT)/final.def
-EDGE_FEED_CONFIG ?= signoff/rizhao_rx_eco4.toml
+# It takes the delivered top, ECO 5's, unless told otherwise.
+EDGE_FEED_DEF ?= $(ECO5_LAYOUT)/final.def
+EDGE_FEED_CONFIG ?= signoff/rizhao_rx_eco5.toml
 
 .PHONY: ir-edge-feed
 
@@ -362,18 +395,19 @@ ir-edge-feed: $(EDGE_FEED_DEF)
 	signoff run build/signoff/rizhao_rx_edge_feed.toml -j 8 --only power,ir --out build/signoff/rizhao_rx_edge_feed
 
 # EXTRA DRC RULES ON THE DELIVERED TOP
-# Outside sign-off: the kit's extra rules on the delivered top (ECO 4's,
+# Outside sign-off: the kit's extra rules on the delivered top (ECO 5's,
 # unless EXTRA_DRC_CONFIG names another top's configuration), which the
 # top's own runs leave out. Two of their six parts ran for over two hours
 # each on one core, so the copied configuration raises the patience to 4 in
 # place of its own (a limit of 240 minutes), and nothing else should run
 # beside it.
 EXTRA_DRC_DIR := build/extra_drc_top
-EXTRA_DRC_CONFIG ?= rizhao_rx_eco4
+EXTRA_DRC_CONFIG ?= rizhao_rx_eco5
 
 .PHONY: extra-drc-top
 
-extra-drc-top: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json $(ECO3_SRC)/design.json $(ECO4_SRC)/design.json
+extra-drc-top: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json $(ECO3_SRC)/design.json $(ECO4_SRC)/design.json \
+		$(ECO5_SRC)/design.json
 	rm -rf $(EXTRA_DRC_DIR)
 	mkdir -p $(EXTRA_DRC_DIR)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/rizhao_rx.common.toml > $(EXTRA_DRC_DIR)/rizhao_rx.common.toml
@@ -395,7 +429,7 @@ extra-drc-top: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json $(ECO3_SRC)/desig
 # takes about 35 minutes on one core.
 ANTENNA_DIR := build/antenna_strict
 ANTENNA_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-ANTENNA_GDS ?= $(ECO4_LAYOUT)/final.gds
+ANTENNA_GDS ?= $(ECO5_LAYOUT)/final.gds
 ANTENNA_TOP ?= rizhao_rx
 
 # $(call antenna_run,DECK,GDS,TOPCELL,NAME) writes $(ANTENNA_DIR)/NAME.lyrdb and .log.
@@ -437,12 +471,13 @@ antenna-strict-top: antenna-strict-probe $(ANTENNA_GDS)
 FILL_RULES_DIR := build/fill_rules
 FILL_RULES_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 FILL_RULES_TABLES := metalnfiller topmetal1filler topmetal2filler activfiller gatpolyfiller
-FILL_RULES_TOPS := rizhao_rx rizhao_rx_eco1 rizhao_rx_eco2 rizhao_rx_eco3 rizhao_rx_eco4
+FILL_RULES_TOPS := rizhao_rx rizhao_rx_eco1 rizhao_rx_eco2 rizhao_rx_eco3 rizhao_rx_eco4 rizhao_rx_eco5
 FILL_RULES_GDS_rizhao_rx := $(TOP_LAYOUT)/final.gds
 FILL_RULES_GDS_rizhao_rx_eco1 := $(ECO1_LAYOUT)/final.gds
 FILL_RULES_GDS_rizhao_rx_eco2 := $(ECO2_LAYOUT)/final.gds
 FILL_RULES_GDS_rizhao_rx_eco3 := $(ECO3_LAYOUT)/final.gds
 FILL_RULES_GDS_rizhao_rx_eco4 := $(ECO4_LAYOUT)/final.gds
+FILL_RULES_GDS_rizhao_rx_eco5 := $(ECO5_LAYOUT)/final.gds
 
 define fill_rules_top
 .PHONY: fill-rules-$(1)
@@ -466,7 +501,7 @@ fill-rules: $(foreach top,$(FILL_RULES_TOPS),fill-rules-$(top))
 # cut come from the cut and are listed apart. The default windows lie on
 # the first partition's north edge, where the top's Metal4 and Metal5 wires
 # pass nearest to the partition's fill. A window takes about four minutes.
-CLIP_GDS ?= $(ECO4_LAYOUT)/final.gds
+CLIP_GDS ?= $(ECO5_LAYOUT)/final.gds
 CLIP_BOXES ?= 589.36,670.26,649.36,730.26 1032.75,665.42,1092.75,725.42
 CLIP_DIR := build/clip_drc
 
@@ -516,6 +551,8 @@ ECO3_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/eco3_*.patch))
 ECO3_RTL := $(patsubst %,$(ECO3_SRC)/%,$(wildcard rtl/*.sv))
 ECO4_PATCHES := $(ECO3_PATCHES) $(sort $(wildcard eco/eco4_*.patch))
 ECO4_RTL := $(patsubst %,$(ECO4_SRC)/%,$(wildcard rtl/*.sv))
+ECO5_PATCHES := $(ECO4_PATCHES) $(sort $(wildcard eco/eco5_*.patch))
+ECO5_RTL := $(patsubst %,$(ECO5_SRC)/%,$(wildcard rtl/*.sv))
 ECO_SOURCES := design.json designs/rx_section.json $(wildcard rtl/*.sv) $(shell find tb tests/cases -type f) \
 	eco/copy_paths.py eco/stage.sh
 
@@ -528,10 +565,14 @@ $(ECO3_SRC)/design.json $(ECO3_SRC)/designs/rx_section.json $(ECO3_RTL) &: $(ECO
 $(ECO4_SRC)/design.json $(ECO4_SRC)/designs/rx_section.json $(ECO4_RTL) &: $(ECO_SOURCES) $(ECO4_PATCHES)
 	eco/stage.sh $(ECO4_DIR) $(ECO4_PATCHES)
 
-.PHONY: eco2-src eco3-src eco4-src
+$(ECO5_SRC)/design.json $(ECO5_SRC)/designs/rx_section.json $(ECO5_RTL) &: $(ECO_SOURCES) $(ECO5_PATCHES)
+	eco/stage.sh $(ECO5_DIR) $(ECO5_PATCHES)
+
+.PHONY: eco2-src eco3-src eco4-src eco5-src
 eco2-src: $(ECO2_SRC)/design.json
 eco3-src: $(ECO3_SRC)/design.json
 eco4-src: $(ECO4_SRC)/design.json
+eco5-src: $(ECO5_SRC)/design.json
 
 include tools/eco.mk
 

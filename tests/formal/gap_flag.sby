@@ -11,5 +11,5 @@ prep -top sec_lock_ctrl
 async2sync
 
 [files]
-build/eco4/src/rtl/sec_lock_ctrl.sv
+build/eco5/src/rtl/sec_lock_ctrl.sv
 tests/formal/gap_flag_check.sv
