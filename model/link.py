@@ -15,7 +15,8 @@ FRAME = ((code.K28_2, True), (code.D0_0, False))
 DATA = ((0x5A, False), (0xC3, False))
 
 # Kinds of a replaced word
-REPLACE_KINDS = {"train": 1, "fill": 2, "data": 3, "code_error": 4, "k28_0": 5, "k28_2": 6, "flip_fgh": 7}
+REPLACE_KINDS = {"train": 1, "fill": 2, "data": 3, "code_error": 4, "k28_0": 5, "k28_2": 6, "flip_fgh": 7,
+                 "data_symbol": 8}
 
 # Bits f, g and h of a symbol. Flipped on K28.5 they give K28.0 of the same column.
 FGH_BITS = 0x1C0
@@ -147,7 +148,7 @@ class Frame:
 
 
 def replace_word(word, kind):
-    """A word as sent after a replacement; a code error, K symbol or flip takes symbol 0 only.
+    """A word as sent after a replacement; a code error, data or K symbol, or flip takes symbol 0 only.
 
     A flip changes the encoded symbol and leaves the transmitter's running disparity as sent.
     """
@@ -159,6 +160,8 @@ def replace_word(word, kind):
         return DATA
     if kind == "code_error":
         return (("error", False), word[1])
+    if kind == "data_symbol":
+        return (DATA[0], word[1])
     if kind == "k28_0":
         return ((code.K28_0, True), word[1])
     if kind == "k28_2":

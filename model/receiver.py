@@ -30,6 +30,7 @@ class Faults:
     no_marker_checks: bool = False       # ECO 3
     first_marker_rule: bool = False      # ECO 3 as first written
     eco3_marker_rule: bool = False       # ECO 4: 12-bit gaps and K symbols on two lanes
+    eco4_marker_rule: bool = False       # ECO 5: K symbols checked on the first beat after a marker only
 
 
 @dataclass

@@ -63,6 +63,7 @@ class Section:
         twelve_bits = faults.eco3_marker_rule or faults.first_marker_rule
         self.gap_limit = ECO3_GAP_LIMIT if twelve_bits else GAP_LIMIT
         self.k_lanes_lost = 2 if faults.eco3_marker_rule else 4
+        self.k_until_data = not (faults.eco3_marker_rule or faults.eco4_marker_rule or faults.first_marker_rule)
         self.reset()
 
     def reset(self):
@@ -84,6 +85,7 @@ class Section:
         self.after_blank = False        # FILL or TRAIN on every lane since the last marker beat
         self.any_blank = False          # FILL or TRAIN on one lane at least since then
         self.after_marker = False
+        self.line_data = False          # a beat with data on two lanes has left since the last marker beat
         self.last_frame = False         # the last marker beat had FRAME on a lane
         self.since_alignment = False    # a marker beat has left since the alignment
         self.gap = 0                    # beats since the last marker beat
@@ -212,9 +214,12 @@ class Section:
                 if kind == "frame" and (self.last_frame
                                         or (self.gap < 2 * self.last_gap and self.gap < self.gap_limit)):
                     reasons.append("frame inside frame")
+            if self.k_until_data and not self.line_data and not any(is_data(word) for word in words):
+                reasons.append("k symbols after marker")
             self.after_blank = False
             self.any_blank = False
             self.after_marker = True
+            self.line_data = False
             self.last_frame = kind == "frame"
             self.last_gap, self.gap = self.gap, 0
             return reasons
@@ -225,14 +230,19 @@ class Section:
             reasons.append("train in active")
         if self.after_blank and all(is_data(word) for word in words) and any(is_clean_data(word) for word in words):
             reasons.append("unseen line start")
-        if self.after_marker:
+        data_lanes = sum(1 for word in words if is_data(word))
+        if self.k_until_data:
+            if not self.line_data and data_lanes == 0:
+                reasons.append("k symbols after marker")
+        elif self.after_marker:
             if first_rule and all(blank):
                 reasons.append("blanking after marker")
-            if not first_rule and sum(1 for word in words if not is_data(word)) >= self.k_lanes_lost:
+            if not first_rule and 4 - data_lanes >= self.k_lanes_lost:
                 reasons.append("k symbols after marker")
         self.after_blank = self.after_blank or all(blank)
         self.any_blank = self.any_blank or any(blank)
         self.after_marker = False
+        self.line_data = self.line_data or data_lanes >= 2
         self.gap = min(self.gap + 1, self.gap_limit)
         return reasons
 

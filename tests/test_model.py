@@ -654,6 +654,7 @@ def test_cases_never_meet_unseen_line_start():
 MARKER_FAULT = Faults(no_marker_checks=True)
 FIRST_RULE = Faults(first_marker_rule=True)
 ECO3_RULE = Faults(eco3_marker_rule=True)
+ECO4_RULE = Faults(eco4_marker_rule=True)
 STRUCTURE_REASONS = UNSEEN_REASONS + ("marker without blanking", "k symbols after marker", "blanking after marker",
                                       "line after long gap", "frame inside frame")
 LINE_ON_FILL = ((code.K28_0, True), (code.D21_5, False))
@@ -757,9 +758,10 @@ def test_line_structure_checks(fault, reason, first_reason):
     fault(first)
     assert (first.section.state, first.section.loss_reason) == ((LOST, first_reason) if first_reason else (ACTIVE, None))
 
-    eco3 = active_bench(ECO3_RULE)
-    fault(eco3)
-    assert (eco3.section.state, eco3.section.loss_reason) == (LOST, reason)
+    for faults in (ECO3_RULE, ECO4_RULE):
+        older = active_bench(faults)
+        fault(older)
+        assert (older.section.state, older.section.loss_reason) == (LOST, reason)
 
 
 @pytest.mark.parametrize("faults, reason", [(Faults(), None), (ECO3_RULE, "k symbols after marker")])
@@ -773,8 +775,53 @@ def test_k_symbols_on_three_lanes_after_marker_keep_section():
     bench = active_bench()
     bench.beat(link.LINE)
     bench.beat(link.FILL, FILL_WITH_ERROR, DATA_WORD, link.TRAIN)
+    for n in range(31):
+        bench.beat(((n, False), (0x80 | n, False)))
+    for _ in range(15):
+        bench.beat(link.FILL)
     bench.line(link.LINE, 32, fill=15)
     assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
+
+
+@pytest.mark.parametrize("faults, reason", [(Faults(), "k symbols after marker"), (ECO4_RULE, None)])
+def test_marker_after_a_line_without_data(faults, reason):
+    # The only beat between the two markers has data on one lane.
+    bench = active_bench(faults)
+    bench.beat(link.LINE)
+    bench.beat(link.FILL, FILL_WITH_ERROR, DATA_WORD, link.TRAIN)
+    bench.line(link.LINE, 32, fill=15)
+    assert bench.section.loss_reason == reason
+
+
+@pytest.mark.parametrize("faults, reason", [(Faults(), "k symbols after marker"), (ECO4_RULE, None)])
+def test_fill_after_data_on_one_lane(faults, reason):
+    bench = active_bench(faults)
+    bench.beat(link.LINE)
+    for _ in range(6):
+        bench.beat(DATA_WORD, link.FILL, link.FILL, link.FILL)
+    bench.beat(link.FILL)
+    assert bench.section.loss_reason == reason
+
+
+def test_data_on_two_lanes_sets_line_data():
+    bench = active_bench()
+    bench.beat(link.LINE)
+    bench.beat(CODE_ERROR_ON_FILL, DATA_WORD, link.FILL, link.FILL)
+    assert bench.section.line_data
+    for _ in range(15):
+        bench.beat(link.FILL)
+    bench.line(link.LINE, 32, fill=15)
+    assert (bench.section.state, bench.section.loss_reason) == (ACTIVE, None)
+
+
+def test_line_data_follows_every_state():
+    bench = BeatBench(DESKEW)
+    bench.line(link.LINE, 32, fill=15)
+    assert bench.section.state == LOCKED and bench.section.line_data
+    bench.beat(link.LINE)
+    assert not bench.section.line_data
+    bench.beat(link.FILL)
+    assert (bench.section.state, bench.section.loss_reason) == (LOCKED, None)
 
 
 def test_one_k_symbol_after_marker_keeps_section():
@@ -1026,15 +1073,21 @@ MADE_IN_BLANKING = (link.FOUR_BYTE, 64, 100, 5, 3, (0, 5, 2, 7))
 FLIPPED_FILL = (2, 1, 1, 42, 1, 0xF, "flip_fgh")
 
 
-def test_flipped_fill_arrives_as_line():
+def fill_with_replacement(kind):
+    """The words received from FILL with one word replaced, from the replaced one on."""
     transmitter = link.LaneTransmitter()
     receiver = LaneReceiver()
     receiver.locked = True
     received = []
-    for word in (link.FILL, link.replace_word(link.FILL, "flip_fgh"), link.FILL, link.FILL, link.FILL):
+    for word in (link.FILL, link.replace_word(link.FILL, kind), link.FILL, link.FILL, link.FILL):
         received.append(receiver.capture(transmitter.capture(word) or 0))
     # one word in the transmitter and one in the receiver's window
-    assert [symbols[0] for symbols in received[3:]] == [(code.K28_0, True, False), (code.K28_5, True, True)]
+    return received[3:]
+
+
+def test_flipped_fill_arrives_as_line():
+    received = fill_with_replacement("flip_fgh")
+    assert [symbols[0] for symbols in received] == [(code.K28_0, True, False), (code.K28_5, True, True)]
 
 
 @pytest.mark.parametrize("faults, reason", [(Faults(), "k symbols after marker"), (FIRST_RULE, None),
@@ -1159,14 +1212,98 @@ def test_frame_as_line_after_long_line_period(faults, lost):
 MADE_BESIDE_CODE_ERROR = ((2, 1, 1, 42, 1, 0xF, "k28_0"), (2, 1, 1, 43, 1, 0x1, "code_error"))
 
 
-@pytest.mark.xfail(strict=True, reason="ECO 4's K check needs all four lanes, and a code error hides one")
-def test_made_marker_in_blanking_beside_a_code_error():
-    old_rule = run_eco3(MADE_IN_BLANKING, MADE_BESIDE_CODE_ERROR, ECO3_RULE)
-    assert reasons(old_rule, 2) == ["k symbols after marker"]
-    assert sources_in_place(old_rule, 5)
-
-    receiver = run_eco3(MADE_IN_BLANKING, MADE_BESIDE_CODE_ERROR)
+@pytest.mark.parametrize("faults, lost", [(Faults(), True), (ECO3_RULE, True), (ECO4_RULE, False)])
+def test_made_marker_in_blanking_beside_a_code_error(faults, lost):
+    receiver = run_eco3(MADE_IN_BLANKING, MADE_BESIDE_CODE_ERROR, faults)
+    if not lost:
+        assert receiver.losses == [[], [], [], []]
+        assert not sources_in_place(receiver, 5)
+        return
+    assert [reasons(receiver, s) for s in range(4)] == [[], [], ["k symbols after marker"], []]
     assert sources_in_place(receiver, 5)
+    assert check_pixels(receiver.top.output) == []
+
+
+# ECO 5
+
+@lru_cache(maxsize=None)
+def run_eco5(mode, replace, faults=None):
+    """Three frames with default lane maps, words replaced in frame 0.
+
+    Four-byte mode runs W = 176 at H = 163 with five lines and four periods of
+    vertical blanking, three-byte mode W = 112 at H = 130 with six lines and
+    three periods.
+    """
+    if mode == link.FOUR_BYTE:
+        frame = {"lines": 5, "period": 163, "width": 176, "blank": 4, "offsets": [0, 5, 2, 7]}
+        setup, seed = [[WIDTH, 176]], 17
+    else:
+        frame = {"lines": 6, "period": 130, "width": 112, "blank": 3, "offsets": [0, 7, 3, 12]}
+        setup, seed = [[CTRL, 0xF1], [WIDTH, 112]], 18
+    words = (2 + link.LEAD_BLANK + 3 * (frame["lines"] + frame["blank"])) * frame["period"] + 300
+    cycles = words * 4 // 3 if mode == link.THREE_BYTE else words
+    scenario = Scenario({"name": "eco5", "mode": mode, "cycles": cycles, "seed": seed, "phases": 4,
+                         "setup": setup, "frames": [frame] * 3, "replace": [list(entry) for entry in replace]})
+    return scenario.run(faults=faults)
+
+
+def made_line(section, line, word, kind):
+    """A LINE made on all four lanes at a word of a line's FILL, and symbol 0 of the next word replaced on lane 0."""
+    return ((section, 0, line, word, 1, 0xF, "k28_0"), (section, 0, line, word + 1, 1, 0x1, kind))
+
+
+ONE_LANE_KINDS = ("code_error", "data_symbol")
+
+
+def test_data_symbol_replaces_symbol_zero_alone():
+    assert fill_with_replacement("data_symbol") == [((0x5A, False, False), (code.D21_5, False, False)),
+                                                    ((code.K28_5, True, False), (code.D21_5, False, False))]
+
+
+@pytest.mark.parametrize("kind", ONE_LANE_KINDS)
+@pytest.mark.parametrize("faults, lost", [(Faults(), True), (ECO4_RULE, False)])
+def test_made_line_in_the_last_line(kind, faults, lost):
+    # Word 96 of section 0's line 4, the frame's last, is FILL.
+    receiver = run_eco5(link.FOUR_BYTE, made_line(0, 4, 96, kind), faults)
+    frames = frames_by_flag(receiver)
+    if not lost:
+        assert receiver.losses == [[], [], [], []]
+        assert [len(frame) for frame in frames] == [6, 5, 5]
+        made = receiver.top.output[5].regions
+        assert made[1:] == [None] * 3
+        assert all(err for value, err, pad in made[0].pixels)
+        return
+    assert [reasons(receiver, s) for s in range(4)] == [["k symbols after marker"], [], [], []]
+    assert receiver.registers.read(LOST_REGISTER) == 0x1
+    assert [len(frame) for frame in frames] == [5, 5, 5]
+    assert sources_in_place(receiver, 5)
+    assert [line[0] for line in frames[1]] == [None] * 5
+    assert all(None not in line for line in frames[0] + frames[2])
+    assert check_pixels(receiver.top.output) == []
+
+
+@pytest.mark.parametrize("kind", ONE_LANE_KINDS)
+@pytest.mark.parametrize("faults, lost", [(Faults(), True), (ECO4_RULE, False)])
+def test_made_line_inside_a_frame(kind, faults, lost):
+    # Word 89 of section 3's line 3 is FILL. ECO 4 writes the made line as
+    # line 4 and loses the section at its line 5 marker, 129 beats after a
+    # gap of 40.
+    receiver = run_eco5(link.THREE_BYTE, made_line(3, 3, 89, kind), faults)
+    frames = frames_by_flag(receiver)
+    assert [len(frame) for frame in frames] == [6, 6, 6]
+    if not lost:
+        assert reasons(receiver, 3) == ["line after long gap"]
+        made = receiver.top.output[4].regions[3]
+        assert all(err or pad for value, err, pad in made.pixels)
+        assert frames[0][5][3] == (0, 4)
+        assert not sources_in_place(receiver, 6)
+        return
+    assert [reasons(receiver, s) for s in range(4)] == [[], [], [], ["k symbols after marker"]]
+    assert receiver.registers.read(LOST_REGISTER) == 0x8
+    assert [line.regions[3] for line in receiver.top.output[4:6]] == [None, None]
+    assert sources_in_place(receiver, 6)
+    assert all(None not in line for line in frames[1] + frames[2])
+    assert check_pixels(receiver.top.output) == []
 
 
 # OTHER BEHAVIOUR
