@@ -22,7 +22,20 @@
  
  Frame 0 of every run (and an extra frame that asks for them) follows two or
  more lead lines with LINE markers and then three line periods of FILL, so a
-@@ -101,8 +102,18 @@
+@@ -94,15 +95,30 @@
+        first data word after section 3's line 4 marker arrives with K28.4 as
+        symbol 0 on lane 13 and K28.1 on lane 15, valid codes without a
+        symbol error. Section 3 must stay ACTIVE, and both pixels must read
+-       zero and count in ERRORS3. WIDTH 120 takes effect in frame 6, which
++       zero and count in ERRORS3. Section 3's line 2 has the same first data
++       word, with data on lanes 12 and 14 alone, and K28.3, K28.6, K23.7 and
++       K27.7 as symbol 0 of its second data word on lanes 12 to 15. The
++       first word counts as the line's data, so section 3 must stay ACTIVE
++       through the second, with pixels 0 to 3 of its region zero and
++       counted in ERRORS3. WIDTH 120 takes effect in frame 6, which
+        runs at H = 2,851 with three lines and three periods of vertical
+        blanking, and section 1 reaches the block 36 to 56 words ahead of
+        the others from there on. Section 1's FRAME marker of frame 7 arrives
         as LINE (K28.0 D0.0) on all four lanes, with a gap of 4H - 1 beats
         after a last gap of H - 1. Section 1 must be lost, with its LOST bit
         set, frame 6 must keep its three lines, and section 1 rejoins at
@@ -43,7 +56,7 @@
     * - ``+test=skew``
       - R5 and D1: W = 256, H = 375, vertical blanking exactly 3H after the
         last line's data, section 1 lagging by 550 cycles in frames 0 to 2;
-@@ -202,8 +213,19 @@
+@@ -202,8 +218,19 @@
         42 words after section 1's line 1 marker arrives as K28.0 on all
         four lanes (bits f, g and h flipped), so the next FILL word has a
         disparity error on every lane. Section 1 must be lost and rejoin at
@@ -65,21 +78,21 @@
     * - ``+test=resets +seed=3``
       - ``rst_n`` alone in mid-traffic, with every lane reset, at a line start,
         and between the two words of a write; 50 ns pulses; a request held from
-@@ -323,9 +345,10 @@
+@@ -323,9 +350,10 @@
  Lane clocks share four phases (two per section in ``ppm``), because every
  distinct edge time costs simulation time.
  
 -The 12 runs take 21 to 29 s together on one core, with the machine shared
 -by other jobs, ``three_byte`` 4.0 to 5.3 s of it. The partition bench takes
 -about 3 s, most of it in the 546 us of the long marker gap.
-+The 12 runs take about 25 s together on one core, with the machine shared
-+by other jobs, ``three_byte`` and ``frame_end`` 4.5 s each of it. The
-+partition bench takes about 3 s, most of it in the 546 us of the long
++The 12 runs take 25 to 27 s together on one core, with the machine shared
++by other jobs, ``three_byte`` about 5 s of it and ``frame_end`` about 4 s.
++The partition bench takes 1.5 to 3 s, most of it in the 546 us of the long
 +marker gap.
  
  What the bench does not cover
  =============================
-@@ -333,6 +356,10 @@
+@@ -333,6 +361,10 @@
  - A lane map that is not a permutation, and byte mode changed while running.
  - Line periods above 2,851 words. Only the partition bench reaches a
    saturated marker gap (65,535 beats, 546 us at 120 MHz).
@@ -585,11 +598,11 @@
 +00004b79
 --- a/tb/vectors/three_byte.hex
 +++ b/tb/vectors/three_byte.hex
-@@ -1,18 +1,18 @@
+@@ -1,31 +1,31 @@
  // case three_byte
  52585442
 -000003de
-+00000504
++0000052c
  00000001
 -00009600
 +0000ac76
@@ -601,19 +614,24 @@
 -00000342
 -00000025
 -0000038c
+-00000010
+-000003cc
 +00000034
 +00000304
-+00000032
-+00000430
++00000038
++00000454
 +0000003d
-+000004aa
- 00000010
--000003cc
-+000004ea
++000004ce
++00000011
++00000512
  00000001
  00000020
  00000021
-@@ -23,9 +23,9 @@
+ 00000001
+ 00000003
+-00000003
++00000007
+ 0000000f
  00000000
  00000001
  00000000
@@ -621,7 +639,7 @@
 -000003ce
 -00000008
 +00000003
-+000004ec
++00000514
 +0000000c
  8000000a
  00000000
@@ -875,7 +893,50 @@
  00000006
  00000000
  00000000
-@@ -833,6 +1047,30 @@
+@@ -821,6 +1035,42 @@
+ 00000004
+ 00000003
+ 13c00000
++00000006
++00000003
++00000005
++00000002
++00000001
++19c00000
++00000006
++00000003
++00000005
++00000002
++00000003
++13c00000
++00000006
++00000003
++00000005
++00000002
++00000000
++17c00002
++00000006
++00000003
++00000005
++00000002
++00000001
++1dc00002
++00000006
++00000003
++00000005
++00000002
++00000002
++1f700002
++00000006
++00000003
++00000005
++00000002
++00000003
++1fb00002
+ 00000007
+ 00000001
+ 00006c46
+@@ -833,6 +1083,30 @@
  00000001
  0000050f
  00000000
@@ -906,7 +967,7 @@
  8f000280
  00000000
  0f000280
-@@ -907,6 +1145,54 @@
+@@ -907,6 +1181,54 @@
  00000801
  0f000078
  00000802
@@ -961,7 +1022,18 @@
  00000000
  00000001
  00000020
-@@ -989,3 +1275,11 @@
+@@ -964,6 +1286,10 @@
+ 0000010c
+ 0000010c
+ 00000003
++00000502
++00000000
++00000003
++00000003
+ 00000504
+ 00000001
+ 00000001
+@@ -989,3 +1315,11 @@
  00009097
  00000003
  000090a8
@@ -1174,7 +1246,68 @@
      }
    ],
    "errors": [
-@@ -481,6 +525,17 @@
+@@ -445,6 +489,60 @@
+       0,
+       0,
+       60
++    ],
++    [
++      3,
++      5,
++      2,
++      1,
++      0,
++      0,
++      156
++    ],
++    [
++      3,
++      5,
++      2,
++      3,
++      0,
++      0,
++      60
++    ],
++    [
++      3,
++      5,
++      2,
++      0,
++      1,
++      0,
++      124
++    ],
++    [
++      3,
++      5,
++      2,
++      1,
++      1,
++      0,
++      220
++    ],
++    [
++      3,
++      5,
++      2,
++      2,
++      1,
++      0,
++      247
++    ],
++    [
++      3,
++      5,
++      2,
++      3,
++      1,
++      0,
++      251
+     ]
+   ],
+   "phases": 4,
+@@ -481,6 +579,17 @@
        },
        "address": 2,
        "data": 120
@@ -1192,7 +1325,7 @@
      }
    ],
    "replace": [
-@@ -501,6 +556,42 @@
+@@ -501,6 +610,42 @@
        1,
        15,
        "k28_0"

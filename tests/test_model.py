@@ -1160,6 +1160,16 @@ def run_eco4(frames, errors=(), replace=(), faults=None):
     return scenario.run(faults=faults)
 
 
+def assert_error_pixels_of_section_3(receiver, line, pixels):
+    """No section is lost, and only these pixels of section 3's region in an output line are errors."""
+    assert receiver.losses == [[], [], [], []]
+    assert masks(receiver) == [0xF] * 15
+    assert receiver.registers.errors == [0, 0, 0, len(pixels)]
+    zeros = [n for n, (value, err, pad) in enumerate(receiver.top.output[line].regions[3].pixels) if err]
+    assert zeros == pixels
+    assert check_pixels(receiver.top.output) == []
+
+
 # The first data word after section 3's line 4 marker carries K28.4 on
 # logical lane 1 and K28.1 on lane 3, both valid codes without a symbol error.
 K_AFTER_MARKER_FRAMES = ((112, 93, 5),) * 3
@@ -1172,12 +1182,7 @@ def test_k_symbols_on_two_lanes_in_first_data_word(faults, lost):
     if lost:
         assert [reasons(receiver, s) for s in range(4)] == [[], [], [], ["k symbols after marker"]]
         return
-    assert receiver.losses == [[], [], [], []]
-    assert masks(receiver) == [0xF] * 15
-    assert receiver.registers.errors == [0, 0, 0, 2]
-    zeros = [n for n, (value, err, pad) in enumerate(receiver.top.output[9].regions[3].pixels) if err]
-    assert zeros == [1, 3]
-    assert check_pixels(receiver.top.output) == []
+    assert_error_pixels_of_section_3(receiver, 9, [1, 3])
 
 
 # Frame 1 runs at H = 2,851 with three lines, and section 1's FRAME marker of
@@ -1304,6 +1309,25 @@ def test_made_line_inside_a_frame(kind, faults, lost):
     assert sources_in_place(receiver, 6)
     assert all(None not in line for line in frames[1] + frames[2])
     assert check_pixels(receiver.top.output) == []
+
+
+# The first data word after section 3's line 2 marker has K symbols on the
+# given logical lanes, and the second has K28.3, K28.6, K23.7 and K27.7 on
+# all four. Data on lanes 0 and 2 alone counts as the line's data and keeps
+# the section. Data on lane 0 alone does not, and the second word loses it.
+FIRST_WORD_K = {1: code.K28_4, 2: code.K28_4, 3: code.K28_1}
+ALL_LANES_K = (0x7C, 0xDC, 0xF7, 0xFB)
+
+
+@pytest.mark.parametrize("k_lanes, lost", [((1, 3), False), ((1, 2, 3), True)])
+def test_k_symbols_on_every_lane_after_data_on_two_lanes(k_lanes, lost):
+    errors = tuple((3, 1, 2, lane, 0, 0, FIRST_WORD_K[lane]) for lane in k_lanes) \
+        + tuple((3, 1, 2, lane, 1, 0, k_byte) for lane, k_byte in enumerate(ALL_LANES_K))
+    receiver = run_eco4(K_AFTER_MARKER_FRAMES, errors=errors)
+    if lost:
+        assert [reasons(receiver, s) for s in range(4)] == [[], [], [], ["k symbols after marker"]]
+        return
+    assert_error_pixels_of_section_3(receiver, 7, [0, 1, 2, 3])
 
 
 # OTHER BEHAVIOUR
