@@ -351,8 +351,10 @@ Where events meet
   - it is a marker beat and no beat with FILL or TRAIN on at least one lane
     has left since the last marker beat (a marker made inside a line's data,
     or a line cut short by its next marker);
-  - it is the first beat after a marker beat and has a K symbol 0 on every
-    lane, with or without a symbol error (a marker made inside blanking);
+  - it has a K symbol 0 on every lane, with or without a symbol error,
+    marker beats included, and no beat with a data symbol 0 on two lanes or
+    more has left since the last marker beat (a marker made inside
+    blanking, also where the words after it carry errors on one lane);
   - it is a marker beat with LINE on every lane, the marker beat before it
     had LINE on every lane, and its gap is at least twice the last gap (a
     FRAME marker that arrived as LINE);
@@ -361,15 +363,16 @@ Where events meet
     below 65,535 (a LINE marker that arrived as FRAME, also on one lane
     only).
 
-  FILL and TRAIN count only without a symbol error. The gap of a marker beat
+  FILL and TRAIN count only without a symbol error. A data symbol 0 is one
+  without the K flag, a code error included. The gap of a marker beat
   is the number of beats that left the deskew since the last marker beat, up
   to 65,535, and the last gap is that of the marker beat before it. The
   checks run in ACTIVE only. The loss then acts as every other loss: edge E
   is the edge after that beat leaves the deskew, ``sec_lock`` falls, the
   ``LOST`` bit is set, and the section rejoins at a later frame start.
 - A section in LOCKED joins at a FRAME beat only when a marker beat has left
-  its deskew since the one it aligned on, and the FRAME beat would pass the
-  checks above: a beat with FILL or TRAIN on one lane since the last marker
-  beat, a LINE beat before it, and a gap of at least twice the last gap or
-  of 65,535. Otherwise it stays in LOCKED with ``sec_lock`` high, and joins a
-  later frame.
+  its deskew since the one it aligned on, and the FRAME beat would pass three
+  of the checks above, the only ones that apply in LOCKED: a beat with FILL or
+  TRAIN on one lane since the last marker beat, a LINE beat before it, and a
+  gap of at least twice the last gap or of 65,535. Otherwise it stays in
+  LOCKED with ``sec_lock`` high, and joins a later frame.

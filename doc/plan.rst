@@ -337,10 +337,12 @@ any of these beats:
        left since the last marker beat
      - a marker made inside a line's data, or a line cut short by its next
        marker, which the line period rule excludes
-   * - K symbols after a marker
-     - the first beat after a marker beat has a K symbol 0 on every lane,
-       with or without a symbol error
-     - a marker made inside blanking
+   * - K symbols before the line's data
+     - a beat, marker beats included, has a K symbol 0 on every lane, with
+       or without a symbol error, and no beat with a data symbol 0 on two
+       lanes or more has left since the last marker beat
+     - a marker made inside blanking, also where the words after it carry
+       errors on one lane
    * - LINE after a long gap
      - a marker beat with LINE on every lane, after a LINE beat, whose gap
        is at least twice the last gap
@@ -350,14 +352,14 @@ any of these beats:
        beat, or whose gap is less than twice the last gap and below 65,535
      - a LINE marker changed into FRAME
 
-Only words without a symbol error count as FILL or TRAIN in the first and
-third rows. A beat counts when it leaves the deskew, once however long the
-packer holds it, and the beats of lines that the section drops count as
-well. The gap of a marker beat is the number of beats that left after the
-last marker beat, counted up to 65,535, and the last gap is the previous
-marker beat's gap. The flags and both gaps are kept in every state, and
-every marker beat clears the flags and moves the gap to the last gap. A
-loss acts at the next edge as every other loss.
+Only words without a symbol error count as FILL or TRAIN. A beat counts when
+it leaves the deskew, once however long the packer holds it, and the beats
+of lines that the section drops count as well. The gap of a marker beat is
+the number of beats that left after the last marker beat, counted up to
+65,535, and the last gap is the previous marker beat's gap. The flags and
+both gaps are kept in every state, and every marker beat clears the flags
+and moves the gap to the last gap. A loss acts at the next edge as every
+other loss.
 
 The LOCKED state takes a FRAME beat for its frame start only when a marker
 beat has left since the alignment and the beat passes the third and the
@@ -367,25 +369,30 @@ counted from before the search, so the first marker after it gives the
 first gap that can be trusted. A section that aligns on a frame's last
 line therefore joins one frame later.
 
-The checks follow from the source rules. A line period H of at least
-W/2 + 16 words leaves at least 15 FILL words before every marker, and the
-first word after a marker is data. A marker made inside blanking is
-followed by FILL (a K symbol in either column) on all four lanes, which a
-disparity error from the made symbol does not hide, while errors on fewer
-lanes leave at least one lane with data. Every line of a frame has the
-same period, so after a LINE beat the last gap is H - 1. Vertical
-blanking of three of the frame's line periods makes the gap of a FRAME
-marker at least 3H plus the line's data words, more than twice that,
-and a frame of at least three lines puts a LINE beat before every FRAME
-beat. The gap after a FRAME beat spans vertical blanking and may differ
-from the next frame's period, so the LINE that follows a FRAME is never
-judged by its gap. Clock compensation and realignment move a gap by a few
-beats (about 7 in a 12,000-word line at 600 ppm), far less than the factor
-of two. With H at most 12,000 words twice the last gap of a LINE beat is
-at most 23,998, far below 65,535, the saturated count, so both checks
-decide for every legal line period. A gap that spans vertical
-blanking can saturate, which a FRAME beat passes and a LINE beat after a
-LINE beat does not.
+The checks follow from the source rules. A line period H of at least W/2 +
+16 words leaves at least 15 FILL words before every marker, and the first
+word after a marker is data on every lane. A marker made inside blanking is
+followed by FILL (a K symbol in either column) on all four lanes up to the
+next marker, which a disparity error from the made symbol does not hide. An
+error on one lane of a FILL word after it leaves data on one lane at most,
+so the flag of a data beat stays clear, and the next FILL word, or at the
+latest the next marker, loses the section. A symbol 0 without the K flag
+counts as data, code errors included. Errors on two or three lanes of a
+line's first data word leave data on two lanes or one, and the first data
+word without such errors sets the flag at the latest, so those symbols stay
+error pixels. Every line of a frame has the same period, so after a LINE
+beat the last gap is H - 1. Vertical blanking of three of the frame's line
+periods makes the gap of a FRAME marker at least 3H plus the line's data
+words, more than twice that, and a frame of at least three lines puts a LINE
+beat before every FRAME beat. The gap after a FRAME beat spans vertical
+blanking and may differ from the next frame's period, so the LINE that
+follows a FRAME is never judged by its gap. Clock compensation and
+realignment move a gap by a few beats (about 7 in a 12,000-word line at 600
+ppm), far less than the factor of two. With H at most 12,000 words twice the
+last gap of a LINE beat is at most 23,998, far below 65,535, the saturated
+count, so both checks decide for every legal line period. A gap that spans
+vertical blanking can saturate, which a FRAME beat passes and a LINE beat
+after a LINE beat does not.
 
 Every condition needs the fault on all four lanes, except a FRAME beat
 inside a frame, which one lane's error can make. So a LINE word that
@@ -401,28 +408,34 @@ marker drops a line and the next marker takes the following source line
 into its index, a missed frame start adds lines to the old frame, and a
 false one in LOCKED starts a frame at the wrong line.
 
-ECO 2 added the first two checks to the routed partition, with one flop
-(the flag of a beat with FILL or TRAIN on every lane), and changed the next
-state of ``state[0]`` and of ``sec_lock``. ECO 3 adds the other four and
-the LOCKED state's frame check to ECO 2's routed partition, with 28 flops:
-the flag of a beat with FILL or TRAIN on one lane, the flag of the first
-beat after a marker, the type of the last marker, the flag of a marker
-since the alignment, and the two gaps, then of 12 bits. ECO 4 widens
-both gaps to 16 bits and makes the check on K symbols after a marker ask
-for every lane, with 9 flops: four more bits of each gap, and a flag that
-holds the compare of the gap with twice the last gap, since a compare
-behind the counter leaves too little of the cycle for the state logic.
-ECO 3 and ECO 4 change the next state of the lock controller's state and
-``sec_lock``, and the enable of the lane map's configuration latch and of
-its line start flag, and ECO 4 that of the gap as well. Each ECO copies
-the patched cones of the changed and new registers whole from the
-patched synthesis, and sweeps the gates of the
-old cones that nothing else reads. The new flops join the partition's
-scan chain that passes nearest them. The top keeps ECO 1's layout with no
-cell changed, and takes the new partition's views and GDS.
+ECO 2 added the first two checks to the routed partition, with one flop (the
+flag of a beat with FILL or TRAIN on every lane), and changed the next state
+of ``state[0]`` and of ``sec_lock``. ECO 3 adds the other four and the
+LOCKED state's frame check to ECO 2's routed partition, with 28 flops: the
+flag of a beat with FILL or TRAIN on one lane, the flag of the first beat
+after a marker, the type of the last marker, the flag of a marker since the
+alignment, and the two gaps, then of 12 bits. ECO 4 widens both gaps to 16
+bits and makes the check on K symbols after a marker ask for every lane,
+with 9 flops: four more bits of each gap, and a flag that holds the compare
+of the gap with twice the last gap, since a compare behind the counter
+leaves too little of the cycle for the state logic. ECO 3 and ECO 4 change
+the next state of the lock controller's state and ``sec_lock``, and the
+enable of the lane map's configuration latch and of its line start flag, and
+ECO 4 that of the gap as well. ECO 5 extends the check on K symbols from the
+first beat after a marker to every beat up to the first one with data on two
+lanes, marker beats included. The flag of a data beat since the last marker
+takes the place of the flag of the first beat after a marker, in the same
+flop, and ECO 5 changes the next state of that flop, of ``state[0]`` and of
+``sec_lock``, with no new flop. Each ECO copies the patched cones of the
+changed and new registers whole from the patched synthesis, and sweeps the
+gates of the old cones that nothing else reads. The new flops join the
+partition's scan chain that passes nearest them, and a flop whose register
+the patch replaces keeps its place, clock leaf and chain under the new name.
+The top keeps ECO 1's layout with no cell changed, and takes the new
+partition's views and GDS.
 
 Buffers for far sources and the repair of the new cells may double the
-cells copied, which sets each ECO's targets:
+cells copied, which sets each ECO's targets. ECO 5 keeps those of ECO 4:
 
 .. list-table::
    :header-rows: 1
@@ -431,25 +444,31 @@ cells copied, which sets each ECO's targets:
      - ECO 2
      - ECO 3
      - ECO 4
+     - ECO 5
    * - cells copied (gates and flops of the patched cones)
      - 120
      - 337
      - 296
+     - 128
    * - cells added, at most
      - 250
+     - 700
      - 700
      - 700
    * - cells removed, at most
      - 50
      - 250 (ECO 2's copied cones, the latch enables and their buffers)
      - 450 (ECO 3's 387 added cells and the gates of the old gap cones)
+     - 450
    * - cells moved or resized
+     - 0
      - 0
      - 0
      - 0
    * - nets routed again, at most
      - 500
      - 2,100 (three a cell added)
+     - 2,100
      - 2,100
 
 Top
