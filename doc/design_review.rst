@@ -658,11 +658,13 @@ deskew loses through its overflow.
        and in vertical blanking the window is wider. The frame gets a pad
        line and the next lines go one index ahead.
      - minor
-     - None. A check that also took symbol errors would lose a section on
-       independent errors on all four lanes of a line's first data word,
-       which the interface counts as error pixels. The case needs a marker
-       made on four lanes and a fifth error in the next word.
-     - open, listed in the integration notes
+     - ECO 5: K symbols on every lane lose the section until a beat with
+       data on two lanes follows the marker, marker beats included (RTL,
+       plan, interface). Counting symbol errors as K symbols would not have
+       served, since a data symbol on the one lane carries no error flag.
+     - bench ``frame_end`` (frames 15 and 17) and ``three_byte`` (frames 9
+       and 11), each with a code error and with a data symbol; both fail on
+       ECO 4's RTL
    * - N4
      - The first bound of the line period, 65,536 words, is 87,381 core
        cycles in three-byte mode, beyond the top's line period measure of
@@ -682,6 +684,103 @@ deskew loses through its overflow.
      - Figures restated, drift given as about 7 beats a line at 600 ppm,
        and a code error has its K flag clear (plan).
      - none; text
+
+Review of ECO 5
+===============
+
+ECO 5 mends N3. Its rule was read by a reader who had only the
+requirements, the plan and the interface specification, and who worked
+beats through it in both byte modes at the shortest and longest line
+periods, with width changes, clock compensation, realignment, LOCKED and
+the join, vertical blanking, and errors on one to four lanes at every
+position after a marker. The reader found no case in which the rule fails.
+Rows P1 to P5 are the other faults that were shown, and P6 and P7 were
+found by reasoning and bench runs on the model and the RTL. P3 to P5
+changed the documents before the ECO's layout was signed off. Found
+sound: every legal line sets the flag with its first data word; a source
+line shorter or longer than the committed width; clock compensation and
+drain skips, which touch FILL and TRAIN alone; a LINE made at every
+position of the FILL words, lost at the next beat with K symbols on every
+lane and, at the last FILL word, also by the blanking check; a FRAME made
+in vertical blanking; K symbols on one to three lanes of a line's first
+data word; and the cases of the earlier checks. In the cases of N3 the
+section is lost at the second word after the made marker, before the pair
+FIFO offers the made line's first pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Outside the checks: a bit error that turns one lane's LINE marker
+       into a data symbol, or a data symbol into K28.0, makes that lane's
+       deskew FIFO realign on its own. The other lanes fill their 24
+       entries within about 24 cycles, and the deskew overflow loses the
+       section, although the fault lies on one lane.
+     - moderate
+     - None in ECO 5, which changes the line structure check alone. The
+       deskew realigns on a marker on any lane (plan, deskew), and the
+       section rejoins at the next frame start.
+     - open, listed in the integration notes
+   * - P2
+     - Four-byte mode, W = 64, H = 48: a LINE made at the second FILL word
+       after a line's data is lost two beats later. The line's last pairs
+       may still wait in the pair FIFO behind the four-pair hold and the
+       bank schedule, and the loss empties it, so the region of a line that
+       the source sent whole reads zero.
+     - minor
+     - None; the interface specification states that a section lost during
+       a transfer loses its line in progress, and the blanking check acts
+       the same way.
+     - as stated in the interface specification
+   * - P3
+     - The plan let symbol errors spoil FILL and TRAIN in two rows only,
+       the interface in every row. A training run whose first beat has a
+       disparity error on one lane was lost one beat earlier by the plan
+       than by the interface.
+     - minor
+     - The plan states the interface's rule, which the RTL follows.
+     - text
+   * - P4
+     - The interface said that a FRAME beat in LOCKED must pass "the checks
+       above". Read with ECO 5's row, a LINE made early in vertical
+       blanking would keep a LOCKED section from a real frame start.
+     - minor
+     - The interface names the three checks that apply in LOCKED.
+     - text
+   * - P5
+     - The plan's table of ECO targets did not render, and its text left
+       out the flop whose next state ECO 5 changes along with ``state[0]``
+       and ``sec_lock``.
+     - minor
+     - Table and text mended (plan).
+     - text
+   * - P6
+     - A LINE made in FILL words and followed by an error on one lane in
+       each of the next five words (four in three-byte mode) is lost only
+       after the pair FIFO has offered the made line's first pair. The top
+       then gives the made line an index and blanks the section's region of
+       it; a line made in a frame's last line adds a line that reads zero.
+       Four code errors in a row drop the lane's word lock first, so the
+       case needs valid data symbols in place of FILL.
+     - minor
+     - None; the case needs errors on four lanes and then on one lane in
+       five words in a row. Each region still holds its own line or zero.
+     - bench runs on the model and the RTL with two to nine such words;
+       listed in the bench's uncovered cases
+   * - P7
+     - A legal line whose every data word carries K symbols on three lanes
+       or more, up to a beat with K symbols on all four (its first FILL
+       word at the latest), loses the section.
+     - minor
+     - None; the shortest line has 24 data words, so the case needs 72 K
+       symbols made by errors or more.
+     - none
 
 Surviving mutants
 =================
@@ -919,7 +1018,21 @@ Results
      - stated in the source rules of the specification; no test, since the
        case lies outside them
    * - N3
+     - stated in the specification; bench ``frame_end`` and ``three_byte``
+       pass on ECO 5's patched RTL and netlists in ECO 5's partition
+       sign-off, with its coverage and mutant bars, and fail on ECO 4's RTL
+   * - P1
      - open, listed in the integration notes
+   * - P2
+     - stated in the interface specification; no test
+   * - P3 to P5
+     - text
+   * - P6
+     - bench runs with two to nine one-lane error words after a made
+       marker, on the model and the RTL; listed in the bench's uncovered
+       cases; no committed test
+   * - P7
+     - none
    * - N4
      - the source rules and ``make gap-proof``, which proves the 16-bit
        gap flag equal to the compare that it replaces

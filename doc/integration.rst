@@ -11,11 +11,12 @@ registers are given in the interface specification, and the design in the
 Rizhao-RX specification and plan.
 
 Every figure below names the run it comes from. The delivered partition is
-that of ECO 4 (run eco4_section_06), laid out on ECO 3's partition, which
-was laid out on ECO 2's and that on release 1.4's (run rx_section_12). The
-delivered top is the top with ECO 1 (run rizhao_rx_eco1_13) on the base
-top of run rizhao_rx_22, with ECO 4's partition merged into its GDS (run
-eco4_top_02). Both are filled (runs/rx_section_eco4_01.rst).
+that of ECO 5 (run eco5_section_01), laid out on ECO 4's partition, which was
+laid out on ECO 3's, that on ECO 2's and that on release 1.4's (run
+rx_section_12). The delivered top is the top with ECO 1 (run
+rizhao_rx_eco1_13) on the base top of run rizhao_rx_22, with ECO 5's
+partition merged into its GDS (run eco5_top_01). Both are filled
+(runs/rx_section_eco5_01.rst).
 
 Views
 =====
@@ -489,13 +490,14 @@ Partition chain k starts with the 325 flops of lane k's domain, and the
 lockup latch stands where it passes into the core domain. The top's chains
 stay in the core domain. ECO 1 of release 1.2 puts its eight new flops
 (``LOST`` and the locked copies behind it) into chain 16, between two
-``FRAMES`` flops of the configuration decoder, the chain link nearest
-them. ECO 2 puts its new flop into partition chain 1, between two lane map
-output flops, ECO 3 its 28 new flops into the same chain, between two
-packer flops, and ECO 4 its 9 new flops into it too, between two gap
-flops of the lock controller. That makes 5,045 flops in each partition,
-2,828 at the top and 23,008 in all, with 16 lockup latches. The scan check
-counted these lengths on ECO 4's partition and top.
+``FRAMES`` flops of the configuration decoder, the chain link nearest them.
+ECO 2 puts its new flop into partition chain 1, between two lane map output
+flops, ECO 3 its 28 new flops into the same chain, between two packer flops,
+and ECO 4 its 9 new flops into it too, between two gap flops of the lock
+controller. ECO 5 adds no flop: the flop of the first beat after a marker
+becomes the line data flag in its place. That makes 5,045 flops in each
+partition, 2,828 at the top and 23,008 in all, with 16 lockup latches. The
+scan check counted these lengths on ECO 5's partition and top.
 
 The shift constraints also cover the capture cycles, with ``test_mode`` high
 and ``scan_en`` low, since only ``scan_clk`` runs in both. ``scan_en`` is
@@ -578,7 +580,7 @@ figures.
   aimed at (release 1.3's count and the spare cells), nearly all of the
   excess in repair buffers and hold delay cells.
 - Flat timing across the hierarchy meets hold in the shift mode at the
-  fast corner by 5 ps on ECO 4's levels, on the pixel outputs, which the
+  fast corner by 4 ps on ECO 5's levels, on the pixel outputs, which the
   shift constraints time against the clock's arrival at a flop inside
   ``u_section2``. A tester that strobes the outputs in shift should allow
   for it.
@@ -587,13 +589,13 @@ figures.
   Metal2 area markers of the extra rules lie inside ``u_section1``'s
   outline, on the command's black-box copy of the top alone; in the
   delivered GDS those pads lie on the partition's own wires.
-- A LINE marker made from FILL by errors on all four lanes passes the
-  check on K symbols after a marker when the next word also carries a code
-  error in symbol 0 on one lane. Where the made marker also meets the gap
-  checks (at H = 1,000 and W = 640, 334 to 499 words after the line's
-  marker), the frame gets a pad line and the next lines go one index
-  ahead. A check that took
-  symbol errors as well would lose a section on independent errors on all
-  four lanes of a line's first data word.
+- A bit error that turns one lane's marker into a data symbol, or a data
+  symbol into K28.0, makes that lane's deskew FIFO realign alone, and the
+  deskew overflow that follows loses the section, which rejoins at the
+  next frame start (design review P1).
+- A LINE made from FILL on all four lanes and followed by an error on one
+  lane in each of the next five words (four in three-byte mode) is lost
+  only after its first pairs reach the top. A line made so in a frame's
+  last line adds a line that reads zero to the frame (design review P6).
 - The static drop leaves out the controller's bumps and grid.
 - The partition's views hold neither the shift mode nor power.
