@@ -125,3 +125,17 @@ rx_section_eco4,setup_slack_ns,0.34793
 rx_section_eco4,synth_cells,17314
 rx_section_eco4,timed_endpoints,35832
 rx_section_eco4,wire_length_um,1.07433e+06
+rx_section_eco5,bench_pixels_per_cycle,8
+rx_section_eco5,cell_area_um2,493188
+rx_section_eco5,core_area_um2,786201
+rx_section_eco5,die_area_um2,810601
+rx_section_eco5,excepted_endpoints,286
+rx_section_eco5,exceptions,11
+rx_section_eco5,hold_slack_ns,0.099531
+rx_section_eco5,max_delays_ns,10
+rx_section_eco5,period_ns,8.333
+rx_section_eco5,power_mw,23.2249
+rx_section_eco5,setup_slack_ns,0.307754
+rx_section_eco5,synth_cells,17336
+rx_section_eco5,timed_endpoints,35832
+rx_section_eco5,wire_length_um,1.09161e+06
