@@ -804,6 +804,14 @@ The partition bench counts for the mutants check but not at a release, so
 by the top's bench alone 105 still survives. ECO 4's top draw leaves 27,
 28, 96 and 98 of the rows below, and ECO 4's partition draw 91 and 96.
 
+ECO 5's first partition draw left 95, which drops lane 0 from the pair of
+lanes 0 and 2 in the line data flag's term, so a first data word with data
+on those two lanes alone no longer set the flag. ``three_byte`` now sends
+such a word in section 3's line 2 of frame 5, followed by K symbols on all
+four lanes, and the section must stay ACTIVE, which catches it. ECO 5's
+last partition draw leaves 91 and 97, of the kinds of rows 91 and 96
+below.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 38 50
@@ -1048,6 +1056,9 @@ Results
    * - ECO 4's targets
      - ECO 4's partition sign-off passes frozen and its goals: 399 cells
        added, 190 removed, none moved or resized, 1,260 nets routed again
+   * - ECO 5's targets
+     - ECO 5's partition sign-off passes frozen and its goals: 212 cells
+       added, 14 removed, none moved or resized, 1,103 nets routed again
    * - surviving mutants
      - arguments above for partition 91 and 96 and top 24, 27, 28, 96, 97
        and 98 (and 107 of an earlier draw); tests catch top 8, 100 and 109

@@ -11,11 +11,11 @@ registers are given in the interface specification, and the design in the
 Rizhao-RX specification and plan.
 
 Every figure below names the run it comes from. The delivered partition is
-that of ECO 5 (run eco5_section_01), laid out on ECO 4's partition, which was
+that of ECO 5 (run eco5_section_04), laid out on ECO 4's partition, which was
 laid out on ECO 3's, that on ECO 2's and that on release 1.4's (run
 rx_section_12). The delivered top is the top with ECO 1 (run
 rizhao_rx_eco1_13) on the base top of run rizhao_rx_22, with ECO 5's
-partition merged into its GDS (run eco5_top_01). Both are filled
+partition merged into its GDS (run eco5_top_02). Both are filled
 (runs/rx_section_eco5_01.rst).
 
 Views
@@ -244,8 +244,8 @@ rizhao_rx_eco1_15), the ECO top of release 1.4 drops 1.56% on ``VDD`` and
 1.49% on ``VSS``, worst at the pins of ``u_section1``. With the partition's
 own 0.064% this is 1.62% of the 3%.
 
-Sign-off gives 23.15 mW for one partition and 128.03 mW for the top
-(runs eco4_section_06 and eco4_top_02), at the typical corner on the
+Sign-off gives 23.22 mW for one partition and 128.33 mW for the top
+(runs eco5_section_04 and eco5_top_02), at the typical corner on the
 bench's workload run. The top's figure counts each partition at the
 figure of its own run. Since ECO 3 the bench's workload run starts with three
 line periods of blanking, so its average is lower than the 23.3 and 132.40
