@@ -14,7 +14,7 @@ Every lane and the core clock are within their limits.
 Source
 ======
 
-Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit c5e55e1d0a93. The layouts are:
+Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock_report.tcl`` (rizhao_rx, final databases with extracted parasitics, propagated clocks), at commit 11681c524ce6. The layouts are:
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +23,10 @@ Written by ``checks/clock_report.py`` from the timing sessions of ``checks/clock
      - folder
      - final DEF, SHA-256
    * - ``rx_section``
-     - ``build/eco4/section/layout``
-     - ``346fe3c86bf103ca``
+     - ``build/eco5/section/layout``
+     - ``d643c1bc0dd5dff2``
    * - ``rizhao_rx``
-     - ``build/eco4/layout``
+     - ``build/eco5/layout``
      - ``270a3fce613a7ade``
 
 Lanes
@@ -247,11 +247,11 @@ Core clock
      - result
    * - fast
      - 17840
-     - 1.214
-     - 0.213
+     - 1.219
+     - 0.217
      - met
    * - slow
      - 17840
-     - 3.067
-     - 0.449
+     - 3.083
+     - 0.465
      - met
