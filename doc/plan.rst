@@ -395,18 +395,26 @@ vertical blanking can saturate, which a FRAME beat passes and a LINE beat
 after a LINE beat does not.
 
 Every condition needs the fault on all four lanes, except a FRAME beat
-inside a frame, which one lane's error can make. So a LINE word that
-one lane's error turns into FRAME loses the section inside a frame, and a
-FRAME marker that arrives as LINE on one to three lanes still starts the
-frame. A line whose words each carry an error on one lane still meets the
-first row. The checks are off before ACTIVE, where lanes may leave
-training at different times. A source line that is longer or shorter than
-the committed width still ends in FILL words before its next marker and
-meets none of them. Without the checks, the packer pads the line in
-progress at a made marker and the next lines go one index ahead, a missed
-marker drops a line and the next marker takes the following source line
-into its index, a missed frame start adds lines to the old frame, and a
-false one in LOCKED starts a frame at the wrong line.
+inside a frame, which one lane's error can make. So a LINE word that one
+lane's error turns into FRAME loses the section inside a frame, and a FRAME
+marker that arrives as LINE on one to three lanes still starts the frame. A
+line whose words each carry an error on one lane still meets the first row.
+A made marker passes the check on K symbols only where a beat after it has
+data on two lanes, which needs errors on two lanes of one FILL word besides
+the four of the marker, and a legal line fails it only where errors leave K
+symbols on three lanes or more in every data word up to a beat with K
+symbols on all four. An error on one lane in each of the five words after a
+made marker (four in three-byte mode) delays the loss until the pair FIFO
+has offered the made line's first pair, and the top then gives the line an
+index whose region reads zero, an added line of the frame where it was made
+in the frame's last line. The checks are off before ACTIVE, where lanes may
+leave training at different times. A source line that is longer or shorter
+than the committed width still ends in FILL words before its next marker and
+meets none of them. Without the checks, the packer pads the line in progress
+at a made marker and the next lines go one index ahead, a missed marker
+drops a line and the next marker takes the following source line into its
+index, a missed frame start adds lines to the old frame, and a false one in
+LOCKED starts a frame at the wrong line.
 
 ECO 2 added the first two checks to the routed partition, with one flop (the
 flag of a beat with FILL or TRAIN on every lane), and changed the next state
