@@ -69,6 +69,20 @@ rizhao_rx_eco4,setup_slack_ns,0.298063
 rizhao_rx_eco4,synth_cells,11893
 rizhao_rx_eco4,timed_endpoints,22759
 rizhao_rx_eco4,wire_length_um,5.00215e+06
+rizhao_rx_eco5,bench_pixels_per_cycle,8
+rizhao_rx_eco5,cell_area_um2,379340
+rizhao_rx_eco5,core_area_um2,1.13956e+07
+rizhao_rx_eco5,die_area_um2,1.15533e+07
+rizhao_rx_eco5,excepted_endpoints,54
+rizhao_rx_eco5,exceptions,6
+rizhao_rx_eco5,hold_slack_ns,0.086369
+rizhao_rx_eco5,max_delays_ns,6
+rizhao_rx_eco5,period_ns,8.333
+rizhao_rx_eco5,power_mw,128.331
+rizhao_rx_eco5,setup_slack_ns,0.298063
+rizhao_rx_eco5,synth_cells,11893
+rizhao_rx_eco5,timed_endpoints,22759
+rizhao_rx_eco5,wire_length_um,5.00215e+06
 rx_section,bench_pixels_per_cycle,8
 rx_section,cell_area_um2,478960
 rx_section,core_area_um2,786201
