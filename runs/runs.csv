@@ -131,3 +131,18 @@ fill_edge_14,rx_section,fill timing estimate on release 1.8's GDS,0.132,0.00,0.0
 fill_edge_15,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO 4 top of release 1.8 (GDS 28e82e5c591afcea); probe passed; no marker in 31 categories; 2440 s on one core beside other runs
 fill_edge_16,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 4 top of release 1.8; make extra-drc-top beside two top sign-offs; PASS drc 3 of 3 in 4308 s with density; extra5 again holds 2 M2.d markers that the command does not count
 ci_19,rx_section,CI in a clean clone,,,,,,,commit 61df542; .ci/run with no HOME; 19 passed 0 failed in 1220 s beside two sign-off runs
+eco5_section_00,rx_section,ECO 5 register compare; stopped,,,,,,,commit e0f821f; the first compare paired the new line_data flag with the removed after_marker flag by behaviour (INCONCLUSIVE with differing points) where the flow expected an unmatched register; the compare step takes such a pair as a rename since 37c4e7a
+eco5_section_01,rx_section,ECO 5 layout ECO; stopped in the scan step,,,,,,,divide by zero on the count of new flops (none); flow/eco.tcl leaves the chains alone without new flops since e86d16c; rerun on every level gives release 1.8's final DEFs byte for byte
+eco5_section_02,rx_section,ECO 5 layout ECO and partition sign-off,0.308,0.00,0.0995,0,0,493188,SIGNOFF FAIL on record only (no row yet); 128 gates copied for 3 registers; 212 added 14 removed 0 moved 0 resized 1103 nets; flow figures setup 0.22 hold 0.10
+eco5_section_03,rx_section,ECO 5 partition sign-off with --record and the made-marker cases,0.308,0.00,0.0995,0,0,493188,commit 81fd235 bench; SIGNOFF PASS 29; mutants 90% and 70% by the design's bench (survivors 91 95 97); 23.22 mW; fill estimate +0.215 setup and +0.088 hold (planes)
+eco5_top_01,rizhao_rx,ECO 5 top sign-off in its own folder on eco5_section_03,0.298,0.00,0.086,,0,11553344,30 passed; failed record (no row yet); open goals (placed_cells); 128.33 mW; drop 0.215%; mutants 93.3% and 90% (survivors 28 96 98); drc with density 1566 s
+eco5_top_03,rizhao_rx,kit's fill tables and decks on windows of ECO 5's top,,,,,0,11553344,make fill-rules-rizhao_rx_eco5: 0 markers in 22 rules of 5 tables; make clip-drc: no marker inside either window (GDS e0908d3f2ac3f01f)
+eco5_top_04,rizhao_rx,stricter antenna deck on the final GDS,,,,,0,11553344,ECO 5 top (GDS e0908d3f2ac3f01f); probe passed; no marker in 31 categories; 1829 s on one core beside other runs
+eco5_top_05,rizhao_rx,drc with the extra rules only; stopped,,,,,,,make extra-drc-top read no partition report: the partition's sign-off was running into build/signoff/rx_section_eco5 and had emptied it; run again after it
+eco5_section_04,rx_section,ECO 5 partition sign-off with the lanes 0 and 2 case,0.308,0.00,0.0995,0,0,493188,commit b4aa2ad bench; SIGNOFF PASS 30 (record passes); mutants 90% and 75% by the design's bench (survivors 91 97); coverage 99.17% and 98.88%
+eco5_top_02,rizhao_rx,ECO 5 top sign-off with --record on eco5_section_04,0.298,0.00,0.086,,0,11553344,commit a471c4c; SIGNOFF OPEN 30 passed (goals: placed_cells only); 128.33 mW; drop 0.215%; mutants 93.3% and 90% (survivors 27 28 96 98 with arguments); coverage 99.47% and 98.54%; drc with density 1523 s
+eco5_top_06,rizhao_rx,drc with the extra rules only,,,,,0,11553344,ECO 5 top; make extra-drc-top beside other runs; PASS drc 3 of 3 in 3220 s with density; extra5 again holds 2 M2.d markers that the command does not count
+eco5_top_07,rizhao_rx,fill timing estimate and edge-fed drop,0.2915,0.00,0.0835,,,11553344,ECO 5 top; planes case; partition +0.215 setup and +0.088 hold; make ir-edge-feed VDD 1.523% VSS 1.460% at u_section1
+eco5_clean_01,rizhao_rx,make eco5-layout in a clean clone,,,,,,,commit 992ee0c; empty build; 13.5 min; every final DEF from the base partition to ECO 5's top and ECO 5's partition GDS LEF and timing views and top GDS byte-equal to the working build
+ci_20,rx_section,CI in a clean clone,,,,,,,commit 992ee0c; .ci/run with no HOME; 21 passed 0 failed in 1063 s beside make handoff and make extra-drc-top
+eco5_top_08,rizhao_rx,hand-off views of ECO 5's levels,0.2981,0.00,0.0864,,,11553344,make handoff: 30 views; handoff-check: partition mean sink latency 1.16987 ns against the top tree's 1.1544 ns (+15.5 ps within 20); handoff-timing: 8 sessions within 5 ps (all +0.0); every earlier GDS rebuilt byte for byte
