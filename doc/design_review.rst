@@ -1063,5 +1063,5 @@ Results
      - arguments above for partition 91 and 96 and top 24, 27, 28, 96, 97
        and 98 (and 107 of an earlier draw); tests catch top 8, 100 and 109
        and partition 8 and 92, ECO 3's partition 29, 99 and 101 and top
-       101, and ECO 4's partition 105 (partition bench and ``make
-       gap-proof``)
+       101, ECO 4's partition 105 (partition bench and ``make
+       gap-proof``), and ECO 5's partition 95 (``three_byte``, frame 5)
