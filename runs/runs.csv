@@ -146,3 +146,4 @@ eco5_top_07,rizhao_rx,fill timing estimate and edge-fed drop,0.2915,0.00,0.0835,
 eco5_clean_01,rizhao_rx,make eco5-layout in a clean clone,,,,,,,commit 992ee0c; empty build; 13.5 min; every final DEF from the base partition to ECO 5's top and ECO 5's partition GDS LEF and timing views and top GDS byte-equal to the working build
 ci_20,rx_section,CI in a clean clone,,,,,,,commit 992ee0c; .ci/run with no HOME; 21 passed 0 failed in 1063 s beside make handoff and make extra-drc-top
 eco5_top_08,rizhao_rx,hand-off views of ECO 5's levels,0.2981,0.00,0.0864,,,11553344,make handoff: 30 views; handoff-check: partition mean sink latency 1.16987 ns against the top tree's 1.1544 ns (+15.5 ps within 20); handoff-timing: 8 sessions within 5 ps (all +0.0); every earlier GDS rebuilt byte for byte
+eco5_top_09,rizhao_rx,kit's fill tables on all six tops,,,,,0,11553344,make fill-rules after the hand-off rebuilt the earlier tops' GDS byte for byte; 0 markers in 22 rules of 5 tables on each top; 716 s

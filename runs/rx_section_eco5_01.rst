@@ -155,5 +155,7 @@ pass on ECO 5's top in 3,220 s, with the two uncounted extra5 markers of
 the earlier tops. CI passed in a clean clone of 992ee0c (21 steps in
 1,063 s).
 
-Not run: a whole clean ``make signoff``, and the kit's fill tables on the
-five earlier tops, whose GDS files the hand-off rebuilt byte for byte.
+The kit's fill tables find no marker on any of the six tops (``make
+fill-rules``, 12 minutes); the five earlier tops' GDS files, which the
+hand-off rebuilt, equal release 1.8's byte for byte. Not run: a whole
+clean ``make signoff``.
